@@ -1,0 +1,34 @@
+# Address translation cache: build, check and hand-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build
+THREADS ?= 8
+
+# Rerun a stage only when the content of its inputs changes
+# $(call stamp,NAME,FILES) names a file whose date moves only when the files or the settings change.
+define stamp
+$(shell mkdir -p $(BUILD)/stamps && { sha256sum $(sort $(2)) 2>/dev/null; echo '$(subst ','"'"',$(3))'; } | sha256sum > $(BUILD)/stamps/$(1).new && { cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) || mv $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); } && echo $(BUILD)/stamps/$(1))
+endef
+
+RTL_BANK := $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL_ALL := $(RTL_BANK) $(RTL_TOP)
+
+.PHONY: all help
+all: help
+help:
+	@echo "make bench        testbench on the RTL"
+	@echo "make synth        synthesis of both levels"
+	@echo "make place        both levels through placement"
+	@echo "make ci           what CI runs"
+	@echo "make model        ordering models (outside CI)"
+	@echo "make signoff      every level from a clean build to GDS and sign-off"
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
