@@ -232,7 +232,7 @@ A lookup hits an entry when the PASIDs are equal, the entry is valid, and the lo
 ``lookup_ready`` comes from a register and never depends on ``lookup_valid``. It is low:
 
 * from R+1 during reset, until X+4 at the latest;
-* in each fill slot, one cycle for each fill that passed the guard and has read or write permission;
+* in each fill slot, two cycles for each fill that passed the guard and has read or write permission;
 * while fewer than 10 of the 32 miss-table entries are free, so that every lookup in flight can record its miss;
 * in a forced sweep slot (see Invalidation).
 
@@ -276,7 +276,7 @@ When no pass is running and no completion is waiting, and the queue is not empty
 
 From the edge at which ``cpl_valid`` is first presented, no result hits a translation that overlaps, with the same PASID, an invalidation of that pass, unless the translation came from a fill whose miss was recorded after the invalidation was accepted.
 
-Under load, a bank gets a sweep cycle only when it has no lookup or fill. The spine counts the sets that each bank with a pass in progress has read, and forces a sweep slot, in which ``lookup_ready`` is low for one cycle, when a bank is more than six sets behind a pace of one set every four cycles since its ranges were loaded. Fills count as busy cycles of their bank. With every lookup sent to one bank, a completion is therefore presented within 1,100 cycles of an invalidation accepted into an idle front end. Lookups spread over the banks, including runs of 16 consecutive lookups to one bank, do not force sweep slots.
+Under load, a bank gets a sweep cycle only when it has no lookup or fill. The spine counts the sets that each bank with a pass in progress has read, and forces a sweep slot, in which ``lookup_ready`` is low for one cycle, when a bank is more than six sets behind a pace of one set every four cycles since its ranges were loaded. A fill counts as two busy cycles of its bank. With every lookup sent to one bank, a completion is therefore presented within 1,100 cycles of an invalidation accepted into an idle front end. Lookups spread over the banks, including runs of 16 consecutive lookups to one bank, do not force sweep slots.
 
 Register port
 -------------
@@ -475,7 +475,7 @@ The bank (``atc_bank``) is a hardened partition, placed four times. All its port
      - 1, 1, 1, 8, 8
      - as at the top
 
-A bank sweeps one set in each cycle in which its input register holds no request, and removes the matching ways two cycles after the read. Range registers not loaded since the previous start match nothing. A bank's own ``rst_n`` comes from the top's second reset stage and is registered once more inside the bank.
+A fill writes its SRAM way at the second edge after it is loaded (E4), from the valid and replacement state registered at E3, so the top sends that bank no request in the cycle after a fill. A bank sweeps one set in each cycle in which its input register holds no request and held no fill in the cycle before, and removes the matching ways two cycles after the read. Range registers not loaded since the previous start match nothing. A bank's own ``rst_n`` comes from the top's second reset stage and is registered once more inside the bank.
 
 Scan chains
 -----------

@@ -1,0 +1,94 @@
+Design review
+=============
+
+The design's plan was reviewed before any design work by readers who had only the requirements and the plan, and a second time later. Each finding came with a failing case worked through the plan. Rows R1 to R10 come from the first review and rows S1 to S6 from the second. A serious finding gives a wrong result, loses work or stops progress, and a moderate one misses a target or costs performance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 16 KB translation of VA 0x4_0000 to PA 0x9_0000 is filled from a miss at VA 0x4_1000 and stored as page 0x91. A lookup at VA 0x4_3000 returns 0x91 instead of 0x93, because the low page bits were taken from the VA only for large pages.
+     - serious
+     - A fill stores its page with the bits below its size cleared, and every hit takes those bits from the VA.
+     - ``test=pages``
+   * - R2
+     - Page P misses and 16 other misses replace its miss-table entry. An invalidation of P then finds no entry, P misses again, and the old fill matches the new entry and is written after the sweep. Separately, 17 misses in one round trip evict every entry, so good fills are dropped and the pages keep missing.
+     - serious
+     - Entries are never replaced. Each counts its outstanding misses and keeps a poison, every fill lowers the count, and ``lookup_ready`` is low unless every lookup in flight can record its miss. The host link sends one fill per miss.
+     - message model (``make model``), ``test=races``, ``test=miss_table``
+   * - R3
+     - A read caches a read-only translation of P, and a later write needs write permission. The read-write fill finds no miss entry and is dropped, or lands in another way behind the read-only copy, which keeps winning.
+     - serious
+     - A cached translation is replaced only after it has been removed, and the host link upgrades by invalidating the page (see S3).
+     - ``test=upgrade``
+   * - R4
+     - With ``scan_en`` registered at the top and again in each bank, the top's flops leave shift one cycle before the banks' flops. A one-cycle capture then takes a shifted pattern in the banks and loses a bit at each chain joint.
+     - serious
+     - ``scan_en``, ``scan_in`` and ``scan_out`` are never registered. ``scan_en`` reaches every scan flop and clock-gate test enable through a buffer tree, and each bank chain ends on a lockup latch.
+     - Not covered yet. The scan load-capture-unload run (not yet built) is to cover it.
+   * - R5
+     - The SRAM's pins are on its west edge in R0. Mirroring the outer SRAM of each pair put way 3's pins on the bank's east boundary and turned way 2's pins away from its comparator channel.
+     - moderate
+     - Ways 0 and 2 are mirrored (MY) and ways 1 and 3 stay in R0, so each pair's pins face its channel.
+     - floorplan check
+   * - R6
+     - Lookups spread over the four banks leave each bank idle three cycles in four, yet a fixed sweep slot in every fourth cycle lowered ``lookup_ready`` for the whole pass and cut the rate to 0.75.
+     - moderate
+     - Sweep slots are forced only when a bank falls behind. The rule was replaced by the pace rule of S5.
+     - ``test=workload`` (``lookups_per_cycle`` during a pass)
+   * - R7
+     - About 24,000 cells, with about 3,460 scan flops and 60 comparators, take about 3,100 um2. With 5,618 um2 of SRAM a 160 by 100 um bank is 55% full before clock and hold buffers, above the 53% target.
+     - moderate
+     - The first outline is 166 by 104 um and the top 342 by 230 um. The outline is set again from the first synthesis's area.
+     - floorplan check (utilization of the placed bank)
+   * - R8
+     - The east edge has about 360 pins. The banks cover 208 of its 230 um on M1 to M5, so pins beside them cannot have their registers next to them, and the spine band alone is nearly full.
+     - moderate
+     - East pins use M4 within the spine band and M6 over the east banks. Their registers sit in the spine as near as the banks allow, and the register-file SRAMs sit back from the east edge.
+     - top placement run (east port paths)
+   * - R9
+     - ``rst_n`` is sampled low at edge R and the top's logic resets at R+2, but the readies were still high in between. An invalidation held valid was accepted at R+1 and then lost.
+     - moderate
+     - Every ready and acknowledge register is cleared by the first reset stage and stays low until the banks leave reset.
+     - ``test=reset``
+   * - R10
+     - A 2 GB translation is filled and dropped, so the next lookup misses again for as long as the region is in use.
+     - moderate
+     - A translation above 1 GB is cached as the 1 GB block that holds the missed address, with the page bits from bit 30 up taken from the VA. The guard checks it at its full size.
+     - ``test=pages`` (2 GB and 512 GB)
+   * - S1
+     - A pass may start only when no fill that passed the guard is in flight. With lookups and fills in alternating slots one fill is always in flight, so a queued invalidation never starts and is never completed.
+     - serious
+     - While a pass waits to start, ``fill_ready`` is held low. The pass starts once the fills in flight are written, and fills are released when the ranges are loaded.
+     - bank pipeline model (``make model``), ``test=inval_queue``
+   * - S2
+     - A miss goes to the host link and the block is reset. The page misses again, and the old fill matches the new entry and caches a translation that an invalidation queued before the reset should have removed. That invalidation is lost with the queue and never completes.
+     - serious
+     - After a reset the cache, queue and miss table are empty. The host link sends no fill for a miss seen before the reset and completes every outstanding invalidation itself.
+     - ``test=reset``
+   * - S3
+     - The translation agent may use all 32 ITags. Any ITag that the host link takes for an upgrade shows in a completion vector that the agent reads as its own.
+     - serious
+     - A new input ``inval_local`` is kept in a spare bit of the queue entry and reported on a new output ``cpl_local``. Local invalidations never set a bit of the ITag vector.
+     - ``test=upgrade``
+   * - S4
+     - An invalidation poisons the entry of a page that has misses outstanding. New misses to the page keep coming before the fills return, so the count never reaches zero, the poison never clears and every fill for the page is dropped.
+     - moderate
+     - Fills for one page and PASID return in miss order, which is a host-link rule. The entry records a poison count, its outstanding count at the poisoning, and the poison clears after that many fills.
+     - message model (``make model``), ``test=busy_page``
+   * - S5
+     - Under full load to one bank the forced slot came every five cycles, and 256 x 5 = 1,280 cycles is over the 1,100 bound. A stream in 4 KB steps sends 16 consecutive lookups to each bank, and the same rule stalled it.
+     - moderate
+     - The spine counts each bank's swept sets and forces a slot only when the bank is more than six sets behind a pace of one set every four cycles since its ranges were loaded. Fills count as busy cycles.
+     - ``test=workload`` (``invalidation_cycles``), ``test=stream``, bank pipeline model
+   * - S6
+     - A chain that ends on a bank's lockup latch drives ``scan_out`` from a latch that opens at 471.5 ps. With the 500 ps output budget and 30 ps of uncertainty the path needs 1,001.5 ps of the 943 ps cycle before any delay.
+     - moderate
+     - The top's own segment is last in each chain and ends on a rising-edge flop near the south pins. Each bank's lockup latch covers the crossing into the next segment. The order is ``scan_in[k]``, banks 2, 0, 1 and 3, top segment k, ``scan_out[k]``.
+     - floorplan check (chain order), top placement run (``scan_out`` paths)

@@ -1,0 +1,38 @@
+# Top level: sign-off configuration
+include = "signoff/atc_top.limits.toml"
+design = "designs/atc_top.json"
+patience = 4
+
+[files]
+synth = "build/atc_top/synth/atc_top.v"
+def = "build/atc_top/final/atc_top.def"
+gds = "build/atc_top/final/atc_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atc_top.shift.sdc"]
+
+[[macro]]
+name = "atc_bank"
+lef = "build/atc_bank/abstract/atc_bank.lef"
+gds = "build/atc_bank/final/atc_bank.gds"
+lib = { slow = "build/atc_bank/abstract/atc_bank_slow.lib", fast = "build/atc_bank/abstract/atc_bank_fast.lib", typical = "build/atc_bank/abstract/atc_bank_typical.lib" }
+report = "build/signoff/atc_bank/report.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after synthesis by the layout flow"
