@@ -14,8 +14,8 @@ define stamp
 $(shell mkdir -p $(BUILD)/stamps && { sha256sum $(sort $(2)) 2>/dev/null; echo '$(subst ','"'"',$(3))'; } | sha256sum > $(BUILD)/stamps/$(1).new && { cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) || mv $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); } && echo $(BUILD)/stamps/$(1))
 endef
 
-RTL_BANK := $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/common/*.sv))
-RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL_BANK := rtl/common/atc_clock_gate.sv rtl/common/atc_sram_256x128.sv $(sort $(wildcard rtl/bank/*.sv))
+RTL_TOP := rtl/common/atc_regfile_32x46.sv $(sort $(wildcard rtl/top/*.sv))
 RTL_ALL := $(RTL_BANK) $(RTL_TOP)
 
 .PHONY: all help

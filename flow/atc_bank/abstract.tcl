@@ -1,0 +1,32 @@
+# Bank abstract and timing view
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/stage.tcl
+source $flow_dir/atc_bank/settings.tcl
+
+# Load one corner
+# With several corners loaded, a view takes the slow corner's clock to output.
+set corner $::env(CORNER)
+read_kit $macro_lefs $macro_libs
+read_db $::env(PLACED)
+
+# Drop the driving cells from the constraints
+# The view would else count the clock port's driver into every arc.
+set in [open $::env(SDC)]
+set view_sdc $results/${design}_view.sdc
+set out [open $view_sdc w]
+foreach line [split [read $in] \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $out $line
+  }
+}
+close $in
+close $out
+read_timing $view_sdc
+set_routing_layers -signal $signal_layers_bank -clock $clock_layers
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $results/$design.lef
+}

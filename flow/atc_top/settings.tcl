@@ -1,0 +1,53 @@
+# Top settings
+
+set design atc_top
+set bank_master atc_bank
+set regfile_master fakeregfile_32x46
+set macro_lefs [list $::env(BANK_ABSTRACT)/atc_bank.lef $platform/lef/fakeregfile_32x46.lef]
+set macro_libs [list $::env(BANK_ABSTRACT)/atc_bank_$corner.lib $lib_dir/fakeregfile_32x46.lib]
+
+# Floorplan
+# Banks 0 and 1 sit north of the spine in R0, banks 2 and 3 south of it
+# mirrored about x, so that every bank's ports face the spine.
+set core_margin 0.54
+set edge_gap 4.32
+set bank_gap 10.0
+set spine_height 22.0
+set bank_orient {0 R0 1 R0 2 MX 3 MX}
+set bank_halo 1.08
+
+# Invalidation queue SRAMs
+# They stand at the spine's east end, set back from the edge so that the
+# band beside the east pins holds the port registers.
+set regfile_setback 24.0
+set regfile_gap 6.0
+set regfile_halo 1.08
+
+# Ports
+# West pins lie along the spine on M4. East pins fill the spine band on M4
+# first, results nearest its middle, and then run on M6 over the east banks.
+# Clock, reset, scan and register pins are on M7 at the middle of the south
+# edge, with clk in the middle.
+set west_ports {lookup_valid lookup_ready lookup_id* lookup_pasid* lookup_addr*}
+set east_ports {result_valid result_hit result_id* result_addr* result_pasid* result_page* result_perm*
+  cpl_valid cpl_ready cpl_local cpl_itag_vector* inval_valid inval_ready inval_local inval_itag* inval_s inval_addr* inval_pasid*
+  fill_valid fill_ready fill_s fill_perm* fill_addr* fill_pasid* fill_page*}
+set south_ports {reg_req reg_ack reg_write reg_addr* reg_wdata* scan_in* scan_en rst_n clk scan_out* reg_rdata*}
+set edge_pitch_m4 0.192
+set edge_pitch_m6 0.384
+set south_pitch 0.256
+
+# Taps
+set tap_distance 25
+
+# Power
+# The mesh on M8 and M9 joins each bank's M5 straps through via stacks, and
+# M6 and M7 carry no straps.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.88
+set mesh_width 1.6
+set mesh_pitch 10.8
+
+# Placement
+set place_density 0.55

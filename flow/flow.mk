@@ -1,0 +1,94 @@
+# Floorplan, power grid, scan and placement of both levels
+
+OPENROAD ?= openroad
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl
+
+# Bank
+BANK_NETLIST ?= $(BUILD)/atc_bank/synth/atc_bank.v
+BANK_FLOW_SDC ?= constraints/atc_bank.sdc
+BANK_PLACE := $(BUILD)/atc_bank/place
+BANK_ABSTRACT := $(BUILD)/atc_bank/abstract
+BANK_SETTINGS := $(FLOW_COMMON) flow/atc_bank/settings.tcl
+BANK_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_place
+BANK_ENV = RESULTS=$(BANK_PLACE) NETLIST=$(BANK_NETLIST) SDC=$(BANK_FLOW_SDC)
+
+# Run a stage of a level
+# $(call run_stage,ENV,SCRIPT,LOG) runs the script in the router and keeps its log.
+define run_stage
+@mkdir -p $(dir $(3))
+@echo "== $(2)"
+$(1) $(PNR) -exit $(2) 2>&1 | tee $(3)
+endef
+
+$(BANK_PLACE)/1_floorplan.odb: $(BANK_NETLIST) $(call stamp,bank_floorplan,$(BANK_NETLIST) $(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/floorplan.tcl)
+	$(call run_stage,$(BANK_ENV),flow/atc_bank/floorplan.tcl,$(BANK_PLACE)/1_floorplan.log)
+
+$(BANK_PLACE)/2_power.odb: $(BANK_PLACE)/1_floorplan.odb $(call stamp,bank_power,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/power.tcl)
+	$(call run_stage,$(BANK_ENV),flow/atc_bank/power.tcl,$(BANK_PLACE)/2_power.log)
+
+$(BANK_PLACE)/3_scan_swap.odb: $(BANK_PLACE)/2_power.odb $(call stamp,bank_scan_swap,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/scan_swap.tcl)
+	$(call run_stage,$(BANK_ENV),flow/atc_bank/scan_swap.tcl,$(BANK_PLACE)/3_scan_swap.log)
+
+$(BANK_PLACE)/4_global_place.odb: $(BANK_PLACE)/3_scan_swap.odb $(call stamp,bank_global_place,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/global_place.tcl)
+	$(call run_stage,$(BANK_ENV),flow/atc_bank/global_place.tcl,$(BANK_PLACE)/4_global_place.log)
+
+$(BANK_PLACE)/5_scan_stitch.odb: $(BANK_PLACE)/4_global_place.odb $(call stamp,bank_scan_stitch,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/scan_stitch.tcl)
+	$(call run_stage,$(BANK_ENV),flow/atc_bank/scan_stitch.tcl,$(BANK_PLACE)/5_scan_stitch.log)
+
+$(BANK_PLACE)/6_place.odb: $(BANK_PLACE)/5_scan_stitch.odb $(call stamp,bank_place,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/place.tcl)
+	$(call run_stage,$(BANK_ENV),flow/atc_bank/place.tcl,$(BANK_PLACE)/6_place.log)
+
+$(BANK_PLACE)/atc_bank.png: $(BANK_PLACE)/6_place.odb flow/picture.tcl
+	LEVEL=atc_bank DEF=$(BANK_PLACE)/atc_bank.def IMAGE=$@ $(PICTURE) flow/picture.tcl
+
+# Check the floorplan and scan
+# $(call check_floorplan,DEF)
+define check_floorplan
+@echo "== floorplan check of $(1)"
+LEVEL=atc_bank DEF=$(1) $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+endef
+
+.PHONY: place-bank ci-place-bank
+place-bank: $(BANK_PLACE)/6_place.odb $(BANK_PLACE)/atc_bank.png
+	$(call check_floorplan,$(BANK_PLACE)/atc_bank.def)
+
+# The check counts cells in the SRAM halos, which only legal places show, so
+# CI runs on to the detailed placement.
+ci-place-bank: $(BANK_PLACE)/6_place.odb
+	$(call check_floorplan,$(BANK_PLACE)/atc_bank.def)
+
+# Bank abstract and timing views
+# Each corner's view is written in a session of its own.
+BANK_VIEW_CORNERS := SS FF TT
+BANK_VIEWS := $(BANK_ABSTRACT)/atc_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_ABSTRACT)/atc_bank_$(corner).lib)
+
+$(BANK_ABSTRACT)/atc_bank_%.lib: $(BANK_PLACE)/6_place.odb $(BANK_FLOW_SDC) flow/atc_bank/abstract.tcl
+	$(call run_stage,RESULTS=$(BANK_ABSTRACT) PLACED=$(BANK_PLACE)/6_place.odb CORNER=$* SDC=$(BANK_FLOW_SDC),flow/atc_bank/abstract.tcl,$(BANK_ABSTRACT)/$*.log)
+
+$(BANK_ABSTRACT)/atc_bank.lef: $(BANK_ABSTRACT)/atc_bank_SS.lib
+
+# Top
+TOP_NETLIST ?= $(BUILD)/atc_top/synth/atc_top.v
+TOP_FLOW_SDC ?= constraints/atc_top.sdc
+TOP_PLACE := $(BUILD)/atc_top/place
+TOP_SETTINGS := $(FLOW_COMMON) flow/atc_top/settings.tcl
+TOP_ENV = RESULTS=$(TOP_PLACE) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT)
+
+$(TOP_PLACE)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_VIEWS) $(call stamp,top_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/floorplan.tcl)
+	$(call run_stage,$(TOP_ENV),flow/atc_top/floorplan.tcl,$(TOP_PLACE)/1_floorplan.log)
+
+$(TOP_PLACE)/2_power.odb: $(TOP_PLACE)/1_floorplan.odb $(call stamp,top_power,$(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/power.tcl)
+	$(call run_stage,$(TOP_ENV),flow/atc_top/power.tcl,$(TOP_PLACE)/2_power.log)
+
+$(TOP_PLACE)/3_place.odb: $(TOP_PLACE)/2_power.odb $(call stamp,top_place,$(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/place.tcl)
+	$(call run_stage,$(TOP_ENV),flow/atc_top/place.tcl,$(TOP_PLACE)/3_place.log)
+
+$(TOP_PLACE)/atc_top.png: $(TOP_PLACE)/3_place.odb flow/picture.tcl
+	LEVEL=atc_top BANK_ABSTRACT=$(BANK_ABSTRACT) DEF=$(TOP_PLACE)/atc_top.def IMAGE=$@ $(PICTURE) flow/picture.tcl
+
+.PHONY: place-top place
+place-top: $(TOP_PLACE)/3_place.odb $(TOP_PLACE)/atc_top.png
+
+place: place-bank place-top

@@ -1,0 +1,184 @@
+# Stage helpers
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set results $::env(RESULTS)
+file mkdir $results
+
+proc read_kit {macro_lefs macro_libs} {
+  global tech_lef cell_lefs corner
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  foreach lib [concat [corner_libraries $corner] $macro_libs] {
+    read_liberty $lib
+  }
+}
+
+# Read the constraints
+# A constraint whose objects match nothing stops the stage.
+proc read_timing {{sdc ""}} {
+  global platform dont_use
+  if {$sdc eq ""} {
+    set sdc $::env(SDC)
+  }
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set warnings [sta::redirect_string_end]
+  puts -nonewline $warnings
+  if {$failed} {
+    error $message
+  }
+  foreach line [split $warnings \n] {
+    if {[regexp {not found|does nothing|matches nothing} $line]} {
+      error "constraint matches nothing: $line"
+    }
+  }
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+}
+
+proc open_stage {name} {
+  global results
+  read_db $results/$name.odb
+  read_timing
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+  puts "stage $name saved in $results"
+}
+
+proc um {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc master_area {master} {
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-9) * $step}
+}
+
+# Check the constraints cover every endpoint
+proc check_endpoints {} {
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints -verbose
+  set report [sta::redirect_string_end]
+  puts -nonewline $report
+  if {[string match "*unconstrained*" $report]} {
+    error "unconstrained endpoints"
+  }
+}
+
+# Check the macros are legal
+# Each lies in the core on the placement grid, is fixed and overlaps no other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      error "macro $name is off the site grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "[expr {[llength $boxes] / 2}] macros are legal"
+}
+
+# Check every supply pin is on its net
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
+  puts "every supply pin is connected"
+}
+
+# Report area, timing and the worst paths
+proc report_placement {file} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set macro_area 0.0
+  set cell_area 0.0
+  set cells 0
+  set taps 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [master_area $master]}]
+    } else {
+      set cell_area [expr {$cell_area + [master_area $master]}]
+      if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        incr taps
+      } else {
+        incr cells
+      }
+    }
+  }
+  set die [$block getDieArea]
+  set out [open $file w]
+  puts $out [format "die %.3f x %.3f um, core %.3f x %.3f um" \
+    [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+  puts $out [format "cells %d, taps and endcaps %d, cell area %.1f um2, macro area %.1f um2" \
+    $cells $taps $cell_area $macro_area]
+  puts $out [format "utilization %.1f%% (macros, cells and taps over the core)" \
+    [expr {100 * ($macro_area + $cell_area) / $core_area}]]
+  close $out
+  sta::redirect_file_append_begin $file
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay max -group_path_count 10 -unique_paths_to_endpoint -format summary
+  report_checks -path_delay max -fields {fanout cap slew} -digits 1
+  sta::report_line "register to register"
+  report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 10 -unique_paths_to_endpoint -format summary
+  sta::redirect_file_end
+  set in [open $file]
+  puts [read $in]
+  close $in
+}
