@@ -55,6 +55,7 @@ module atc_bank #(
   logic              lookup;
   logic              fill_small;
   logic              fill_large;
+  logic              fill_small_q;
   logic [1:0]        victim;
   logic [3:0]        set_valid_q;
 
@@ -147,19 +148,21 @@ module atc_bank #(
     .hit_way         (small_way_q),
     .sweep_clear     (sweep_clear),
     .sweep_clear_set (sweep_clear_set),
+    .fill_q          (fill_small_q),
     .victim          (victim),
     .set_valid_q     (set_valid_q)
   );
 
   // SRAM ways
-  // A request takes the SRAMs, and the sweep reads them in every other cycle of a pass.
-  // A fill enables all four ways so that only the write enable waits for the victim choice.
-  assign sram_address = req_valid_q ? req_vpn_q[13:6] : sweep_set;
+  // A small fill writes its victim way one cycle after it is loaded, from the set state
+  // registered in between. The input register holds the fill's fields through that cycle,
+  // because the top sends the bank nothing in the cycle after a fill.
+  assign sram_address = (req_valid_q || fill_small_q) ? req_vpn_q[13:6] : sweep_set;
   assign write_word = {14'd0, fill_perm_q, fill_ppn_q, req_pasid_q, fill_size_q[2:0], req_vpn_q};
 
   for (genvar w = 0; w < 4; w++) begin : g_way
-    assign sram_write[w] = fill_small && victim == 2'(w);
-    assign sram_enable[w] = req_valid_q || sweep_read;
+    assign sram_write[w] = fill_small_q && victim == 2'(w);
+    assign sram_enable[w] = lookup || sweep_read || sram_write[w];
 
     atc_sram_256x128 u_sram (
       .clk        (clk),
@@ -239,6 +242,7 @@ module atc_bank #(
     .pasid          (sweep_pasid_q),
     .start          (sweep_start_q),
     .busy           (req_valid_q),
+    .fill           (req_valid_q && req_fill_q),
     .set_valid_q    (set_valid_q),
     .way_base       (way_base),
     .way_size       (way_size),

@@ -15,65 +15,25 @@ module atc_bank_state (
   input  logic [3:0] sweep_clear,
   input  logic [7:0] sweep_clear_set,
 
+  output logic       fill_q,
   output logic [1:0] victim,
   output logic [3:0] set_valid_q
 );
 
   logic [255:0][3:0] valid_q;
   logic [255:0][2:0] lru_q;
-  logic [3:0]        read_valid;
-  logic [2:0]        read_lru;
-  logic              forward;
-  logic [3:0]        set_valid;
-  logic [2:0]        set_lru;
-  logic              fill_q;
+  logic [2:0]        set_lru_q;
   logic [7:0]        fill_set_q;
-  logic [1:0]        fill_way_q;
 
-  // Read the addressed set
-  assign read_valid = valid_q[set];
-  assign read_lru = lru_q[set];
-
-  // Add the previous fill, which reaches the flops one cycle after its SRAM write
-  assign forward = fill_q && fill_set_q == set;
-
-  always_comb begin
-    set_valid = read_valid;
-    set_lru = read_lru;
-    if (forward) begin
-      set_valid[fill_way_q] = 1'b1;
-      set_lru[0] = ~fill_way_q[1];
-      if (fill_way_q[1]) begin
-        set_lru[2] = ~fill_way_q[0];
-      end else begin
-        set_lru[1] = ~fill_way_q[0];
-      end
-    end
-  end
-
+  // Register the addressed set
+  // A fill's own update lands at the edge of its SRAM write, and the top sends the bank
+  // nothing in the cycle after a fill, so every read already sees earlier fills.
   always_ff @(posedge clk) begin
-    set_valid_q <= set_valid;
+    set_valid_q <= valid_q[set];
+    set_lru_q <= lru_q[set];
   end
 
-  // Pick the lowest free way, else the pseudo-LRU way
-  always_comb begin
-    if (!set_valid[0]) begin
-      victim = 2'd0;
-    end else if (!set_valid[1]) begin
-      victim = 2'd1;
-    end else if (!set_valid[2]) begin
-      victim = 2'd2;
-    end else if (!set_valid[3]) begin
-      victim = 2'd3;
-    end else if (set_lru[0]) begin
-      victim = {1'b1, set_lru[2]};
-    end else begin
-      victim = {1'b0, set_lru[1]};
-    end
-  end
-
-  // Hold the fill for one cycle
-  // This keeps the victim choice off the 1,792 state flops and their next-state logic.
+  // Hold the fill while its victim is chosen
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_q <= 1'b0;
@@ -84,7 +44,23 @@ module atc_bank_state (
 
   always_ff @(posedge clk) begin
     fill_set_q <= set;
-    fill_way_q <= victim;
+  end
+
+  // Pick the lowest free way, else the pseudo-LRU way
+  always_comb begin
+    if (!set_valid_q[0]) begin
+      victim = 2'd0;
+    end else if (!set_valid_q[1]) begin
+      victim = 2'd1;
+    end else if (!set_valid_q[2]) begin
+      victim = 2'd2;
+    end else if (!set_valid_q[3]) begin
+      victim = 2'd3;
+    end else if (set_lru_q[0]) begin
+      victim = {1'b1, set_lru_q[2]};
+    end else begin
+      victim = {1'b0, set_lru_q[1]};
+    end
   end
 
   // Update valid bits
@@ -96,7 +72,7 @@ module atc_bank_state (
           valid_q[s][w] <= 1'b0;
         end else if (sweep_clear[w] && sweep_clear_set == 8'(s)) begin
           valid_q[s][w] <= 1'b0;
-        end else if (fill_q && fill_set_q == 8'(s) && fill_way_q == 2'(w)) begin
+        end else if (fill_q && fill_set_q == 8'(s) && victim == 2'(w)) begin
           valid_q[s][w] <= 1'b1;
         end
       end
@@ -110,11 +86,11 @@ module atc_bank_state (
       if (reset) begin
         lru_q[s] <= 3'b000;
       end else if (fill_q && fill_set_q == 8'(s)) begin
-        lru_q[s][0] <= ~fill_way_q[1];
-        if (fill_way_q[1]) begin
-          lru_q[s][2] <= ~fill_way_q[0];
+        lru_q[s][0] <= ~victim[1];
+        if (victim[1]) begin
+          lru_q[s][2] <= ~victim[0];
         end else begin
-          lru_q[s][1] <= ~fill_way_q[0];
+          lru_q[s][1] <= ~victim[0];
         end
       end else if (hit && hit_set == 8'(s)) begin
         lru_q[s][0] <= ~hit_way[1];

@@ -12,6 +12,7 @@ module atc_bank_sweep (
   input  logic [19:0]      pasid,
   input  logic             start,
   input  logic             busy,
+  input  logic             fill,
 
   input  logic [3:0]       set_valid_q,
   input  logic [3:0][44:0] way_base,
@@ -34,6 +35,7 @@ module atc_bank_sweep (
   logic [3:0]       range_clk;
   logic [3:0]       range_loaded_q;
 
+  logic             fill_q;
   logic             pass_q;
   logic [7:0]       set_q;
   logic             read_q;
@@ -88,8 +90,17 @@ module atc_bank_sweep (
     end
   end
 
-  // Read one set in each cycle without a request
-  assign read = pass_q && !busy;
+  // Read one set in each cycle without a request, except the cycle after a fill
+  // That cycle's edge carries the fill's SRAM write.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_q <= 1'b0;
+    end else begin
+      fill_q <= fill;
+    end
+  end
+
+  assign read = pass_q && !busy && !fill_q;
   assign read_set = set_q;
 
   always_ff @(posedge clk) begin

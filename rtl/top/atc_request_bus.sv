@@ -40,9 +40,10 @@ module atc_request_bus (
   logic       fill_clk;
   logic [1:0] bank;
 
-  // Drop lookup_ready for one cycle per written fill and per forced sweep slot
+  // Drop lookup_ready for two cycles per written fill and one per forced sweep slot
+  // The second cycle leaves the bus empty after the fill, while the bank writes its SRAM.
   always_ff @(posedge clk) begin
-    lookup_ready <= rst_stage1_n & rst_stage2_n & ~table_full & ~fill_write & ~sweep_force;
+    lookup_ready <= rst_stage1_n & rst_stage2_n & ~table_full & ~fill_write & ~slot_wait_q & ~sweep_force;
   end
 
   // Hold the fill back two cycles, so the west input register is empty when it takes the bus

@@ -5,6 +5,7 @@ module atc_sweep_pacer (
   input  logic       rst_n,
 
   input  logic [3:0] req_valid,
+  input  logic       req_fill,
   input  logic       sweep_start,
   input  logic       ranges_loaded,
   input  logic       pass_active,
@@ -16,6 +17,8 @@ module atc_sweep_pacer (
   localparam logic [9:0] SETS_BEHIND = 10'd6;
 
   logic [3:0]       bank_busy_q;
+  logic [3:0]       bank_fill_q;
+  logic [3:0]       bank_written_q;
   logic             start_seen_q;
   logic             sweeping_q;
   logic             pacing_q;
@@ -24,13 +27,17 @@ module atc_sweep_pacer (
   logic [3:0]       behind;
   logic [1:0]       cooldown_q;
 
-  // Mirror each bank's input register and its capture of sweep_start
+  // Mirror each bank's input register, its fill of the cycle before and its capture of sweep_start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_busy_q <= 4'b0000;
+      bank_fill_q <= 4'b0000;
+      bank_written_q <= 4'b0000;
       start_seen_q <= 1'b0;
     end else begin
       bank_busy_q <= req_valid;
+      bank_fill_q <= req_valid & {4{req_fill}};
+      bank_written_q <= bank_fill_q;
       start_seen_q <= sweep_start;
     end
   end
@@ -54,12 +61,12 @@ module atc_sweep_pacer (
     end
   end
 
-  // Count each bank's set reads: one in every cycle its input register is empty
+  // Count each bank's set reads: one in every cycle its input register is empty and held no fill
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     always_ff @(posedge clk) begin
       if (!sweeping_q) begin
         swept_q[bank] <= 9'd0;
-      end else if (!bank_busy_q[bank] && !swept_q[bank][8]) begin
+      end else if (!bank_busy_q[bank] && !bank_written_q[bank] && !swept_q[bank][8]) begin
         swept_q[bank] <= swept_q[bank] + 9'd1;
       end
     end

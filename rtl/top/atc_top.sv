@@ -418,6 +418,7 @@ module atc_top (
     .clk           (clk),
     .rst_n         (rst_stage2_n),
     .req_valid     (req_valid),
+    .req_fill      (req_fill),
     .sweep_start   (sweep_start),
     .ranges_loaded (ranges_loaded),
     .pass_active   (pass_active),
