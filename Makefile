@@ -29,6 +29,7 @@ help:
 	@echo "make signoff      every level from a clean build to GDS and sign-off"
 
 include tools/tools.mk
+-include tools/sim.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk

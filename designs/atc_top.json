@@ -8,20 +8,65 @@
     "rtl/top/*.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "atc_tb",
-    "files": ["model/atc_reference.sv", "tb/atc_bench_pkg.sv", "tb/atc_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/atc_reference.sv",
+      "tb/atc_bench_pkg.sv",
+      "tb/atc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=races",
+      "+test=queue",
+      "+test=misstable",
+      "+test=registers",
+      "+test=pages",
+      "+test=upgrade",
+      "+test=stream",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/atc_reference.sv",
-  "macros": ["atc_bank", "fakeram_256x128", "fakeregfile_32x46"],
+  "macros": [
+    "atc_bank",
+    "fakeram_256x128",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/atc_top.func.sdc", "constraints/atc_top.shift.sdc"]},
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/atc_top.func.sdc",
+      "constraints/atc_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -10,9 +10,9 @@ Clock and reset
 
 ``rst_n`` is active low and synchronous to ``clk``. It is registered twice at the top and once more in each bank, so the banks leave reset one cycle after the top's own logic.
 
-Let edge R be the first edge at which ``rst_n`` is sampled low. From edge R+1 until reset ends, every output except ``scan_out`` is low, so no transfer is accepted and no result or completion is presented. Transfers taken at edge R or earlier are complete at the port, and everything that they started is discarded, together with the cache contents, the invalidation queue, the miss table and the counters. A reset of one cycle is enough.
+Let edge R be the first edge at which ``rst_n`` is sampled low. From edge R+1 until the readies rise again after the reset, every output except ``scan_out`` is low as sampled, so no transfer is accepted and no result or completion is presented. Transfers taken at edge R or earlier are complete at the port, and everything that they started is discarded, together with the cache contents, the invalidation queue, the miss table and the counters. No result, completion or register answer for work accepted before the reset is presented after it. A reset of one cycle is enough.
 
-Let edge X be the first edge at which ``rst_n`` is sampled high again. ``lookup_ready``, ``inval_ready`` and ``fill_ready`` are high from edge X+4 at the latest, and a transfer is accepted in the first cycle in which its ready is high. The register port answers requests that are first sampled at X+4 or later. A register request that is pending when reset starts is dropped and must be issued again.
+Let edge X be the first edge at which ``rst_n`` is sampled high again. ``lookup_ready``, ``inval_ready`` and ``fill_ready`` are high from edge X+4 at the latest, and a transfer is accepted in the first cycle in which its ready is high. The register port answers requests that are first sampled at X+4 or later. A register request that is pending when reset starts is dropped. A request that is still held high when reset ends is taken as a new one, and is answered no earlier than X+4.
 
 After a reset the host link must send no fill for a miss that it saw before the reset, and must itself complete every invalidation whose completion it had not received. The cache is empty, so no stale translation can leave after the reset.
 
@@ -227,7 +227,7 @@ Lookups
 
 A lookup is accepted at edge E0 when ``lookup_valid`` and ``lookup_ready`` are both high. Its result is presented with ``result_valid`` high in the cycle after edge E7, so the host link captures it at edge E8, eight cycles after acceptance. Results leave in the order in which the lookups were accepted, one per accepted lookup. ``result_id``, ``result_addr`` and ``result_pasid`` return the lookup's fields.
 
-A lookup hits an entry when the PASIDs are equal, the entry is valid, and the lookup's VA lies inside the entry's range. On a hit, ``result_page`` holds the entry's physical page with every bit below the entry's size taken from the VA. When entries of more than one size hit, the smaller one is returned. When several entries of one size hit, they hold the same translation (see the host link's rules), and the design returns the one in the lowest way or index.
+A lookup hits an entry when the PASIDs are equal, the entry is valid, and the lookup's VA lies inside the entry's range. On a hit, ``result_page`` holds the entry's physical page with every bit below the entry's size taken from the VA. When a way of the set and a large-page entry both hit, the way is returned, because its page is smaller. When several ways of the set hit, or several large-page entries, they hold the same translation as long as the host link keeps its rules, and the lowest way or index is returned. A lookup that hits two different translations of one set, which only a host link that breaks the replacement rule can cause, returns one of them. While ``result_valid`` is low, every other result output is zero.
 
 ``lookup_ready`` comes from a register and never depends on ``lookup_valid``. It is low:
 
@@ -272,7 +272,7 @@ When no pass is running and no completion is waiting, and the queue is not empty
 3. Every bank reads each of its 256 sets once, in cycles in which it has no lookup or fill, and removes each entry that overlaps a range with its PASID. It also removes overlapping entries of its large-page array. Then it reports done.
 4. When all four banks are done, the front end waits eight more cycles, so that no lookup that read a removed entry can leave after the completion, and raises ``cpl_valid``. ``fill_ready`` is released when the ranges are loaded.
 
-``cpl_itag_vector`` has bit i set for each invalidation in the pass whose ITag is i and whose ``inval_local`` is low. ``cpl_local`` is high if the pass held an invalidation with ``inval_local`` set. ``cpl_valid`` stays high, with its fields held, until ``cpl_ready`` is high at an edge. The next pass starts only after that.
+``cpl_itag_vector`` has bit i set for each invalidation in the pass whose ITag is i and whose ``inval_local`` is low. ``cpl_local`` is high if the pass held an invalidation with ``inval_local`` set. ``cpl_valid`` stays high, with its fields held, until ``cpl_ready`` is high at an edge. The next pass starts only after that. While ``cpl_valid`` is low, ``cpl_itag_vector`` and ``cpl_local`` are zero when no pass is running, and otherwise hold part or all of the running pass's ITags.
 
 From the edge at which ``cpl_valid`` is first presented, no result hits a translation that overlaps, with the same PASID, an invalidation of that pass, unless the translation came from a fill whose miss was recorded after the invalidation was accepted.
 

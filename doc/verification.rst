@@ -1,0 +1,139 @@
+Verification
+============
+
+The testbench (``atc_tb``) drives ``atc_top`` through its ports alone, with the four banks in place, and checks every result, completion, ready and register read against a transaction-level reference model. It is written from the Interface specification and does not look inside the design.
+
+Testbench
+---------
+
+The bench has three parts:
+
+* ``model/atc_reference.sv`` holds the reference model. It keeps the translations that may be cached, the miss table with its counts, poison levels and poison counts, the invalidation queue, the passes that completions report, and the counters. It does not model banks, sets or ways.
+* ``tb/atc_bench_pkg.sv`` holds the random number generator, the page table that the host link answers from, and the size encodings.
+* ``tb/atc_tb.sv`` holds the clock, reset, drivers, monitors and host link, and ``tb/atc_tests.svh`` holds the test sequences.
+
+Every input is driven at the falling edge of ``clk`` and every output is sampled there, so that a transfer at a rising edge is known exactly. The host link answers each miss with one fill after a random delay, in miss order for each page and PASID. ``scan_en`` and ``scan_in`` are held at zero. The bench uses its own random number generator, seeded by ``+seed``, so that a run repeats in any simulator.
+
+Wherever the Interface specification leaves an outcome open, the model accepts every allowed outcome and then follows each of them. These cases are:
+
+* an invalidation accepted one or two edges before a miss leaves, or one or two edges after a fill is accepted;
+* a lookup that reads an entry before a sweep or a flush removes it;
+* a fill in flight during a flush;
+* a lookup to a set that may have overflowed its four ways, or a bank whose eight large entries may have overflowed;
+* a counter that counts its event a few cycles before or after the port shows it.
+
+A hit must give the page and permissions of a translation that may still be cached, and never one that a presented completion, a flush or a reset has removed. A miss is an error only where the translation is certainly cached, which means that its fill was written and its slot has passed, no flush, reset or overlapping invalidation has followed, and its set or large-page array cannot have overflowed.
+
+Checks in every cycle
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Check
+   * - every output but ``scan_out``
+     - low as sampled from edge R+1 until reset ends
+   * - ``lookup_ready``, ``inval_ready``, ``fill_ready``
+     - high as sampled at edge X+4, unless a transfer was already taken
+   * - ``result_*``
+     - one result for each accepted lookup, eight edges after acceptance, in order, with the lookup's ID, address and PASID
+   * - ``result_page``, ``result_perm``
+     - zero on a miss
+   * - ``lookup_ready``
+     - low when the miss table has had fewer than 10 free entries for two cycles
+   * - ``fill_ready``
+     - low in the cycle after each accepted fill
+   * - ``inval_ready``
+     - high while at most 31 invalidations can be queued, and no acceptance into a full queue
+   * - ``cpl_*``
+     - the vector and local bit of the next one to four queued invalidations, held until ``cpl_ready``, no sooner than 264 cycles after the pass's last invalidation, and a full pass of four when four were queued
+   * - ``reg_ack``, ``reg_rdata``
+     - four-phase protocol, ``reg_rdata`` zero outside a read acknowledge and steady during it, every read checked against the model
+
+Runs
+----
+
+Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its progress, the ``FIGURE latency_cycles`` line, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it does
+     - Rules and review cases
+   * - ``test=workload``
+     - Warms 82 translations over all banks, then offers a lookup hit in every cycle for 10,000 cycles while passes run on ranges that the lookups never touch, with completions under random backpressure and register reads. It then loads bank 0 alone with hits and times two invalidations taken into an idle front end.
+     - Lookups, Invalidations and completions, R6
+   * - ``test=reset``
+     - Resets three times in mid-traffic (three cycles with valid held on every port, one cycle, and twenty cycles with a flush request pending), then takes a lookup, invalidation, fill and register read in the first cycle that each port allows, and reads every register.
+     - Clock and reset, R9
+   * - ``test=races``
+     - Runs the sequence miss, 16 other misses, invalidation, second miss, old fill and new fill. Places an invalidation from four edges before to one edge after a miss leaves, and from two edges before to four edges after a fill is accepted. Races lookups against a fill and against the sweep of their own page.
+     - Where requests meet, R2
+   * - ``test=queue``
+     - Holds a completion, fills the queue to 32, checks ``inval_ready`` and ``STATUS``, then releases completions under backpressure. The ranges cover every size encoding, the whole space and other PASIDs, and every cached translation is looked up afterwards.
+     - Invalidations and completions, Size encoding
+   * - ``test=misstable``
+     - Sends 48 lookups to 40 pages with the host link silent, checks that lookups stall and that no fill is lost, and counts the fill slots of written, failed, unmatched and poisoned fills.
+     - Fills and the miss table, R2
+   * - ``test=registers``
+     - Reads every register and unmapped address, clears each counter by writing, writes read-only and unmapped addresses, flushes with lookups and fills in flight, and reads ``STATUS`` with a pass, a completion and misses outstanding.
+     - Register port
+   * - ``test=pages``
+     - Hits every 4 KB page of 8 KB to 2 MB entries and a spread of pages of 4 MB to 1 GB entries, three 1 GB blocks of 2 GB and 512 GB translations, and checks the guard at the full size. Also checks the smaller entry over a larger one, duplicate ways, five translations in one set and eight large entries in one bank.
+     - Lookups, Size encoding, R1, R10
+   * - ``test=upgrade``
+     - Upgrades a read-only page through a local invalidation, and keeps missing on one page across an invalidation until fills after it return.
+     - Rules for the host link, R3, R2
+   * - ``test=stream``
+     - Streams 3,072 lookups in 4 KB steps, 16 in a row to each bank, during passes, with ``lookup_ready`` required high throughout.
+     - Invalidations and completions, R6
+   * - ``test=random,seed=N``
+     - Mixes lookups, fills, invalidations with page-table changes, completion backpressure and register accesses for 4,000 cycles. Seed 1 is lookup-heavy, seed 2 invalidation-heavy and seed 3 register-heavy.
+     - all of the above
+
+Figures
+-------
+
+The workload run prints the figures that the top's limits judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Bound
+   * - ``lookups_per_cycle``
+     - lookups accepted in the 10,000 cycles, divided by 10,000
+     - at least 1.0
+   * - ``latency_cycles``
+     - the largest count of edges from acceptance to the capture of the result, over all lookups of the run
+     - at most 9
+   * - ``invalidation_cycles``
+     - the larger of the two times from accepting an invalidation into an idle front end to the first cycle of its completion, with every lookup sent to bank 0
+     - at most 1,100
+
+Running
+-------
+
+From the project root:
+
+* ``make bench`` builds the bench under ``build/bench`` and runs every entry of ``BENCH_RUNS``. It prints each run's verdict and figures and a line ``N passed, N failed``, and fails if any run fails.
+* ``make bench-one TEST=races`` runs one entry, with its progress on the terminal. The log of each run is kept in ``build/bench``.
+* ``make bench-sim`` runs the same entries in the four-state simulator (see ``tools/``).
+
+The runs take about 4 s together in Verilator. Each run stops with ``BENCH FAIL`` after 20 errors or 100,000 cycles.
+
+Not covered
+-----------
+
+The following are not checked:
+
+* A sweep clear and a fill set on one valid bit in one cycle. The bench cannot place a fill on the way that a sweep clears, so the rule that the clear wins is not exercised.
+* The choice of way inside a set. Only the count of translations that stay in a full set is checked, and which of two duplicate ways answers cannot be seen at the ports.
+* Counter wrap at 32 bits, and the exact cycle at which a counter write beats an event.
+* ``STATUS`` bits outside its named fields, and ``CONTROL`` bits other than ``FLUSH``.
+* Result and completion fields in cycles without ``result_valid`` or ``cpl_valid``, which the specification leaves open.
+* Scan, which is covered by the gate-level scan run.

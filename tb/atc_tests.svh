@@ -1,0 +1,1078 @@
+// Test sequences of the address translation cache testbench
+
+  localparam perm_t PERM_R = 6'b000001;
+  localparam perm_t PERM_RW = 6'b000011;
+  localparam perm_t PERM_NONE = 6'b101000;
+
+  bit [31:0] register_value;
+
+  function automatic perm_t random_perm();
+    perm_t p;
+    p = 6'(rng.next());
+    if (p[1:0] == 2'b00) p[0] = 1'b1;
+    return p;
+  endfunction
+
+  function automatic ppn_t random_pa(int log2);
+    return clear_page_below(40'(rng.next()), log2);
+  endfunction
+
+  task automatic expect_register(bit [11:0] addr, bit [31:0] value, string what);
+    bit [31:0] v;
+    reg_read(addr, v);
+    if (v != value) fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, v, value));
+  endtask
+
+  task automatic clear_counters();
+    for (int a = 12'h010; a <= 12'h030; a += 4) reg_write_word(12'(a), 32'(rng.next()));
+  endtask
+
+  // Top up the lookup queue so that one lookup is offered every cycle
+  task automatic feed_lookups(ref va_t pages[$], input pasid_t pasid, input int count);
+    int sent;
+    sent = 0;
+    while (sent < count) begin
+      while (lookup_queue.size() < 3 && sent < count) begin
+        va_t a;
+        a = pages[rng.below(pages.size())];
+        a[11:0] = 12'(rng.next());
+        void'(push_lookup(a, pasid));
+        sent++;
+      end
+      @(tick);
+    end
+  endtask
+
+  function automatic void start_read(bit [11:0] addr);
+    if (reg_busy) return;
+    reg_op_write = 0;
+    reg_op_addr = addr;
+    reg_op_data = 0;
+    reg_op_at = 0;
+    reg_op_hold = rng.below(3);
+    reg_dropped = 0;
+    reg_busy = 1;
+  endfunction
+
+  // Invalidation of a range that the workload's lookups never reach
+  function automatic int push_far_inval();
+    va_t far;
+    int sizes[6] = '{12, 13, 16, 21, 30, 40};
+    int log2;
+    far = {5'h1f, 52'(rng.next())};
+    log2 = sizes[rng.below(6)];
+    if (rng.chance(25)) return push_inval(far, rng.chance(20) ? 57 : log2, PASID_B, rng.chance(20));
+    return push_inval(far, log2, PASID_A, rng.chance(10));
+  endfunction
+
+  // Sustained hits over every bank during passes, then one bank under load
+
+  task automatic test_workload();
+    va_t region;
+    va_t large_region;
+    va_t pages[$];
+    va_t bank_pages[$];
+    longint start_count;
+    longint start_edge;
+    real rate;
+    longint worst;
+    longint low_before;
+    int seq;
+
+    region = 57'h00_0120_0040_0000;
+    large_region = 57'h00_0120_8000_0000;
+    host_delay_min = 6;
+    host_delay_max = 16;
+
+    note("warming 64 translations of 64 KB, two of 2 MB and 16 of 4 KB");
+    for (int k = 0; k < 64; k++) begin
+      va_t a;
+      a = region + 57'(k) * 57'h1_0000;
+      void'(pt.add(PASID_A, a, 16, random_pa(16), random_perm()));
+      for (int p = 0; p < 16; p++) pages.push_back(a + 57'(p) * 57'h1000);
+      void'(push_lookup(a + 57'(rng.below(16)) * 57'h1000, PASID_A));
+    end
+    for (int t = 0; t < 2; t++) begin
+      va_t a;
+      a = large_region + 57'(t) * 57'h20_0000;
+      void'(pt.add(PASID_A, a, 21, random_pa(21), random_perm()));
+      for (int b = 0; b < 4; b++) void'(push_lookup(in_bank(a + 57'(rng.below(512)) * 57'h1000, b), PASID_A));
+      for (int p = 0; p < 512; p += 7) pages.push_back(a + 57'(p) * 57'h1000);
+    end
+    for (int t = 0; t < 16; t++) begin
+      va_t a;
+      a = {5'h02, 40'(rng.next()), 12'h000};
+      pages.push_back(a);
+      void'(push_lookup(a, PASID_A));
+    end
+    drain();
+    clear_counters();
+
+    note("starting invalidation passes on ranges that the lookups do not touch");
+    cpl_mode = 1;
+    cpl_percent = 60;
+    for (int i = 0; i < 3; i++) void'(push_far_inval());
+    while (model.outstanding.size() == 0) @(tick);
+
+    note("measuring 10000 cycles of spread hits");
+    feed_lookups(pages, PASID_A, 3);
+    expect_lookup_ready = 1;
+    start_count = accepted_lookups;
+    start_edge = now;
+    for (int c = 0; c < 10000; c++) begin
+      while (lookup_queue.size() < 3) begin
+        va_t a;
+        a = pages[rng.below(pages.size())];
+        a[11:0] = 12'(rng.next());
+        void'(push_lookup(a, PASID_A));
+      end
+      if (model.outstanding.size() + inval_queue.size() < 3 && rng.chance(20)) void'(push_far_inval());
+      if (c % 700 == 350) start_read(12'(4 * rng.range(0, 12)));
+      if (c % 2500 == 0) note($sformatf("%0d cycles measured, %0d completions", c, completions));
+      @(tick);
+    end
+    rate = real'(accepted_lookups - start_count) / 10000.0;
+    expect_lookup_ready = 0;
+    note($sformatf("%0d lookups accepted in 10000 cycles from when %0d", accepted_lookups - start_count, start_edge + 1));
+    $display("FIGURE lookups_per_cycle %.4f", rate);
+    if (rate < 1.0) fail($sformatf("lookup rate %.4f under spread hits", rate));
+
+    note("invalidation under full lookup load to bank 0");
+    foreach (pages[i]) if (bank_of(pages[i]) == 0) bank_pages.push_back(pages[i]);
+    cpl_mode = 0;
+    worst = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      while (model.outstanding.size() > 0 || inval_queue.size() > 0 || cpl_seen) begin
+        while (lookup_queue.size() < 3) void'(push_lookup(bank_pages[rng.below(bank_pages.size())], PASID_A));
+        @(tick);
+      end
+      for (int c = 0; c < 40; c++) begin
+        while (lookup_queue.size() < 3) void'(push_lookup(bank_pages[rng.below(bank_pages.size())], PASID_A));
+        @(tick);
+      end
+      seq = push_far_inval();
+      low_before = lookup_ready_low;
+      while (!inval_done.exists(seq)) begin
+        while (lookup_queue.size() < 3) begin
+          va_t a;
+          a = bank_pages[rng.below(bank_pages.size())];
+          a[11:0] = 12'(rng.next());
+          void'(push_lookup(a, PASID_A));
+        end
+        if (inval_accept.exists(seq) && now - inval_accept[seq] > 3000) begin
+          fail("no completion under one-bank load");
+          break;
+        end
+        @(tick);
+      end
+      if (inval_done.exists(seq)) begin
+        note($sformatf("completion %0d cycles after the invalidation, lookup_ready low in %0d cycles",
+                       inval_done[seq] - inval_accept[seq], lookup_ready_low - low_before));
+        if (inval_done[seq] - inval_accept[seq] > worst) worst = inval_done[seq] - inval_accept[seq];
+      end
+    end
+    $display("FIGURE invalidation_cycles %0d", worst);
+    if (worst > 1100) fail($sformatf("completion took %0d cycles under one-bank load", worst));
+    read_all_registers();
+  endtask
+
+  // Reset in mid-traffic, with a transfer in the first cycle after each reset
+
+  task automatic after_reset_accesses(string what);
+    int lseq;
+    int iseq;
+    int fseq;
+    bit [31:0] v;
+    longint x;
+    lseq = push_lookup(57'h00_0000_4000_3000, PASID_A);
+    iseq = push_inval(57'h00_0000_4000_3000, 12, PASID_A);
+    fseq = push_fill(57'h00_0777_0000_0000, PASID_C, 40'h12345, 12, PERM_RW);
+    while (release_edge == NEVER) @(tick);
+    x = release_edge;
+    reg_access(0, REG_ID, 0, v, x + 4);
+    if (v != ID_VALUE) fail($sformatf("%s: ID read at X+4 gave %08h", what, v));
+    if (reg_start != x + 4) fail($sformatf("%s: register request sampled at %0d, not X+4", what, reg_start));
+    wait_lookup(lseq);
+    wait_fill(fseq);
+    while (!inval_accept.exists(iseq)) @(tick);
+    if (lookup_log[lseq].accept > x + 4 || inval_accept[iseq] > x + 4 || fill_accept[fseq] > x + 4)
+      fail($sformatf("%s: first transfers at %0d %0d %0d, X is %0d", what, lookup_log[lseq].accept,
+                     inval_accept[iseq], fill_accept[fseq], x));
+    if (lookup_log[lseq].hit) fail($sformatf("%s: lookup after reset hit", what));
+    wait_inval_done(iseq);
+  endtask
+
+  task automatic busy_traffic(va_t pages[$]);
+    foreach (pages[i]) void'(push_lookup(pages[i], PASID_A));
+    for (int i = 0; i < 6; i++) void'(push_lookup({5'h03, 40'(rng.next()), 12'h000}, PASID_A));
+    for (int i = 0; i < 3; i++) void'(push_inval({5'h04, 40'(rng.next()), 12'h000}, 12 + 3 * i, PASID_A, i == 1));
+    void'(push_fill(57'h00_0555_0000_0000, PASID_C, 40'h777, 12, PERM_RW));
+  endtask
+
+  task automatic test_reset();
+    va_t pages[$];
+    bit [31:0] v;
+
+    for (int i = 0; i < 8; i++) begin
+      va_t a;
+      a = {5'h01, 40'(rng.next()), 12'h000};
+      void'(pt.add(PASID_A, a, 12 + 2 * (i % 3), random_pa(16), random_perm()));
+      pages.push_back(a);
+      warm(a, PASID_A);
+    end
+    drain();
+
+    note("reset 1: three cycles, valid held on every port, completion waiting");
+    cpl_mode = 2;
+    busy_traffic(pages);
+    cycles(30);
+    host_hold = 1;
+    cycles(10);
+    reset_assert(1);
+    host_hold = 0;
+    cpl_mode = 0;
+    fork
+      after_reset_accesses("reset 1");
+      begin
+        cycles(2);
+        reset_release();
+      end
+    join
+    drain();
+    read_all_registers();
+    foreach (pages[i]) expect_miss(pages[i] + 57'h0800, PASID_A, "reset 1");
+    drain();
+
+    note("reset 2: one cycle in mid-traffic");
+    foreach (pages[i]) warm(pages[i], PASID_A);
+    drain();
+    busy_traffic(pages);
+    cycles(14);
+    reset_assert(1);
+    fork
+      after_reset_accesses("reset 2");
+      reset_release();
+    join
+    drain();
+    read_all_registers();
+    foreach (pages[i]) expect_miss(pages[i], PASID_A, "reset 2");
+    drain();
+
+    note("reset 3: twenty cycles, misses outstanding, register request pending");
+    host_hold = 1;
+    busy_traffic(pages);
+    cycles(20);
+    fork
+      begin
+        reg_access(1, REG_CONTROL, 32'h1, v);
+        if (v != 32'hdead_dead) note("flush finished low_before the reset");
+      end
+      begin
+        reset_assert(0);
+        host_hold = 0;
+        fork
+          after_reset_accesses("reset 3");
+          begin
+            cycles(19);
+            reset_release();
+          end
+        join
+      end
+    join
+    drain();
+    read_all_registers();
+    expect_register(REG_STATUS, 32'h0, "after reset 3");
+  endtask
+
+  // Fill and invalidation races
+
+  task automatic counter_deltas(output int written, output int poisoned);
+    bit [31:0] w;
+    bit [31:0] p;
+    reg_read(12'h01c, w);
+    reg_read(12'h020, p);
+    written = int'(w);
+    poisoned = int'(p);
+    reg_write_word(12'h01c, 0);
+    reg_write_word(12'h020, 0);
+  endtask
+
+  task automatic test_races();
+    va_t p;
+    va_t others[$];
+    mapping m;
+    int seq;
+    int iseq;
+    int fseq;
+    int written;
+    int poisoned;
+    longint e0;
+    longint target;
+    longint d;
+    bit hit;
+    ppn_t page;
+    ppn_t old_pa;
+    ppn_t new_pa;
+
+    note("R2: miss, 16 other misses, invalidation, second miss, old fill, new fill");
+    clear_counters();
+    p = 57'h00_0200_1234_5000;
+    old_pa = 40'h0_00ab_c001;
+    new_pa = 40'h0_00de_f002;
+    m = pt.add(PASID_A, p, 12, old_pa, PERM_RW);
+    host_hold = 1;
+    seq = push_lookup(p, PASID_A);
+    for (int i = 0; i < 16; i++) begin
+      va_t a;
+      a = p + 57'(i + 1) * 57'h4_1000;
+      others.push_back(a);
+      void'(push_lookup(a, PASID_A));
+    end
+    drain_results();
+    iseq = push_inval(p, 12, PASID_A);
+    inval_remap[iseq] = '{map: m, pa: new_pa, perm: PERM_RW, hold: 0};
+    while (!inval_accept.exists(iseq)) @(tick);
+    cycles(4);
+    void'(push_lookup(p, PASID_A));
+    drain_results();
+    wait_inval_done(iseq);
+    host_hold = 0;
+    drain();
+    counter_deltas(written, poisoned);
+    if (poisoned != 1 || written != 17)
+      fail($sformatf("R2: %0d fills written and %0d poisoned, expected 17 and 1", written, poisoned));
+    expect_hit(p, PASID_A, new_pa, PERM_RW, "R2 new fill");
+    foreach (others[i]) void'(push_lookup(others[i], PASID_A));
+    drain();
+
+    note("miss against invalidation, I - M from -4 to +1");
+    for (int offset = -4; offset <= 1; offset++) begin
+      p = 57'h00_0210_0000_0000 + 57'(offset + 8) * 57'h10_0000;
+      host_hold = 1;
+      target = now + 10;
+      seq = push_lookup(p, PASID_A, target);
+      iseq = push_inval(p, 12, PASID_A, 0, target + RESULT_DELAY + offset);
+      drain_results();
+      while (!inval_accept.exists(iseq)) @(tick);
+      d = inval_accept[iseq] - (lookup_log[seq].accept + RESULT_DELAY);
+      host_hold = 0;
+      drain();
+      counter_deltas(written, poisoned);
+      note($sformatf("I - M = %0d: written %0d, poisoned %0d", d, written, poisoned));
+      if (d >= 0 && poisoned != 1) fail($sformatf("miss at M with invalidation at M + (%0d) was not poisoned", d));
+      if (d <= -3 && written != 1) fail($sformatf("miss at M with invalidation at M + (%0d) was poisoned", d));
+      if (poisoned == 1) expect_miss(p, PASID_A, "poisoned miss");
+      drain();
+    end
+
+    note("fill against invalidation, I - F from -2 to +4");
+    for (int offset = -2; offset <= 4; offset++) begin
+      p = 57'h00_0220_0000_0000 + 57'(offset + 8) * 57'h10_0000;
+      host_hold = 1;
+      seq = push_lookup(p, PASID_A);
+      drain_results();
+      target = now + 10;
+      fseq = host_take(p, PASID_A, target);
+      iseq = push_inval(p, 12, PASID_A, 0, target + offset);
+      if (offset == 0) void'(push_lookup(p + 57'h1_0000_0000, PASID_A, target));
+      wait_fill(fseq);
+      while (!inval_accept.exists(iseq)) @(tick);
+      d = inval_accept[iseq] - fill_accept[fseq];
+      wait_inval_done(iseq);
+      expect_miss(p, PASID_A, $sformatf("fill with invalidation at F + (%0d), after completion", d));
+      drain_results();
+      void'(host_take(p, PASID_A, 0));
+      host_hold = 0;
+      drain();
+      counter_deltas(written, poisoned);
+      note($sformatf("I - F = %0d: written %0d, poisoned %0d", d, written, poisoned));
+      if (d <= 0 && poisoned < 1) fail($sformatf("fill at F with invalidation at F + (%0d) was written", d));
+      if (d >= 3 && poisoned != 0) fail($sformatf("fill at F with invalidation at F + (%0d) was dropped", d));
+    end
+
+    note("lookups racing a fill of the same page");
+    p = 57'h00_0230_0004_0000;
+    host_hold = 1;
+    seq = push_lookup(p, PASID_A);
+    drain_results();
+    fseq = host_take(p, PASID_A, now + 12);
+    for (int i = 0; i < 24; i++) void'(push_lookup(p + 57'(i % 4) * 57'h100, PASID_A, now + 2 + 2 * i));
+    wait_fill(fseq);
+    while (fill_check_edge >= 0) @(tick);
+    cycles(1);
+    expect_hit(p, PASID_A, lookup_hit_page(p), lookup_hit_perm(p), "lookup after the fill slot");
+    host_hold = 0;
+    drain();
+
+    note("lookups racing the sweep of their own page");
+    host_hold = 1;
+    iseq = push_inval(p, 12, PASID_A);
+    while (!inval_done.exists(iseq)) begin
+      if (lookup_queue.size() < 2 && now % 4 == 0) void'(push_lookup(p, PASID_A));
+      @(tick);
+    end
+    for (int i = 0; i < 20; i++) begin
+      if (lookup_queue.size() < 2) void'(push_lookup(p, PASID_A));
+      @(tick);
+    end
+    drain_results();
+    foreach (lookup_log[i])
+      if (lookup_log[i].presented >= inval_done[iseq] && lookup_log[i].hit)
+        fail($sformatf("lookup presented at %0d hit after the completion at %0d", lookup_log[i].presented, inval_done[iseq]));
+    host_hold = 0;
+    drain();
+  endtask
+
+  task automatic drain_results();
+    while (lookup_queue.size() > 0 || model.expected.size() > 0) @(tick);
+    cycles(2);
+  endtask
+
+  function automatic ppn_t lookup_hit_page(va_t a);
+    int log2;
+    ppn_t pa;
+    perm_t perm;
+    pt.translate(PASID_A, a[56:12], log2, pa, perm);
+    return pa + ppn_t'(a[56:12] - clear_below(a[56:12], log2));
+  endfunction
+
+  function automatic perm_t lookup_hit_perm(va_t a);
+    int log2;
+    ppn_t pa;
+    perm_t perm;
+    pt.translate(PASID_A, a[56:12], log2, pa, perm);
+    return perm;
+  endfunction
+
+  // Full invalidation queue under completion backpressure
+
+  task automatic test_queue();
+    va_t bases[6];
+    int sizes[6] = '{12, 12, 16, 21, 30, 13};
+    va_t lookups[$];
+    int seqs[$];
+    int leftover;
+    int accepted;
+
+    bases = '{57'h00_0040_0000_3000, 57'h00_0040_0000_5000, 57'h00_0040_0010_0000,
+              57'h00_0040_0200_0000, 57'h00_0041_0000_0000, 57'h00_0040_0030_0000};
+    for (int i = 0; i < 6; i++) begin
+      void'(pt.add(PASID_A, bases[i], sizes[i], random_pa(sizes[i]), random_perm()));
+      void'(pt.add(PASID_B, bases[i], sizes[i], random_pa(sizes[i]), random_perm()));
+      for (int b = 0; b < 4; b++) begin
+        va_t a;
+        a = sizes[i] > 16 ? in_bank(bases[i] + 57'h2_3000, b) : bases[i] + 57'(b % (1 << (sizes[i] - 12))) * 57'h1000;
+        lookups.push_back(a);
+      end
+    end
+    foreach (lookups[i]) begin
+      void'(push_lookup(lookups[i], PASID_A));
+      void'(push_lookup(lookups[i], PASID_B));
+    end
+    drain();
+
+    note("holding a completion with the queue filling behind it");
+    cpl_mode = 2;
+    for (int i = 0; i < 4; i++) void'(push_inval({5'h05, 40'(rng.next()), 12'h000}, 12, PASID_C));
+    while (!cpl_seen) @(tick);
+    cycles(4);
+    read_all_registers();
+    leftover = model.outstanding.size();
+    note($sformatf("completion waiting, %0d invalidations still queued", leftover));
+
+    note($sformatf("offering %0d invalidations to the %0d free places", QUEUE_DEPTH + 1 - leftover, QUEUE_DEPTH - leftover));
+    for (int i = 0; i <= QUEUE_DEPTH - leftover; i++) begin
+      va_t a;
+      int log2;
+      pasid_t pasid;
+      case (i % 8)
+        0: begin a = bases[0]; log2 = 12; pasid = PASID_B; end
+        1: begin a = bases[0] + 57'h1000; log2 = 12; pasid = PASID_A; end
+        2: begin a = bases[1] - 57'h1000; log2 = 13; pasid = PASID_A; end
+        3: begin a = bases[2] + 57'h1_0000; log2 = 16; pasid = PASID_A; end
+        4: begin a = bases[3] + 57'h20_0000; log2 = 21; pasid = PASID_B; end
+        5: begin a = bases[4] + 57'h1_0000_0000; log2 = 31 + rng.below(2); pasid = PASID_B; end
+        6: begin a = {5'h06, 40'(rng.next()), 12'h000}; log2 = 57; pasid = PASID_C; end
+        default: begin a = bases[5] + 57'h4000; log2 = 14 + rng.below(2); pasid = PASID_A; end
+      endcase
+      if (i == 29) begin a = bases[3]; log2 = 12 + rng.below(10); pasid = PASID_A; end
+      if (i == 30) begin a = bases[4] + 57'h1234_5000; log2 = 12; pasid = PASID_A; end
+      if (i == 31) begin a = bases[2]; log2 = 57; pasid = PASID_B; end
+      seqs.push_back(push_inval(a, log2, pasid, i % 9 == 8 || i == QUEUE_DEPTH - leftover));
+    end
+    cycles(60);
+    accepted = 0;
+    foreach (seqs[i]) if (inval_accept.exists(seqs[i])) accepted++;
+    note($sformatf("%0d accepted with the completion held", accepted));
+    if (accepted + leftover != QUEUE_DEPTH)
+      fail($sformatf("%0d invalidations accepted behind %0d in a queue of 32", accepted, leftover));
+    if (inval_ready) fail("inval_ready high with a full queue");
+    reg_read(REG_STATUS, register_value);
+    if (register_value[13:8] != 6'd32 || !register_value[1] || register_value[0])
+      fail($sformatf("STATUS %08h with a full queue and a completion waiting", register_value));
+    cycles(20);
+
+    note("releasing completions with backpressure");
+    cpl_mode = 1;
+    cpl_percent = 30;
+    foreach (seqs[i]) wait_inval_done(seqs[i], 6000);
+    cpl_mode = 0;
+    drain();
+    note($sformatf("%0d completions", completions));
+
+    note("looking up every translation after the passes");
+    foreach (lookups[i]) begin
+      void'(push_lookup(lookups[i], PASID_A));
+      void'(push_lookup(lookups[i], PASID_B));
+    end
+    drain();
+    foreach (lookups[i]) begin
+      void'(push_lookup(lookups[i], PASID_A));
+      void'(push_lookup(lookups[i], PASID_B));
+    end
+    drain();
+    read_all_registers();
+  endtask
+
+  // Full miss table
+
+  task automatic count_slots(int fseq, output longint slots);
+    string low_edges;
+    slots = 0;
+    low_edges = "";
+    while (!fill_accept.exists(fseq) || now < fill_accept[fseq] + 16) begin
+      @(tick);
+      if (fill_accept.exists(fseq) && !lookup_ready) begin
+        slots++;
+        low_edges = {low_edges, $sformatf(" F+%0d", now + 1 - fill_accept[fseq])};
+      end
+    end
+    if (slots != 0) note($sformatf("lookup_ready low at%s", low_edges));
+  endtask
+
+  task automatic test_misstable();
+    va_t pages[$];
+    va_t a;
+    int accepted;
+    int fseq;
+    longint slots;
+
+    clear_counters();
+    note("40 misses to distinct pages with the host link silent");
+    host_hold = 1;
+    for (int i = 0; i < 40; i++) begin
+      a = {5'h08, 40'(rng.next()), 12'h000};
+      pages.push_back(a);
+      void'(push_lookup(a, PASID_A));
+      if (i % 5 == 4) void'(push_lookup(pages[i - 2] + 57'h10, PASID_A));
+    end
+    cycles(120);
+    accepted = 0;
+    foreach (lookup_log[i]) if (lookup_log[i].accept > 0) accepted++;
+    note($sformatf("%0d lookups accepted, %0d entries in use, %0d waiting", accepted, model.table_.size(), lookup_queue.size()));
+    if (lookup_queue.size() == 0) fail("lookups did not stall with the miss table nearly full");
+    if (lookup_ready) fail("lookup_ready high with the miss table nearly full");
+    reg_read(REG_STATUS, register_value);
+    cycles(30);
+    if (model.table_.size() > MISS_ENTRIES - MISS_FREE_MIN + 8)
+      fail($sformatf("%0d miss-table entries in use", model.table_.size()));
+
+    note("answering the misses");
+    host_hold = 0;
+    drain();
+    expect_register(12'h024, 32'h0, "no fill lost");
+    expect_register(12'h01c, 32'(model.count_of(C_WRITTEN)), "every fill written");
+    foreach (pages[i]) void'(push_lookup(pages[i] + 57'h20, PASID_A));
+    drain();
+    foreach (pages[i]) expect_hit(pages[i], PASID_A, lookup_hit_page(pages[i]), lookup_hit_perm(pages[i]), "after the table drained");
+
+    note("fill slots: written, failed, unmatched and poisoned fills");
+    host_hold = 1;
+    a = 57'h00_0250_0000_7000;
+    void'(push_lookup(a, PASID_A));
+    drain_results();
+    fseq = host_take(a, PASID_A, now + 4);
+    count_slots(fseq, slots);
+    if (slots != 2) fail($sformatf("written fill took %0d lookup slots, expected 2", slots));
+    if (outcome_of(fseq) != O_WRITTEN) fail("quiet fill not written");
+
+    a = 57'h00_0250_0001_7000;
+    void'(pt.add(PASID_A, a, 12, 40'h55, PERM_NONE));
+    for (int r = 0; r < 2; r++) begin
+      void'(push_lookup(a, PASID_A));
+      drain_results();
+      fseq = host_take(a, PASID_A, now + 4);
+      count_slots(fseq, slots);
+      if (slots != 0) fail($sformatf("failed fill took %0d lookup slots", slots));
+      if (outcome_of(fseq) != O_FAILED) fail("fill without read or write not counted as failed");
+    end
+
+    fseq = push_fill(57'h00_0250_0002_7000, PASID_A, 40'h66, 12, PERM_RW, now + 4);
+    count_slots(fseq, slots);
+    if (slots != 0) fail($sformatf("unmatched fill took %0d lookup slots", slots));
+    a = 57'h00_0250_0000_7000;
+    fseq = push_fill(a, PASID_B, 40'h66, 12, PERM_RW, now + 4);
+    count_slots(fseq, slots);
+
+    a = 57'h00_0250_0003_7000;
+    void'(push_lookup(a, PASID_A));
+    drain_results();
+    void'(push_inval(a, 12, PASID_A));
+    cycles(4);
+    fseq = host_take(a, PASID_A, now + 4);
+    count_slots(fseq, slots);
+    if (slots != 0) fail($sformatf("poisoned fill took %0d lookup slots", slots));
+    if (outcome_of(fseq) != O_POISONED) fail("fill for a miss low_before the invalidation not poisoned");
+    host_hold = 0;
+    drain();
+    expect_register(12'h028, 32'd2, "failed fills");
+    expect_register(12'h024, 32'd2, "unmatched fills");
+    expect_register(12'h020, 32'd1, "poisoned fills");
+    read_all_registers();
+  endtask
+
+  // Register port
+
+  task automatic test_registers();
+    bit [11:0] unmapped[12] = '{12'h00c, 12'h034, 12'h038, 12'h03c, 12'h040, 12'h100, 12'h200, 12'h400,
+                                 12'h800, 12'h810, 12'h7f0, 12'hffc};
+    va_t pages[$];
+
+    note("every register after reset");
+    read_all_registers();
+    for (int a = 1; a < 4; a++) expect_register(12'(a), ID_VALUE, "ID with low address bits set");
+    expect_register(12'h013, 32'h0, "LOOKUPS with low address bits set");
+    foreach (unmapped[i]) reg_read(unmapped[i], register_value);
+
+    note("counting traffic");
+    for (int i = 0; i < 8; i++) begin
+      va_t a;
+      a = {5'h09, 40'(rng.next()), 12'h000};
+      pages.push_back(a);
+      void'(push_lookup(a, PASID_A));
+      void'(push_lookup(a + 57'h8, PASID_A));
+    end
+    void'(push_inval({5'h0a, 40'(rng.next()), 12'h000}, 12, PASID_A));
+    void'(push_fill(57'h00_0260_0000_0000, PASID_A, 40'h1, 12, PERM_RW));
+    drain();
+    read_all_registers();
+    foreach (pages[i]) void'(push_lookup(pages[i], PASID_A));
+    drain();
+    read_all_registers();
+
+    note("write clears each counter");
+    for (int a = 12'h010; a <= 12'h030; a += 4) begin
+      reg_write_word(12'(a), rng.chance(30) ? 32'h0 : 32'(rng.next()));
+      expect_register(12'(a), 32'h0, "cleared counter");
+    end
+    foreach (pages[i]) void'(push_lookup(pages[i], PASID_A));
+    drain();
+    read_all_registers();
+
+    note("writes to read-only and unmapped addresses");
+    reg_write_word(REG_ID, 32'hffff_ffff);
+    reg_write_word(REG_STATUS, 32'hffff_ffff);
+    reg_write_word(REG_CONTROL, 32'hffff_fffe);
+    foreach (unmapped[i]) reg_write_word(unmapped[i], 32'hffff_ffff);
+    reg_write_word(12'h805, 32'hffff_ffff);
+    read_all_registers();
+    foreach (pages[i]) expect_hit(pages[i], PASID_A, lookup_hit_page(pages[i]), lookup_hit_perm(pages[i]), "no flush from other writes");
+
+    note("flush with lookups and fills in flight");
+    host_hold = 1;
+    for (int i = 0; i < 4; i++) void'(push_lookup({5'h0b, 40'(rng.next()), 12'h000}, PASID_A));
+    drain_results();
+    fork
+      foreach (pages[i]) void'(push_lookup(pages[i], PASID_A));
+      begin
+        cycles(2);
+        host_hold = 0;
+        cycles(rng.range(4, 12));
+        host_hold = 1;
+      end
+      flush_cache();
+    join
+    drain_results();
+    foreach (pages[i]) expect_miss(pages[i] + 57'h4, PASID_A, "after flush");
+    host_hold = 0;
+    drain();
+    foreach (pages[i]) expect_hit(pages[i], PASID_A, lookup_hit_page(pages[i]), lookup_hit_perm(pages[i]), "refilled after flush");
+
+    note("clearing a counter under traffic");
+    fork
+      for (int i = 0; i < 200; i++) void'(push_lookup(pages[i % 8], PASID_A));
+      begin
+        cycles(20);
+        reg_write_word(REG_LOOKUPS, 32'h5a5a);
+        reg_read(REG_LOOKUPS, register_value);
+        reg_write_word(12'h014, 32'h0);
+        cycles(20);
+        reg_read(12'h014, register_value);
+      end
+    join
+    drain();
+    read_all_registers();
+
+    note("STATUS with a pass, a completion and miss-table entries");
+    cpl_mode = 2;
+    host_hold = 1;
+    for (int i = 0; i < 3; i++) void'(push_lookup({5'h0c, 40'(rng.next()), 12'h000}, PASID_A));
+    void'(push_inval({5'h0d, 40'(rng.next()), 12'h000}, 12, PASID_A));
+    cycles(40);
+    reg_read(REG_STATUS, register_value);
+    if (!register_value[0]) fail($sformatf("STATUS %08h without pass running", register_value));
+    while (!cpl_seen) @(tick);
+    void'(push_inval({5'h0d, 40'(rng.next()), 12'h000}, 12, PASID_A));
+    cycles(10);
+    reg_read(REG_STATUS, register_value);
+    if (register_value[21:16] != 6'd3) fail($sformatf("STATUS %08h with three misses outstanding", register_value));
+    cpl_mode = 0;
+    host_hold = 0;
+    drain();
+    expect_register(REG_STATUS, 32'h0, "idle");
+    for (int i = 0; i < 6; i++) begin
+      reg_op_hold = 0;
+      reg_access(0, 12'(4 * rng.range(0, 12)), 0, register_value, now + 1);
+    end
+  endtask
+
+  // Page composition for every size (R1, R10) and overlapping entries
+
+  task automatic hit_all(va_t samples[$], pasid_t pasid, ppn_t pa, int log2, perm_t perm, va_t base, string what);
+    foreach (samples[i]) begin
+      va_t a;
+      a = samples[i];
+      a[11:0] = 12'(rng.next());
+      void'(push_lookup(a, pasid));
+    end
+    drain_results();
+    for (int i = lookup_count - samples.size(); i < lookup_count; i++) begin
+      ppn_t expected;
+      va_t a;
+      a = samples[i - (lookup_count - samples.size())];
+      expected = pa + ppn_t'(a[56:12] - base[56:12]);
+      if (!lookup_log[i].hit || lookup_log[i].page != expected || lookup_log[i].perm != perm)
+        fail($sformatf("%s: %015h gave hit %b page %010h, expected %010h", what, a, lookup_log[i].hit,
+                       lookup_log[i].page, expected));
+    end
+  endtask
+
+  task automatic test_pages();
+    va_t samples[$];
+    va_t base;
+    ppn_t pa;
+    perm_t perm;
+    bit seen[4];
+    int hits;
+    bit hit;
+    ppn_t page;
+    bit overlap_hit;
+    ppn_t overlap_page;
+
+    note("R1: every 4 KB page of 8 KB to 64 KB entries");
+    for (int log2 = 13; log2 <= 16; log2++) begin
+      base = 57'h00_0300_0000_0000 + 57'(log2) * 57'h100_0000;
+      pa = random_pa(log2) | 40'h80_0000_0000;
+      perm = random_perm();
+      void'(pt.add(PASID_A, base, log2, pa, perm));
+      warm(base + 57'((1 << (log2 - 12)) - 1) * 57'h1000, PASID_A);
+      drain();
+      samples.delete();
+      for (int p = 0; p < (1 << (log2 - 12)); p++) samples.push_back(base + 57'(p) * 57'h1000);
+      hit_all(samples, PASID_A, pa, log2, perm, base, $sformatf("%0d KB entry", 1 << (log2 - 10)));
+    end
+
+    note("R1: 4 KB pages of 128 KB to 1 GB entries, one fill per bank");
+    for (int log2 = 17; log2 <= 30; log2++) begin
+      flush_cache();
+      base = 57'h00_0400_0000_0000 + 57'(log2) * 57'h1_0000_0000;
+      pa = random_pa(log2) | 40'h80_0000_0000;
+      perm = random_perm();
+      void'(pt.add(PASID_A, base, log2, pa, perm));
+      samples.delete();
+      if (log2 <= 21) begin
+        for (int p = 0; p < (1 << (log2 - 12)); p++) samples.push_back(base + 57'(p) * 57'h1000);
+      end else begin
+        samples.push_back(base);
+        samples.push_back(base + (57'(1) << log2) - 57'h1000);
+        for (int b = 12; b < log2; b++) begin
+          samples.push_back(base + (57'(1) << b));
+          samples.push_back(base + (57'(1) << log2) - 57'h1000 - ((57'(1) << b) & ~57'hfff));
+        end
+        for (int r = 0; r < 48; r++) samples.push_back(base + ((57'(rng.next()) & ((57'(1) << log2) - 1)) & ~57'hfff));
+      end
+      seen = '{0, 0, 0, 0};
+      foreach (samples[i])
+        if (!seen[bank_of(samples[i])]) begin
+          seen[bank_of(samples[i])] = 1;
+          warm(samples[i], PASID_A);
+        end
+      drain();
+      hit_all(samples, PASID_A, pa, log2, perm, base, $sformatf("%0d KB entry", 1 << (log2 - 10)));
+    end
+
+    note("R10: translations of 2 GB and 512 GB");
+    for (int k = 0; k < 2; k++) begin
+      int log2;
+      va_t block;
+      log2 = k == 0 ? 31 : 39;
+      flush_cache();
+      base = k == 0 ? 57'h00_8000_0000_0000 : 57'h01_0000_0000_0000;
+      pa = random_pa(log2);
+      perm = random_perm();
+      void'(pt.add(PASID_A, base, log2, pa, perm));
+      for (int blk = 0; blk < 3; blk++) begin
+        block = base + (57'(blk == 2 ? (1 << (log2 - 30)) - 1 : blk) << 30);
+        samples.delete();
+        for (int r = 0; r < 24; r++) samples.push_back(block + ((57'(rng.next()) & 57'h3fff_ffff) & ~57'hfff));
+        seen = '{0, 0, 0, 0};
+        foreach (samples[i])
+          if (!seen[bank_of(samples[i])]) begin
+            seen[bank_of(samples[i])] = 1;
+            warm(samples[i], PASID_A);
+          end
+        drain();
+        hit_all(samples, PASID_A, pa, log2, perm, base, $sformatf("block %0d of a 2^%0d translation", blk, log2));
+      end
+    end
+
+    note("R10: the guard checks a 2 GB fill at its full size");
+    flush_cache();
+    host_hold = 1;
+    base = 57'h00_8000_0000_0000;
+    void'(push_lookup(base + 57'h1000, PASID_A));
+    drain_results();
+    void'(push_inval(base + 57'h4000_0000 + 57'h7000, 12, PASID_A));
+    cycles(6);
+    host_hold = 0;
+    drain();
+    expect_register(12'h020, 32'(model.count_of(C_POISONED)), "poisoned fills");
+
+    note("overlapping entries: the smaller page wins");
+    flush_cache();
+    host_hold = 1;
+    base = 57'h00_0500_0020_0000;
+    pa = random_pa(21);
+    void'(pt.add(PASID_A, base, 21, pa, PERM_RW));
+    pt.override_page(PASID_A, base + 57'h3000, 12, 40'h0_0000_1230, PERM_R);
+    void'(push_lookup(base + 57'h3000, PASID_A));
+    void'(push_lookup(base + 57'h2000, PASID_A));
+    base = 57'h00_0500_0100_0000;
+    void'(pt.add(PASID_A, base, 16, random_pa(16), PERM_RW));
+    pt.override_page(PASID_A, base + 57'h5000, 12, 40'h0_0000_4560, PERM_R);
+    void'(push_lookup(base + 57'h5000, PASID_A));
+    void'(push_lookup(base + 57'h6000, PASID_A));
+    drain_results();
+    host_hold = 0;
+    drain();
+    expect_hit(57'h00_0500_0020_3000, PASID_A, 40'h0_0000_1230, PERM_R, "4 KB way over a 2 MB entry");
+    // Two ways of one set with different translations break the host link's replacement rule, so either may answer
+    look(57'h00_0500_0100_5000, PASID_A, overlap_hit, overlap_page);
+    if (!overlap_hit || (overlap_page != 40'h0_0000_4560 && overlap_page != lookup_hit_page(57'h00_0500_0100_5000)))
+      fail($sformatf("4 KB way beside a 64 KB way: hit %b page %010h", overlap_hit, overlap_page));
+    expect_hit(57'h00_0500_0020_2000, PASID_A, lookup_hit_page(57'h00_0500_0020_2000), PERM_RW, "2 MB entry");
+    expect_hit(57'h00_0500_0100_7000, PASID_A, lookup_hit_page(57'h00_0500_0100_7000), PERM_RW, "64 KB way");
+
+    note("two fills of one translation in one set");
+    host_hold = 1;
+    base = 57'h00_0500_0200_0000;
+    void'(pt.add(PASID_A, base, 14, random_pa(14), random_perm()));
+    void'(push_lookup(base, PASID_A));
+    void'(push_lookup(base + 57'h3000, PASID_A));
+    drain_results();
+    host_hold = 0;
+    drain();
+    expect_register(12'h01c, 32'(model.count_of(C_WRITTEN)), "fills written");
+    for (int p = 0; p < 4; p++)
+      expect_hit(base + 57'(p) * 57'h1000, PASID_A, lookup_hit_page(base + 57'(p) * 57'h1000),
+                 lookup_hit_perm(base), "duplicate ways");
+
+    note("four ways of one set, then a fifth");
+    flush_cache();
+    samples.delete();
+    for (int w = 0; w < 5; w++) begin
+      base = 57'h00_0600_0034_5000 + (57'(w) << 28);
+      samples.push_back(base);
+      warm(base, PASID_A);
+      drain();
+      if (w == 3) foreach (samples[i]) expect_hit(samples[i], PASID_A, lookup_hit_page(samples[i]), lookup_hit_perm(samples[i]), "four ways");
+    end
+    host_hold = 1;
+    hits = 0;
+    foreach (samples[i]) begin
+      look(samples[i], PASID_A, hit, page);
+      hits += hit;
+    end
+    if (hits != 4) fail($sformatf("%0d of five translations in a 4-way set hit", hits));
+    host_hold = 0;
+    drain();
+
+    note("eight is_large entries in one bank");
+    flush_cache();
+    samples.delete();
+    for (int t = 0; t < 8; t++) begin
+      base = in_bank(57'h00_0700_0000_0000 + (57'(t) << 32) + 57'h4_3000, 2);
+      void'(pt.add(PASID_A, base, 21, random_pa(21), random_perm()));
+      samples.push_back(base);
+      warm(base, PASID_A);
+    end
+    drain();
+    foreach (samples[i]) expect_hit(samples[i], PASID_A, lookup_hit_page(samples[i]), lookup_hit_perm(samples[i]), "eight is_large entries");
+  endtask
+
+  // Permission upgrade (R3) and a page that keeps missing across an invalidation
+
+  task automatic test_upgrade();
+    va_t p;
+    mapping m;
+    int iseq;
+    int seq;
+    ppn_t pa;
+
+    note("R3: read-only hit, local invalidation, miss, read-write fill, read-write hit");
+    p = 57'h00_0900_0045_6000;
+    pa = 40'h0_0012_3456;
+    m = pt.add(PASID_A, p, 12, pa, PERM_R);
+    warm(p, PASID_A);
+    drain();
+    expect_hit(p, PASID_A, pa, PERM_R, "read-only");
+    void'(push_inval({5'h0e, 40'(rng.next()), 12'h000}, 12, PASID_A));
+    iseq = push_inval(p, 12, PASID_A, 1);
+    inval_remap[iseq] = '{map: m, pa: pa, perm: PERM_RW, hold: 1};
+    wait_inval_done(iseq);
+    if (!cpl_local_seen) fail("completion of a local invalidation without cpl_local");
+    seq = push_lookup(p, PASID_A);
+    wait_lookup(seq);
+    if (lookup_log[seq].hit) fail("lookup after the local invalidation's completion hit");
+    drain();
+    expect_hit(p, PASID_A, pa, PERM_RW, "read-write after upgrade");
+
+    note("a busy page that keeps missing across an invalidation");
+    p = 57'h00_0900_0088_1000;
+    m = pt.add(PASID_A, p, 12, 40'h0_0000_0aaa, PERM_RW);
+    host_delay_min = 50;
+    host_delay_max = 70;
+    iseq = -1;
+    for (int c = 0; c < 3000; c++) begin
+      if (c % 3 == 0) void'(push_lookup(p + 57'(c % 4096), PASID_A));
+      if (c == 40) begin
+        iseq = push_inval(p, 12, PASID_A);
+        inval_remap[iseq] = '{map: m, pa: 40'h0_0000_0bbb, perm: PERM_RW, hold: 0};
+      end
+      if (c > 40 && inval_done.exists(iseq) && now > inval_done[iseq] + 200) break;
+      @(tick);
+    end
+    drain();
+    expect_hit(p, PASID_A, 40'h0_0000_0bbb, PERM_RW, "busy page after the invalidation");
+    host_delay_min = 4;
+    host_delay_max = 20;
+    read_all_registers();
+  endtask
+
+  // 4 KB stream during a pass: runs of 16 lookups per bank must not stall
+
+  task automatic test_stream();
+    va_t region;
+    int passes;
+
+    region = 57'h00_0a00_0000_0000;
+    for (int k = 0; k < 64; k++) begin
+      void'(pt.add(PASID_A, region + 57'(k) * 57'h1_0000, 16, random_pa(16), random_perm()));
+      void'(push_lookup(region + 57'(k) * 57'h1_0000 + 57'h5000, PASID_A));
+    end
+    drain();
+    passes = completions;
+    note("streaming 3072 pages in 4 KB steps during passes");
+    void'(push_inval({5'h0f, 40'(rng.next()), 12'h000}, 12, PASID_A));
+    while (model.outstanding.size() == 0) @(tick);
+    for (int n = 0; n < 3; n++)
+      for (int page = 0; page < 1024; page++) begin
+        while (lookup_queue.size() >= 3) begin
+          @(tick);
+          expect_lookup_ready = 1;
+        end
+        void'(push_lookup(region + 57'(page) * 57'h1000 + 57'(rng.below(4096)), PASID_A));
+        if (model.outstanding.size() + inval_queue.size() == 0) void'(push_inval({5'h0f, 40'(rng.next()), 12'h000}, 12 + rng.below(20), PASID_A));
+      end
+    drain_results();
+    expect_lookup_ready = 0;
+    note($sformatf("%0d completions during the stream", completions - passes));
+    if (completions - passes < 2) fail("passes did not finish during the stream");
+  endtask
+
+  // Constrained-random mix
+
+  task automatic test_random();
+    mapping maps[$];
+    va_t hot[$];
+    int lookup_percent;
+    int inval_permille;
+    int reg_permille;
+    int duration;
+
+    case (seed % 3)
+      1: begin lookup_percent = 90; inval_permille = 8; reg_permille = 10; end
+      2: begin lookup_percent = 60; inval_permille = 30; reg_permille = 10; end
+      default: begin lookup_percent = 75; inval_permille = 12; reg_permille = 30; end
+    endcase
+    duration = 4000;
+    host_delay_min = 2;
+    host_delay_max = 40;
+    cpl_mode = 1;
+    cpl_percent = 30 + rng.below(60);
+
+    for (int i = 0; i < 24; i++) begin
+      int sizes[10] = '{12, 12, 13, 14, 16, 17, 21, 30, 31, 16};
+      int log2;
+      va_t base;
+      log2 = sizes[rng.below(10)];
+      base = (57'(i + 1) << 33) | (57'(rng.next()) & 57'h1_ffff_ffff);
+      maps.push_back(pt.add(i % 3 == 2 ? PASID_B : PASID_A, base, log2, random_pa(log2),
+                            i == 5 ? PERM_NONE : random_perm()));
+    end
+    for (int i = 0; i < 24; i++) hot.push_back({5'h10, 40'(rng.next()), 12'h000});
+
+    note($sformatf("random mix: lookups %0d%%, invalidations %0d per mille, registers %0d per mille",
+                   lookup_percent, inval_permille, reg_permille));
+    for (int c = 0; c < duration; c++) begin
+      if (lookup_queue.size() < 2 && rng.chance(lookup_percent)) begin
+        if (rng.chance(80)) begin
+          mapping m;
+          va_t a;
+          m = maps[rng.below(maps.size())];
+          a = va_of(m.base) + (57'(rng.next()) & ((57'(1) << (m.size_log2 > 30 ? 30 : m.size_log2)) - 1));
+          if (rng.chance(40)) a = va_of(m.base) + (57'(rng.below(8)) << 12);
+          void'(push_lookup(a, m.pasid));
+        end else void'(push_lookup(hot[rng.below(hot.size())] + 57'(rng.below(4096)), rng.chance(50) ? PASID_A : PASID_C));
+      end
+      if (rng.below(1000) < inval_permille && inval_queue.size() < 4 && itag_busy != '1) begin
+        mapping m;
+        int log2;
+        int iseq;
+        bit whole;
+        m = maps[rng.below(maps.size())];
+        whole = rng.chance(50);
+        log2 = whole ? m.size_log2 + rng.below(3) : m.size_log2 - rng.below(m.size_log2 - 11);
+        iseq = push_inval(va_of(m.base) + (whole ? 57'h0 : (57'(rng.next()) & ((57'(1) << m.size_log2) - 1))),
+                          log2 > 57 ? 57 : log2, m.pasid, rng.chance(20));
+        if (whole && held_ranges.size() == 0 && rng.chance(60)) inval_remap[iseq] = '{map: m, pa: random_pa(m.size_log2), perm: random_perm(), hold: 1};
+      end
+      if (!reg_busy && rng.below(1000) < reg_permille) begin
+        int word;
+        word = rng.below(16);
+        reg_op_write = rng.chance(15);
+        reg_op_addr = 12'(4 * word) | 12'(rng.below(4));
+        if (rng.chance(5)) reg_op_addr = 12'(rng.next());
+        reg_op_data = (word == 1 && rng.chance(70)) ? 32'h0 : 32'(rng.next());
+        reg_op_at = 0;
+        reg_op_hold = rng.below(4);
+        reg_dropped = 0;
+        reg_busy = 1;
+      end
+      if (c % 1000 == 0) note($sformatf("%0d cycles, %0d lookups, %0d completions", c, accepted_lookups, completions));
+      @(tick);
+    end
+    cpl_mode = 0;
+    drain();
+    read_all_registers();
+  endtask
