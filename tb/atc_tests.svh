@@ -858,7 +858,8 @@
     void'(push_lookup(base + 57'h3000, PASID_A));
     void'(push_lookup(base + 57'h2000, PASID_A));
     base = 57'h00_0500_0100_0000;
-    void'(pt.add(PASID_A, base, 16, random_pa(16), PERM_RW));
+    pa = random_pa(16);
+    void'(pt.add(PASID_A, base, 16, pa, PERM_RW));
     pt.override_page(PASID_A, base + 57'h5000, 12, 40'h0_0000_4560, PERM_R);
     void'(push_lookup(base + 57'h5000, PASID_A));
     void'(push_lookup(base + 57'h6000, PASID_A));
@@ -868,7 +869,7 @@
     expect_hit(57'h00_0500_0020_3000, PASID_A, 40'h0_0000_1230, PERM_R, "4 KB way over a 2 MB entry");
     // Two ways of one set with different translations break the host link's replacement rule, so either may answer
     look(57'h00_0500_0100_5000, PASID_A, overlap_hit, overlap_page);
-    if (!overlap_hit || (overlap_page != 40'h0_0000_4560 && overlap_page != lookup_hit_page(57'h00_0500_0100_5000)))
+    if (!overlap_hit || (overlap_page != 40'h0_0000_4560 && overlap_page != (pa | 40'h5)))
       fail($sformatf("4 KB way beside a 64 KB way: hit %b page %010h", overlap_hit, overlap_page));
     expect_hit(57'h00_0500_0020_2000, PASID_A, lookup_hit_page(57'h00_0500_0020_2000), PERM_RW, "2 MB entry");
     expect_hit(57'h00_0500_0100_7000, PASID_A, lookup_hit_page(57'h00_0500_0100_7000), PERM_RW, "64 KB way");

@@ -2,8 +2,8 @@
 
 module atc_fill_guard (
   input  logic        clk,
-  input  logic        rst_stage1_n,
-  input  logic        rst_stage2_n,
+  input  logic        rst_pin_n,
+  input  logic        rst_hold_n,
   input  logic        scan_en,
 
   input  logic        fill_valid,
@@ -79,7 +79,7 @@ module atc_fill_guard (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       input_valid_q <= 1'b0;
     end else begin
       input_valid_q <= accept;
@@ -120,7 +120,7 @@ module atc_fill_guard (
   // Check the fill three cycles after its match
   // By then every invalidation accepted up to the fill's own edge has poisoned the table.
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       check_q <= 3'b000;
     end else begin
       check_q <= {check_q[1:0], input_valid_q};
@@ -129,7 +129,7 @@ module atc_fill_guard (
 
   atc_miss_table u_table (
     .clk            (clk),
-    .rst_n          (rst_stage2_n),
+    .rst_n          (rst_hold_n),
     .scan_en        (scan_en),
     .context_valid  (context_valid),
     .context_vpn    (context_vpn),
@@ -156,7 +156,7 @@ module atc_fill_guard (
   assign write_now = check_q[2] & fill_matched & ~fill_poisoned & permitted_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       write_request <= 1'b0;
       written_event <= 1'b0;
       poisoned_event <= 1'b0;
@@ -173,7 +173,7 @@ module atc_fill_guard (
 
   // Wait for the fill slot
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       slot_wait_q <= 1'b0;
     end else begin
       slot_wait_q <= write_now | (slot_wait_q & ~write_slot);
@@ -184,7 +184,7 @@ module atc_fill_guard (
   assign busy_next = accept | input_valid_q | check_q[0] | check_q[1] | write_now | (slot_wait_q & ~write_slot);
 
   always_ff @(posedge clk) begin
-    fill_ready <= rst_stage1_n & rst_stage2_n & ~pass_hold & ~busy_next;
+    fill_ready <= rst_pin_n & rst_hold_n & ~pass_hold & ~busy_next;
   end
 
   assign guard_idle = ~fill_ready & ~input_valid_q & (check_q == 3'b000) & ~write_request & ~slot_wait_q;

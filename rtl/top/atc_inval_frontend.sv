@@ -2,8 +2,8 @@
 
 module atc_inval_frontend (
   input  logic        clk,
-  input  logic        rst_stage1_n,
-  input  logic        rst_stage2_n,
+  input  logic        rst_pin_n,
+  input  logic        rst_hold_n,
   input  logic        scan_en,
 
   input  logic        inval_valid,
@@ -112,7 +112,7 @@ module atc_inval_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       input_valid_q <= 1'b0;
     end else begin
       input_valid_q <= accept;
@@ -148,7 +148,7 @@ module atc_inval_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       poison_valid <= 1'b0;
     end else begin
       poison_valid <= input_valid_q;
@@ -177,7 +177,7 @@ module atc_inval_frontend (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       write_pointer_q <= 5'd0;
       read_pointer_q <= 5'd0;
       queue_count_q <= 6'd0;
@@ -193,9 +193,9 @@ module atc_inval_frontend (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      inval_ready <= rst_stage1_n & rst_stage2_n & (held_after < 6'd31);
+      inval_ready <= rst_pin_n & rst_hold_n & (held_after < 6'd31);
     end else begin
-      inval_ready <= rst_stage1_n & rst_stage2_n & (held_after < 6'd32);
+      inval_ready <= rst_pin_n & rst_hold_n & (held_after < 6'd32);
     end
   end
 
@@ -254,7 +254,7 @@ module atc_inval_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       state_q <= IDLE;
     end else begin
       state_q <= state_next;
@@ -273,7 +273,7 @@ module atc_inval_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       read_pending_q <= 1'b0;
       stage_valid_q <= 1'b0;
     end else begin
@@ -329,7 +329,7 @@ module atc_inval_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       sweep_load <= 1'b0;
       sweep_start <= 1'b0;
     end else begin
@@ -362,7 +362,7 @@ module atc_inval_frontend (
 
   // Present the completion
   always_ff @(posedge clk) begin
-    if (!rst_stage1_n) begin
+    if (!rst_pin_n || !rst_hold_n) begin
       cpl_valid <= 1'b0;
     end else if (cpl_valid) begin
       cpl_valid <= ~cpl_ready;
@@ -372,7 +372,7 @@ module atc_inval_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stage1_n) begin
+    if (!rst_pin_n || !rst_hold_n) begin
       cpl_itag_vector <= 32'd0;
       cpl_local <= 1'b0;
     end else if (cpl_valid & cpl_ready) begin
@@ -385,7 +385,7 @@ module atc_inval_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       completion_event <= 1'b0;
     end else begin
       completion_event <= cpl_valid & cpl_ready;

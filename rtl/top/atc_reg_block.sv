@@ -2,8 +2,8 @@
 
 module atc_reg_block (
   input  logic        clk,
-  input  logic        rst_stage1_n,
-  input  logic        rst_stage2_n,
+  input  logic        rst_pin_n,
+  input  logic        rst_hold_n,
   input  logic        scan_en,
 
   input  logic        reg_req,
@@ -51,7 +51,6 @@ module atc_reg_block (
   logic                 write_q;
   logic [9:0]           word_q;
   logic                 wdata_q;
-  logic                 armed_q;
   port_state_t          state_q;
   logic [1:0]           flush_count_q;
   logic                 serve;
@@ -69,16 +68,12 @@ module atc_reg_block (
     wdata_q <= reg_wdata[0];
   end
 
-  // Serve only requests that were low once after reset
-  always_ff @(posedge clk) begin
-    armed_q <= rst_stage2_n & (armed_q | ~request_q);
-  end
-
-  assign serve = armed_q & request_q & (state_q == IDLE);
+  // A request still high after reset is served as a new one
+  assign serve = request_q & (state_q == IDLE);
   assign flush_request = serve & write_q & (word_q == 10'd1) & wdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       state_q <= IDLE;
       flush_count_q <= 2'd0;
     end else begin
@@ -110,7 +105,7 @@ module atc_reg_block (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       clear_all <= 1'b0;
     end else begin
       clear_all <= flush_request;
@@ -119,7 +114,7 @@ module atc_reg_block (
 
   // Answer the request
   always_ff @(posedge clk) begin
-    if (!rst_stage1_n) begin
+    if (!rst_pin_n || !rst_hold_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
     end else if (state_q == ACK) begin
@@ -171,7 +166,7 @@ module atc_reg_block (
     logic counter_enable;
 
     // A write clears the counter and wins over an event in the same cycle
-    assign counter_clear[index] = ~rst_stage2_n | (serve & write_q & (word_q == FIRST_COUNTER + 10'(index)));
+    assign counter_clear[index] = ~rst_hold_n | (serve & write_q & (word_q == FIRST_COUNTER + 10'(index)));
     assign counter_enable = counter_event[index] | counter_clear[index];
 
     atc_clock_gate u_gate (

@@ -2,8 +2,8 @@
 
 module atc_request_bus (
   input  logic        clk,
-  input  logic        rst_stage1_n,
-  input  logic        rst_stage2_n,
+  input  logic        rst_pin_n,
+  input  logic        rst_hold_n,
   input  logic        scan_en,
 
   input  logic        west_valid,
@@ -43,12 +43,12 @@ module atc_request_bus (
   // Drop lookup_ready for two cycles per written fill and one per forced sweep slot
   // The second cycle leaves the bus empty after the fill, while the bank writes its SRAM.
   always_ff @(posedge clk) begin
-    lookup_ready <= rst_stage1_n & rst_stage2_n & ~table_full & ~fill_write & ~slot_wait_q & ~sweep_force;
+    lookup_ready <= rst_pin_n & rst_hold_n & ~table_full & ~fill_write & ~slot_wait_q & ~sweep_force;
   end
 
   // Hold the fill back two cycles, so the west input register is empty when it takes the bus
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       slot_wait_q <= 1'b0;
       slot_q <= 1'b0;
     end else begin
@@ -90,7 +90,7 @@ module atc_request_bus (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stage2_n) begin
+    if (!rst_hold_n) begin
       req_valid <= 4'b0000;
     end else begin
       req_valid <= {4{request_enable}} & (4'b0001 << bank);

@@ -2,7 +2,8 @@
 
 module atc_result_return (
   input  logic            clk,
-  input  logic            rst_stage1_n,
+  input  logic            rst_pin_n,
+  input  logic            rst_hold_n,
   input  logic            scan_en,
 
   input  logic [3:0]      rsp_valid,
@@ -73,10 +74,10 @@ module atc_result_return (
   end
 
   // Merge the pairs with the context
-  // Every field is zero outside a result, so the pins are low from the first reset stage on.
-  assign output_valid = rst_stage1_n & context_valid;
+  // Every field is zero outside a result, so the pins are low from the edge that samples the reset pin.
+  assign output_valid = rst_pin_n & rst_hold_n & context_valid;
   assign output_hit = output_valid & (pair_hit_q != 2'b00);
-  assign output_enable = context_valid | result_valid | ~rst_stage1_n;
+  assign output_enable = context_valid | result_valid | ~rst_pin_n;
 
   atc_clock_gate u_gate_output (
     .clk         (clk),

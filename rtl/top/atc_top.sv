@@ -51,8 +51,8 @@ module atc_top (
   output logic [7:0]  scan_out
 );
 
-  logic             rst_stage1_n;
   logic             rst_stage2_n;
+  logic             rst_hold_n;
 
   logic             west_valid;
   logic [56:0]      west_addr;
@@ -126,14 +126,14 @@ module atc_top (
   atc_reset_sync u_reset (
     .clk          (clk),
     .rst_n        (rst_n),
-    .rst_stage1_n (rst_stage1_n),
-    .rst_stage2_n (rst_stage2_n)
+    .rst_stage2_n (rst_stage2_n),
+    .rst_hold_n   (rst_hold_n)
   );
 
   // Lookup path
   atc_lookup_input u_lookup_input (
     .clk          (clk),
-    .rst_n        (rst_stage2_n),
+    .rst_n        (rst_hold_n),
     .lookup_valid (lookup_valid),
     .lookup_ready (lookup_ready),
     .lookup_addr  (lookup_addr),
@@ -148,8 +148,8 @@ module atc_top (
 
   atc_request_bus u_request_bus (
     .clk           (clk),
-    .rst_stage1_n  (rst_stage1_n),
-    .rst_stage2_n  (rst_stage2_n),
+    .rst_pin_n     (rst_n),
+    .rst_hold_n    (rst_hold_n),
     .scan_en       (scan_en),
     .west_valid    (west_valid),
     .west_vpn      (west_addr[56:12]),
@@ -177,7 +177,7 @@ module atc_top (
 
   atc_context_pipe u_context_pipe (
     .clk           (clk),
-    .rst_n         (rst_stage2_n),
+    .rst_n         (rst_hold_n),
     .scan_en       (scan_en),
     .west_valid    (west_valid),
     .west_addr     (west_addr),
@@ -191,7 +191,8 @@ module atc_top (
 
   atc_result_return u_result_return (
     .clk           (clk),
-    .rst_stage1_n  (rst_stage1_n),
+    .rst_pin_n     (rst_n),
+    .rst_hold_n    (rst_hold_n),
     .scan_en       (scan_en),
     .rsp_valid     (rsp_valid),
     .rsp_hit       (rsp_hit),
@@ -339,8 +340,8 @@ module atc_top (
   // Invalidations, fills and the sweep pace
   atc_inval_frontend u_inval_frontend (
     .clk              (clk),
-    .rst_stage1_n     (rst_stage1_n),
-    .rst_stage2_n     (rst_stage2_n),
+    .rst_pin_n        (rst_n),
+    .rst_hold_n       (rst_hold_n),
     .scan_en          (scan_en),
     .inval_valid      (inval_valid),
     .inval_ready      (inval_ready),
@@ -376,8 +377,8 @@ module atc_top (
 
   atc_fill_guard u_fill_guard (
     .clk             (clk),
-    .rst_stage1_n    (rst_stage1_n),
-    .rst_stage2_n    (rst_stage2_n),
+    .rst_pin_n       (rst_n),
+    .rst_hold_n      (rst_hold_n),
     .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
@@ -416,7 +417,7 @@ module atc_top (
 
   atc_sweep_pacer u_sweep_pacer (
     .clk           (clk),
-    .rst_n         (rst_stage2_n),
+    .rst_n         (rst_hold_n),
     .req_valid     (req_valid),
     .req_fill      (req_fill),
     .sweep_start   (sweep_start),
@@ -428,8 +429,8 @@ module atc_top (
   // Register port
   atc_reg_block u_reg_block (
     .clk                (clk),
-    .rst_stage1_n       (rst_stage1_n),
-    .rst_stage2_n       (rst_stage2_n),
+    .rst_pin_n          (rst_n),
+    .rst_hold_n         (rst_hold_n),
     .scan_en            (scan_en),
     .reg_req            (reg_req),
     .reg_ack            (reg_ack),
