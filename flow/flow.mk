@@ -11,7 +11,7 @@ BANK_FLOW_SDC ?= constraints/atc_bank.sdc
 BANK_PLACE := $(BUILD)/atc_bank/place
 BANK_ABSTRACT := $(BUILD)/atc_bank/abstract
 BANK_SETTINGS := $(FLOW_COMMON) flow/atc_bank/settings.tcl
-BANK_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_place
+BANK_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch 6_place 7_repair_timing
 BANK_ENV = RESULTS=$(BANK_PLACE) NETLIST=$(BANK_NETLIST) SDC=$(BANK_FLOW_SDC)
 
 # Run a stage of a level
@@ -28,19 +28,22 @@ $(BANK_PLACE)/1_floorplan.odb: $(BANK_NETLIST) $(call stamp,bank_floorplan,$(BAN
 $(BANK_PLACE)/2_power.odb: $(BANK_PLACE)/1_floorplan.odb $(call stamp,bank_power,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/power.tcl)
 	$(call run_stage,$(BANK_ENV),flow/atc_bank/power.tcl,$(BANK_PLACE)/2_power.log)
 
-$(BANK_PLACE)/3_scan_swap.odb: $(BANK_PLACE)/2_power.odb $(call stamp,bank_scan_swap,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/scan_swap.tcl)
+$(BANK_PLACE)/3_scan_swap.odb: $(BANK_PLACE)/2_power.odb $(call stamp,bank_scan_swap,$(BANK_SDC) $(BANK_SETTINGS) flow/scan.tcl flow/atc_bank/scan_swap.tcl)
 	$(call run_stage,$(BANK_ENV),flow/atc_bank/scan_swap.tcl,$(BANK_PLACE)/3_scan_swap.log)
 
 $(BANK_PLACE)/4_global_place.odb: $(BANK_PLACE)/3_scan_swap.odb $(call stamp,bank_global_place,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/global_place.tcl)
 	$(call run_stage,$(BANK_ENV),flow/atc_bank/global_place.tcl,$(BANK_PLACE)/4_global_place.log)
 
-$(BANK_PLACE)/5_scan_stitch.odb: $(BANK_PLACE)/4_global_place.odb $(call stamp,bank_scan_stitch,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/scan_stitch.tcl)
+$(BANK_PLACE)/5_scan_stitch.odb: $(BANK_PLACE)/4_global_place.odb $(call stamp,bank_scan_stitch,$(BANK_SDC) $(BANK_SETTINGS) flow/scan.tcl flow/atc_bank/scan_stitch.tcl)
 	$(call run_stage,$(BANK_ENV),flow/atc_bank/scan_stitch.tcl,$(BANK_PLACE)/5_scan_stitch.log)
 
 $(BANK_PLACE)/6_place.odb: $(BANK_PLACE)/5_scan_stitch.odb $(call stamp,bank_place,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/place.tcl)
 	$(call run_stage,$(BANK_ENV),flow/atc_bank/place.tcl,$(BANK_PLACE)/6_place.log)
 
-$(BANK_PLACE)/atc_bank.png: $(BANK_PLACE)/6_place.odb flow/picture.tcl
+$(BANK_PLACE)/7_repair_timing.odb: $(BANK_PLACE)/6_place.odb $(call stamp,bank_repair_timing,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/repair_timing.tcl)
+	$(call run_stage,$(BANK_ENV),flow/atc_bank/repair_timing.tcl,$(BANK_PLACE)/7_repair_timing.log)
+
+$(BANK_PLACE)/atc_bank.png: $(BANK_PLACE)/7_repair_timing.odb flow/picture.tcl
 	LEVEL=atc_bank DEF=$(BANK_PLACE)/atc_bank.def IMAGE=$@ $(PICTURE) flow/picture.tcl
 
 # Check the floorplan and scan
@@ -51,23 +54,27 @@ LEVEL=atc_bank DEF=$(1) $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts
 endef
 
 .PHONY: place-bank ci-place-bank
-place-bank: $(BANK_PLACE)/6_place.odb $(BANK_PLACE)/atc_bank.png
+place-bank: $(BANK_PLACE)/7_repair_timing.odb $(BANK_PLACE)/atc_bank.png
 	$(call check_floorplan,$(BANK_PLACE)/atc_bank.def)
 
 # The check counts cells in the SRAM halos, which only legal places show, so
 # CI runs on to the detailed placement.
-ci-place-bank: $(BANK_PLACE)/6_place.odb
+ci-place-bank: $(BANK_PLACE)/7_repair_timing.odb
 	$(call check_floorplan,$(BANK_PLACE)/atc_bank.def)
 
 # Bank abstract and timing views
-# Each corner's view is written in a session of its own.
-BANK_VIEW_CORNERS := SS FF TT
-BANK_VIEWS := $(BANK_ABSTRACT)/atc_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_ABSTRACT)/atc_bank_$(corner).lib)
+# Each corner's view is written in a session of its own, and named as the
+# sign-off configuration names it.
+BANK_VIEW_NAMES := slow fast typical
+view_corner_slow := SS
+view_corner_fast := FF
+view_corner_typical := TT
+BANK_VIEWS := $(BANK_ABSTRACT)/atc_bank.lef $(foreach view,$(BANK_VIEW_NAMES),$(BANK_ABSTRACT)/atc_bank_$(view).lib)
 
-$(BANK_ABSTRACT)/atc_bank_%.lib: $(BANK_PLACE)/6_place.odb $(BANK_FLOW_SDC) flow/atc_bank/abstract.tcl
-	$(call run_stage,RESULTS=$(BANK_ABSTRACT) PLACED=$(BANK_PLACE)/6_place.odb CORNER=$* SDC=$(BANK_FLOW_SDC),flow/atc_bank/abstract.tcl,$(BANK_ABSTRACT)/$*.log)
+$(BANK_ABSTRACT)/atc_bank_%.lib: $(BANK_PLACE)/7_repair_timing.odb $(BANK_FLOW_SDC) flow/atc_bank/abstract.tcl
+	$(call run_stage,RESULTS=$(BANK_ABSTRACT) PLACED=$(BANK_PLACE)/7_repair_timing.odb CORNER=$(view_corner_$*) VIEW=$* SDC=$(BANK_FLOW_SDC),flow/atc_bank/abstract.tcl,$(BANK_ABSTRACT)/$*.log)
 
-$(BANK_ABSTRACT)/atc_bank.lef: $(BANK_ABSTRACT)/atc_bank_SS.lib
+$(BANK_ABSTRACT)/atc_bank.lef: $(BANK_ABSTRACT)/atc_bank_slow.lib
 
 # Top
 TOP_NETLIST ?= $(BUILD)/atc_top/synth/atc_top.v
@@ -82,13 +89,61 @@ $(TOP_PLACE)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_VIEWS) $(call stamp,top_floo
 $(TOP_PLACE)/2_power.odb: $(TOP_PLACE)/1_floorplan.odb $(call stamp,top_power,$(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/power.tcl)
 	$(call run_stage,$(TOP_ENV),flow/atc_top/power.tcl,$(TOP_PLACE)/2_power.log)
 
-$(TOP_PLACE)/3_place.odb: $(TOP_PLACE)/2_power.odb $(call stamp,top_place,$(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/place.tcl)
-	$(call run_stage,$(TOP_ENV),flow/atc_top/place.tcl,$(TOP_PLACE)/3_place.log)
+$(TOP_PLACE)/3_scan_swap.odb: $(TOP_PLACE)/2_power.odb $(call stamp,top_scan_swap,$(TOP_SDC) $(TOP_SETTINGS) flow/scan.tcl flow/atc_top/scan_swap.tcl)
+	$(call run_stage,$(TOP_ENV),flow/atc_top/scan_swap.tcl,$(TOP_PLACE)/3_scan_swap.log)
 
-$(TOP_PLACE)/atc_top.png: $(TOP_PLACE)/3_place.odb flow/picture.tcl
+$(TOP_PLACE)/4_global_place.odb: $(TOP_PLACE)/3_scan_swap.odb $(call stamp,top_global_place,$(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/global_place.tcl)
+	$(call run_stage,$(TOP_ENV),flow/atc_top/global_place.tcl,$(TOP_PLACE)/4_global_place.log)
+
+$(TOP_PLACE)/5_scan_stitch.odb: $(TOP_PLACE)/4_global_place.odb $(call stamp,top_scan_stitch,$(TOP_SDC) $(TOP_SETTINGS) flow/scan.tcl flow/atc_top/scan_stitch.tcl)
+	$(call run_stage,$(TOP_ENV),flow/atc_top/scan_stitch.tcl,$(TOP_PLACE)/5_scan_stitch.log)
+
+$(TOP_PLACE)/6_place.odb: $(TOP_PLACE)/5_scan_stitch.odb $(call stamp,top_place,$(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/boundary.tcl flow/atc_top/place.tcl)
+	$(call run_stage,$(TOP_ENV),flow/atc_top/place.tcl,$(TOP_PLACE)/6_place.log)
+
+$(TOP_PLACE)/7_repair_timing.odb: $(TOP_PLACE)/6_place.odb $(call stamp,top_repair_timing,$(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/boundary.tcl flow/atc_top/repair_timing.tcl)
+	$(call run_stage,$(TOP_ENV),flow/atc_top/repair_timing.tcl,$(TOP_PLACE)/7_repair_timing.log)
+
+$(TOP_PLACE)/atc_top.png: $(TOP_PLACE)/7_repair_timing.odb flow/picture.tcl
 	LEVEL=atc_top BANK_ABSTRACT=$(BANK_ABSTRACT) DEF=$(TOP_PLACE)/atc_top.def IMAGE=$@ $(PICTURE) flow/picture.tcl
 
-.PHONY: place-top place
-place-top: $(TOP_PLACE)/3_place.odb $(TOP_PLACE)/atc_top.png
+# Check the top's floorplan and scan
+# $(call check_floorplan_top,DEF)
+define check_floorplan_top
+@echo "== top floorplan check of $(1)"
+BANK_ABSTRACT=$(BANK_ABSTRACT) DEF=$(1) $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan_top.tcl
+endef
+
+.PHONY: place-top ci-place-top place pictures
+place-top: $(TOP_PLACE)/7_repair_timing.odb $(TOP_PLACE)/atc_top.png
+	$(call check_floorplan_top,$(TOP_PLACE)/atc_top.def)
+
+ci-place-top: $(TOP_PLACE)/7_repair_timing.odb
+	$(call check_floorplan_top,$(TOP_PLACE)/atc_top.def)
+
+pictures: $(BANK_PLACE)/atc_bank.png $(TOP_PLACE)/atc_top.png
 
 place: place-bank place-top
+
+# Early sign-off checks
+# Constraints, exceptions and taps of the placed bank and of the top's
+# synthesized netlist, each in a folder of its own. The top's check judges
+# the paths through the banks only once their timing views exist.
+SIGNOFF_CORES ?= $(THREADS)
+BANK_EARLY := $(BUILD)/atc_bank/early
+TOP_EARLY := $(BUILD)/atc_top/early
+
+.PHONY: early early-bank early-top
+early: early-bank early-top
+early-bank: $(BANK_EARLY).pass
+early-top: $(TOP_EARLY).pass
+
+$(BANK_EARLY).pass: $(BANK_PLACE)/7_repair_timing.odb $(call stamp,early-bank,$(BANK_PLACE)/atc_bank.def $(BANK_SDC) $(wildcard signoff/atc_bank*.toml designs/atc_bank*.json))
+	rm -f $@
+	signoff run signoff/atc_bank.toml --early $(BANK_PLACE)/atc_bank.def --out $(BANK_EARLY) -j $(SIGNOFF_CORES) 2>&1 | tee $(BANK_EARLY).log
+	touch $@
+
+$(TOP_EARLY).pass: $(TOP_NETLIST) $(call stamp,early-top,$(TOP_NETLIST) $(TOP_SDC) $(wildcard signoff/atc_top*.toml designs/atc_top*.json $(BANK_ABSTRACT)/atc_bank_*.lib))
+	rm -f $@
+	signoff run signoff/atc_top.toml --early $(TOP_NETLIST) --out $(TOP_EARLY) -j $(SIGNOFF_CORES) 2>&1 | tee $(TOP_EARLY).log
+	touch $@

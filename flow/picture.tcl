@@ -11,8 +11,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(DEF)
 
 # Draw cells, macros, pins and straps
-# The M1 and M2 rails would cover the cells, so they are left out.
+# The M1 and M2 rails and the top's M8 and M9 mesh would cover the cells, so
+# they are left out.
 save_image -resolution 0.1 \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
   $::env(IMAGE)

@@ -137,6 +137,44 @@ proc check_supplies {} {
   puts "every supply pin is connected"
 }
 
+# Sum the setup slack of some endpoints
+# Returns the worst slack, the total of the negative slacks and the count of failing endpoints.
+proc endpoint_slack {pins} {
+  set worst 1e30
+  set total 0.0
+  set failing 0
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > 1e20} {
+      continue
+    }
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  list $worst $total $failing
+}
+
+# Count the cells of each threshold voltage
+proc report_threshold_mix {} {
+  set counts [dict create R 0 L 0 SL 0]
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      incr cells
+    }
+  }
+  format "cells by threshold: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" \
+    {*}[lmap vt {R L SL} {expr {100.0 * [dict get $counts $vt] / max($cells, 1)}}]
+}
+
 # Report area, timing and the worst paths
 proc report_placement {file} {
   set block [ord::get_db_block]
@@ -167,6 +205,29 @@ proc report_placement {file} {
     $cells $taps $cell_area $macro_area]
   puts $out [format "utilization %.1f%% (macros, cells and taps over the core)" \
     [expr {100 * ($macro_area + $cell_area) / $core_area}]]
+  puts $out [report_threshold_mix]
+  puts $out ""
+  puts $out [format "%-28s %10s %10s %8s" "endpoints" "WNS ps" "TNS ps" "failing"]
+  set scan_out [get_ports -quiet {scan_out[*]}]
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match {scan_out*} [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  foreach {label pins} [list \
+      "registers and macros" [all_registers -data_pins] \
+      "outputs but scan_out" $outputs \
+      "scan_out" $scan_out \
+      "all" [concat [all_registers -data_pins] [all_outputs]]] {
+    lassign [endpoint_slack $pins] worst total failing
+    if {$worst > 1e29} {
+      puts $out [format "%-28s %10s" $label untimed]
+    } else {
+      puts $out [format "%-28s %10.1f %10.1f %8d" $label $worst $total $failing]
+    }
+  }
+  puts $out ""
   close $out
   sta::redirect_file_append_begin $file
   report_worst_slack -max -digits 1
@@ -177,6 +238,8 @@ proc report_placement {file} {
   sta::report_line "register to register"
   report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
     -group_path_count 10 -unique_paths_to_endpoint -format summary
+  report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -fields {fanout cap slew} -digits 1
   sta::redirect_file_end
   set in [open $file]
   puts [read $in]

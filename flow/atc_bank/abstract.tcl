@@ -26,7 +26,7 @@ read_timing $view_sdc
 set_routing_layers -signal $signal_layers_bank -clock $clock_layers
 estimate_parasitics -placement
 
-write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $results/${design}_$::env(VIEW).lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }

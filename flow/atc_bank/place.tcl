@@ -23,10 +23,9 @@ foreach net {VDD VSS} {
 
 save_stage 6_place
 
-# Report timing, area and scan
+# Report timing and area before timing repair
+# Setup is judged with scan_en held low, as the func mode holds it. Shift
+# runs at 10 ns, so scan enable paths never bind there.
+set_case_analysis 0 [get_ports $scan_enable]
 estimate_parasitics -placement
 report_placement $results/atc_bank_place.rpt
-
-# Write the placed bank
-write_def $results/atc_bank.def
-write_verilog $results/atc_bank.v

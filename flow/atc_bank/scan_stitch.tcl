@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/stage.tcl
+source $flow_dir/scan.tcl
 source $flow_dir/atc_bank/settings.tcl
 
 read_kit $macro_lefs $macro_libs
@@ -9,25 +10,6 @@ open_stage 4_global_place
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-
-proc port_net {name} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "no port $name"
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # Order the scan flops
 # The flops are cut into one slice a chain from west to east, and each slice
@@ -51,23 +33,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Stitch the chains
-# SDFH has only QN, so each chain inverts at every flop. The chain ends on a
-# latch that is open while the clock is low, which holds the last bit for
-# half a cycle beyond the edge on which the next bank, on another clock
-# branch, captures it.
+# The chain ends on a latch that is open while the clock is low, which holds
+# the last bit for half a cycle beyond the edge on which the next bank, on
+# another clock branch, captures it.
 set clock_net [port_net clk]
 set latch_master [$db findMaster $lockup_latch]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set net [port_net "scan_in\[$chain\]"]
-  foreach flop [lindex $chains $chain] {
-    [$flop findITerm SI] connect $net
-    set output [$flop findITerm QN]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_chain${chain}_[$flop getName]"]
-      $output connect $net
-    }
-  }
+  set net [stitch_chain [port_net "scan_in\[$chain\]"] [lindex $chains $chain] $chain]
   set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect $clock_net
@@ -94,50 +66,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Build the scan enable tree
-# Loads are taken in chain order, which keeps each group close together, and
-# each group of up to scan_fanout pins gets a buffer at its centre. Levels
-# are added until one buffer is left for the port to drive.
+# The flops are taken in chain order, then the clock gates.
 set enable_net [port_net $scan_enable]
-set loads {}
+set flop_pins {}
 foreach chain $chains {
   foreach flop $chain {
-    lappend loads [$flop findITerm SE]
+    lappend flop_pins [$flop findITerm SE]
   }
 }
-foreach iterm [$enable_net getITerms] {
-  if {[lsearch -exact $loads $iterm] < 0} {
-    lappend loads $iterm
-  }
-}
-set buffer_master [$db findMaster $scan_buffer]
-set level 0
-while {[llength $loads] > 1} {
-  set drivers {}
-  for {set first 0} {$first < [llength $loads]} {incr first $scan_fanout} {
-    set group [lrange $loads $first [expr {$first + $scan_fanout - 1}]]
-    set index [llength $drivers]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$index"]
-    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
-    [$buffer findITerm Y] connect $net
-    set x 0
-    set y 0
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $net
-      lassign [centre [$iterm getInst]] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend drivers [$buffer findITerm A]
-  }
-  puts "scan enable level $level: [llength $drivers] buffers"
-  set loads $drivers
-  incr level
-}
-[lindex $loads 0] connect $enable_net
-set_dont_touch [get_cells scan_enable_buffer_*]
+build_enable_tree $enable_net [enable_loads $enable_net $flop_pins] $scan_buffer $scan_fanout
 
 global_connect
 

@@ -3,13 +3,11 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/stage.tcl
 source $flow_dir/atc_top/settings.tcl
+source $flow_dir/atc_top/boundary.tcl
 
 read_kit $macro_lefs $macro_libs
-open_stage 2_power
+open_stage 5_scan_stitch
 set_routing_layers -signal $signal_layers_top -clock $clock_layers
-
-# Spread the cells with timing
-global_placement -timing_driven -density $place_density
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
@@ -23,16 +21,13 @@ global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-check_endpoints
-check_macros
-check_supplies
 
-save_stage 3_place
+save_stage 6_place
 
-# Report timing and area
+# Report timing and area before timing repair
+# Setup is judged with scan_en held low, as the func mode holds it. Shift
+# runs at 10 ns, so scan enable paths never bind there.
+set_case_analysis 0 [get_ports $scan_enable]
 estimate_parasitics -placement
 report_placement $results/atc_top_place.rpt
-
-# Write the placed top
-write_def $results/atc_top.def
-write_verilog $results/atc_top.v
+report_boundary_paths $results/atc_top_place_boundary.rpt

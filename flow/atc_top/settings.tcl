@@ -4,7 +4,8 @@ set design atc_top
 set bank_master atc_bank
 set regfile_master fakeregfile_32x46
 set macro_lefs [list $::env(BANK_ABSTRACT)/atc_bank.lef $platform/lef/fakeregfile_32x46.lef]
-set macro_libs [list $::env(BANK_ABSTRACT)/atc_bank_$corner.lib $lib_dir/fakeregfile_32x46.lib]
+set bank_views {SS slow FF fast TT typical}
+set macro_libs [list $::env(BANK_ABSTRACT)/atc_bank_[dict get $bank_views $corner].lib $lib_dir/fakeregfile_32x46.lib]
 
 # Floorplan
 # Banks 0 and 1 sit north of the spine in R0, banks 2 and 3 south of it
@@ -51,3 +52,16 @@ set mesh_pitch 10.8
 
 # Placement
 set place_density 0.55
+
+# Scan
+# Each chain runs through the banks in this order and then through the top's
+# own segment. Segments end on the register port's input flops, which belong
+# at the south pins, and never on the reset synchronizer.
+set scan_chains 8
+set scan_enable scan_en
+set scan_banks {u_bank2 u_bank0 u_bank1 u_bank3}
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
+set scan_column 2.16
+set synchronizers {u_reset.*}
+set scan_tail_ports {reg_req reg_write reg_addr* reg_wdata*}
