@@ -56,8 +56,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/atc_bank.func.sdc",
-      "constraints/atc_bank.shift.sdc"
+      "constraints/atc_bank.func.sdc"
     ]
   },
   "goal": {

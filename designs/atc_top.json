@@ -57,8 +57,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/atc_top.func.sdc",
-      "constraints/atc_top.shift.sdc"
+      "constraints/atc_top.func.sdc"
     ]
   },
   "goal": {
