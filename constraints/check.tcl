@@ -19,6 +19,15 @@ foreach file $env(CHECK_LIBS) { read_liberty $file }
 read_verilog $netlist
 link_design $level
 
+# Write a timing model of the level, when one is asked for
+# The model takes the clock alone. Before the clock tree, a driving cell on the clock port
+# would count the whole unbuffered clock net into every arc of the model.
+if {[info exists env(CHECK_MODEL)]} {
+    create_clock -name clk -period 943 [get_ports clk]
+    write_timing_model -library_name ${level}_ss -cell_name $level $env(CHECK_MODEL)
+    exit 0
+}
+
 # Read the constraints, and count every name that matches nothing
 sta::redirect_string_begin
 set broken [catch {read_sdc $sdc} message]
@@ -33,12 +42,6 @@ foreach line [split $log \n] {
         puts "check: unmatched in $sdc: $line"
         incr failures
     }
-}
-
-# Write a timing model of the level, when one is asked for
-if {[info exists env(CHECK_MODEL)]} {
-    write_timing_model -library_name ${level}_ss -cell_name $level $env(CHECK_MODEL)
-    exit [expr {$failures > 0}]
 }
 
 # Move the scan enable's constant from the port to the scan flops
