@@ -10,7 +10,7 @@ Clock and reset
 
 ``rst_n`` is active low and synchronous to ``clk``. It is registered twice at the top and once more in each bank, so the banks leave reset one cycle after the top's own logic.
 
-Let edge R be the first edge at which ``rst_n`` is sampled low. From edge R+1 until the readies rise again after the reset, every output except ``scan_out`` is low as sampled, so no transfer is accepted and no result or completion is presented. Transfers taken at edge R or earlier are complete at the port, and everything that they started is discarded, together with the cache contents, the invalidation queue, the miss table and the counters. No result, completion or register answer for work accepted before the reset is presented after it. A reset of one cycle is enough.
+Let edge R be the first edge at which ``rst_n`` is sampled low. From edge R+1 until the readies rise again after the reset, every valid, ready and acknowledge output is low as sampled, so no transfer is accepted and no result or completion is presented. The data outputs are zero from edge R+2, and at R+1 they may still show their last values. Transfers taken at edge R or earlier are complete at the port, and everything that they started is discarded, together with the cache contents, the invalidation queue, the miss table and the counters. No result, completion or register answer for work accepted before the reset is presented after it. A reset of one cycle is enough.
 
 Let edge X be the first edge at which ``rst_n`` is sampled high again. ``lookup_ready``, ``inval_ready`` and ``fill_ready`` are high from edge X+4 at the latest, and a transfer is accepted in the first cycle in which its ready is high. The register port answers requests that are first sampled at X+4 or later. A register request that is pending when reset starts is dropped. A request that is still held high when reset ends is taken as a new one, and is answered no earlier than X+4.
 
@@ -238,7 +238,7 @@ A lookup hits an entry when the PASIDs are equal, the entry is valid, and the lo
 
 With no fill, a free miss table and lookups spread over the banks, ``lookup_ready`` stays high and one lookup is accepted every cycle, including while an invalidation pass runs.
 
-A bank is chosen by ``VA[17:16] ^ VA[27:26] ^ VA[37:36] ^ VA[47:46]``, and a set inside it by ``VA[25:18]``. Each bank holds 4 ways of 256 sets for entries of 4 KB to 64 KB, and 8 fully associative entries for 128 KB to 1 GB. A large page is cached in the bank that its missed address hashed to, so it can be held by more than one bank. Replacement within a set is tree pseudo-LRU, with free ways taken first.
+A bank is chosen by ``VA[17:16] ^ VA[27:26] ^ VA[37:36] ^ VA[47:46]``, and a set inside it by ``VA[25:18]``. Each bank holds 4 ways of 256 sets for entries of 4 KB to 64 KB, and 8 fully associative entries for 128 KB to 1 GB. A large page is cached in the bank that its missed address hashed to, so it can be held by more than one bank. A fill of 4 KB to 64 KB takes the lowest free way of its set. When all four ways are valid it takes the way that the set's three pseudo-LRU bits point to: bit 0 chooses the pair (0 for ways 0 and 1, 1 for ways 2 and 3), and bits 1 and 2 choose the way within the west and the east pair. Every fill and every hit of a way points the tree away from that way. The bits are zero after reset, and a flush leaves them as they are. A large-page fill takes the lowest free entry, and when all are valid the entry after the one that the previous such fill replaced, in round-robin order from entry 0.
 
 Fills and the miss table
 ------------------------
@@ -254,7 +254,7 @@ Each fill answers exactly one miss. It is checked against the miss table when it
 
 Every fill that matches an entry lowers its count, whether it is written or dropped, and the entry is freed when the count reaches zero.
 
-An invalidation poisons each entry with its PASID whose page lies within one aligned block that the invalidation overlaps. The entry keeps a poison level, which is the log2 size of the smallest aligned block around its page that overlaps the invalidation (12 when the range holds the page), and a poison count, which is the entry's outstanding count at the time. A fill whose size is at least the poison level overlaps the invalidation and is dropped. Every fill lowers the poison count while it is above zero, and the poison is cleared when it reaches zero, because fills for one page and PASID return in miss order and the later misses came after the invalidation. A second invalidation takes the smaller of the two levels and sets the poison count to the outstanding count again.
+An invalidation poisons each entry with its PASID whose page lies within one aligned block that the invalidation overlaps. The entry keeps a poison level, which is the log2 size of the smallest aligned block around its page that overlaps the invalidation (12 when the range holds the page), and a poison count, which is the entry's outstanding count at the time. A fill whose size is at least the poison level overlaps the invalidation and is dropped. Every fill lowers the poison count while it is above zero, and the poison is cleared when it reaches zero, because fills for one page and PASID return in miss order and the later misses came after the invalidation. A second invalidation takes the smaller of the two levels and sets the poison count to the outstanding count again, so a fill for a miss that came between the two invalidations can be dropped too. That costs one more miss and is never unsafe.
 
 An entry of 4 KB to 64 KB goes to one of the four ways of its set; 128 KB to 1 GB goes to the large-page array. A translation larger than 1 GB is cached as the 1 GB block that holds ``fill_addr``, with physical page bits from bit 30 up to its size taken from the VA, and the guard checks it at its full size. A fill's physical page is stored with the bits below its size cleared, and every hit takes those bits from the lookup's VA.
 
@@ -267,10 +267,10 @@ An invalidation is accepted when ``inval_valid`` and ``inval_ready`` are both hi
 
 When no pass is running and no completion is waiting, and the queue is not empty, the front end starts a pass:
 
-1. It lowers ``fill_ready`` so that no new fill passes the guard, and waits until every fill that has passed the guard has been written to its bank.
+1. It lowers ``fill_ready`` so that no new fill is accepted, and waits until every accepted fill has been checked and every fill that passed the check has been written to its bank.
 2. It takes up to four invalidations from the queue and loads their ranges into every bank.
 3. Every bank reads each of its 256 sets once, in cycles in which it has no lookup or fill, and removes each entry that overlaps a range with its PASID. It also removes overlapping entries of its large-page array. Then it reports done.
-4. When all four banks are done, the front end waits eight more cycles, so that no lookup that read a removed entry can leave after the completion, and raises ``cpl_valid``. ``fill_ready`` is released when the ranges are loaded.
+4. When all four banks are done, the front end waits eight more cycles, counted from the edge at which the last ``sweep_done`` is sampled, so that no lookup that read a removed entry can leave after the completion, and raises ``cpl_valid``. ``fill_ready`` is released when the ranges are loaded.
 
 ``cpl_itag_vector`` has bit i set for each invalidation in the pass whose ITag is i and whose ``inval_local`` is low. ``cpl_local`` is high if the pass held an invalidation with ``inval_local`` set. ``cpl_valid`` stays high, with its fields held, until ``cpl_ready`` is high at an edge. The next pass starts only after that. While ``cpl_valid`` is low, ``cpl_itag_vector`` and ``cpl_local`` are zero when no pass is running, and otherwise hold part or all of the running pass's ITags.
 
@@ -379,9 +379,9 @@ Where requests meet
 Rules for the host link
 -----------------------
 
-* Answer every miss result with exactly one fill, and answer the misses of one page and PASID in the order in which they left. ``fill_addr`` and ``fill_pasid`` are the miss's ``result_addr[56:12]`` and ``result_pasid``.
+* Answer every miss result with exactly one fill, and answer the misses of one page and PASID in the order in which they left. ``fill_addr`` and ``fill_pasid`` are the miss's ``result_addr[56:12]`` and ``result_pasid``. Keep fewer than 4,096 misses of one page and PASID unanswered, because the miss table counts them in 12 bits.
 * Answer a failed translation with a fill that has neither read nor write permission.
-* Replace a cached translation only after it has been removed. To upgrade a page's permissions, invalidate it with ``inval_local`` set, and wait for a completion with ``cpl_local`` high, so that the next lookup misses.
+* Replace a cached translation only after it has been removed. To upgrade a page's permissions, invalidate it with ``inval_local`` set, and wait for a completion with ``cpl_local`` high, so that the next lookup misses. Keep at most one local invalidation outstanding, because ``cpl_local`` does not say which one completed.
 * The translation agent may use all 32 ITags. An ITag is reused only after its completion.
 * Take every result in the cycle in which it is presented.
 * After a reset, send no fill for a miss seen before it, and complete every invalidation still outstanding towards the translation agent.

@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is a run that decided something. Its record is the file of the same name. Timing is at SS with 5% OCV and 30 ps setup uncertainty, and with an ideal clock before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,458.5 and 3,964.0
+   * - r02
+     - bank
+     - placement
+     - -210.3, then +74.9
+     - -2,862, then 0
+     - not run
+     - not run
+     - not run
+     - 2,883.0
