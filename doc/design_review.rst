@@ -21,7 +21,7 @@ The design's plan was reviewed before any design work by readers who had only th
      - Page P misses and 16 other misses replace its miss-table entry. An invalidation of P then finds no entry, P misses again, and the old fill matches the new entry and is written after the sweep. Separately, 17 misses in one round trip evict every entry, so good fills are dropped and the pages keep missing.
      - serious
      - Entries are never replaced. Each counts its outstanding misses and keeps a poison, every fill lowers the count, and ``lookup_ready`` is low unless every lookup in flight can record its miss. The host link sends one fill per miss.
-     - message model (``make model``), ``test=races``, ``test=miss_table``
+     - message model (``make model``), ``test=races``, ``test=misstable``
    * - R3
      - A read caches a read-only translation of P, and a later write needs write permission. The read-write fill finds no miss entry and is dropped, or lands in another way behind the read-only copy, which keeps winning.
      - serious
@@ -66,7 +66,7 @@ The design's plan was reviewed before any design work by readers who had only th
      - A pass may start only when no fill that passed the guard is in flight. With lookups and fills in alternating slots one fill is always in flight, so a queued invalidation never starts and is never completed.
      - serious
      - While a pass waits to start, ``fill_ready`` is held low. The pass starts once the fills in flight are written, and fills are released when the ranges are loaded.
-     - bank pipeline model (``make model``), ``test=inval_queue``
+     - message model and bank pipeline model (``make model``). No directed testbench case yet; the random runs mix fills with passes.
    * - S2
      - A miss goes to the host link and the block is reset. The page misses again, and the old fill matches the new entry and caches a translation that an invalidation queued before the reset should have removed. That invalidation is lost with the queue and never completes.
      - serious
@@ -81,11 +81,11 @@ The design's plan was reviewed before any design work by readers who had only th
      - An invalidation poisons the entry of a page that has misses outstanding. New misses to the page keep coming before the fills return, so the count never reaches zero, the poison never clears and every fill for the page is dropped.
      - moderate
      - Fills for one page and PASID return in miss order, which is a host-link rule. The entry records a poison count, its outstanding count at the poisoning, and the poison clears after that many fills.
-     - message model (``make model``), ``test=busy_page``
+     - message model (``make model``), ``test=upgrade`` (a busy page across an invalidation)
    * - S5
      - Under full load to one bank the forced slot came every five cycles, and 256 x 5 = 1,280 cycles is over the 1,100 bound. A stream in 4 KB steps sends 16 consecutive lookups to each bank, and the same rule stalled it.
      - moderate
-     - The spine counts each bank's swept sets and forces a slot only when the bank is more than six sets behind a pace of one set every four cycles since its ranges were loaded. Fills count as busy cycles.
+     - The spine counts each bank's swept sets and forces a slot only when the bank is more than six sets behind a pace of one set every four cycles since its ranges were loaded. A fill counts as two busy cycles of its bank.
      - ``test=workload`` (``invalidation_cycles``), ``test=stream``, bank pipeline model
    * - S6
      - A chain that ends on a bank's lockup latch drives ``scan_out`` from a latch that opens at 471.5 ps. With the 500 ps output budget and 30 ps of uncertainty the path needs 1,001.5 ps of the 943 ps cycle before any delay.

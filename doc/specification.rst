@@ -145,7 +145,15 @@ The design leaves two orders free for two edges, as the interface specification,
 
 A translation larger than 1 GB is cached as the 1 GB block that holds ``fill_addr``, with the physical page bits from bit 30 up to its size taken from the VA. The guard checks the fill at its full size. A fill's page is stored with the bits below its size cleared, and every hit takes those bits from the lookup's VA.
 
-These rules, and the bank's slot sharing, are checked by two Murphi models at the smallest size at which requests collide. The message model covers the host link, the guard and the front end, and treats any message that a state does not expect as an error. The bank pipeline model follows one bank and the spine's slot scheduling cycle by cycle. Both check ownership, data, order and deadlock, and run with ``make model`` outside CI.
+These rules, and the bank's slot sharing, are checked by two Murphi models at the smallest size at which requests collide. The message model covers the host link, the guard and the front end, and treats any message that a state does not expect as an error. The bank pipeline model follows one bank and the spine's slot scheduling cycle by cycle. Both check ownership, data, order and deadlock, and run with ``make model`` outside CI. Their counterexamples settled five rules, which the interface specification now states:
+
+* A pass waits until every accepted fill has been checked, not only until the fills that passed the check are written. A fill still in the check when its invalidation arrived could otherwise pass after the sweep.
+* The host link keeps at most one local invalidation outstanding, because ``cpl_local`` does not say which one completed.
+* The host link keeps fewer than 4,096 misses of one page unanswered, the range of the miss table's count.
+* The completion wait of eight cycles counts from the edge at which the last ``sweep_done`` is sampled. The bank model fails with a wait of three cycles and passes with four.
+* A second poisoning resets the poison count, so a fill for a miss that came between the two invalidations can be dropped. That is safe and costs one miss.
+
+The bank model also gives the longest pass as four cycles for each set plus the six-set lag, which is 1,053 cycles at full size. The models' sizes, what they leave out and the testbench case that each counterexample became are given in the models' own notes (model/README.rst).
 
 The bank
 --------
