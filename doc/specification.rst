@@ -153,7 +153,7 @@ These rules, and the bank's slot sharing, are checked by two Murphi models at th
 * The completion wait of eight cycles counts from the edge at which the last ``sweep_done`` is sampled. The bank model fails with a wait of three cycles and passes with four.
 * A second poisoning resets the poison count, so a fill for a miss that came between the two invalidations can be dropped. That is safe and costs one miss.
 
-The bank model also gives the longest pass as four cycles for each set plus the six-set lag, which is 1,053 cycles at full size. The models' sizes, what they leave out and the testbench case that each counterexample became are given in the models' own notes (model/README.rst).
+The bank model also gives the longest pass as four cycles for each set plus the six-set lag, which is 1,053 cycles at full size. The models' sizes, what they leave out and the testbench case that each counterexample became are given in the document "Ordering models", under each model and in its section "Testbench cases".
 
 The bank
 --------
