@@ -10,6 +10,10 @@ module atc_context_pipe (
   input  logic [19:0] west_pasid,
   input  logic [11:0] west_id,
 
+  output logic        ahead_valid,
+  output logic [44:0] ahead_vpn,
+  output logic [19:0] ahead_pasid,
+
   output logic        context_valid,
   output logic [56:0] context_addr,
   output logic [19:0] context_pasid,
@@ -72,6 +76,10 @@ module atc_context_pipe (
       end
     end
   end
+
+  assign ahead_valid = valid_q[STAGES-2];
+  assign ahead_vpn = addr_q[STAGES-2][56:12];
+  assign ahead_pasid = pasid_q[STAGES-2];
 
   assign context_valid = valid_q[STAGES-1];
   assign context_addr = addr_q[STAGES-1];

@@ -14,6 +14,9 @@ module atc_fill_guard (
   input  logic        fill_s,
   input  logic [5:0]  fill_perm,
 
+  input  logic        ahead_valid,
+  input  logic [44:0] ahead_vpn,
+  input  logic [19:0] ahead_pasid,
   input  logic        context_valid,
   input  logic [44:0] context_vpn,
   input  logic [19:0] context_pasid,
@@ -128,28 +131,32 @@ module atc_fill_guard (
   end
 
   atc_miss_table u_table (
-    .clk            (clk),
-    .rst_n          (rst_hold_n),
-    .scan_en        (scan_en),
-    .context_valid  (context_valid),
-    .context_vpn    (context_vpn),
-    .context_pasid  (context_pasid),
-    .result_miss    (result_miss),
-    .result_vpn     (result_vpn),
-    .result_pasid   (result_pasid),
-    .fill_valid     (input_valid_q),
-    .fill_vpn       (input_addr_q),
-    .fill_pasid     (input_pasid_q),
-    .fill_check     (check_q[2]),
-    .fill_size_log2 (size_log2_q),
-    .fill_matched   (fill_matched),
-    .fill_poisoned  (fill_poisoned),
-    .poison_valid   (poison_valid),
-    .poison_base    (poison_base),
-    .poison_keep    (poison_keep),
-    .poison_pasid   (poison_pasid),
-    .table_full     (table_full),
-    .entries_in_use (entries_in_use)
+    .clk              (clk),
+    .rst_n            (rst_hold_n),
+    .scan_en          (scan_en),
+    .ahead_valid      (ahead_valid),
+    .ahead_vpn        (ahead_vpn),
+    .ahead_pasid      (ahead_pasid),
+    .context_valid    (context_valid),
+    .context_vpn      (context_vpn),
+    .context_pasid    (context_pasid),
+    .result_miss      (result_miss),
+    .result_vpn       (result_vpn),
+    .result_pasid     (result_pasid),
+    .fill_valid       (input_valid_q),
+    .fill_vpn         (input_addr_q),
+    .fill_pasid       (input_pasid_q),
+    .fill_check_ahead (check_q[1]),
+    .fill_check       (check_q[2]),
+    .fill_size_log2   (size_log2_q),
+    .fill_matched     (fill_matched),
+    .fill_poisoned    (fill_poisoned),
+    .poison_valid     (poison_valid),
+    .poison_base      (poison_base),
+    .poison_keep      (poison_keep),
+    .poison_pasid     (poison_pasid),
+    .table_full       (table_full),
+    .entries_in_use   (entries_in_use)
   );
 
   // Decide the outcome
@@ -183,8 +190,9 @@ module atc_fill_guard (
   // Take one fill at a time, until its check or its slot
   assign busy_next = accept | input_valid_q | check_q[0] | check_q[1] | write_now | (slot_wait_q & ~write_slot);
 
+  // Apply the reset pin last, because its input budget leaves room for one gate
   always_ff @(posedge clk) begin
-    fill_ready <= rst_pin_n & rst_hold_n & ~pass_hold & ~busy_next;
+    fill_ready <= rst_pin_n & (rst_hold_n & ~pass_hold & ~busy_next);
   end
 
   assign guard_idle = ~fill_ready & ~input_valid_q & (check_q == 3'b000) & ~write_request & ~slot_wait_q;

@@ -69,6 +69,9 @@ module atc_inval_frontend (
   logic [4:0]  read_pointer_q;
   logic [5:0]  queue_count_q;
   logic [5:0]  held_after;
+  logic        room_after_accept;
+  logic        room_idle;
+  logic        cpl_valid_next;
   logic        pop;
 
   pass_state_t state_q;
@@ -191,12 +194,12 @@ module atc_inval_frontend (
   // Count the entry in the input register as queued
   assign held_after = queue_count_q + 6'(input_valid_q) - 6'(pop);
 
+  // Compute both room flags ahead of the pins, which only select one
+  assign room_after_accept = rst_hold_n & (held_after < 6'd31);
+  assign room_idle = rst_hold_n & (held_after < 6'd32);
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      inval_ready <= rst_pin_n & rst_hold_n & (held_after < 6'd31);
-    end else begin
-      inval_ready <= rst_pin_n & rst_hold_n & (held_after < 6'd32);
-    end
+    inval_ready <= rst_pin_n & (accept ? room_after_accept : room_idle);
   end
 
   assign queued = queue_count_q + 6'(input_valid_q);
@@ -361,18 +364,21 @@ module atc_inval_frontend (
   end
 
   // Present the completion
-  always_ff @(posedge clk) begin
-    if (!rst_pin_n || !rst_hold_n) begin
-      cpl_valid <= 1'b0;
-    end else if (cpl_valid) begin
-      cpl_valid <= ~cpl_ready;
+  // Only cpl_valid takes the reset pin, as its last gate. The fields clear a cycle later from the hold flag.
+  always_comb begin
+    if (cpl_valid) begin
+      cpl_valid_next = ~cpl_ready;
     end else begin
-      cpl_valid <= (state_q == DRAIN) & (drain_count_q == 4'd0);
+      cpl_valid_next = (state_q == DRAIN) & (drain_count_q == 4'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_pin_n || !rst_hold_n) begin
+    cpl_valid <= rst_pin_n & (rst_hold_n & cpl_valid_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_hold_n) begin
       cpl_itag_vector <= 32'd0;
       cpl_local <= 1'b0;
     end else if (cpl_valid & cpl_ready) begin

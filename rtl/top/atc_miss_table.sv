@@ -5,7 +5,10 @@ module atc_miss_table (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // Lookup at E6, and the result in the east output register
+  // Lookup at E5 and E6, and the result in the east output register
+  input  logic        ahead_valid,
+  input  logic [44:0] ahead_vpn,
+  input  logic [19:0] ahead_pasid,
   input  logic        context_valid,
   input  logic [44:0] context_vpn,
   input  logic [19:0] context_pasid,
@@ -17,6 +20,7 @@ module atc_miss_table (
   input  logic        fill_valid,
   input  logic [44:0] fill_vpn,
   input  logic [19:0] fill_pasid,
+  input  logic        fill_check_ahead,
   input  logic        fill_check,
   input  logic [5:0]  fill_size_log2,
   output logic        fill_matched,
@@ -33,6 +37,9 @@ module atc_miss_table (
 );
 
   localparam int ENTRIES = 32;
+  localparam int TAG_BITS = 65;
+  localparam int GROUPS = 7;
+  localparam int GROUP_BITS = 10;
   localparam int COUNT_BITS = 12;
   localparam logic [COUNT_BITS-1:0] COUNT_MAX = '1;
   // Fewer than 10 free entries stops lookups: 22 in use is the last open state
@@ -44,7 +51,18 @@ module atc_miss_table (
   logic [COUNT_BITS-1:0] entry_count        [ENTRIES];
   logic [COUNT_BITS-1:0] entry_poison_count [ENTRIES];
   logic [5:0]            entry_level        [ENTRIES];
+  logic [ENTRIES-1:0]    entry_poison_held;
 
+  logic [TAG_BITS-1:0]   entry_tag          [ENTRIES];
+  logic [TAG_BITS-1:0]   ahead_tag;
+  logic [TAG_BITS-1:0]   fill_tag;
+
+  logic                  ahead_clk;
+  logic [GROUPS-1:0]     lookup_group       [ENTRIES];
+  logic [GROUPS-1:0]     lookup_group_q     [ENTRIES];
+  logic                  alloc_clk;
+  logic [TAG_BITS-1:0]   alloc_tag_q;
+  logic                  alloc_match;
   logic [ENTRIES-1:0]    lookup_match;
   logic [ENTRIES-1:0]    record_match_q;
   logic                  record_previous_q;
@@ -54,10 +72,15 @@ module atc_miss_table (
   logic [ENTRIES-1:0]    record_free;
   logic [ENTRIES-1:0]    record_target;
   logic                  record_new;
+  logic                  record_any_fresh;
+  logic                  table_open;
   logic [ENTRIES-1:0]    entry_alloc;
   logic [ENTRIES-1:0]    entry_increment;
 
-  logic [ENTRIES-1:0]    fill_match;
+  logic [GROUPS-1:0]     fill_group         [ENTRIES];
+  logic [GROUPS-1:0]     fill_group_q       [ENTRIES];
+  logic                  fill_group_clk;
+  logic                  fill_pending_q;
   logic [ENTRIES-1:0]    fill_match_q;
   logic                  fill_match_clk;
   logic [ENTRIES-1:0]    entry_decrement;
@@ -69,12 +92,67 @@ module atc_miss_table (
   logic                  poison_clk;
   logic [ENTRIES-1:0]    entry_poison;
 
-  logic [ENTRIES-1:0]    entry_freed;
+  logic [ENTRIES-1:0]    free_candidate;
+  logic                  free_plain;
+  logic                  free_beside_previous;
+  logic                  free_beside_fresh;
+  logic                  count_up;
+  logic                  count_down;
+  logic [5:0]            in_use_up;
+  logic [5:0]            in_use_down;
   logic [5:0]            in_use_next;
+  logic                  full_next;
 
-  // Compare the lookup at E6 with every entry
+  // Compare the lookup with every entry, in groups at E5
+  // An entry allocated at the E6 edge was compared with its old contents, so it takes a compare with a copy of its new tag.
+  assign ahead_tag = {ahead_pasid, ahead_vpn};
+  assign fill_tag = {fill_pasid, fill_vpn};
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_tag
+    assign entry_tag[entry] = {entry_pasid[entry], entry_vpn[entry]};
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_group
+    for (genvar group = 0; group < GROUPS; group++) begin : g_bits
+      localparam int LOW = group * GROUP_BITS;
+      localparam int HIGH = (group == GROUPS - 1) ? TAG_BITS - 1 : LOW + GROUP_BITS - 1;
+
+      assign lookup_group[entry][group] = entry_tag[entry][HIGH:LOW] == ahead_tag[HIGH:LOW];
+
+      if (group == 0) begin : g_valid
+        assign fill_group[entry][group] = entry_valid[entry] & (entry_tag[entry][HIGH:LOW] == fill_tag[HIGH:LOW]);
+      end else begin : g_tag_only
+        assign fill_group[entry][group] = entry_tag[entry][HIGH:LOW] == fill_tag[HIGH:LOW];
+      end
+    end
+  end
+
+  atc_clock_gate u_gate_ahead (
+    .clk         (clk),
+    .enable      (ahead_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_clk)
+  );
+
+  always_ff @(posedge ahead_clk) begin
+    lookup_group_q <= lookup_group;
+  end
+
+  atc_clock_gate u_gate_alloc (
+    .clk         (clk),
+    .enable      (result_miss),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
+    alloc_tag_q <= {result_pasid, result_vpn};
+  end
+
+  assign alloc_match = {context_pasid, context_vpn} == alloc_tag_q;
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_lookup_match
-    assign lookup_match[entry] = entry_valid[entry] & (entry_vpn[entry] == context_vpn) & (entry_pasid[entry] == context_pasid);
+    assign lookup_match[entry] = entry_valid[entry] & (record_alloc_q[entry] ? alloc_match : (lookup_group_q[entry] == '1));
   end
 
   // Compare with the miss ahead too, because it is recorded at the same edge as this compare.
@@ -86,8 +164,17 @@ module atc_miss_table (
   // Pick the entry for the recorded miss
   // An entry allocated at the last edge was compared with its old contents, so it is masked.
   assign record_fresh = record_match_q & entry_valid & ~record_alloc_q;
-  assign record_free = ~entry_valid & (entry_valid + 32'd1);
-  assign record_new = result_miss & ~record_previous_q & (record_fresh == '0);
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_free
+    if (entry == 0) begin : g_first
+      assign record_free[entry] = ~entry_valid[entry];
+    end else begin : g_next
+      assign record_free[entry] = ~entry_valid[entry] & (entry_valid[entry-1:0] == '1);
+    end
+  end
+
+  assign record_any_fresh = record_fresh != '0;
+  assign record_new = result_miss & ~record_previous_q & ~record_any_fresh;
+  assign table_open = entry_valid != '1;
 
   always_comb begin
     if (record_previous_q) begin
@@ -100,7 +187,7 @@ module atc_miss_table (
   end
 
   assign entry_alloc = {ENTRIES{record_new}} & record_free;
-  assign entry_increment = {ENTRIES{result_miss & ~record_new}} & record_target;
+  assign entry_increment = {ENTRIES{result_miss}} & (record_previous_q ? record_entry_q : record_fresh);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,20 +203,38 @@ module atc_miss_table (
     end
   end
 
-  // Match the fill in the cycle after acceptance
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_fill_match
-    assign fill_match[entry] = entry_valid[entry] & (entry_vpn[entry] == fill_vpn) & (entry_pasid[entry] == fill_pasid);
-  end
-
+  // Match the fill in groups in the cycle after acceptance
+  // The groups are combined a cycle later, still ahead of the check.
   atc_clock_gate u_gate_fill (
     .clk         (clk),
     .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fill_group_clk)
+  );
+
+  always_ff @(posedge fill_group_clk) begin
+    fill_group_q <= fill_group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_pending_q <= 1'b0;
+    end else begin
+      fill_pending_q <= fill_valid;
+    end
+  end
+
+  atc_clock_gate u_gate_fill_match (
+    .clk         (clk),
+    .enable      (fill_pending_q),
     .test_enable (scan_en),
     .gated_clk   (fill_match_clk)
   );
 
   always_ff @(posedge fill_match_clk) begin
-    fill_match_q <= fill_match;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      fill_match_q[entry] <= fill_group_q[entry] == '1;
+    end
   end
 
   // Read the poison state of the matched entry
@@ -138,7 +243,7 @@ module atc_miss_table (
     fill_poison_held = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       fill_level = fill_level | ({6{fill_match_q[entry]}} & entry_level[entry]);
-      fill_poison_held = fill_poison_held | (fill_match_q[entry] & (entry_poison_count[entry] != '0));
+      fill_poison_held = fill_poison_held | (fill_match_q[entry] & entry_poison_held[entry]);
     end
   end
 
@@ -211,6 +316,11 @@ module atc_miss_table (
     logic                  state_clk;
     logic                  state_enable;
     logic [COUNT_BITS-1:0] count_next;
+    logic                  valid_next;
+    logic                  single_next;
+    logic                  held_next;
+    logic                  held_q;
+    logic                  free_ahead_q;
     logic [COUNT_BITS-1:0] poison_count_after_fill;
     logic [COUNT_BITS-1:0] poison_count_next;
     logic [5:0]            level_next;
@@ -274,6 +384,32 @@ module atc_miss_table (
       end
     end
 
+    // Derive the valid bit from the old count, so it does not wait for the new one
+    always_comb begin
+      if (entry_alloc[entry]) begin
+        valid_next = 1'b1;
+      end else if (entry_increment[entry] & ~entry_decrement[entry]) begin
+        valid_next = 1'b1;
+      end else if (entry_decrement[entry] & ~entry_increment[entry]) begin
+        valid_next = entry_count[entry] != COUNT_BITS'(1);
+      end else begin
+        valid_next = entry_count[entry] != '0;
+      end
+    end
+
+    // Track a nonzero poison count in a flag of its own
+    always_comb begin
+      if (entry_alloc[entry]) begin
+        held_next = 1'b0;
+      end else if (entry_poison[entry]) begin
+        held_next = valid_next;
+      end else if (entry_decrement[entry] & entry_poison_held[entry]) begin
+        held_next = entry_poison_count[entry] != COUNT_BITS'(1);
+      end else begin
+        held_next = entry_poison_held[entry];
+      end
+    end
+
     assign state_enable = entry_alloc[entry] | entry_increment[entry] | entry_decrement[entry] | entry_poison[entry];
 
     atc_clock_gate u_gate_state (
@@ -286,9 +422,11 @@ module atc_miss_table (
     always_ff @(posedge state_clk) begin
       count_q <= count_next;
       poison_count_q <= poison_count_next;
+      held_q <= held_next;
       level_q <= level_next;
     end
 
+    assign entry_poison_held[entry] = held_q;
     assign entry_count[entry] = count_q;
     assign entry_poison_count[entry] = poison_count_q;
     assign entry_level[entry] = level_q;
@@ -297,15 +435,67 @@ module atc_miss_table (
       if (!rst_n) begin
         entry_valid[entry] <= 1'b0;
       end else if (state_enable) begin
-        entry_valid[entry] <= count_next != '0;
+        entry_valid[entry] <= valid_next;
       end
     end
 
-    assign entry_freed[entry] = entry_decrement[entry] & ~entry_increment[entry] & (entry_count[entry] == COUNT_BITS'(1));
+    // Find a cycle ahead whether the fill check will free the entry
+    // The matched entry is valid until its check, so only a miss can change its count in the cycle before.
+    always_comb begin
+      if (entry_alloc[entry]) begin
+        single_next = 1'b1;
+      end else if (entry_increment[entry] & ~entry_decrement[entry]) begin
+        single_next = entry_count[entry] == '0;
+      end else if (entry_decrement[entry] & ~entry_increment[entry]) begin
+        single_next = entry_count[entry] == COUNT_BITS'(2);
+      end else begin
+        single_next = entry_count[entry] == COUNT_BITS'(1);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_ahead_q <= 1'b0;
+      end else begin
+        free_ahead_q <= fill_check_ahead & fill_match_q[entry] & single_next;
+      end
+    end
+
+    assign free_candidate[entry] = free_ahead_q;
   end
 
   // Count the entries in use
-  assign in_use_next = entries_in_use + 6'(record_new & (record_free != '0)) - 6'(entry_freed != '0);
+  // The count's neighbours and their flags are computed from registers, so the miss and the fill only select one.
+  assign free_plain = free_candidate != '0;
+  assign free_beside_previous = (free_candidate & ~record_entry_q) != '0;
+  assign free_beside_fresh = (free_candidate & ~record_fresh) != '0;
+  assign count_up = record_new & table_open;
+
+  always_comb begin
+    if (!result_miss) begin
+      count_down = free_plain;
+    end else if (record_previous_q) begin
+      count_down = free_beside_previous;
+    end else begin
+      count_down = free_beside_fresh;
+    end
+  end
+
+  assign in_use_up = entries_in_use + 6'd1;
+  assign in_use_down = entries_in_use - 6'd1;
+
+  always_comb begin
+    if (count_up & ~count_down) begin
+      in_use_next = in_use_up;
+      full_next = in_use_up > LAST_OPEN;
+    end else if (count_down & ~count_up) begin
+      in_use_next = in_use_down;
+      full_next = in_use_down > LAST_OPEN;
+    end else begin
+      in_use_next = entries_in_use;
+      full_next = entries_in_use > LAST_OPEN;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,7 +503,7 @@ module atc_miss_table (
       table_full <= 1'b0;
     end else begin
       entries_in_use <= in_use_next;
-      table_full <= in_use_next > LAST_OPEN;
+      table_full <= full_next;
     end
   end
 

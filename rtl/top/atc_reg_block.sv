@@ -56,6 +56,7 @@ module atc_reg_block (
   logic                 serve;
   logic                 flush_request;
   logic [31:0]          read_value;
+  logic                 ack_next;
   logic [COUNTERS-1:0]  counter_event;
   logic [COUNTERS-1:0]  counter_clear;
   logic [31:0]          counter_q [COUNTERS];
@@ -113,21 +114,29 @@ module atc_reg_block (
   end
 
   // Answer the request
+  // The reset pin reaches the acknowledge alone, as its last gate. The read data clears a cycle later from the hold flag.
+  always_comb begin
+    if (state_q == ACK) begin
+      ack_next = request_q;
+    end else if (serve & ~flush_request) begin
+      ack_next = 1'b1;
+    end else begin
+      ack_next = (state_q == FLUSH) && (flush_count_q == 2'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_pin_n || !rst_hold_n) begin
-      reg_ack <= 1'b0;
+    reg_ack <= rst_pin_n & (rst_hold_n & ack_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_hold_n) begin
       reg_rdata <= 32'd0;
     end else if (state_q == ACK) begin
-      reg_ack <= request_q;
       reg_rdata <= request_q ? reg_rdata : 32'd0;
     end else if (serve & ~flush_request) begin
-      reg_ack <= 1'b1;
       reg_rdata <= write_q ? 32'd0 : read_value;
-    end else if ((state_q == FLUSH) && (flush_count_q == 2'd0)) begin
-      reg_ack <= 1'b1;
-      reg_rdata <= 32'd0;
     end else begin
-      reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
     end
   end

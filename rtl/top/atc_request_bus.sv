@@ -43,7 +43,7 @@ module atc_request_bus (
   // Drop lookup_ready for two cycles per written fill and one per forced sweep slot
   // The second cycle leaves the bus empty after the fill, while the bank writes its SRAM.
   always_ff @(posedge clk) begin
-    lookup_ready <= rst_pin_n & rst_hold_n & ~table_full & ~fill_write & ~slot_wait_q & ~sweep_force;
+    lookup_ready <= rst_pin_n & (rst_hold_n & ~table_full & ~fill_write & ~slot_wait_q & ~sweep_force);
   end
 
   // Hold the fill back two cycles, so the west input register is empty when it takes the bus

@@ -39,6 +39,7 @@ module atc_result_return (
 
   logic        output_valid;
   logic        output_hit;
+  logic        result_valid_next;
   logic        output_enable;
   logic        output_clk;
   logic        record_clk;
@@ -74,10 +75,11 @@ module atc_result_return (
   end
 
   // Merge the pairs with the context
-  // Every field is zero outside a result, so the pins are low from the edge that samples the reset pin.
-  assign output_valid = rst_pin_n & rst_hold_n & context_valid;
+  // Only result_valid takes the reset pin, as its last gate. The fields clear a cycle later from the hold flag.
+  assign output_valid = rst_hold_n & context_valid;
   assign output_hit = output_valid & (pair_hit_q != 2'b00);
-  assign output_enable = context_valid | result_valid | ~rst_pin_n;
+  assign output_enable = context_valid | result_valid | ~rst_hold_n;
+  assign result_valid_next = rst_pin_n & output_valid;
 
   atc_clock_gate u_gate_output (
     .clk         (clk),
@@ -87,7 +89,7 @@ module atc_result_return (
   );
 
   always_ff @(posedge output_clk) begin
-    result_valid <= output_valid;
+    result_valid <= result_valid_next;
     result_hit <= output_hit;
     result_id <= {12{output_valid}} & context_id;
     result_addr <= {57{output_valid}} & context_addr;

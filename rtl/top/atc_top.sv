@@ -73,6 +73,9 @@ module atc_top (
   logic [3:0][39:0] rsp_ppn;
   logic [3:0][5:0]  rsp_perm;
 
+  logic             ahead_valid;
+  logic [44:0]      ahead_vpn;
+  logic [19:0]      ahead_pasid;
   logic             context_valid;
   logic [56:0]      context_addr;
   logic [19:0]      context_pasid;
@@ -183,6 +186,9 @@ module atc_top (
     .west_addr     (west_addr),
     .west_pasid    (west_pasid),
     .west_id       (west_id),
+    .ahead_valid   (ahead_valid),
+    .ahead_vpn     (ahead_vpn),
+    .ahead_pasid   (ahead_pasid),
     .context_valid (context_valid),
     .context_addr  (context_addr),
     .context_pasid (context_pasid),
@@ -387,6 +393,9 @@ module atc_top (
     .fill_page       (fill_page),
     .fill_s          (fill_s),
     .fill_perm       (fill_perm),
+    .ahead_valid     (ahead_valid),
+    .ahead_vpn       (ahead_vpn),
+    .ahead_pasid     (ahead_pasid),
     .context_valid   (context_valid),
     .context_vpn     (context_addr[56:12]),
     .context_pasid   (context_pasid),
