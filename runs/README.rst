@@ -33,3 +33,12 @@ Each row is a run that decided something. Its record is the file of the same nam
      - not run
      - not run
      - 2,883.0
+   * - r03
+     - top
+     - placement
+     - -98.8, then +4.8
+     - -2,397, then 0
+     - not run
+     - not run
+     - not run
+     - 5,515.1

@@ -4,6 +4,8 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 ![placed top level](doc/atc_top_placed.png)
 
+The top level after placement (run r03): four banks around the spine, the two queue SRAMs at the east end.
+
 The layout is not signed off. Both levels are placed with scan; the clock trees, routing, GDS and the sign-off runs are the next stage.
 
 ## Targets
@@ -13,12 +15,12 @@ The layout is not signed off. Both levels are placed with scan; the clock trees,
 | Lookup latency, west to east | at most 9 cycles | 8 | testbench `test=workload`, RTL |
 | Lookups per cycle, spread over banks, during a pass | at least 1.0 | 1.0 | testbench `test=workload`, RTL |
 | Invalidation to completion under one-bank load | at most 1,100 cycles | 1,074 | testbench `test=workload`, RTL |
-| Clock period at SS, bank placed | 943 ps | WNS +74.9 ps (ideal clock) | runs/r02 |
-| Clock period at SS, top placed | 943 ps | see runs/ | runs/r03 |
+| Clock period at SS, bank placed | 943 ps | WNS +74.9 ps (ideal clock) | runs/r02, fc9acbe |
+| Clock period at SS, top placed | 943 ps | WNS +4.8 ps (ideal clock) | runs/r03, f4a64b8 |
 | Bank outline and utilization | about 1.6:1, 53% | 160.704 x 100.440 um (1.60:1), 53.6% | runs/r02 |
-| Top outline | about 1.5:1 | 339.984 x 230.040 um (1.48:1) | runs/r03 |
-| Cells, whole design | about 112,000 | see runs/ | runs/r01 |
-| SLVT share of cells | at most 28% | bank 0.5%, top 12.6% | runs/r02, r03 |
+| Top outline | about 1.5:1 | 339.984 x 230.040 um (1.48:1) | runs/r03, f4a64b8 |
+| Cells, whole design, placed | about 112,000 | 114,518 (4 x 19,202 + 37,710, taps not counted) | runs/r01, r03 |
+| SLVT share of cells | at most 28% | bank 0.5%, top 13.2% | runs/r02, r03 |
 | Hold buffers | under 8% of cell area | not measured yet | |
 | H-tree tap spread, insertion, skew | 10 ps, 595 ps, 100 ps | not built yet | |
 | Static IR drop | at most 3% | not measured yet | |
