@@ -62,19 +62,48 @@ place-bank: $(BANK_PLACE)/7_repair_timing.odb $(BANK_PLACE)/atc_bank.png
 ci-place-bank: $(BANK_PLACE)/7_repair_timing.odb
 	$(call check_floorplan,$(BANK_PLACE)/atc_bank.def)
 
+# Bank clock tree and routing
+BANK_ROUTE := $(BUILD)/atc_bank/route
+BANK_FINAL := $(BUILD)/atc_bank/final
+CLOCK_TREE_HOOK ?= $(wildcard tools/hooks/clock_tree.tcl)
+BANK_ROUTE_ENV = RESULTS=$(BANK_ROUTE) PLACED=$(BANK_PLACE)/7_repair_timing.odb FINAL=$(BANK_FINAL) SDC=$(BANK_FLOW_SDC) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK)
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+$(BANK_ROUTE)/8_clock_tree.odb: $(BANK_PLACE)/7_repair_timing.odb $(call stamp,bank_clock_tree,$(BANK_SDC) $(BANK_SETTINGS) flow/scan.tcl flow/atc_bank/clock_tree.tcl $(CLOCK_TREE_HOOK))
+	$(call run_stage,$(BANK_ROUTE_ENV),flow/atc_bank/clock_tree.tcl,$(BANK_ROUTE)/8_clock_tree.log)
+
+$(BANK_ROUTE)/9_global_route.odb: $(BANK_ROUTE)/8_clock_tree.odb $(call stamp,bank_global_route,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/global_route.tcl)
+	$(call run_stage,$(BANK_ROUTE_ENV),flow/atc_bank/global_route.tcl,$(BANK_ROUTE)/9_global_route.log)
+
+# The stage also writes the final database, netlist and SPEF beside the DEF.
+$(BANK_FINAL)/atc_bank.def: $(BANK_ROUTE)/9_global_route.odb $(call stamp,bank_detailed_route,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/detailed_route.tcl)
+	$(call run_stage,$(BANK_ROUTE_ENV),flow/atc_bank/detailed_route.tcl,$(BANK_ROUTE)/10_detailed_route.log)
+
+$(BANK_FINAL)/atc_bank.gds: $(BANK_FINAL)/atc_bank.def $(call stamp,bank_gds,flow/atc_bank/gds.py)
+	DEF=$(BANK_FINAL)/atc_bank.def GDS=$@ $(PYTHON_KLAYOUT) flow/atc_bank/gds.py 2>&1 | tee $(BANK_ROUTE)/11_gds.log
+
+$(BANK_FINAL)/atc_bank.png: $(BANK_FINAL)/atc_bank.def flow/picture.tcl
+	LEVEL=atc_bank DEF=$(BANK_FINAL)/atc_bank.def IMAGE=$@ $(PICTURE) flow/picture.tcl
+
+.PHONY: route-bank
+route-bank: $(BANK_FINAL)/atc_bank.def $(BANK_FINAL)/atc_bank.gds $(BANK_FINAL)/atc_bank.png
+
 # Bank abstract and timing views
-# Each corner's view is written in a session of its own, and named as the
-# sign-off configuration names it.
+# Each corner's view is written from the routed bank in a session of its
+# own, and named as the sign-off configuration names it.
 BANK_VIEW_NAMES := slow fast typical
 view_corner_slow := SS
 view_corner_fast := FF
 view_corner_typical := TT
 BANK_VIEWS := $(BANK_ABSTRACT)/atc_bank.lef $(foreach view,$(BANK_VIEW_NAMES),$(BANK_ABSTRACT)/atc_bank_$(view).lib)
 
-$(BANK_ABSTRACT)/atc_bank_%.lib: $(BANK_PLACE)/7_repair_timing.odb $(BANK_FLOW_SDC) flow/atc_bank/abstract.tcl
-	$(call run_stage,RESULTS=$(BANK_ABSTRACT) PLACED=$(BANK_PLACE)/7_repair_timing.odb CORNER=$(view_corner_$*) VIEW=$* SDC=$(BANK_FLOW_SDC),flow/atc_bank/abstract.tcl,$(BANK_ABSTRACT)/$*.log)
+$(BANK_ABSTRACT)/atc_bank_%.lib: $(BANK_FINAL)/atc_bank.def $(BANK_FLOW_SDC) flow/atc_bank/abstract.tcl
+	$(call run_stage,RESULTS=$(BANK_ABSTRACT) ROUTED=$(BANK_FINAL) CORNER=$(view_corner_$*) VIEW=$* SDC=$(BANK_FLOW_SDC),flow/atc_bank/abstract.tcl,$(BANK_ABSTRACT)/$*.log)
 
 $(BANK_ABSTRACT)/atc_bank.lef: $(BANK_ABSTRACT)/atc_bank_slow.lib
+
+.PHONY: abstract-bank
+abstract-bank: $(BANK_VIEWS)
 
 # Top
 TOP_NETLIST ?= $(BUILD)/atc_top/synth/atc_top.v
@@ -121,7 +150,7 @@ place-top: $(TOP_PLACE)/7_repair_timing.odb $(TOP_PLACE)/atc_top.png
 ci-place-top: $(TOP_PLACE)/7_repair_timing.odb
 	$(call check_floorplan_top,$(TOP_PLACE)/atc_top.def)
 
-pictures: $(BANK_PLACE)/atc_bank.png $(TOP_PLACE)/atc_top.png
+pictures: $(BANK_PLACE)/atc_bank.png $(BANK_FINAL)/atc_bank.png $(TOP_PLACE)/atc_top.png
 
 place: place-bank place-top
 

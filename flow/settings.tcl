@@ -15,6 +15,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 
 # Setup corner
 set corner SS
+
+# Corners of the repairs after the clock tree
+set timing_corners {slow SS fast FF}
 proc corner_libraries {corner} {
   global lib_dir
   set files {}

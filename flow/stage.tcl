@@ -163,7 +163,7 @@ proc report_threshold_mix {} {
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       continue
     }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
@@ -188,7 +188,7 @@ proc report_placement {file} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + [master_area $master]}]
-    } else {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + [master_area $master]}]
       if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         incr taps
@@ -244,4 +244,75 @@ proc report_placement {file} {
   set in [open $file]
   puts [read $in]
   close $in
+}
+
+# Read the kit with a slow and a fast corner
+# Setup binds at the slow corner and hold at the fast one, so the repairs
+# after the clock tree see both.
+proc read_kit_corners {macro_lefs macro_libs} {
+  global tech_lef cell_lefs timing_corners
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  define_corners {*}[dict keys $timing_corners]
+  dict for {name corner} $timing_corners {
+    foreach lib [concat [corner_libraries $corner] $macro_libs] {
+      read_liberty -corner $name $lib
+    }
+  }
+}
+
+# Sum the area of the logic cells, taps and fill left out
+proc logic_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  return $area
+}
+
+# Report the clock tree and hold at each corner
+# The report goes on the end of a file that report_placement began.
+proc report_tree_and_hold {file} {
+  global timing_corners
+  sta::redirect_string_begin
+  foreach name [dict keys $timing_corners] {
+    sta::report_line "clock tree and hold at the $name corner"
+    report_clock_latency -scenes $name -digits 1
+    report_clock_skew -setup -scenes $name -digits 1
+    report_clock_skew -hold -scenes $name -digits 1
+    report_checks -path_delay min -scenes $name -group_path_count 10 -format end
+  }
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_checks -path_delay min -fields {fanout cap slew} -digits 1
+  set text [sta::redirect_string_end]
+  set out [open $file a]
+  puts -nonewline $out $text
+  close $out
+  puts -nonewline $text
+}
+
+# Report the hold buffers against the logic area
+# Hold repair names each buffer that it adds hold<N>.
+proc report_hold_buffers {file} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  set line [format "hold buffers %d, %.1f um2, %.2f%% of the logic area (%.1f um2)" \
+    $count $area [expr {100 * $area / [logic_area]}] [logic_area]]
+  set out [open $file a]
+  puts $out $line
+  close $out
+  puts $line
 }

@@ -8,7 +8,8 @@ source $flow_dir/atc_bank/settings.tcl
 # With several corners loaded, a view takes the slow corner's clock to output.
 set corner $::env(CORNER)
 read_kit $macro_lefs $macro_libs
-read_db $::env(PLACED)
+read_db $::env(ROUTED)/$design.odb
+read_spef $::env(ROUTED)/$design.spef
 
 # Drop the driving cells from the constraints
 # The view would else count the clock port's driver into every arc.
@@ -22,9 +23,8 @@ foreach line [split [read $in] \n] {
 }
 close $in
 close $out
+set ::clock_tree_built 1
 read_timing $view_sdc
-set_routing_layers -signal $signal_layers_bank -clock $clock_layers
-estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner $results/${design}_$::env(VIEW).lib
 if {$corner eq "SS"} {

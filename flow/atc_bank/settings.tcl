@@ -54,3 +54,25 @@ set scan_fanout 24
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# Clock wires are estimated on M5, where the trunks run, and not at the
+# kit's default of 51 ohm/um, which is nearly three times M5's.
+set sram_clock_pin clk
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_skew 30
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Hold margin
+# It covers the step from estimated to extracted wires and the few ps that
+# hold inside a block loses in flat timing at the top.
+set hold_margin 15
+
+# Fill
+# The filler of every threshold voltage is listed, because a gap takes the
+# implant of the cells beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,0 +1,85 @@
+# Bank GDS merge
+
+import os
+import re
+import sys
+
+import klayout.db as kdb
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+design = os.environ.get("DESIGN", "atc_bank")
+def_file = os.environ["DEF"]
+gds_file = os.environ["GDS"]
+
+# Cells that may have no layout
+# The kit ships no layout for its fake SRAMs, so they stay empty cells, and
+# sign-off takes them as black boxes.
+allow_empty = re.compile(r"fake.*")
+
+lef_files = [
+    os.path.join(platform, "lef", name)
+    for name in (
+        "asap7_tech_1x_201209.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "fakeram_256x128.lef",
+    )
+]
+cell_gds = [
+    os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds")
+    for vt in ("R", "L", "SL")
+]
+
+# Load the platform's layer map
+# Its LEF paths count from the DEF's folder, so the LEF files are named here
+# in full, or the DEF's vias would be lost with only a warning.
+tech = kdb.Technology()
+tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = tech.load_layout_options
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+# Read the routed bank
+print(f"reading {def_file}")
+layout = kdb.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"no cell {design} in {def_file}")
+
+# Replace the cells' abstracts by their layouts
+# The DEF's vias are kept, and every cell's LEF shapes are cleared before the
+# kit's GDS fills the cell of the same name.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+for name in cell_gds:
+    print(f"merging {name}")
+    layout.read(name)
+
+# Keep the bank's own tree
+merged = kdb.Layout()
+merged.dbu = layout.dbu
+merged_top = merged.create_cell(design)
+merged_top.copy_tree(top)
+
+# Check that every cell has a layout
+errors = 0
+for cell in merged.each_cell():
+    if cell.cell_index() == merged_top.cell_index() or not cell.is_empty():
+        continue
+    if allow_empty.fullmatch(cell.name):
+        print(f"{cell.name} has no layout and stays an empty cell")
+    else:
+        print(f"error: {cell.name} has no layout")
+        errors += 1
+for cell in merged.top_cells():
+    if cell.cell_index() != merged_top.cell_index():
+        print(f"error: {cell.name} is placed nowhere")
+        errors += 1
+if errors:
+    sys.exit(f"{errors} faults in the merge")
+
+merged.write(gds_file)
+print(f"wrote {gds_file} with {merged.cells()} cells")
