@@ -8,7 +8,7 @@ Testbench
 
 The bench has three parts:
 
-* ``model/atc_reference.sv`` holds the reference model. It keeps the translations that may be cached, the miss table with its counts, poison levels and poison counts, the invalidation queue, the passes that completions report, and the counters. It does not model banks, sets or ways.
+* ``model/atc_reference.sv`` holds the reference model. It keeps the translations that may be cached, the miss table with its counts, poison levels and poison counts, the invalidation queue, the passes that completions report, and the counters. It files entries by bank and set so that a result finds them quickly, but does not model ways or replacement.
 * ``tb/atc_bench_pkg.sv`` holds the random number generator, the page table that the host link answers from, and the size encodings.
 * ``tb/atc_tb.sv`` holds the clock, reset, drivers, monitors and host link, and ``tb/atc_tests.svh`` holds the test sequences.
 
@@ -23,6 +23,8 @@ Wherever the Interface specification leaves an outcome open, the model accepts e
 * a counter that counts its event a few cycles before or after the port shows it.
 
 A hit must give the page and permissions of a translation that may still be cached, and never one that a presented completion, a flush or a reset has removed. A miss is an error only where the translation is certainly cached, which means that its fill was written and its slot has passed, no flush, reset or overlapping invalidation has followed, and its set or large-page array cannot have overflowed.
+
+Where a test controls the whole history of a set or a large-page array, it predicts the replacement exactly. It keeps its own copy of the set's ways and pseudo-LRU bits, or of the large entries and the round-robin pointer, and expects each lookup to hit or miss as that copy says. Filling the four ways of an empty set in order leaves the three bits at zero whatever they held before, so a flush is enough to start from a known state. Looking up the four ways of a full set in way order also leaves them at zero.
 
 Checks in every cycle
 ---------------------
@@ -73,22 +75,22 @@ Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its
      - Runs the sequence miss, 16 other misses, invalidation, second miss, old fill and new fill. Places an invalidation from four edges before to one edge after a miss leaves, and from two edges before to four edges after a fill is accepted. Races lookups against a fill and against the sweep of their own page.
      - Where requests meet, R2
    * - ``test=queue``
-     - Holds a completion, fills the queue to 32, checks ``inval_ready`` and ``STATUS``, then releases completions under backpressure. The ranges cover every size encoding, the whole space and other PASIDs, and every cached translation is looked up afterwards.
+     - Holds a completion, fills the queue to 32, checks ``inval_ready`` and ``STATUS``, then releases completions under backpressure. The ranges cover every size encoding, the whole space and other PASIDs, and every cached translation is looked up afterwards. It then caches a 2 MB translation in every bank and four 4 KB translations in one set of every bank inside it, and runs full passes of four ranges that each differ from a cached entry in one address bit (VA[56:12]) or one PASID bit. Every range reaches every pass position, and only the ranges inside the 2 MB block may remove it.
      - Invalidations and completions, Size encoding
    * - ``test=misstable``
-     - Sends 48 lookups to 40 pages with the host link silent, checks that lookups stall and that no fill is lost, and counts the fill slots of written, failed, unmatched and poisoned fills.
+     - Sends 48 lookups to 40 pages with the host link silent, checks that lookups stall and that no fill is lost, and counts the fill slots of written, failed, unmatched and poisoned fills. Then sends 48 misses back to back, which take all 32 entries, and checks every poison level from 12 to 57. Each page is missed twice and poisoned at one level (some by a second, wider invalidation too), and its fills of one size below the level and of the level itself must be written and dropped, as ``FILLS_WRITTEN`` and ``FILLS_POISONED`` show. Last, 90 rounds each fill all 32 entries with pages that differ from one 4 KB range in a single bit, so that every entry takes every level from 13 to 57 twice, once answered one size below it and once at it.
      - Fills and the miss table, R2
    * - ``test=registers``
      - Reads every register and unmapped address, clears each counter by writing, writes read-only and unmapped addresses, flushes with lookups and fills in flight, and reads ``STATUS`` with a pass, a completion and misses outstanding.
      - Register port
    * - ``test=pages``
-     - Hits every 4 KB page of 8 KB to 2 MB entries and a spread of pages of 4 MB to 1 GB entries, three 1 GB blocks of 2 GB and 512 GB translations, and checks the guard at the full size. Also checks the smaller entry over a larger one, duplicate ways, five translations in one set and eight large entries in one bank.
+     - Hits every 4 KB page of 8 KB to 2 MB entries and a spread of pages of 4 MB to 1 GB entries, three 1 GB blocks of 2 GB and 512 GB translations, and checks the guard at the full size. Also checks the smaller entry over a larger one, duplicate ways, five translations in one set and eight large entries in one bank. In every bank it then replays eleven 2 MB translations through the eight large entries and checks the replacement order. The pseudo-LRU check runs in all 256 sets of each bank at once. Every set takes four fills in order, two hits (ways 2 and 1 in sets whose number has even parity, ways 0 and 3 in the others), a fifth fill, a hit on way 0 (way 3 in one set, which goes last), and a sixth fill, and its four resident translations must hit after each fill. Because neighbouring sets hit other ways, a tree that a foreign hit moves, or that its own hit misses, replaces the wrong way. Last, six translations are replayed at random through two sets of each bank, with one way freed by an invalidation.
      - Lookups, Size encoding, R1, R10
    * - ``test=upgrade``
-     - Upgrades a read-only page through a local invalidation, and keeps missing on one page across an invalidation until fills after it return.
+     - Upgrades a read-only page through a local invalidation, and keeps missing on one page across an invalidation until fills after it return. Then misses, fills and hits with 40 PASIDs that hold each bit both set and clear, and checks that invalidations with PASIDs 0 and 0xFFFFF, one bit away from them, remove nothing.
      - Rules for the host link, R3, R2
    * - ``test=stream``
-     - Streams 3,072 lookups in 4 KB steps, 16 in a row to each bank, during passes, with ``lookup_ready`` required high throughout.
+     - Streams 3,072 lookups in 4 KB steps, 16 in a row to each bank, during passes, with ``lookup_ready`` required high throughout. Then, one bank at a time, loads the bank with hits so that its sweep runs at the forced pace, invalidates a 64 MB range over entries in sets 0, 127 and 240 to 255, and looks these entries up from the first cycle of the completion. None may hit, and entries of the same sets outside the range must stay.
      - Invalidations and completions, R6
    * - ``test=random,seed=N``
      - Mixes lookups, fills, invalidations with page-table changes, completion backpressure and register accesses for 4,000 cycles. Seed 1 is lookup-heavy, seed 2 invalidation-heavy and seed 3 register-heavy.
@@ -124,7 +126,7 @@ From the project root:
 * ``make bench-one TEST=races`` runs one entry, with its progress on the terminal. The log of each run is kept in ``build/bench``.
 * ``make bench-sim`` runs the same entries in the four-state simulator (see ``tools/``).
 
-The runs take about 4 s together in Verilator. Each run stops with ``BENCH FAIL`` after 20 errors or 100,000 cycles.
+The runs take about 8 s together in Verilator. Each run stops with ``BENCH FAIL`` after 20 errors or 100,000 cycles.
 
 Not covered
 -----------
@@ -132,7 +134,9 @@ Not covered
 The following are not checked:
 
 * A sweep clear and a fill set on one valid bit in one cycle. The bench cannot place a fill on the way that a sweep clears, so the rule that the clear wins is not exercised.
-* The choice of way inside a set. Only the count of translations that stay in a full set is checked, and which of two duplicate ways answers cannot be seen at the ports.
+* Which of two duplicate ways answers, which cannot be seen at the ports.
+* The pseudo-LRU update made by a fill, outside the two sets of each bank that the random replay uses. The all-sets check looks up the four ways after every fill, which rewrites the three bits before another fill reads them.
+* The round-robin pointer of the large entries after a flush, which the specification leaves open, so each bank's order is checked once from reset.
 * Counter wrap at 32 bits, and the exact cycle at which a counter write beats an event.
 * ``STATUS`` bits outside its named fields, and ``CONTROL`` bits other than ``FLUSH``.
 * Result and completion fields in cycles without ``result_valid`` or ``cpl_valid``, which the specification leaves open.

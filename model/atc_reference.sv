@@ -189,6 +189,7 @@ package atc_reference;
     string       notes[$];
 
     cached_entry entries[$];
+    cached_entry by_place[int][$];
     miss_entry   table_[$];
     inval_rec    outstanding[$];
     inval_rec    finished[$];
@@ -228,6 +229,7 @@ package atc_reference;
 
     function void reset_at(longint r);
       entries.delete();
+      by_place.delete();
       table_.delete();
       outstanding.delete();
       finished.delete();
@@ -281,6 +283,21 @@ package atc_reference;
       return t.fill_edge - 2 <= accept && accept < t.dead_lookup && now < t.dead_result;
     endfunction
 
+    // Small entries are found by bank and set, large ones by bank
+    function int place_of(cached_entry t);
+      return t.is_large ? 1024 + t.bank : t.bank * 256 + t.set;
+    endfunction
+
+    function void candidates(va_t va, ref cached_entry found[$]);
+      int way_place;
+      int large_place;
+      way_place = bank_of(va) * 256 + set_of(va);
+      large_place = 1024 + bank_of(va);
+      found.delete();
+      if (by_place.exists(way_place)) foreach (by_place[way_place][i]) found.push_back(by_place[way_place][i]);
+      if (by_place.exists(large_place)) foreach (by_place[large_place][i]) found.push_back(by_place[large_place][i]);
+    endfunction
+
     function bit sure_for(cached_entry t, longint accept, longint now);
       return t.sure && t.guaranteed && accept >= t.guard_from && alive(t, accept, now);
     endfunction
@@ -290,6 +307,7 @@ package atc_reference;
                                    ppn_t page, perm_t perm);
       lookup_t l;
       cached_entry must;
+      cached_entry near[$];
       bit allowed;
       int smallest_sure;
       if (expected.size() == 0) begin
@@ -307,11 +325,12 @@ package atc_reference;
 
       smallest_sure = 99;
       must = null;
-      foreach (entries[i])
-        if (entries[i].covers(l.addr, l.pasid) && sure_for(entries[i], l.accept, now)) begin
-          if (entries[i].block_log2 < smallest_sure) begin
-            smallest_sure = entries[i].block_log2;
-            must = entries[i];
+      candidates(l.addr, near);
+      foreach (near[i])
+        if (near[i].covers(l.addr, l.pasid) && sure_for(near[i], l.accept, now)) begin
+          if (near[i].block_log2 < smallest_sure) begin
+            smallest_sure = near[i].block_log2;
+            must = near[i];
           end
         end
 
@@ -327,10 +346,10 @@ package atc_reference;
       end
 
       allowed = 0;
-      foreach (entries[i])
-        if (!allowed && entries[i].covers(l.addr, l.pasid) && alive(entries[i], l.accept, now)
-            && (entries[i].block_log2 <= smallest_sure || (entries[i].block_log2 <= 16 && smallest_sure <= 16))
-            && entries[i].page_for(l.addr) == page && entries[i].perm == perm)
+      foreach (near[i])
+        if (!allowed && near[i].covers(l.addr, l.pasid) && alive(near[i], l.accept, now)
+            && (near[i].block_log2 <= smallest_sure || (near[i].block_log2 <= 16 && smallest_sure <= 16))
+            && near[i].page_for(l.addr) == page && near[i].perm == perm)
           allowed = 1;
       if (!allowed)
         error($sformatf("lookup %015h pasid %05h accepted at %0d hit page %010h perm %02h, which no live translation gives%s",
@@ -499,16 +518,16 @@ package atc_reference;
     endfunction
 
     function void count_fill(cached_entry t);
+      int place;
+      place = place_of(t);
       if (t.is_large) begin
         large_fills[t.bank]++;
-        if (large_fills[t.bank] > LARGE_ENTRIES)
-          foreach (entries[i]) if (entries[i].is_large && entries[i].bank == t.bank) entries[i].guaranteed = 0;
+        if (large_fills[t.bank] > LARGE_ENTRIES && by_place.exists(place))
+          foreach (by_place[place][i]) by_place[place][i].guaranteed = 0;
       end else begin
         small_fills[t.bank][t.set]++;
-        if (small_fills[t.bank][t.set] > SMALL_WAYS)
-          foreach (entries[i])
-            if (!entries[i].is_large && entries[i].bank == t.bank && entries[i].set == t.set)
-              entries[i].guaranteed = 0;
+        if (small_fills[t.bank][t.set] > SMALL_WAYS && by_place.exists(place))
+          foreach (by_place[place][i]) by_place[place][i].guaranteed = 0;
       end
     endfunction
 
@@ -548,6 +567,7 @@ package atc_reference;
       end
       f.entry = t;
       entries.push_back(t);
+      by_place[place_of(t)].push_back(t);
       count_fill(t);
     endfunction
 
@@ -667,13 +687,16 @@ package atc_reference;
       prune(upto);
     endfunction
 
+    // Drop entries that no lookup can reach any more, every 64 edges
     function void prune(longint now);
       cached_entry keep[$];
-      if (entries.size() < 256) return;
+      if (entries.size() < 256 || now % 64 != 0) return;
       foreach (entries[i])
         if (entries[i].dead_result > now - 16 && entries[i].dead_lookup > now - 16)
           keep.push_back(entries[i]);
       entries = keep;
+      by_place.delete();
+      foreach (entries[i]) by_place[place_of(entries[i])].push_back(entries[i]);
     endfunction
 
     // Registers

@@ -380,12 +380,26 @@ module atc_tb;
 
   // Observe every output after each rising edge
 
+  // Data outputs may keep their last values at R+1 and are zero from R+2
   function automatic void check_reset_outputs();
-    if (lookup_ready || result_valid || result_hit || result_id != 0 || result_addr != 0 || result_pasid != 0
-        || result_page != 0 || result_perm != 0 || inval_ready || cpl_valid || cpl_itag_vector != 0 || cpl_local
-        || fill_ready || reg_ack || reg_rdata != 0)
+    if (lookup_ready || result_valid || inval_ready || cpl_valid || fill_ready || reg_ack)
       fail($sformatf("output high in reset (R at %0d): ready %b%b%b result %b cpl %b ack %b",
                      reset_edge, lookup_ready, inval_ready, fill_ready, result_valid, cpl_valid, reg_ack));
+    if (now > check_low_from && (result_hit || result_id != 0 || result_addr != 0 || result_pasid != 0
+        || result_page != 0 || result_perm != 0 || cpl_itag_vector != 0 || cpl_local || reg_rdata != 0))
+      fail($sformatf("data output not zero in reset (R at %0d): result %b %03h %015h %05h %010h %02h cpl %08h %b rdata %08h",
+                     reset_edge, result_hit, result_id, result_addr, result_pasid, result_page, result_perm,
+                     cpl_itag_vector, cpl_local, reg_rdata));
+  endfunction
+
+  // Idle result and completion outputs are zero
+  function automatic void check_idle_outputs();
+    if (!result_valid && (result_hit || result_id != 0 || result_addr != 0 || result_pasid != 0
+        || result_page != 0 || result_perm != 0))
+      fail($sformatf("result outputs not zero while result_valid is low: %b %03h %015h %05h %010h %02h",
+                     result_hit, result_id, result_addr, result_pasid, result_page, result_perm));
+    if (!cpl_valid && model.outstanding.size() == 0 && (cpl_itag_vector != 0 || cpl_local))
+      fail($sformatf("completion outputs %08h %b with no invalidation outstanding", cpl_itag_vector, cpl_local));
   endfunction
 
   function automatic void observe_results();
@@ -785,6 +799,7 @@ module atc_tb;
     // Observe
     if (in_reset_window()) check_reset_outputs();
     if (out_of_reset() || (release_edge != NEVER && now >= release_edge)) begin
+      check_idle_outputs();
       observe_results();
       observe_completion();
       observe_register();

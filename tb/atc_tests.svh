@@ -532,6 +532,8 @@
     end
     drain();
     read_all_registers();
+
+    check_range_bits();
   endtask
 
   // Full miss table
@@ -629,6 +631,15 @@
     expect_register(12'h024, 32'd2, "unmatched fills");
     expect_register(12'h020, 32'd1, "poisoned fills");
     read_all_registers();
+
+    note("48 misses to distinct pages back to back");
+    fill_miss_table();
+
+    note("poison levels 12 to 57");
+    check_poison_levels();
+
+    note("poison levels 13 to 57 in every miss-table entry");
+    for (int round = 0; round < 90; round++) poison_entry_round(round);
   endtask
 
   // Register port
@@ -919,6 +930,17 @@
     end
     drain();
     foreach (samples[i]) expect_hit(samples[i], PASID_A, lookup_hit_page(samples[i]), lookup_hit_perm(samples[i]), "eight is_large entries");
+
+    note("round-robin replacement of large entries in every bank");
+    for (int b = 0; b < 4; b++) check_large_order(b, 24);
+
+    for (int b = 0; b < 4; b++) check_all_sets(b);
+
+    note("pseudo-LRU replacement in two sets of every bank");
+    check_replacement(0, 8'h00, 8'h80, 28);
+    check_replacement(1, 8'h7f, 8'h3f, 28);
+    check_replacement(2, 8'hc5, 8'hc4, 28);
+    check_replacement(3, 8'hff, 8'hef, 28);
   endtask
 
   // Permission upgrade (R3) and a page that keeps missing across an invalidation
@@ -968,6 +990,9 @@
     host_delay_min = 4;
     host_delay_max = 20;
     read_all_registers();
+
+    note("PASIDs with each bit set and clear");
+    check_pasid_bits();
   endtask
 
   // 4 KB stream during a pass: runs of 16 lookups per bank must not stall
@@ -999,6 +1024,10 @@
     expect_lookup_ready = 0;
     note($sformatf("%0d completions during the stream", completions - passes));
     if (completions - passes < 2) fail("passes did not finish during the stream");
+    drain();
+
+    note("sets 0, 127 and 240 to 255 swept before the completion, one loaded bank at a time");
+    for (int b = 0; b < 4; b++) check_sweep_ends(b);
   endtask
 
   // Constrained-random mix
@@ -1076,4 +1105,568 @@
     cpl_mode = 0;
     drain();
     read_all_registers();
+  endtask
+
+  // Exact replacement in the ways of a set and in the large-page array
+
+  int        replace_ways[2][4];
+  bit [2:0]  replace_tree[2];
+  int        large_slots[8];
+  int        large_next;
+
+  function automatic va_t translation_page(va_t a, pasid_t pasid, output perm_t perm);
+    int log2;
+    ppn_t pa;
+    pt.translate(pasid, a[56:12], log2, pa, perm);
+    return pa + ppn_t'(a[56:12] - clear_below(a[56:12], log2));
+  endfunction
+
+  task automatic expect_translation(va_t a, pasid_t pasid, string what);
+    perm_t perm;
+    ppn_t page;
+    page = translation_page(a, pasid, perm);
+    expect_hit(a, pasid, page, perm, what);
+  endtask
+
+  function automatic int way_victim(int set_index);
+    bit [2:0] tree;
+    for (int w = 0; w < 4; w++) if (replace_ways[set_index][w] < 0) return w;
+    tree = replace_tree[set_index];
+    return tree[0] ? 2 + int'(tree[2]) : int'(tree[1]);
+  endfunction
+
+  function automatic void way_touch(int set_index, int way);
+    replace_tree[set_index][0] = way < 2;
+    if (way >= 2) replace_tree[set_index][2] = way == 2;
+    else replace_tree[set_index][1] = way == 0;
+  endfunction
+
+  function automatic va_t way_page(int bank, int set, int t);
+    return in_bank({5'h12, 26'(t + 1), 8'(set), 6'h00, 12'h000}, bank);
+  endfunction
+
+  // Look up one translation of a set: a hit moves the tree, a miss is filled into the predicted way
+  task automatic replacement_step(int bank, int set, int set_index, int t);
+    va_t a;
+    int way;
+    a = way_page(bank, set, t);
+    way = -1;
+    for (int w = 0; w < 4; w++) if (replace_ways[set_index][w] == t) way = w;
+    if (way >= 0) begin
+      expect_translation(a, PASID_A, $sformatf("bank %0d set %0d way %0d", bank, set, way));
+      way_touch(set_index, way);
+    end else begin
+      expect_miss(a, PASID_A, $sformatf("bank %0d set %0d, translation %0d replaced", bank, set, t));
+      drain();
+      way = way_victim(set_index);
+      replace_ways[set_index][way] = t;
+      way_touch(set_index, way);
+    end
+  endtask
+
+  task automatic check_replacement(int bank, int set_a, int set_b, int steps);
+    int sets[2];
+    int iseq;
+    sets = '{set_a, set_b};
+    flush_cache();
+    foreach (replace_ways[s, w]) replace_ways[s][w] = -1;
+
+    // Fill the ways in order, which leaves the tree at zero whatever it held before
+    for (int t = 0; t < 4; t++)
+      for (int s = 0; s < 2; s++) replacement_step(bank, sets[s], s, t);
+    for (int t = 0; t < 4; t++)
+      for (int s = 0; s < 2; s++) replacement_step(bank, sets[s], s, t);
+    for (int n = 0; n < steps; n++) begin
+      int s;
+      s = rng.below(2);
+      replacement_step(bank, sets[s], s, rng.below(6));
+    end
+
+    // Free way 1 of the first set, which the next miss must take
+    iseq = push_inval(way_page(bank, set_a, replace_ways[0][1]), 12, PASID_A);
+    wait_inval_done(iseq);
+    drain();
+    replace_ways[0][1] = -1;
+    for (int t = 0; t < 6; t++) begin
+      bit resident;
+      resident = 0;
+      for (int w = 0; w < 4; w++) if (replace_ways[0][w] == t) resident = 1;
+      if (!resident) begin
+        replacement_step(bank, set_a, 0, t);
+        break;
+      end
+    end
+    for (int n = 0; n < 8; n++) replacement_step(bank, set_a, 0, rng.below(6));
+  endtask
+
+  function automatic va_t large_page(int bank, int t);
+    return in_bank({5'h13, 31'(t + 1), 21'h0_3000}, bank);
+  endfunction
+
+  task automatic large_step(int bank, int t);
+    va_t a;
+    int slot;
+    a = large_page(bank, t);
+    slot = -1;
+    for (int e = 0; e < 8; e++) if (large_slots[e] == t) slot = e;
+    if (slot >= 0) begin
+      expect_translation(a, PASID_A, $sformatf("bank %0d large entry %0d", bank, slot));
+      return;
+    end
+    expect_miss(a, PASID_A, $sformatf("bank %0d, large translation %0d replaced", bank, t));
+    drain();
+    for (int e = 7; e >= 0; e--) if (large_slots[e] < 0) slot = e;
+    if (slot < 0) begin
+      slot = large_next;
+      large_next = (large_next + 1) % 8;
+    end
+    large_slots[slot] = t;
+  endtask
+
+  task automatic check_large_order(int bank, int steps);
+    flush_cache();
+    foreach (large_slots[e]) large_slots[e] = -1;
+    large_next = 0;
+    for (int t = 0; t < 11; t++) void'(pt.add(PASID_A, large_page(bank, t), 21, random_pa(21), random_perm()));
+    for (int t = 0; t < 11; t++) large_step(bank, t);
+    for (int n = 0; n < steps; n++) large_step(bank, rng.below(11));
+  endtask
+
+  // Sweep to the last set: entries in sets 0, 127 and 240 to 255 go before the completion
+
+  task automatic check_sweep_ends(int bank);
+    int sets[$];
+    va_t swept[$];
+    va_t kept[$];
+    va_t base;
+    int iseq;
+    int pick;
+    longint done_at;
+
+    sets = '{0, 127};
+    for (int s = 240; s < 256; s++) sets.push_back(s);
+    base = {5'h14, 26'(2 * bank + 2), 26'h0};
+    foreach (sets[i]) begin
+      swept.push_back(in_bank(base + (57'(sets[i]) << 18), bank));
+      kept.push_back(in_bank(base + (57'(1) << 26) + (57'(sets[i]) << 18), bank));
+    end
+    foreach (sets[i]) begin
+      void'(push_lookup(swept[i], PASID_A));
+      void'(push_lookup(kept[i], PASID_A));
+    end
+    drain();
+
+    // Keep the bank busy with hits kept the range, so that its sweep runs at the forced pace
+    host_hold = 1;
+    iseq = push_inval(base, 26, PASID_A);
+    pick = 0;
+    while (!inval_done.exists(iseq)) begin
+      if (lookup_queue.size() < 2) begin
+        void'(push_lookup(kept[pick % kept.size()], PASID_A));
+        pick++;
+      end
+      if (inval_accept.exists(iseq) && now - inval_accept[iseq] > 3000) begin
+        fail($sformatf("bank %0d: no completion under load", bank));
+        break;
+      end
+      @(tick);
+    end
+    done_at = inval_done.exists(iseq) ? inval_done[iseq] : now;
+    for (int i = swept.size() - 1; i >= 0; i--) void'(push_lookup(swept[i], PASID_A));
+    drain_results();
+    note($sformatf("bank %0d: completion %0d cycles after the invalidation", bank, done_at - inval_accept[iseq]));
+    foreach (swept[i]) expect_miss(swept[i], PASID_A, $sformatf("bank %0d set %0d after the completion", bank, sets[i]));
+    foreach (kept[i]) expect_translation(kept[i], PASID_A, $sformatf("bank %0d set %0d kept the range", bank, sets[i]));
+    host_hold = 0;
+    drain();
+  endtask
+
+  // Range compares: each invalidation differs from a cached entry in one address or PASID bit
+
+  typedef struct {
+    va_t    addr;
+    int     log2;
+    pasid_t pasid;
+  } range_t;
+
+  task automatic send_full_passes(range_t ranges[$]);
+    int sent;
+    int first;
+    cpl_mode = 2;
+    void'(push_inval({5'h1f, 40'(rng.next()), 12'h000}, 12, PASID_C));
+    while (!cpl_seen) @(tick);
+    first = inval_count;
+    sent = 0;
+    while (sent < ranges.size()) begin
+      if (model.outstanding.size() + inval_queue.size() < 24) begin
+        void'(push_inval(ranges[sent].addr, ranges[sent].log2, ranges[sent].pasid));
+        sent++;
+      end
+      if (sent >= 8) cpl_mode = 0;
+      @(tick);
+    end
+    cpl_mode = 0;
+    for (int i = first; i < inval_count; i++) wait_inval_done(i, 20000);
+    drain();
+  endtask
+
+  task automatic check_range_bits();
+    va_t block;
+    va_t leaves[4][4];
+    va_t block_hits[4];
+    range_t ranges[$];
+    int codes[2][4] = '{'{0, 3, 5, 6}, '{1, 2, 4, 7}};
+    int hash;
+
+    // One 2 MB translation in every bank, with four 4 KB translations of one set inside it in each bank
+    block = {5'h15, 31'h2a5a_5a5a, 21'h0};
+    hash = bank_of(block) ^ int'(block[17:16]);
+    void'(pt.add(PASID_A, block, 21, random_pa(21), random_perm()));
+    for (int b = 0; b < 4; b++) begin
+      bit [1:0] high;
+      high = 2'(b ^ hash);
+      // Every leaves page is an even-parity code in VA[17:12], so a single flipped bit never reaches another
+      for (int w = 0; w < 4; w++) begin
+        leaves[b][w] = block + {high, 4'(codes[high[0] ^ high[1]][w]), 12'h000};
+        pt.override_page(PASID_A, leaves[b][w], 12, random_pa(12), random_perm());
+        void'(push_lookup(leaves[b][w], PASID_A));
+      end
+      block_hits[b] = block + {3'b100, high, 4'h8, 12'h000};
+      void'(push_lookup(block_hits[b], PASID_A));
+    end
+    drain();
+
+    note("invalidations one address bit above 2 MB away, four to a pass");
+    for (int k = 9; k < 45; k++)
+      for (int r = 0; r < 4; r++)
+        ranges.push_back('{addr: leaves[(k + r) % 4][(k / 4 + r) % 4] ^ (57'(1) << (k + 12)), log2: 12, pasid: PASID_A});
+    send_full_passes(ranges);
+    for (int b = 0; b < 4; b++) begin
+      for (int w = 0; w < 4; w++) expect_translation(leaves[b][w], PASID_A, "4 KB entry after one-bit-away ranges");
+      expect_translation(block_hits[b], PASID_A, "2 MB entry after one-bit-away ranges");
+    end
+
+    note("invalidations one PASID bit away");
+    ranges.delete();
+    for (int j = 0; j < 20; j++)
+      ranges.push_back('{addr: leaves[j % 4][(j / 4) % 4], log2: 12, pasid: PASID_A ^ (20'(1) << j)});
+    send_full_passes(ranges);
+    for (int b = 0; b < 4; b++) begin
+      for (int w = 0; w < 4; w++) expect_translation(leaves[b][w], PASID_A, "4 KB entry after other PASIDs");
+      expect_translation(block_hits[b], PASID_A, "2 MB entry after other PASIDs");
+    end
+
+    note("invalidations one address bit away inside the 2 MB entry");
+    ranges.delete();
+    for (int k = 0; k < 9; k++)
+      for (int r = 0; r < 4; r++)
+        ranges.push_back('{addr: leaves[(k + r) % 4][(k + 2 * r) % 4] ^ (57'(1) << (k + 12)), log2: 12, pasid: PASID_A});
+    send_full_passes(ranges);
+    host_hold = 1;
+    for (int b = 0; b < 4; b++) begin
+      for (int w = 0; w < 4; w++) expect_translation(leaves[b][w], PASID_A, "4 KB entry after one-bit-away ranges");
+      expect_miss(block_hits[b], PASID_A, "2 MB entry after a range inside it");
+    end
+    host_hold = 0;
+    drain();
+  endtask
+
+  // Every PASID bit at both values, through miss, fill, hit and invalidation
+
+  task automatic check_pasid_bits();
+    va_t pages[20];
+    pasid_t ones[20];
+    pasid_t zeros[20];
+    range_t ranges[$];
+
+    for (int k = 0; k < 20; k++) begin
+      pages[k] = {5'h16, 28'(k), 24'(rng.next()) & 24'hfff000};
+      ones[k] = 20'(1) << k;
+      zeros[k] = ~ones[k];
+      void'(push_lookup(pages[k], ones[k]));
+      void'(push_lookup(pages[k], zeros[k]));
+    end
+    drain();
+    for (int k = 0; k < 20; k++) begin
+      expect_translation(pages[k], ones[k], $sformatf("PASID %05h", ones[k]));
+      expect_translation(pages[k], zeros[k], $sformatf("PASID %05h", zeros[k]));
+    end
+
+    // PASIDs 0 and fffff each differ from one cached entry in bit k
+    for (int k = 0; k < 20; k++) begin
+      ranges.push_back('{addr: pages[k], log2: 12, pasid: 20'h00000});
+      ranges.push_back('{addr: pages[k], log2: 12 + k % 3, pasid: 20'hfffff});
+    end
+    send_full_passes(ranges);
+    for (int k = 0; k < 20; k++) begin
+      expect_translation(pages[k], ones[k], $sformatf("PASID %05h after other PASIDs", ones[k]));
+      expect_translation(pages[k], zeros[k], $sformatf("PASID %05h after other PASIDs", zeros[k]));
+    end
+  endtask
+
+  // Poison level at each granularity: a fill just below the level is written, one at the level is dropped
+
+  task automatic check_poison_levels();
+    int written;
+    int poisoned;
+
+    for (int first = 12; first <= 57; first += 16) begin
+      va_t pages[$];
+      pasid_t pasids[$];
+      int levels[$];
+      clear_counters();
+      host_hold = 1;
+      for (int level = first; level <= 57 && level < first + 16; level++) begin
+        va_t p;
+        pasid_t pasid;
+        p = {5'h17, 40'(rng.next()), 12'h000};
+        pasid = 20'h6_0000 ^ (20'(level) << 7) ^ 20'(level);
+        levels.push_back(level);
+        pages.push_back(p);
+        pasids.push_back(pasid);
+        void'(push_lookup(p, pasid));
+        void'(push_lookup(p, pasid));
+      end
+      drain_results();
+      for (int i = host_misses.size() - 1; i >= 0; i--)
+        foreach (pasids[j]) if (host_misses[i].pasid == pasids[j]) begin
+          host_misses.delete(i);
+          break;
+        end
+
+      // Ranges that meet each page first in the block of its level, some with a second, wider level
+      foreach (levels[i]) begin
+        int level;
+        va_t q;
+        level = levels[i];
+        if (level == 12) begin
+          void'(push_inval(pages[i], 12 + rng.below(9), pasids[i]));
+          continue;
+        end
+        q = pages[i] ^ (57'(1) << (level - 1));
+        if (level % 2 == 0 && level + 2 <= 57) void'(push_inval(pages[i] ^ (57'(1) << (level + 1)), 12, pasids[i]));
+        void'(push_inval(q, rng.range(12, level - 1), pasids[i]));
+        if (level % 4 == 1 && level + 3 <= 57) void'(push_inval(pages[i] ^ (57'(1) << (level + 2)), 13, pasids[i]));
+      end
+      while (inval_queue.size() > 0) @(tick);
+      cycles(2);
+
+      written = 0;
+      poisoned = 0;
+      foreach (levels[i]) begin
+        int level;
+        int below;
+        int at;
+        level = levels[i];
+        below = level - 1 > 53 ? 53 : level - 1;
+        at = level > 53 ? 53 : level;
+        if (level == 12) begin
+          void'(push_fill(pages[i], pasids[i], random_pa(12), 12, PERM_RW));
+          void'(push_fill(pages[i], pasids[i], random_pa(12), 12, PERM_RW));
+          poisoned += 2;
+          continue;
+        end
+        void'(push_fill(pages[i], pasids[i], random_pa(below), below, PERM_RW));
+        void'(push_fill(pages[i], pasids[i], random_pa(at), at, PERM_RW));
+        written++;
+        if (at >= level) poisoned++;
+        else written++;
+      end
+      host_hold = 0;
+      drain();
+      note($sformatf("levels %0d to %0d: %0d fills written, %0d poisoned", levels[0], levels[levels.size() - 1],
+                     written, poisoned));
+      expect_register(12'h01c, 32'(written), "fills written around the poison levels");
+      expect_register(12'h020, 32'(poisoned), "fills poisoned at the poison levels");
+      host_hold = 1;
+      foreach (levels[i]) void'(push_lookup(pages[i], pasids[i]));
+      drain_results();
+      host_hold = 0;
+      drain();
+      flush_cache();
+      drain();
+    end
+  endtask
+
+  // As many miss-table entries as the stall rule lets fill
+
+  task automatic fill_miss_table();
+    int most;
+    host_hold = 1;
+    most = 0;
+    for (int i = 0; i < 48; i++) void'(push_lookup({5'h18, 40'(rng.next()), 12'h000}, PASID_B));
+    for (int c = 0; c < 200; c++) begin
+      if (model.table_.size() > most) most = model.table_.size();
+      @(tick);
+    end
+    reg_read(REG_STATUS, register_value);
+    note($sformatf("%0d miss-table entries in use at most, STATUS %08h", most, register_value));
+    host_hold = 0;
+    drain();
+  endtask
+
+  // Pseudo-LRU in every set of a bank at once
+  // Each set's tree is set by its own hits alone, so the sets are driven in parallel and a
+  // stray update from another set's hit shows as a different victim.
+
+  int        bank_ways[256][4];
+  bit [2:0]  bank_tree[256];
+  int        later_seq[$];
+  va_t       later_addr[$];
+  bit        later_hit[$];
+
+  function automatic void bank_touch(int set, int way);
+    bank_tree[set][0] = way < 2;
+    if (way >= 2) bank_tree[set][2] = way == 2;
+    else bank_tree[set][1] = way == 0;
+  endfunction
+
+  function automatic int bank_victim(int set);
+    for (int w = 0; w < 4; w++) if (bank_ways[set][w] < 0) return w;
+    return bank_tree[set][0] ? 2 + int'(bank_tree[set][2]) : int'(bank_tree[set][1]);
+  endfunction
+
+  function automatic void look_later(va_t a, bit hit);
+    later_seq.push_back(push_lookup(a, PASID_A));
+    later_addr.push_back(a);
+    later_hit.push_back(hit);
+  endfunction
+
+  task automatic check_later(string what);
+    int wrong;
+    wrong = 0;
+    drain();
+    foreach (later_seq[i]) begin
+      lookup_log_t l;
+      perm_t perm;
+      ppn_t page;
+      l = lookup_log[later_seq[i]];
+      page = translation_page(later_addr[i], PASID_A, perm);
+      if (l.hit != later_hit[i] || (l.hit && (l.page != page || l.perm != perm))) begin
+        if (wrong < 4)
+          fail($sformatf("%s: %015h (set %0d) gave hit %b page %010h, expected hit %b page %010h", what, later_addr[i],
+                         set_of(later_addr[i]), l.hit, l.page, later_hit[i], page));
+        wrong++;
+      end
+    end
+    if (wrong > 4) fail($sformatf("%s: %0d lookups wrong", what, wrong));
+    later_seq.delete();
+    later_addr.delete();
+    later_hit.delete();
+  endtask
+
+  // Hit one translation of a set by its way, or miss one that the set will take as its next fill
+  function automatic void bank_hit(int bank, int set, int way);
+    look_later(way_page(bank, set, bank_ways[set][way]), 1);
+    bank_touch(set, way);
+  endfunction
+
+  function automatic void bank_fill(int bank, int set, int t);
+    int way;
+    look_later(way_page(bank, set, t), 0);
+    way = bank_victim(set);
+    bank_ways[set][way] = t;
+    bank_touch(set, way);
+  endfunction
+
+  // Look up the four resident translations in way order, which also brings the tree back to zero
+  function automatic void bank_residents(int bank);
+    for (int s = 0; s < 256; s++)
+      for (int w = 0; w < 4; w++) bank_hit(bank, s, w);
+  endfunction
+
+  task automatic check_all_sets(int bank);
+    int last;
+    flush_cache();
+    foreach (bank_ways[s, w]) bank_ways[s][w] = -1;
+
+    note($sformatf("bank %0d: four fills in order in each of the 256 sets", bank));
+    for (int t = 0; t < 4; t++) begin
+      for (int s = 0; s < 256; s++) bank_fill(bank, s, t);
+      check_later($sformatf("bank %0d fill %0d", bank, t));
+    end
+
+    // Sets of even parity take hits on ways 2 and 1, the others on ways 0 and 3
+    note($sformatf("bank %0d: two hits and a fifth fill in every set", bank));
+    for (int s = 0; s < 256; s++) begin
+      if ($countones(s) % 2 == 0) begin
+        bank_hit(bank, s, 2);
+        bank_hit(bank, s, 1);
+      end else begin
+        bank_hit(bank, s, 0);
+        bank_hit(bank, s, 3);
+      end
+    end
+    for (int s = 0; s < 256; s++) bank_fill(bank, s, 4);
+    check_later($sformatf("bank %0d fifth fill", bank));
+    bank_residents(bank);
+    check_later($sformatf("bank %0d after the fifth fill", bank));
+
+    // Every set hits way 0, and one set last hits way 3
+    note($sformatf("bank %0d: one hit and a sixth fill in every set", bank));
+    last = 8'h5a;
+    for (int s = 0; s < 256; s++) if (s != last) bank_hit(bank, s, 0);
+    bank_hit(bank, last, 3);
+    for (int s = 0; s < 256; s++) bank_fill(bank, s, 5);
+    check_later($sformatf("bank %0d sixth fill", bank));
+    bank_residents(bank);
+    check_later($sformatf("bank %0d after the sixth fill", bank));
+  endtask
+
+  // Poison level of every miss-table entry: one range, each entry's page one bit away at its own level
+
+  task automatic poison_entry_round(int round);
+    pasid_t pasid;
+    va_t base;
+    va_t page;
+    int level;
+    int size;
+    int written;
+    int poisoned;
+    int entries;
+    host_miss_t taken[$];
+
+    pasid = 20'h7_0000 ^ 20'(round * 613);
+    base = {5'h19, 40'(rng.next()), 12'h000};
+    clear_counters();
+    host_hold = 1;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      level = 13 + (e * 7 + round) % 45;
+      void'(push_lookup(base ^ (57'(1) << (level - 1)), pasid));
+    end
+    cycles(60);
+
+    // Withdraw the lookups that the stalled port did not take
+    lookup_queue.delete();
+    drain_results();
+    for (int i = 0; i < host_misses.size(); i++)
+      if (host_misses[i].pasid == pasid) begin
+        taken.push_back(host_misses[i]);
+        host_misses.delete(i);
+        i--;
+      end
+    entries = taken.size();
+
+    void'(push_inval(base, 12, pasid));
+    while (inval_queue.size() > 0) @(tick);
+    cycles(2);
+
+    // Entry e is answered at one size below its level or at it, the other in the round 45 later
+    written = 0;
+    poisoned = 0;
+    foreach (taken[e]) begin
+      level = poison_level(taken[e].vpn, base[56:12], 12);
+      size = (round + e) % 2 == 0 ? level - 1 : level;
+      if (size > 53) size = 53;
+      void'(push_fill(va_of(taken[e].vpn), pasid, random_pa(size), size, PERM_RW));
+      if (size >= level) poisoned++;
+      else written++;
+    end
+    host_hold = 0;
+    drain();
+    expect_register(12'h01c, 32'(written), $sformatf("round %0d: fills written below the poison levels", round));
+    expect_register(12'h020, 32'(poisoned), $sformatf("round %0d: fills poisoned at the poison levels", round));
+    if (round % 15 == 0)
+      note($sformatf("round %0d: %0d entries, %0d fills written, %0d poisoned", round, entries, written, poisoned));
+    flush_cache();
   endtask
