@@ -238,7 +238,7 @@ A lookup hits an entry when the PASIDs are equal, the entry is valid, and the lo
 
 With no fill, a free miss table and lookups spread over the banks, ``lookup_ready`` stays high and one lookup is accepted every cycle, including while an invalidation pass runs.
 
-A bank is chosen by ``VA[17:16] ^ VA[27:26] ^ VA[37:36] ^ VA[47:46]``, and a set inside it by ``VA[25:18]``. Each bank holds 4 ways of 256 sets for entries of 4 KB to 64 KB, and 8 fully associative entries for 128 KB to 1 GB. A large page is cached in the bank that its missed address hashed to, so it can be held by more than one bank. A fill of 4 KB to 64 KB takes the lowest free way of its set. When all four ways are valid it takes the way that the set's three pseudo-LRU bits point to: bit 0 chooses the pair (0 for ways 0 and 1, 1 for ways 2 and 3), and bits 1 and 2 choose the way within the west and the east pair. Every fill and every hit of a way points the tree away from that way. The bits are zero after reset, and a flush leaves them as they are. A large-page fill takes the lowest free entry, and when all are valid the entry after the one that the previous such fill replaced, in round-robin order from entry 0.
+A bank is chosen by ``VA[17:16] ^ VA[27:26] ^ VA[37:36] ^ VA[47:46]``, and a set inside it by ``VA[25:18]``. Each bank holds 4 ways of 256 sets for entries of 4 KB to 64 KB, and 6 fully associative entries for 128 KB to 1 GB. A large page is cached in the bank that its missed address hashed to, so it can be held by more than one bank. A fill of 4 KB to 64 KB takes the lowest free way of its set. When all four ways are valid it takes the way that the set's three pseudo-LRU bits point to: bit 0 chooses the pair (0 for ways 0 and 1, 1 for ways 2 and 3), and bits 1 and 2 choose the way within the west and the east pair. Every fill and every hit of a way points the tree away from that way. The bits are zero after reset, and a flush leaves them as they are. A large-page fill takes the lowest free entry, and when all are valid the entry after the one that the previous such fill replaced, in round-robin order from entry 0.
 
 Fills and the miss table
 ------------------------

@@ -29,7 +29,7 @@ Levels and names
      - ``shift``
    * - scan ports, both levels
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-   * - large-page entries per bank (planned 8, accepted 4 to 16)
+   * - large-page entries per bank (planned 8, accepted 4 to 16, set to 6)
      - parameter ``LARGE_ENTRIES``
 
 There is one clock domain, and the register port runs on ``clk``.
@@ -73,9 +73,9 @@ Units and sizes
      - register port, control, counters
      - in the top
 
-A ``fakeram_256x128`` is 16.72 by 84.0 um (1,404 um2) and a ``fakeregfile_32x46`` is 6.08 by 16.8 um (102 um2). ``LARGE_ENTRIES`` is set after the first synthesis so that the design comes nearest 112,000 cells. It changes area and has no effect on the lookup rate.
+A ``fakeram_256x128`` is 16.72 by 84.0 um (1,404 um2) and a ``fakeregfile_32x46`` is 6.08 by 16.8 um (102 um2). ``LARGE_ENTRIES`` is set to 6, which brings the placed design nearest 112,000 cells (run r01 gives the counts). It changes area and has no effect on the lookup rate.
 
-With eight large-page entries, each bank contains 60 range comparators: 4 way compares and 8 large-page compares for lookups, and 16 way comparators and 32 large-page comparators for the sweep (four ranges each). Every one of them is a masked equality plus a PASID equality, because two naturally aligned ranges overlap exactly when their addresses agree above the larger of the two sizes.
+With six large-page entries, each bank contains 50 range comparators: 4 way compares and 6 large-page compares for lookups, 16 way comparators for the sweep (four ranges each), and 4 range comparators that check one large-page entry a cycle during a pass. Every one of them is a masked equality plus a PASID equality, because two naturally aligned ranges overlap exactly when their addresses agree above the larger of the two sizes.
 
 Lookup pipeline
 ---------------

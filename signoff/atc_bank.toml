@@ -56,3 +56,8 @@ reason = "scan flops, chains and lockup latches are inserted after synthesis by 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain leaves the bank through a lockup latch, because neighbouring banks sit on different clock branches"

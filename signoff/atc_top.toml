@@ -36,3 +36,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after synthesis by the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[*]"]
+reason = "registers sit at word addresses, so the two byte-address bits are ignored, and the only writable bit is CONTROL's FLUSH (reg_wdata[0]); counters clear on any write"
