@@ -33,3 +33,4 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include tests/checks.mk

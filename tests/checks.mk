@@ -1,0 +1,91 @@
+# Scan, reset and floorplan checks
+
+-include tools/checks.mk
+
+CHECKS_DIR ?= $(BUILD)/checks
+
+# Cell models
+# The kit models the RVT cells only, so the LVT and SLVT models are copies
+# with the suffix changed. They are written outside the repository.
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_KIT_FILES := $(addprefix $(CHECK_KIT)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+CHECK_CELLS := $(CHECK_KIT_FILES) $(CHECK_KIT)/empty.v $(CHECKS_DIR)/cells/cells_L.v $(CHECKS_DIR)/cells/cells_SL.v
+CHECK_MACROS := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_32x46.sv
+
+$(CHECKS_DIR)/cells/cells_%.v: $(CHECK_KIT_FILES)
+	@mkdir -p $(dir $@)
+	cat $(CHECK_KIT_FILES) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# Stop a check whose inputs or simulator are missing
+# $(call check_inputs,NAME,FILES)
+define check_inputs
+@test -n '$(CHECK_SIMULATOR)' || { echo "$(1): FAIL, no simulator is set up (tools/checks.mk)"; exit 1; }
+@for file in $(2); do test -f $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
+endef
+
+# Run a bench and judge its log
+# $(call check_run,NAME,LIST,TOP,LOG,WORD)
+define check_run
+@echo "$(1): simulating, log in $(4)"
+@{ $(call check_sim,$(2),$(3)) 2>&1 || echo "$(5) FAIL, the simulator exited with $$?"; } \
+	| tee $(4) | { grep --line-buffered -E '^(scan|reset|ERROR|$(5))' || true; }
+@if grep -q '^$(5) PASS' $(4) && ! grep -q '^$(5) FAIL' $(4); then echo "$(1): PASS"; \
+	else tail -n 20 $(4); echo "$(1): FAIL"; exit 1; fi
+endef
+
+# Scan shift and capture
+SCAN_BANK_NETLIST ?= $(BUILD)/atc_bank/place/atc_bank.v
+SCAN_BANK_STITCH ?= $(BUILD)/atc_bank/place/5_scan_stitch.log
+SCAN_TOP_NETLIST ?= $(BUILD)/atc_top/place/atc_top.v
+SCAN_TOP_STITCH ?= $(BUILD)/atc_top/place/5_scan_stitch.log
+
+# $(call scan_check,NAME,MODULE,NETLISTS,STITCH LOGS,DEFINES)
+define scan_check
+$(call check_inputs,$(1),$(3) $(foreach log,$(4),$(lastword $(subst =, ,$(log)))))
+@mkdir -p $(CHECKS_DIR)/$(1)
+@echo "$(1): tracing the chains of $(firstword $(3))"
+python3 tests/scan/chains.py $(foreach netlist,$(3),--netlist $(netlist)) --top $(2) \
+	$(foreach log,$(4),--report $(log)) --out $(CHECKS_DIR)/$(1)/chains.svh
+@$(call check_list,$(CHECKS_DIR)/$(1)/files.f,$(5),$(CHECKS_DIR)/$(1),$(CHECK_CELLS) $(CHECK_MACROS) $(3) tests/scan/scan_tb.sv)
+$(call check_run,$(1),$(CHECKS_DIR)/$(1)/files.f,scan_tb,$(CHECKS_DIR)/$(1)/sim.log,SCAN)
+endef
+
+.PHONY: scan-bank scan-top reset-check reset-rtl reset-netlist metrics checks
+checks: scan-bank scan-top reset-check metrics
+
+scan-bank: $(CHECK_CELLS)
+	$(call scan_check,scan-bank,atc_bank,$(SCAN_BANK_NETLIST),atc_bank=$(SCAN_BANK_STITCH))
+
+scan-top: $(CHECK_CELLS)
+	$(call scan_check,scan-top,atc_top,$(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST),atc_bank=$(SCAN_BANK_STITCH) atc_top=$(SCAN_TOP_STITCH),SCAN_TOP)
+
+# Reset from an unknown state, on the RTL and the synthesized netlists
+RESET_BANK_NETLIST ?= $(BUILD)/atc_bank/synth/atc_bank.v
+RESET_TOP_NETLIST ?= $(BUILD)/atc_top/synth/atc_top.v
+
+reset-check: reset-rtl reset-netlist
+
+reset-rtl:
+	$(call check_inputs,reset-rtl,$(RTL_ALL))
+	@$(call check_list,$(CHECKS_DIR)/reset-rtl/files.f,,,$(CHECK_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_MACROS) $(RTL_ALL) tests/reset/reset_tb.sv)
+	$(call check_run,reset-rtl,$(CHECKS_DIR)/reset-rtl/files.f,reset_tb,$(CHECKS_DIR)/reset-rtl/sim.log,RESET)
+
+reset-netlist: $(CHECK_CELLS)
+	$(call check_inputs,reset-netlist,$(RESET_TOP_NETLIST) $(RESET_BANK_NETLIST))
+	@$(call check_list,$(CHECKS_DIR)/reset-netlist/files.f,,,$(CHECK_CELLS) $(CHECK_MACROS) $(RESET_TOP_NETLIST) $(RESET_BANK_NETLIST) tests/reset/reset_tb.sv)
+	$(call check_run,reset-netlist,$(CHECKS_DIR)/reset-netlist/files.f,reset_tb,$(CHECKS_DIR)/reset-netlist/sim.log,RESET)
+
+# Floorplan figures of the placed levels
+METRICS_BANK_DEF ?= $(BUILD)/atc_bank/place/atc_bank.def
+METRICS_TOP_DEF ?= $(BUILD)/atc_top/place/atc_top.def
+METRICS_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
+	$(BUILD)/atc_bank/abstract/atc_bank.lef
+
+metrics:
+	python3 scripts/metrics.py $(foreach lef,$(METRICS_LEFS),--lef $(lef)) \
+		--bank $(METRICS_BANK_DEF) --top $(METRICS_TOP_DEF)
