@@ -42,3 +42,12 @@ Each row is a run that decided something. Its record is the file of the same nam
      - not run
      - not run
      - 5,515.1
+   * - r05
+     - both
+     - RTL, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
