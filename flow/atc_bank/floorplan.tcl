@@ -114,6 +114,31 @@ foreach way {0 1 2 3} {
   $strip setSoft
 }
 
+# Keep the logic in the centre column
+# The sweep ranges and the lookup key fan out to every way and to the
+# large-page array, so the way and sweep compares belong in the centre column
+# with them. Each cell placed beside or under an SRAM adds nets to the band
+# below the SRAMs, where only M2 and M4 run across. Soft blockages keep global
+# placement out of the bands west and east of the centre column and out of
+# the channels between the hold buffer strips, and the repairs and the clock
+# tree can still legalize cells there.
+set core_y1 [expr {$die_height - $core_margin}]
+set centre_x0 [expr {[dict get $sram_x 1] + $sram_width + $sram_halo}]
+set centre_x1 [expr {[dict get $sram_x 2] - $sram_halo}]
+set keepouts [list \
+  [list $core_x0 $core_margin $centre_x0 $sram_y] \
+  [list $centre_x1 $core_margin $core_x1 $sram_y]]
+foreach {west_way east_way} {0 1 2 3} {
+  lappend keepouts [list [expr {[dict get $sram_x $west_way] + $sram_width + $sram_halo + $strip_width}] $sram_y \
+    [expr {[dict get $sram_x $east_way] - $sram_halo - $strip_width}] $core_y1]
+}
+foreach box $keepouts {
+  lassign $box x0 y0 x1 y1
+  set keepout [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $keepout setSoft
+}
+puts [format "logic kept to the centre column from %.3f to %.3f um" $centre_x0 $centre_x1]
+
 # Place the ports
 set ordered {}
 foreach group $port_groups {
