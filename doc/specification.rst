@@ -231,7 +231,9 @@ The first outline is 166 by 104 um (17,264 um2). At 53% that leaves about 430 um
 
 All ports lie on the south edge on M5. That is 262 pins on 166 um, about 0.6 um a pin, so pin room is no constraint. The clock pin is at the middle of that edge.
 
-The four SRAMs stand along the north edge. Their 84 um height leaves a strip of about 20 um along the south edge for the port registers. From west to east they are placed as follows.
+The four SRAMs stand along the north edge. Their 84 um height leaves a strip of about 16 um along the south edge for the port registers and for every wire that crosses the bank from west to east, on M2 and M4 only. From west to east they are placed as follows.
+
+The plan put each pair's way compares and sweep comparators in its channel. Each way's compare cone also reads the four sweep ranges (base, mask and PASID) and the lookup key, which every way and the large-page array share, so the east pair's cones in their channel made 1,082 nets cross the rows under way 2, against about 440 with every cone in the centre column and 626 free tracks. The compares therefore stay in the centre column, soft blockages keep logic out of the channels and the bands under the SRAMs, and only each SRAM's read data, write data and address cross under it (run r04).
 
 .. list-table::
    :header-rows: 1
@@ -243,19 +245,19 @@ The four SRAMs stand along the north edge. Their 84 um height leaves a strip of 
      - way 0 SRAM
      - MY, pins facing east
    * - 2
-     - channel for way compare and sweep comparators of ways 0 and 1
+     - channel of the west pair, with the pins of ways 0 and 1 and their hold buffers
      -
    * - 3
      - way 1 SRAM
      - R0, pins facing west
    * - 4
-     - centre column with valid and LRU flops, large-page array and sweep control
+     - centre column with the way compares and sweep comparators of all four ways, valid and LRU flops, large-page array and sweep control
      -
    * - 5
      - way 2 SRAM
      - MY, pins facing east
    * - 6
-     - channel for way compare and sweep comparators of ways 2 and 3
+     - channel of the east pair, with the pins of ways 2 and 3 and their hold buffers
      -
    * - 7
      - way 3 SRAM
