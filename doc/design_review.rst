@@ -92,3 +92,8 @@ The design's plan was reviewed before any design work by readers who had only th
      - moderate
      - The top's own segment is last in each chain and ends on a rising-edge flop near the south pins. Each bank's lockup latch covers the crossing into the next segment. The order is ``scan_in[k]``, banks 2, 0, 1 and 3, top segment k, ``scan_out[k]``.
      - floorplan check (chain order), top placement run (``scan_out`` paths)
+   * - L1
+     - Found in layout, after the reviews. Each pair's way compares were planned in its channel, but each compare cone also reads the sweep ranges and lookup key that every way shares. With the cones in the channels 1,082 nets crossed the 16 um of rows under way 2, which has 626 tracks.
+     - serious
+     - The compares stay in the centre column, and soft blockages keep logic out of the channels and the bands under the SRAMs. The outline and utilization are unchanged.
+     - run r04 (global route without overflow, detailed route without violations)

@@ -51,3 +51,12 @@ Each row is a run that decided something. Its record is the file of the same nam
      - -
      - -
      - -
+   * - r04
+     - bank
+     - detailed route
+     - +49.3
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - about 2,850 (see record)
