@@ -59,4 +59,4 @@ Each row is a run that decided something. Its record is the file of the same nam
      - +6.3 (FF)
      - 0
      - 0
-     - about 2,850 (see record)
+     - not recorded
