@@ -19,10 +19,12 @@ Wherever the Interface specification leaves an outcome open, the model accepts e
 * an invalidation accepted one or two edges before a miss leaves, or one or two edges after a fill is accepted;
 * a lookup that reads an entry before a sweep or a flush removes it;
 * a fill in flight during a flush;
-* a lookup to a set that may have overflowed its four ways, or a bank whose eight large entries may have overflowed;
+* a lookup to a set that may have overflowed its four ways, or a bank whose large-page array may have overflowed;
 * a counter that counts its event a few cycles before or after the port shows it.
 
 A hit must give the page and permissions of a translation that may still be cached, and never one that a presented completion, a flush or a reset has removed. A miss is an error only where the translation is certainly cached, which means that its fill was written and its slot has passed, no flush, reset or overlapping invalidation has followed, and its set or large-page array cannot have overflowed.
+
+The bench takes the size of the large-page array from ``LARGE_ENTRIES`` in ``model/atc_reference.sv``, which must equal the parameter of the same name in ``atc_bank``. Every test that fills or replays the array follows this constant, so a change of the parameter needs only this line changed in the bench.
 
 Where a test controls the whole history of a set or a large-page array, it predicts the replacement exactly. It keeps its own copy of the set's ways and pseudo-LRU bits, or of the large entries and the round-robin pointer, and expects each lookup to hit or miss as that copy says. Filling the four ways of an empty set in order leaves the three bits at zero whatever they held before, so a flush is enough to start from a known state. Looking up the four ways of a full set in way order also leaves them at zero.
 
@@ -75,7 +77,7 @@ Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its
      - Runs the sequence miss, 16 other misses, invalidation, second miss, old fill and new fill. Places an invalidation from four edges before to one edge after a miss leaves, and from two edges before to four edges after a fill is accepted. Races lookups against a fill and against the sweep of their own page.
      - Where requests meet, R2
    * - ``test=queue``
-     - Holds a completion, fills the queue to 32, checks ``inval_ready`` and ``STATUS``, then releases completions under backpressure. The ranges cover every size encoding, the whole space and other PASIDs, and every cached translation is looked up afterwards. It then caches a 2 MB translation in every bank and four 4 KB translations in one set of every bank inside it, and runs full passes of four ranges that each differ from a cached entry in one address bit (VA[56:12]) or one PASID bit. Every range reaches every pass position, and only the ranges inside the 2 MB block may remove it.
+     - Holds a completion, fills the queue to 32, checks ``inval_ready`` and ``STATUS``, then releases completions under backpressure. The ranges cover every size encoding, the whole space and other PASIDs, and every cached translation is looked up afterwards. It then caches a 2 MB translation in every bank and four 4 KB translations in one set of every bank inside it, and runs full passes of four ranges that each differ from a cached entry in one address bit (VA[56:12]) or one PASID bit. Every range reaches every pass position, and only the ranges inside the 2 MB block may remove it. Last, every range size from 2^19 to 2^57 bytes is sent once in each pass position, each range with its own PASID. Each range has a 4 KB entry in every bank just inside its top (the bit below the size set) and one just above it (the size bit set). After the passes, every entry inside must miss and every entry above must hit.
      - Invalidations and completions, Size encoding
    * - ``test=misstable``
      - Sends 48 lookups to 40 pages with the host link silent, checks that lookups stall and that no fill is lost, and counts the fill slots of written, failed, unmatched and poisoned fills. Then sends 48 misses back to back, which take all 32 entries, and checks every poison level from 12 to 57. Each page is missed twice and poisoned at one level (some by a second, wider invalidation too), and its fills of one size below the level and of the level itself must be written and dropped, as ``FILLS_WRITTEN`` and ``FILLS_POISONED`` show. Last, 90 rounds each fill all 32 entries with pages that differ from one 4 KB range in a single bit, so that every entry takes every level from 13 to 57 twice, once answered one size below it and once at it.
@@ -84,7 +86,7 @@ Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its
      - Reads every register and unmapped address, clears each counter by writing, writes read-only and unmapped addresses, flushes with lookups and fills in flight, and reads ``STATUS`` with a pass, a completion and misses outstanding.
      - Register port
    * - ``test=pages``
-     - Hits every 4 KB page of 8 KB to 2 MB entries and a spread of pages of 4 MB to 1 GB entries, three 1 GB blocks of 2 GB and 512 GB translations, and checks the guard at the full size. Also checks the smaller entry over a larger one, duplicate ways, five translations in one set and eight large entries in one bank. In every bank it then replays eleven 2 MB translations through the eight large entries and checks the replacement order. The pseudo-LRU check runs in all 256 sets of each bank at once. Every set takes four fills in order, two hits (ways 2 and 1 in sets whose number has even parity, ways 0 and 3 in the others), a fifth fill, a hit on way 0 (way 3 in one set, which goes last), and a sixth fill, and its four resident translations must hit after each fill. Because neighbouring sets hit other ways, a tree that a foreign hit moves, or that its own hit misses, replaces the wrong way. Last, six translations are replayed at random through two sets of each bank, with one way freed by an invalidation.
+     - Hits every 4 KB page of 8 KB to 2 MB entries and a spread of pages of 4 MB to 1 GB entries, three 1 GB blocks of 2 GB and 512 GB translations, and checks the guard at the full size. Also checks the smaller entry over a larger one, duplicate ways, five translations in one set and a full large-page array in one bank. In every bank it then replays three more 2 MB translations than the array holds, checks the replacement order, removes the whole array with one range and expects every entry to miss. The pseudo-LRU check runs in all 256 sets of each bank at once. Every set takes four fills in order, two hits (ways 2 and 1 in sets whose number has even parity, ways 0 and 3 in the others), a fifth fill, a hit on way 0 (way 3 in one set, which goes last), and a sixth fill, and its four resident translations must hit after each fill. Because neighbouring sets hit other ways, a tree that a foreign hit moves, or that its own hit misses, replaces the wrong way. Every set then takes a hit on way 0 and four fills in a row, a hit on way 2 and three fills in a row, and hits on ways 0 and 3 and one fill, with its residents checked after each run. No lookup hits between these fills, so each victim depends on the tree update of the fill before it. Last in each bank, one range removes every translation, and all four ways of every set must miss. Six translations are replayed at random through two sets of each bank, with one way freed by an invalidation.
      - Lookups, Size encoding, R1, R10
    * - ``test=upgrade``
      - Upgrades a read-only page through a local invalidation, and keeps missing on one page across an invalidation until fills after it return. Then misses, fills and hits with 40 PASIDs that hold each bit both set and clear, and checks that invalidations with PASIDs 0 and 0xFFFFF, one bit away from them, remove nothing.
@@ -126,7 +128,7 @@ From the project root:
 * ``make bench-one TEST=races`` runs one entry, with its progress on the terminal. The log of each run is kept in ``build/bench``.
 * ``make bench-sim`` runs the same entries in the four-state simulator (see ``tools/``).
 
-The runs take about 8 s together in Verilator. Each run stops with ``BENCH FAIL`` after 20 errors or 100,000 cycles.
+The runs take about 14 s together in Verilator, of which the pages run takes 7 s. Each run stops with ``BENCH FAIL`` after 20 errors or 100,000 cycles (250,000 for the pages run, which needs about 170,000).
 
 Not covered
 -----------
@@ -135,7 +137,7 @@ The following are not checked:
 
 * A sweep clear and a fill set on one valid bit in one cycle. The bench cannot place a fill on the way that a sweep clears, so the rule that the clear wins is not exercised.
 * Which of two duplicate ways answers, which cannot be seen at the ports.
-* The pseudo-LRU update made by a fill, outside the two sets of each bank that the random replay uses. The all-sets check looks up the four ways after every fill, which rewrites the three bits before another fill reads them.
+* The range boundary in every pass position for sizes of 8 KB to 256 KB. A range that small fixes VA[17:16] of the entries just inside it, and these bits choose the bank, so one range cannot have such entries in every bank.
 * The round-robin pointer of the large entries after a flush, which the specification leaves open, so each bank's order is checked once from reset.
 * Counter wrap at 32 bits, and the exact cycle at which a counter write beats an event.
 * ``STATUS`` bits outside its named fields, and ``CONTROL`` bits other than ``FLUSH``.

@@ -9,7 +9,7 @@ package atc_reference;
   typedef bit [5:0]  perm_t;
 
   localparam int SMALL_WAYS = 4;
-  localparam int LARGE_ENTRIES = 8;
+  localparam int LARGE_ENTRIES = 6;
   localparam int MISS_ENTRIES = 32;
   localparam int MISS_FREE_MIN = 10;
   localparam int QUEUE_DEPTH = 32;

@@ -277,6 +277,8 @@ module atc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    // The pages run drives every set of every bank through long fill sequences
+    if (test_name == "pages") max_cycles = 250000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     model = new();
     pt = new();

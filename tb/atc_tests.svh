@@ -534,6 +534,7 @@
     read_all_registers();
 
     check_range_bits();
+    check_range_sizes();
   endtask
 
   // Full miss table
@@ -919,22 +920,25 @@
     host_hold = 0;
     drain();
 
-    note("eight is_large entries in one bank");
+    note($sformatf("%0d large entries in one bank", LARGE_ENTRIES));
     flush_cache();
     samples.delete();
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < LARGE_ENTRIES; t++) begin
       base = in_bank(57'h00_0700_0000_0000 + (57'(t) << 32) + 57'h4_3000, 2);
       void'(pt.add(PASID_A, base, 21, random_pa(21), random_perm()));
       samples.push_back(base);
       warm(base, PASID_A);
     end
     drain();
-    foreach (samples[i]) expect_hit(samples[i], PASID_A, lookup_hit_page(samples[i]), lookup_hit_perm(samples[i]), "eight is_large entries");
+    foreach (samples[i]) expect_hit(samples[i], PASID_A, lookup_hit_page(samples[i]), lookup_hit_perm(samples[i]), "full large-page array");
 
     note("round-robin replacement of large entries in every bank");
     for (int b = 0; b < 4; b++) check_large_order(b, 24);
 
-    for (int b = 0; b < 4; b++) check_all_sets(b);
+    for (int b = 0; b < 4; b++) begin
+      check_all_sets(b);
+      check_fill_updates(b);
+    end
 
     note("pseudo-LRU replacement in two sets of every bank");
     check_replacement(0, 8'h00, 8'h80, 28);
@@ -1111,7 +1115,7 @@
 
   int        replace_ways[2][4];
   bit [2:0]  replace_tree[2];
-  int        large_slots[8];
+  int        large_slots[LARGE_ENTRIES];
   int        large_next;
 
   function automatic va_t translation_page(va_t a, pasid_t pasid, output perm_t perm);
@@ -1208,28 +1212,38 @@
     int slot;
     a = large_page(bank, t);
     slot = -1;
-    for (int e = 0; e < 8; e++) if (large_slots[e] == t) slot = e;
+    foreach (large_slots[e]) if (large_slots[e] == t) slot = e;
     if (slot >= 0) begin
       expect_translation(a, PASID_A, $sformatf("bank %0d large entry %0d", bank, slot));
       return;
     end
     expect_miss(a, PASID_A, $sformatf("bank %0d, large translation %0d replaced", bank, t));
     drain();
-    for (int e = 7; e >= 0; e--) if (large_slots[e] < 0) slot = e;
+    for (int e = LARGE_ENTRIES - 1; e >= 0; e--) if (large_slots[e] < 0) slot = e;
     if (slot < 0) begin
       slot = large_next;
-      large_next = (large_next + 1) % 8;
+      large_next = (large_next + 1) % LARGE_ENTRIES;
     end
     large_slots[slot] = t;
   endtask
 
   task automatic check_large_order(int bank, int steps);
+    int iseq;
     flush_cache();
     foreach (large_slots[e]) large_slots[e] = -1;
     large_next = 0;
-    for (int t = 0; t < 11; t++) void'(pt.add(PASID_A, large_page(bank, t), 21, random_pa(21), random_perm()));
-    for (int t = 0; t < 11; t++) large_step(bank, t);
-    for (int n = 0; n < steps; n++) large_step(bank, rng.below(11));
+    for (int t = 0; t < LARGE_ENTRIES + 3; t++) void'(pt.add(PASID_A, large_page(bank, t), 21, random_pa(21), random_perm()));
+    for (int t = 0; t < LARGE_ENTRIES + 3; t++) large_step(bank, t);
+    for (int n = 0; n < steps; n++) large_step(bank, rng.below(LARGE_ENTRIES + 3));
+
+    // Remove the whole array with one range, so that every entry's check must clear it
+    iseq = push_inval(large_page(bank, 0) & ~((57'(1) << 52) - 1), 52, PASID_A);
+    wait_inval_done(iseq);
+    drain();
+    host_hold = 1;
+    foreach (large_slots[e]) expect_miss(large_page(bank, large_slots[e]), PASID_A, $sformatf("bank %0d large entry %0d after the range", bank, e));
+    host_hold = 0;
+    drain();
   endtask
 
   // Sweep to the last set: entries in sets 0, 127 and 240 to 255 go before the completion
@@ -1369,6 +1383,92 @@
     end
     host_hold = 0;
     drain();
+  endtask
+
+  // Every range size from 512 KB to the whole space in every pass position, each range with its own PASID and
+  // with 4 KB entries in every bank just inside its top and just above it
+
+  int range_set_use[4][256];
+
+  // Take a set with room in the bank, changing only set bits (VA[25:18]) below the range size that are clear
+  function automatic va_t range_entry(va_t fixed, int log2, int bank, int hint);
+    va_t a;
+    int free_mask;
+    free_mask = 0;
+    for (int b = 0; b < 8; b++) if (18 + b < log2 && fixed[18 + b] == 1'b0) free_mask |= 1 << b;
+    for (int c = 0; c < 256; c++) begin
+      int set;
+      set = ((hint + c) & free_mask) | int'(fixed[25:18]);
+      if (range_set_use[bank][set] < 4) begin
+        range_set_use[bank][set]++;
+        a = fixed;
+        a[25:18] = 8'(set);
+        return in_bank(a, bank);
+      end
+    end
+    fail("bench found no set with room for a range entry");
+    return in_bank(fixed, bank);
+  endfunction
+
+  task automatic check_range_sizes();
+    localparam int FIRST = 19;
+    localparam int SIZES = 57 - FIRST + 1;
+    range_t ranges[$];
+    va_t inner[$];
+    pasid_t inner_pasid[$];
+    va_t outer[$];
+    pasid_t outer_pasid[$];
+
+    flush_cache();
+    foreach (range_set_use[b, s]) range_set_use[b][s] = 0;
+    for (int j = 0; j < SIZES; j++)
+      for (int p = 0; p < 4; p++) begin
+        int log2;
+        log2 = FIRST + (j + p) % SIZES;
+        ranges.push_back('{addr: va_of(clear_below(45'(rng.next()), log2 + 1)), log2: log2, pasid: 20'h3_0000 | 20'(4 * j + p)});
+      end
+
+    // Place the entries of the small ranges first, because their sets are mostly fixed by the range
+    for (int narrow = 1; narrow >= 0; narrow--)
+      foreach (ranges[i]) begin
+        va_t base;
+        int log2;
+        pasid_t pasid;
+        base = ranges[i].addr;
+        log2 = ranges[i].log2;
+        pasid = ranges[i].pasid;
+        if ((log2 <= 26) != narrow) continue;
+        for (int b = 0; b < 4; b++) begin
+          inner.push_back(range_entry(base | (57'(1) << (log2 - 1)), log2, b, rng.below(256)));
+          inner_pasid.push_back(pasid);
+          if (log2 < 57) begin
+            outer.push_back(range_entry(base | (57'(1) << log2), log2, b, rng.below(256)));
+            outer_pasid.push_back(pasid);
+          end
+        end
+      end
+
+    // Warm in groups, so that each drain stays short
+    note($sformatf("caching %0d entries around the ranges", inner.size() + outer.size()));
+    foreach (inner[i]) begin
+      void'(push_lookup(inner[i], inner_pasid[i]));
+      if (i < outer.size()) void'(push_lookup(outer[i], outer_pasid[i]));
+      if (i % 64 == 63) drain();
+    end
+    drain();
+
+    note($sformatf("%0d ranges of 2^%0d to 2^57 bytes, four to a pass", ranges.size(), FIRST));
+    send_full_passes(ranges);
+    foreach (inner[i]) begin
+      look_later(inner[i], 0, inner_pasid[i]);
+      if (i % 256 == 255) check_later("entries inside the ranges");
+    end
+    check_later("entries inside the ranges");
+    foreach (outer[i]) begin
+      look_later(outer[i], 1, outer_pasid[i]);
+      if (i % 256 == 255) check_later("entries above the ranges");
+    end
+    check_later("entries above the ranges");
   endtask
 
   // Every PASID bit at both values, through miss, fill, hit and invalidation
@@ -1514,6 +1614,7 @@
   int        later_seq[$];
   va_t       later_addr[$];
   bit        later_hit[$];
+  pasid_t    later_pasid[$];
 
   function automatic void bank_touch(int set, int way);
     bank_tree[set][0] = way < 2;
@@ -1526,10 +1627,11 @@
     return bank_tree[set][0] ? 2 + int'(bank_tree[set][2]) : int'(bank_tree[set][1]);
   endfunction
 
-  function automatic void look_later(va_t a, bit hit);
-    later_seq.push_back(push_lookup(a, PASID_A));
+  function automatic void look_later(va_t a, bit hit, pasid_t pasid = PASID_A);
+    later_seq.push_back(push_lookup(a, pasid));
     later_addr.push_back(a);
     later_hit.push_back(hit);
+    later_pasid.push_back(pasid);
   endfunction
 
   task automatic check_later(string what);
@@ -1541,7 +1643,7 @@
       perm_t perm;
       ppn_t page;
       l = lookup_log[later_seq[i]];
-      page = translation_page(later_addr[i], PASID_A, perm);
+      page = translation_page(later_addr[i], later_pasid[i], perm);
       if (l.hit != later_hit[i] || (l.hit && (l.page != page || l.perm != perm))) begin
         if (wrong < 4)
           fail($sformatf("%s: %015h (set %0d) gave hit %b page %010h, expected hit %b page %010h", what, later_addr[i],
@@ -1553,6 +1655,7 @@
     later_seq.delete();
     later_addr.delete();
     later_hit.delete();
+    later_pasid.delete();
   endtask
 
   // Hit one translation of a set by its way, or miss one that the set will take as its next fill
@@ -1611,6 +1714,56 @@
     check_later($sformatf("bank %0d sixth fill", bank));
     bank_residents(bank);
     check_later($sformatf("bank %0d after the sixth fill", bank));
+  endtask
+
+  // Runs of fills with no lookup of the residents between them, so that each fill's tree update picks the next victim
+  // Starts from the full sets and zero trees that check_all_sets leaves behind.
+  task automatic check_fill_updates(int bank);
+    int iseq;
+    va_t region;
+
+    note($sformatf("bank %0d: a hit on way 0 and four fills in every set", bank));
+    for (int s = 0; s < 256; s++) bank_hit(bank, s, 0);
+    for (int t = 6; t < 10; t++) begin
+      for (int s = 0; s < 256; s++) bank_fill(bank, s, t);
+      check_later($sformatf("bank %0d fill %0d", bank, t));
+    end
+    bank_residents(bank);
+    check_later($sformatf("bank %0d after four fills in a row", bank));
+
+    note($sformatf("bank %0d: a hit on way 2 and three fills in every set", bank));
+    for (int s = 0; s < 256; s++) bank_hit(bank, s, 2);
+    for (int t = 10; t < 13; t++) begin
+      for (int s = 0; s < 256; s++) bank_fill(bank, s, t);
+      check_later($sformatf("bank %0d fill %0d", bank, t));
+    end
+    bank_residents(bank);
+    check_later($sformatf("bank %0d after three fills in a row", bank));
+
+    // Hits on ways 0 and 3 leave the west pair's bit as the way 0 hit set it, which the next fill reads
+    note($sformatf("bank %0d: hits on ways 0 and 3 and a fill in every set", bank));
+    for (int s = 0; s < 256; s++) begin
+      bank_hit(bank, s, 0);
+      bank_hit(bank, s, 3);
+    end
+    for (int s = 0; s < 256; s++) bank_fill(bank, s, 13);
+    check_later($sformatf("bank %0d fill 13", bank));
+    bank_residents(bank);
+    check_later($sformatf("bank %0d after the last fill", bank));
+
+    // Remove every translation of the bank and look up all four ways of every set
+    // The host answers these misses without read or write permission, so that the refills are dropped.
+    note($sformatf("bank %0d: one invalidation over every set", bank));
+    region = way_page(bank, 0, 0) & ~((57'(1) << 52) - 1);
+    iseq = push_inval(region, 52, PASID_A);
+    wait_inval_done(iseq);
+    drain();
+    void'(pt.add(PASID_A, region, 52, 40'h0, PERM_NONE));
+    for (int w = 0; w < 4; w++) begin
+      for (int s = 0; s < 256; s++) look_later(way_page(bank, s, bank_ways[s][w]), 0);
+      check_later($sformatf("bank %0d way %0d after the invalidation", bank, w));
+    end
+    void'(pt.maps.pop_back());
   endtask
 
   // Poison level of every miss-table entry: one range, each entry's page one bit away at its own level

@@ -1,7 +1,7 @@
 // Bank partition
 
 module atc_bank #(
-  parameter int LARGE_ENTRIES = 8  // 4 to 16
+  parameter int LARGE_ENTRIES = 6  // 4 to 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
