@@ -41,4 +41,6 @@ The SRAMs are 84 um tall in a 99.4 um core, so every wire from west to east belo
 
 Fencing the way cones into the channels, as the plan placed them, made routing far worse, because each way's compares read the four sweep ranges and the lookup key that every way and the large-page array share. The cause of the overflow was centre logic that the placer spilled under way 2 and into the west channel. The 1.5:1 outline routed, but it would have moved the bank off 1.6:1 and the top off 1.5:1. The last run keeps the planned outline and utilization (53.4% placed, 54.2% routed) and routes clean, with 965 hold buffers (2.9% of cell area), on the netlist with six large-page entries (158.544 x 100.440 um).
 
+The routed bank is pictured in doc/atc_bank_routed.png, drawn from this run's final database.
+
 Not yet done: the bank's sign-off run on this layout, its timing views for the top, and flat timing. Extracted hold inside the bank is +6.3 ps, and flat timing at the top is expected to lose 4 to 6 ps of it. The floorplan check now counts the new soft blockages as hold strips too, so it reports six strips where four are needed, and no longer tells them apart.
