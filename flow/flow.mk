@@ -176,3 +176,18 @@ $(TOP_EARLY).pass: $(TOP_NETLIST) $(call stamp,early-top,$(TOP_NETLIST) $(TOP_SD
 	rm -f $@
 	signoff run signoff/atc_top.toml --early $(TOP_NETLIST) --out $(TOP_EARLY) -j $(SIGNOFF_CORES) 2>&1 | tee $(TOP_EARLY).log
 	touch $@
+
+# Top clock tree
+# The tree builder's options come from the router's hook.
+TOP_CTS := $(BUILD)/atc_top/cts
+TOP_CLOCK_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/clock.tcl
+TOP_CTS_ENV = RESULTS=$(TOP_CTS) PLACED=$(TOP_PLACE)/7_repair_timing.odb SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK)
+
+$(TOP_CTS)/8_htree.odb: $(TOP_PLACE)/7_repair_timing.odb $(BANK_VIEWS) $(call stamp,top_htree,$(TOP_CLOCK_INPUTS) flow/scan.tcl flow/atc_top/htree.tcl)
+	$(call run_stage,$(TOP_CTS_ENV),flow/atc_top/htree.tcl,$(TOP_CTS)/8_htree.log)
+
+$(TOP_CTS)/9_clock_tree.odb: $(TOP_CTS)/8_htree.odb $(call stamp,top_clock_tree,$(TOP_CLOCK_INPUTS) $(CLOCK_TREE_HOOK) flow/scan.tcl flow/atc_top/boundary.tcl flow/atc_top/clock_tree.tcl)
+	$(call run_stage,$(TOP_CTS_ENV),flow/atc_top/clock_tree.tcl,$(TOP_CTS)/9_clock_tree.log)
+
+.PHONY: cts-top
+cts-top: $(TOP_CTS)/9_clock_tree.odb

@@ -65,3 +65,35 @@ set scan_fanout 24
 set scan_column 2.16
 set synchronizers {u_reset.*}
 set scan_tail_ports {reg_req reg_write reg_addr* reg_wdata*}
+
+# Timing views of each corner
+set corner_macro_libs {}
+dict for {name view_corner} $timing_corners {
+  dict set corner_macro_libs $name [list \
+    $::env(BANK_ABSTRACT)/atc_bank_[dict get $bank_views $view_corner].lib $lib_dir/fakeregfile_32x46.lib]
+}
+
+# Clock H-tree
+# Every stage of the tree is one master, so that the four taps see the same
+# cells. The register roots hang off the branch points and load both arms
+# alike. From the tree on, the clock layers of the top are the tree's, so
+# the upper nets of the register trees run on M6 and M7 as well.
+set clock_port clk
+set bank_clock_pin clk
+set htree_buffer BUFx24_ASAP7_75t_L
+set register_root_buffer BUFx12f_ASAP7_75t_L
+set htree_layers M6-M7
+set htree_rule htree_double
+
+# Register trees
+# The delay buffers carry the top's registers from the branch points to the
+# banks' own latency.
+set regfile_clock_pins {wclk rclk}
+set regfile_clock_buffer BUFx6f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_skew 40
+
+# Hold margin
+# It covers the step from estimated to extracted wires.
+set hold_margin 15

@@ -1,0 +1,530 @@
+# Top register trees and timing repair
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/stage.tcl
+source $flow_dir/atc_top/settings.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/atc_top/clock.tcl
+source $flow_dir/atc_top/boundary.tcl
+
+read_kit_views $macro_lefs $corner_macro_libs
+open_stage 8_htree
+set_routing_layers -signal $signal_layers_top -clock $htree_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# List the register clock pins below a net
+# The walk goes through buffers, inverters and clock gates.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^ICG} [$master getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {![$master isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins scene} {
+  if {![llength $pins]} {
+    error "no register pins to average"
+  }
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [rising_arrival $pin $scene]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc arrival_range {pins scene} {
+  set arrivals [lmap pin $pins {rising_arrival $pin $scene}]
+  list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Read the bank's clock latency from its view
+# The view gives it against the slew at the clock pin, which is read off the
+# tap. A view of a bank without its tree gives none, and the top's registers
+# are then balanced to the taps alone.
+proc view_latency {lib pin kind slew} {
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "no pin $pin in $lib"
+  }
+  set end [string first "    pin(" $text [expr {$start + 1}]]
+  set group [string range $text $start $end]
+  set at [string first "timing_type : ${kind}_clock_tree_path;" $group]
+  if {$at < 0 || ![regexp {cell_rise\((\w+)\)[^v]*values\("([^"]+)"\)} [string range $group $at end] -> template values]} {
+    return 0.0
+  }
+  set values [split $values ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set at [string first "lu_table_template($template)" $text]
+  if {$at < 0 || ![regexp {index_1\("([^"]+)"\)} [string range $text $at end] -> slews]} {
+    error "no template $template in $lib"
+  }
+  set slews [split $slews ,]
+  set last [expr {[llength $slews] - 1}]
+  for {set index 0} {$index < $last && $slew > [lindex $slews [expr {$index + 1}]]} {incr index} {}
+  if {$index == $last} {
+    return [lindex $values $last]
+  }
+  set low [lindex $slews $index]
+  set high [lindex $slews [expr {$index + 1}]]
+  set share [expr {max(0.0, double($slew - $low) / ($high - $low))}]
+  expr {[lindex $values $index] + $share * ([lindex $values [expr {$index + 1}]] - [lindex $values $index])}
+}
+
+# Read the late rising slew at a pin
+proc rising_slew {pin} {
+  sta::redirect_string_begin
+  report_slews [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising slew at $pin"
+  }
+  return $late
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set bank_latency {}
+foreach scene [dict keys $timing_corners] {
+  set lib [lindex [dict get $corner_macro_libs $scene] 0]
+  set slew [rising_slew [get_full_name [lindex [get_cells -filter "ref_name == $bank_master" *] 0]]/$bank_clock_pin]
+  dict set bank_latency $scene [list [view_latency $lib $bank_clock_pin min $slew] [view_latency $lib $bank_clock_pin max $slew]]
+}
+puts "bank clock latency from the views (min max): $bank_latency"
+
+# Take the SRAM clock pins off the tree
+# The tree builder would else put the SRAMs on a macro tree of their own.
+set regfile_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $regfile_master} {
+    foreach pin $regfile_clock_pins {
+      set iterm [$inst findITerm $pin]
+      dict lappend regfile_clocks $inst $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# List the register roots and the clock gates below them
+set register_roots {}
+set gates {}
+foreach group {west centre east} {
+  foreach kind {gates registers} {
+    set net [[[$block findInst htree_${kind}_$group] findITerm Y] getNet]
+    dict set register_roots "$group $kind" $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend gates $inst
+      }
+    }
+  }
+}
+set tree_nets [concat [dict values $register_roots] [lmap gate $gates {[$gate findITerm GCLK] getNet}]]
+puts "[llength $tree_nets] nets get a tree, [llength $gates] of them behind clock gates"
+
+# Build the register trees
+# The router's own options for the tree, such as a bound on skew, come from
+# a hook.
+set tree_options {}
+if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
+  source $::env(CLOCK_TREE_HOOK)
+}
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] {*}$tree_options
+
+set ::clock_tree_built 1
+read_timing
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Add delay buffers ahead of a pin
+# The buffers stand beside the pin's cell and take the pin from its net.
+proc insert_delays {iterm count name} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_buffer]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    set inst [odb::dbInst_create $block $master ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_$index]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Add delay buffers behind a net's driver
+# The buffers stand beside the driver and take over all the net's loads.
+proc insert_delays_net {net count name driver} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_buffer]
+  lassign [$driver getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [odb::dbInst_create $block $master ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_$index]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# List the clock gates below a net
+proc tree_gates {net} {
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[regexp {^ICG} [$master getName]]} {
+        lappend gates $inst
+      } elseif {![$master isSequential] && ![$master isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $gates
+}
+
+# Even out the gated trees
+# The tree builder balances each gate's tree alone, and some gates drive
+# registers spread over 100 um, so the gated trees were 80 to 270 ps deep.
+# Each gate gets delay buffers ahead of its clock pin up to the slowest one.
+set gates {}
+dict for {root net} $register_roots {
+  lappend gates {*}[tree_gates $net]
+}
+set gate_delays {}
+foreach gate $gates {
+  set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+  set clock_pin "[$gate getName]/CLK"
+  dict set gate_delays $gate [expr {[mean_arrival $sinks slow] - [rising_arrival $clock_pin slow]}]
+}
+set slowest [tcl::mathfunc::max {*}[dict values $gate_delays]]
+set step ""
+set added 0
+dict for {gate delay} $gate_delays {
+  set gap [expr {$slowest - $delay}]
+  set clock_pin "[$gate getName]/CLK"
+  if {$step eq "" && $gap > 0} {
+    set before [rising_arrival $clock_pin slow]
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ name
+    insert_delays [$gate findITerm CLK] 1 delay_${name}_first
+    estimate_parasitics -placement
+    set step [expr {[rising_arrival $clock_pin slow] - $before}]
+    puts [format "a delay buffer adds %.1f ps ahead of a gate" $step]
+    set gap [expr {$gap - $step}]
+    incr added
+  }
+  if {$step ne ""} {
+    set count [expr {int(round($gap / $step))}]
+    if {$count > 0} {
+      regsub -all {[^A-Za-z0-9]+} [$gate getName] _ name
+      insert_delays [$gate findITerm CLK] $count delay_$name
+      incr added $count
+    }
+  }
+}
+set gate_step [expr {$step eq "" ? 40.0 : $step}]
+puts [format "%d gated trees %.1f to %.1f ps deep, %d delay buffers ahead of the gates" \
+  [llength $gates] [tcl::mathfunc::min {*}[dict values $gate_delays]] $slowest $added]
+detailed_placement
+estimate_parasitics -placement
+
+# Find the tap arrivals
+set taps [lsort [lmap inst [get_cells -filter "ref_name == $bank_master" *] {get_full_name $inst}]]
+set tap_arrivals {}
+foreach bank $taps {
+  dict lappend tap_arrivals slow [rising_arrival $bank/$bank_clock_pin slow]
+}
+set tap_mean [expr {[tcl::mathop::+ {*}[dict get $tap_arrivals slow]] / [llength $taps]}]
+
+# Delay the register roots to the banks' registers
+# The aim is the middle of the bank's own latency range. Each root's delay buffers stand at its branch point and are added one at a
+# time, because the first one, which drives the whole tree, adds more than
+# the others. Where a root is later than the banks already, the others are
+# delayed to it.
+set root_sinks {}
+set root_means {}
+dict for {root net} $register_roots {
+  set sinks [tree_sinks $net]
+  dict set root_sinks $root $sinks
+  dict set root_means $root [mean_arrival $sinks slow]
+}
+set bank_mean [expr {$tap_mean + [tcl::mathop::+ {*}[dict get $bank_latency slow]] / 2}]
+set target [expr {max($bank_mean, [tcl::mathfunc::max {*}[dict values $root_means]])}]
+puts [format "taps at %.1f ps, registers aimed at %.1f ps on the slow corner" $tap_mean $target]
+dict for {root net} $register_roots {
+  set sinks [dict get $root_sinks $root]
+  set before [dict get $root_means $root]
+  set driver [$block findInst htree_[lindex $root 1]_[lindex $root 0]]
+  set now $before
+  set step $gate_step
+  set count 0
+  while {$target - $now > $step / 2 && $count < 20} {
+    insert_delays_net $net 1 delay_[join $root _]_$count $driver
+    estimate_parasitics -placement
+    set later [mean_arrival $sinks slow]
+    set step [expr {$later - $now}]
+    set now $later
+    incr count
+  }
+  puts [format "%s: %.1f ps before, %d delay buffers, %.1f ps after" $root $before $count $now]
+}
+# Delay the taps to the top's registers
+# Where the top's registers stay later than the banks', every tap buffer
+# gets the same delay buffers ahead of it, so that the four taps keep equal
+# stages.
+set tap_buffers [lmap bank $taps {$block findInst htree_tap_$bank}]
+set before $bank_mean
+set now $before
+set step $gate_step
+set count 0
+while {$target - $now > $step / 2 && $count < 20} {
+  foreach buffer $tap_buffers {
+    set arm [[[$buffer findITerm A] getNet] getName]
+    unset_dont_touch [get_cells [$buffer getName]]
+    unset_dont_touch [get_nets $arm]
+    insert_delays [$buffer findITerm A] 1 delay_[$buffer getName]_$count
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets $arm]
+  }
+  estimate_parasitics -placement
+  set later [expr {[tcl::mathop::+ {*}[lmap bank $taps {rising_arrival $bank/$bank_clock_pin slow}]] / [llength $taps] \
+    + [tcl::mathop::+ {*}[dict get $bank_latency slow]] / 2}]
+  set step [expr {$later - $now}]
+  set now $later
+  incr count
+}
+puts [format "bank registers: %.1f ps before, %d delay buffers at each tap, %.1f ps after" $before $count $now]
+
+foreach inst [$block getInsts] {
+  if {[string match delay_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# Hang each SRAM on the register tree
+# One buffer at the SRAM drives both clock pins, fed from the tree of the
+# ungated registers. Leaf inverters are passed by, since their input
+# carries the inverted clock.
+set leaves {}
+dict for {root net} $register_roots {
+  if {[lindex $root 1] ne "registers"} {
+    continue
+  }
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lappend nets $output
+      if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+          lappend leaves $inst
+          break
+        }
+      }
+    }
+  }
+}
+set regfile_buffer_master [$db findMaster $regfile_clock_buffer]
+set regfile_pins {}
+dict for {regfile iterms} $regfile_clocks {
+  lassign [pin_centre [lindex $iterms 0]] x y
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf $leaves {
+    lassign [centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  regsub -all {[^A-Za-z0-9]+} [$regfile getName] _ name
+  set buffer [odb::dbInst_create $block $regfile_buffer_master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+    lappend regfile_pins "[$regfile getName]/[[$iterm getMTerm] getName]"
+  }
+  $buffer setLocation [expr {$x - [$regfile_buffer_master getWidth] - [dbu $regfile_halo]}] $y
+  $buffer setPlacementStatus PLACED
+
+  # Feed it from the level that clocks it nearest the target
+  # The candidates are the nets of the clock's own sense on the way from the
+  # root down to the nearest leaf buffer.
+  set candidates {}
+  set candidate [[$nearest findITerm A] getNet]
+  set inverted 0
+  while {$candidate ne "NULL"} {
+    if {!$inverted} {
+      lappend candidates $candidate
+    }
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL" || [string match htree_* [[$driver getInst] getName]]} {
+      break
+    }
+    if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set candidate [[[$driver getInst] findITerm A] getNet]
+  }
+  set pin [lindex $regfile_pins end]
+  set best ""
+  set best_gap 1e30
+  foreach candidate $candidates {
+    [$buffer findITerm A] connect $candidate
+    estimate_parasitics -placement
+    set gap [expr {abs([rising_arrival $pin slow] - $target)}]
+    if {$gap < $best_gap} {
+      set best $candidate
+      set best_gap $gap
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $best
+  puts [format "%s fed from %s, %.1f ps from the target" [$regfile getName] [$best getName] $best_gap]
+}
+detailed_placement
+
+# Time the ports against the tree
+# The SDC sets its port delays against the mean clock arrival once the tree
+# is marked built, and the kit's RC script resets the clock wires.
+read_timing
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Report the tree across both levels
+proc report_htree {file} {
+  global timing_corners taps bank_clock_pin bank_latency root_sinks regfile_pins
+  set out [open $file w]
+  foreach scene [dict keys $timing_corners] {
+    puts $out "$scene corner"
+    puts $out [format "  %-24s %9s %9s %9s" "" "min ps" "mean ps" "max ps"]
+    set arrivals [lmap bank $taps {rising_arrival $bank/$bank_clock_pin $scene}]
+    foreach bank $taps arrival $arrivals {
+      puts $out [format "  %-24s %9s %9.1f" "tap of $bank" "" $arrival]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts $out [format "  %-24s %9.1f" "tap spread" $spread]
+    lassign [dict get $bank_latency $scene] latency_min latency_max
+    set low [expr {[tcl::mathfunc::min {*}$arrivals] + $latency_min}]
+    set high [expr {[tcl::mathfunc::max {*}$arrivals] + $latency_max}]
+    puts $out [format "  %-24s %9.1f %9s %9.1f" "bank registers" $low "" $high]
+    dict for {root sinks} $root_sinks {
+      lassign [arrival_range $sinks $scene] first mean last
+      set low [expr {min($low, $first)}]
+      set high [expr {max($high, $last)}]
+      puts $out [format "  %-24s %9.1f %9.1f %9.1f" "$root" $first $mean $last]
+    }
+    lassign [arrival_range $regfile_pins $scene] first mean last
+    set low [expr {min($low, $first)}]
+    set high [expr {max($high, $last)}]
+    puts $out [format "  %-24s %9.1f %9.1f %9.1f" "queue SRAMs" $first $mean $last]
+    puts $out [format "  %-24s %9.1f" "skew, both levels" [expr {$high - $low}]]
+    puts $out [format "  %-24s %9.1f" "insertion" $high]
+  }
+  close $out
+  set in [open $file]
+  puts [read $in]
+  close $in
+}
+report_htree $results/atc_top_htree_balanced.rpt
+
+# Repair setup
+# Setup is repaired with scan_en held low, as the func mode holds it.
+set_case_analysis 0 [get_ports $scan_enable]
+repair_timing -setup
+unset_case_analysis [get_ports $scan_enable]
+
+# Repair hold at both corners
+# scan_en is left free here, so that the shift paths get their hold buffers.
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+check_endpoints
+check_macros
+check_supplies
+
+save_stage 9_clock_tree
+
+# Report timing, the tree and area
+# Setup is reported in the functional mode and hold with scan_en free.
+estimate_parasitics -placement
+report_htree $results/atc_top_htree.rpt
+set_case_analysis 0 [get_ports $scan_enable]
+report_placement $results/atc_top_clock_tree.rpt
+report_boundary_paths $results/atc_top_clock_tree_boundary.rpt
+unset_case_analysis [get_ports $scan_enable]
+report_tree_and_hold $results/atc_top_clock_tree.rpt
+report_hold_buffers $results/atc_top_clock_tree.rpt
