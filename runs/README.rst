@@ -60,3 +60,12 @@ Each row is a run that decided something. Its record is the file of the same nam
      - 0
      - 0
      - not recorded
+   * - r06
+     - top
+     - clock tree
+     - -45.1
+     - -219.3
+     - +14.5 (FF)
+     - 0 (trial)
+     - not run
+     - not recorded
