@@ -31,7 +31,7 @@ The design's plan was reviewed before any design work by readers who had only th
      - With ``scan_en`` registered at the top and again in each bank, the top's flops leave shift one cycle before the banks' flops. A one-cycle capture then takes a shifted pattern in the banks and loses a bit at each chain joint.
      - serious
      - ``scan_en``, ``scan_in`` and ``scan_out`` are never registered. ``scan_en`` reaches every scan flop and clock-gate test enable through a buffer tree, and each bank chain ends on a lockup latch.
-     - Not covered yet. The scan load-capture-unload run (not yet built) is to cover it.
+     - scan shift and capture runs ``make scan-bank`` and ``make scan-top`` on the placed, scan-stitched netlists (flush through every chain, then load, one capture and unload)
    * - R5
      - The SRAM's pins are on its west edge in R0. Mirroring the outer SRAM of each pair put way 3's pins on the bank's east boundary and turned way 2's pins away from its comparator channel.
      - moderate
