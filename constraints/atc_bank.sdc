@@ -43,9 +43,14 @@ set_output_delay {*}$outside -max 550 [get_ports sweep_done]
 set_output_delay {*}$outside -min 0 [get_ports sweep_done]
 
 # Reset and scan
-set control [get_ports {rst_n scan_en scan_in[*]}]
+set control [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max 450 $control
 set_input_delay {*}$outside -min 0 $control
+
+# scan_in comes from the previous bank's lockup latch, which opens on the falling
+# edge, so the outside takes the half cycle, the latch and the wire between banks.
+set_input_delay {*}$outside -max 650 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 # Each chain leaves through a lockup latch that opens on the falling edge, so scan_out gets
 # a short budget. Outside the bank it only runs to the next bank's first scan flop.
 set_output_delay {*}$outside -max 250 [get_ports {scan_out[*]}]

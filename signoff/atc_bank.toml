@@ -16,12 +16,18 @@ sdc = ["constraints/atc_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/atc_bank.shift.sdc"]
 
-# Scan chains leave each bank through a lockup latch that opens half a cycle late
+# Scan chains pass between banks through a lockup latch that opens half a cycle late
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 

@@ -106,6 +106,11 @@ set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair slew again after hold repair
+# Hold buffers land beside their loads, far from some drivers, and two of their
+# input wires came out at 0.43 and 0.58 ns after routing against the 0.32 ns limit.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/atc_bank_congestion_repair.rpt
 

@@ -69,6 +69,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 # hold inside a block loses in flat timing at the top.
 set hold_margin 15
 
+# Slew margin after routing, in percent of the limits
+# Routed wires run longer than their global-route estimate, so repair leaves room.
+set slew_margin 20
+
 # Fill
 # The filler of every threshold voltage is listed, because a gap takes the
 # implant of the cells beside it.
