@@ -66,7 +66,7 @@ The design's plan was reviewed before any design work by readers who had only th
      - A pass may start only when no fill that passed the guard is in flight. With lookups and fills in alternating slots one fill is always in flight, so a queued invalidation never starts and is never completed.
      - serious
      - While a pass waits to start, ``fill_ready`` is held low. The pass starts once the fills in flight are written, and fills are released when the ranges are loaded.
-     - message model and bank pipeline model (``make model``). No directed testbench case yet; the random runs mix fills with passes.
+     - message model and bank pipeline model (``make model``), ``test=stream`` (a pass queued into a stream of alternating misses and fills, at each phase of the fill period)
    * - S2
      - A miss goes to the host link and the block is reset. The page misses again, and the old fill matches the new entry and caches a translation that an invalidation queued before the reset should have removed. That invalidation is lost with the queue and never completes.
      - serious

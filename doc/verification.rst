@@ -80,7 +80,7 @@ Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its
      - Holds a completion, fills the queue to 32, checks ``inval_ready`` and ``STATUS``, then releases completions under backpressure. The ranges cover every size encoding, the whole space and other PASIDs, and every cached translation is looked up afterwards. It then caches a 2 MB translation in every bank and four 4 KB translations in one set of every bank inside it, and runs full passes of four ranges that each differ from a cached entry in one address bit (VA[56:12]) or one PASID bit. Every range reaches every pass position, and only the ranges inside the 2 MB block may remove it. Last, every range size from 2^19 to 2^57 bytes is sent once in each pass position, each range with its own PASID. Each range has a 4 KB entry in every bank just inside its top (the bit below the size set) and one just above it (the size bit set). After the passes, every entry inside must miss and every entry above must hit.
      - Invalidations and completions, Size encoding
    * - ``test=misstable``
-     - Sends 48 lookups to 40 pages with the host link silent, checks that lookups stall and that no fill is lost, and counts the fill slots of written, failed, unmatched and poisoned fills. Then sends 48 misses back to back, which take all 32 entries, and checks every poison level from 12 to 57. Each page is missed twice and poisoned at one level (some by a second, wider invalidation too), and its fills of one size below the level and of the level itself must be written and dropped, as ``FILLS_WRITTEN`` and ``FILLS_POISONED`` show. Last, 90 rounds each fill all 32 entries with pages that differ from one 4 KB range in a single bit, so that every entry takes every level from 13 to 57 twice, once answered one size below it and once at it.
+     - Sends 48 lookups to 40 pages with the host link silent, checks that lookups stall and that no fill is lost, and counts the fill slots of written, failed, unmatched and poisoned fills. Then sends 48 misses back to back, which take all 32 entries, and checks every poison level from 12 to 57. Each page is missed twice and poisoned at one level (some by a second, wider invalidation too), and its fills of one size below the level and of the level itself must be written and dropped, as ``FILLS_WRITTEN`` and ``FILLS_POISONED`` show. Then 90 rounds each fill all 32 entries with pages that differ from one 4 KB range in a single bit, so that every entry takes every level from 13 to 57 twice, once answered one size below it and once at it. Then 500 lookups of one page miss with the host link silent. They must share one entry, and the 500 fills must all be written, none unmatched. Last, page B misses once before and once after an invalidation of its 128 KB block, and an invalidation of page A beside it follows. That second invalidation resets B's poison count to two, so both 4 KB fills of B must be dropped and the next miss of B must be written.
      - Fills and the miss table, R2
    * - ``test=registers``
      - Reads every register and unmapped address, clears each counter by writing, writes read-only and unmapped addresses, flushes with lookups and fills in flight, and reads ``STATUS`` with a pass, a completion and misses outstanding.
@@ -89,14 +89,48 @@ Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its
      - Hits every 4 KB page of 8 KB to 2 MB entries and a spread of pages of 4 MB to 1 GB entries, three 1 GB blocks of 2 GB and 512 GB translations, and checks the guard at the full size. Also checks the smaller entry over a larger one, duplicate ways, five translations in one set and a full large-page array in one bank. In every bank it then replays three more 2 MB translations than the array holds, checks the replacement order, removes the whole array with one range and expects every entry to miss. The pseudo-LRU check runs in all 256 sets of each bank at once. Every set takes four fills in order, two hits (ways 2 and 1 in sets whose number has even parity, ways 0 and 3 in the others), a fifth fill, a hit on way 0 (way 3 in one set, which goes last), and a sixth fill, and its four resident translations must hit after each fill. Because neighbouring sets hit other ways, a tree that a foreign hit moves, or that its own hit misses, replaces the wrong way. Every set then takes a hit on way 0 and four fills in a row, a hit on way 2 and three fills in a row, and hits on ways 0 and 3 and one fill, with its residents checked after each run. No lookup hits between these fills, so each victim depends on the tree update of the fill before it. Last in each bank, one range removes every translation, and all four ways of every set must miss. Six translations are replayed at random through two sets of each bank, with one way freed by an invalidation.
      - Lookups, Size encoding, R1, R10
    * - ``test=upgrade``
-     - Upgrades a read-only page through a local invalidation, and keeps missing on one page across an invalidation until fills after it return. Then misses, fills and hits with 40 PASIDs that hold each bit both set and clear, and checks that invalidations with PASIDs 0 and 0xFFFFF, one bit away from them, remove nothing.
+     - Upgrades a read-only page through a local invalidation, and keeps missing on one page across an invalidation until fills after it return. Then misses, fills and hits with 40 PASIDs that hold each bit both set and clear, and checks that invalidations with PASIDs 0 and 0xFFFFF, one bit away from them, remove nothing. Last, two read-only pages are upgraded in turn while both are looked up every few cycles, with only one local invalidation outstanding at a time. Each page must miss in its first lookup after its ``cpl_local`` and hit read-write after that, and the other page must keep its translation.
      - Rules for the host link, R3, R2
    * - ``test=stream``
-     - Streams 3,072 lookups in 4 KB steps, 16 in a row to each bank, during passes, with ``lookup_ready`` required high throughout. Then, one bank at a time, loads the bank with hits so that its sweep runs at the forced pace, invalidates a 64 MB range over entries in sets 0, 127 and 240 to 255, and looks these entries up from the first cycle of the completion. None may hit, and entries of the same sets outside the range must stay.
-     - Invalidations and completions, R6
+     - Streams 3,072 lookups in 4 KB steps, 16 in a row to each bank, during passes, with ``lookup_ready`` required high throughout. Then, one bank at a time, loads the bank with hits so that its sweep runs at the forced pace, invalidates a 64 MB range over entries in sets 0, 127 and 240 to 255, and looks these entries up from the first cycle of the completion. None may hit, and entries of the same sets outside the range must stay. Last, lookups of 4,096 pages of bank 0 keep missing, and the host link answers every miss as soon as ``fill_ready`` allows, so that lookups and fills alternate. An invalidation is queued into an idle front end at each of the eight phases of the fill period. The first fill taken more than three edges after the invalidation must come within 32 cycles, which shows that the pass has loaded its ranges, and the completion must follow within 1,100 cycles. The run prints both times for each phase.
+     - Invalidations and completions, R6, S1
    * - ``test=random,seed=N``
      - Mixes lookups, fills, invalidations with page-table changes, completion backpressure and register accesses for 4,000 cycles. Seed 1 is lookup-heavy, seed 2 invalidation-heavy and seed 3 register-heavy.
      - all of the above
+
+Review finding S1 (steady fills can keep an invalidation pass from starting) is checked by the end of the stream run. The RTL passes it. The pass loads within 18 cycles of the invalidation and completes within 440.
+
+Ordering model cases
+--------------------
+
+The testbench cases that the ordering models' counterexamples gave (see ``model/README.rst``) are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Run
+   * - fill at F with an overlapping invalidation at F+1 or F+2 into an idle front end
+     - ``test=races`` (fill against invalidation)
+   * - miss of P, misses filling the table, invalidation of P, second miss, old fill, new fill
+     - ``test=races`` (R2)
+   * - page P missing every few cycles across an invalidation
+     - ``test=upgrade`` (busy page)
+   * - two pages upgraded with local invalidations
+     - ``test=upgrade`` (two pages in turn)
+   * - hundreds of misses of one page with the fills held back
+     - ``test=misstable`` (500 misses of one page)
+   * - miss of B between an invalidation of B's block and one of page A
+     - ``test=misstable`` (last case)
+   * - lookups of the set that the sweep clears last, around its clear
+     - ``test=stream`` (sets 240 to 255 under load)
+   * - fill in flight when a pass is due, overlapping the range
+     - ``test=races`` (invalidation at F+3 and F+4, removed by the pass)
+   * - every lookup sent to one bank during a pass
+     - ``test=workload`` (``invalidation_cycles``) and ``test=stream``
+   * - fill and sweep clear on one valid bit at one edge
+     - not covered (see below)
 
 Figures
 -------
@@ -128,14 +162,14 @@ From the project root:
 * ``make bench-one TEST=races`` runs one entry, with its progress on the terminal. The log of each run is kept in ``build/bench``.
 * ``make bench-sim`` runs the same entries in the four-state simulator (see ``tools/``).
 
-The runs take about 14 s together in Verilator, of which the pages run takes 7 s. Each run stops with ``BENCH FAIL`` after 20 errors or 100,000 cycles (250,000 for the pages run, which needs about 170,000).
+The runs take about 16 s together in Verilator, of which the pages run takes 9 s. Each run stops with ``BENCH FAIL`` after 20 errors or 100,000 cycles (250,000 for the pages run, which needs about 170,000).
 
 Not covered
 -----------
 
 The following are not checked:
 
-* A sweep clear and a fill set on one valid bit in one cycle. The bench cannot place a fill on the way that a sweep clears, so the rule that the clear wins is not exercised.
+* A sweep clear and a fill set on one valid bit in one cycle, the last of the ordering model cases. The order in which a bank sweeps its sets is not visible at the ports, so the bench cannot place a fill on the way that a sweep clears, and the rule that the clear wins is not exercised.
 * Which of two duplicate ways answers, which cannot be seen at the ports.
 * The range boundary in every pass position for sizes of 8 KB to 256 KB. A range that small fixes VA[17:16] of the entries just inside it, and these bits choose the bank, so one range cannot have such entries in every bank.
 * The round-robin pointer of the large entries after a flush, which the specification leaves open, so each bank's order is checked once from reset.

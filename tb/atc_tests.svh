@@ -641,6 +641,69 @@
 
     note("poison levels 13 to 57 in every miss-table entry");
     for (int round = 0; round < 90; round++) poison_entry_round(round);
+
+    check_deep_count();
+    check_between_invals();
+  endtask
+
+  // Hundreds of misses of one page share one entry until their fills return
+
+  task automatic check_deep_count();
+    va_t p;
+    int misses;
+
+    note("500 misses of one page with the host link silent");
+    p = 57'h00_0270_0000_5000;
+    clear_counters();
+    host_hold = 1;
+    for (int i = 0; i < 500; i++) void'(push_lookup(p + 57'(i % 4096), PASID_A));
+    drain_results();
+    misses = 0;
+    foreach (host_misses[i]) if (host_misses[i].vpn == p[56:12] && host_misses[i].pasid == PASID_A) misses++;
+    if (misses != 500) fail($sformatf("%0d of 500 lookups of one page missed", misses));
+    reg_read(REG_STATUS, register_value);
+    if (register_value[21:16] != 6'd1) fail($sformatf("STATUS %08h with 500 misses of one page outstanding", register_value));
+
+    note("answering the 500 misses");
+    host_hold = 0;
+    drain(6000);
+    expect_register(12'h01c, 32'd500, "fills written for 500 misses of one page");
+    expect_register(12'h024, 32'd0, "fills unmatched for 500 misses of one page");
+    expect_register(12'h020, 32'd0, "fills poisoned for 500 misses of one page");
+    expect_register(REG_STATUS, 32'h0, "miss table after 500 fills");
+    expect_translation(p, PASID_A, "page after 500 fills");
+  endtask
+
+  // A miss that leaves between an invalidation of its block and one of a page beside it is dropped
+
+  task automatic check_between_invals();
+    va_t a;
+    va_t b;
+    int first;
+    int second;
+
+    note("miss of B between an invalidation of its 128 KB block and one of page A");
+    a = 57'h00_0270_0100_0000;
+    b = a + 57'h1_0000;
+    clear_counters();
+    host_hold = 1;
+    void'(push_lookup(b, PASID_A));
+    drain_results();
+    first = push_inval(a, 17, PASID_A);
+    while (!inval_accept.exists(first)) @(tick);
+    cycles(4);
+    void'(push_lookup(b + 57'h10, PASID_A));
+    drain_results();
+    second = push_inval(a, 12, PASID_A);
+    while (!inval_accept.exists(second)) @(tick);
+    cycles(4);
+    host_hold = 0;
+    drain();
+    expect_register(12'h020, 32'd2, "both fills of B dropped");
+    expect_register(12'h01c, 32'd0, "no fill of B written");
+    expect_miss(b, PASID_A, "B after both fills dropped");
+    drain();
+    expect_translation(b, PASID_A, "B refilled");
   endtask
 
   // Register port
@@ -997,6 +1060,54 @@
 
     note("PASIDs with each bit set and clear");
     check_pasid_bits();
+
+    check_two_upgrades();
+  endtask
+
+  // Two pages upgraded in turn, with one local invalidation outstanding at a time
+
+  task automatic check_two_upgrades();
+    va_t pages[2];
+    ppn_t frames[2];
+    mapping maps[2];
+    int iseq;
+    int seq;
+    int turn;
+
+    pages = '{57'h00_0900_00c4_2000, 57'h00_0900_0135_7000};
+    frames = '{40'h0_0031_4159, 40'h0_0027_1828};
+    for (int k = 0; k < 2; k++) begin
+      maps[k] = pt.add(PASID_A, pages[k], 12, frames[k], PERM_R);
+      warm(pages[k], PASID_A);
+    end
+    drain();
+
+    for (int k = 0; k < 2; k++) begin
+      note($sformatf("upgrading page %0d of two, both looked up every few cycles", k));
+
+      // Keep local invalidations four apart, as push_inval requires
+      for (int i = 0; i < PASS_MAX; i++) void'(push_inval({5'h0e, 40'(rng.next()), 12'h000}, 12, PASID_A));
+      iseq = push_inval(pages[k], 12, PASID_A, 1);
+      inval_remap[iseq] = '{map: maps[k], pa: frames[k], perm: PERM_RW, hold: 1};
+      turn = 0;
+
+      // Stop looking up the page once its invalidation is taken, so that no new miss of it is filled before the completion
+      while (!inval_done.exists(iseq)) begin
+        if (lookup_queue.size() < 2 && now % 3 == 0) begin
+          turn++;
+          if (turn % 2 == 0 || !inval_accept.exists(iseq)) void'(push_lookup(pages[turn % 2 == 0 ? 1 - k : k], PASID_A));
+        end
+        @(tick);
+      end
+      if (!cpl_local_seen) fail($sformatf("page %0d: completion of its local invalidation without cpl_local", k));
+      seq = push_lookup(pages[k], PASID_A);
+      wait_lookup(seq);
+      if (lookup_log[seq].hit) fail($sformatf("page %0d: lookup after its cpl_local hit page %010h perm %02h", k,
+                                              lookup_log[seq].page, lookup_log[seq].perm));
+      drain();
+      expect_hit(pages[k], PASID_A, frames[k], PERM_RW, $sformatf("page %0d after its upgrade", k));
+      expect_hit(pages[1 - k], PASID_A, frames[1 - k], k == 0 ? PERM_R : PERM_RW, $sformatf("page %0d beside the upgrade", 1 - k));
+    end
   endtask
 
   // 4 KB stream during a pass: runs of 16 lookups per bank must not stall
@@ -1032,6 +1143,91 @@
 
     note("sets 0, 127 and 240 to 255 swept before the completion, one loaded bank at a time");
     for (int b = 0; b < 4; b++) check_sweep_ends(b);
+
+    check_fill_stream_pass();
+  endtask
+
+  // S1: a pass due in a steady stream of misses and fills must start
+
+  function automatic va_t stream_page(int k);
+    return in_bank({5'h1a, 34'(k % 4096), 18'h0}, 0);
+  endfunction
+
+  task automatic keep_missing(ref int next_page);
+    while (lookup_queue.size() < 2) begin
+      void'(push_lookup(stream_page(next_page), PASID_A));
+      next_page++;
+    end
+  endtask
+
+  task automatic check_fill_stream_pass();
+    int next_page;
+    int seq;
+    int fills_at;
+    int lookups_at;
+    longint took;
+    longint worst;
+    longint resumed;
+    longint latest;
+
+    host_delay_min = 0;
+    host_delay_max = 0;
+    cpl_mode = 0;
+    next_page = 0;
+    worst = 0;
+    latest = 0;
+    note("S1: misses over 4096 pages of bank 0, each answered as soon as fill_ready allows");
+    for (int phase = 0; phase < 8; phase++) begin
+      // Settle the stream with the front end idle, then offer the invalidation at the next phase of the fill slots
+      for (int c = 0; c < 100 || model.outstanding.size() > 0 || cpl_seen; c++) begin
+        keep_missing(next_page);
+        @(tick);
+      end
+      while (last_accept[2] != now) begin
+        keep_missing(next_page);
+        @(tick);
+      end
+      for (int c = 0; c < phase; c++) begin
+        keep_missing(next_page);
+        @(tick);
+      end
+      seq = push_inval({5'h1b, 40'(rng.next()), 12'h000}, 12, PASID_B);
+      fills_at = -1;
+      lookups_at = 0;
+      resumed = -1;
+      while (!inval_done.exists(seq)) begin
+        keep_missing(next_page);
+        if (inval_accept.exists(seq)) begin
+          if (fills_at < 0) begin
+            fills_at = fill_accept.size();
+            lookups_at = accepted_lookups;
+          end
+
+          // A fill is always offered, and fill_ready stays low while the pass waits, so the first fill taken
+          // after the front end has seen the invalidation shows that the ranges are loaded.
+          if (resumed < 0 && last_accept[2] > inval_accept[seq] + 3) resumed = last_accept[2];
+          if (resumed < 0 && now - inval_accept[seq] == 32)
+            fail($sformatf("S1: no fill taken in the 32 cycles after the invalidation at %0d, the pass has not started",
+                           inval_accept[seq]));
+          if (now - inval_accept[seq] > 1500) begin
+            fail($sformatf("S1: no completion %0d cycles after the invalidation at %0d with fills streaming",
+                           now - inval_accept[seq], inval_accept[seq]));
+            break;
+          end
+        end
+        @(tick);
+      end
+      took = now - inval_accept[seq];
+      if (inval_done.exists(seq)) took = inval_done[seq] - inval_accept[seq];
+      if (took > worst) worst = took;
+      if (resumed >= 0 && resumed - inval_accept[seq] > latest) latest = resumed - inval_accept[seq];
+      note($sformatf("S1 phase %0d: fills taken again at +%0d, completion at +%0d, %0d fills and %0d lookups in between",
+                     phase, resumed - inval_accept[seq], took, fill_accept.size() - fills_at, accepted_lookups - lookups_at));
+    end
+    note($sformatf("S1: pass loaded by +%0d, completion by +%0d cycles after the invalidation (bound 1100)", latest, worst));
+    if (worst > 1100) fail($sformatf("S1: completion %0d cycles after an invalidation into an idle front end", worst));
+    host_delay_min = 4;
+    host_delay_max = 20;
   endtask
 
   // Constrained-random mix
