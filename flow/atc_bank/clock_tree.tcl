@@ -80,6 +80,27 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Buffer the outputs that a latch drives
+# The lockup latches at scan_out count as logic at the port, as flops do not.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driven_by_latch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^DLL|^DHL} [[[$iterm getInst] getMaster] getName]]} {
+      set driven_by_latch 1
+    }
+  }
+  if {$driven_by_latch} {
+    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+    puts "buffered output [$bterm getName]"
+  }
+}
+
 # Take the SRAM clock pins off the clock
 # The tree builder would else put the SRAMs on a macro tree of their own,
 # which clocks them well ahead of the flops.
