@@ -69,3 +69,12 @@ Each row is a run that decided something. Its record is the file of the same nam
      - 0 (trial)
      - not run
      - not recorded
+   * - r07
+     - bank
+     - sign-off
+     - +56.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,799.8
