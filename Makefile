@@ -31,6 +31,7 @@ help:
 include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tests/checks.mk

@@ -45,7 +45,7 @@ The port budgets, drivers and loads are given in the interface specification, se
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the routed databases. They are not committed, and are found in these places, with ``LEVEL`` either ``atc_top`` or ``atc_bank``. You need the bank's views only to rebuild the top.
+``make handoff-bank`` and ``make handoff-top`` copy each level's views from its routed database into ``build/handoff/LEVEL/``, with ``LEVEL`` either ``atc_top`` or ``atc_bank``, and stop on any view that is missing. The views are not committed. You need the bank's views only to rebuild the top.
 
 .. list-table::
    :header-rows: 1
@@ -53,24 +53,19 @@ Hand-off views
    * - View
      - File
    * - layout
-     - ``build/handoff/LEVEL/LEVEL.gds``
+     - ``LEVEL.gds``
    * - abstract
-     - ``build/handoff/LEVEL/LEVEL.lef``
-   * - timing model at SS, 0.63 V, 100 C and at FF, 0.77 V, 0 C
-     - ``build/handoff/LEVEL/LEVEL_ss.lib``, ``LEVEL_ff.lib``
+     - ``LEVEL.lef``
+   * - timing model at SS (0.63 V, 100 C), TT and FF, each written with one corner loaded
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
    * - netlist
-     - ``build/handoff/LEVEL/LEVEL.v``
-   * - parasitics at maximum and minimum RC
-     - ``build/handoff/LEVEL/LEVEL_max.spef``, ``LEVEL_min.spef``
-   * - constraints in ``func`` and ``shift``
-     - ``build/handoff/LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``LEVEL.v``
+   * - parasitics of the routed layout
+     - ``LEVEL.spef``
+   * - constraints of the flow, ``func`` and ``shift``
+     - ``LEVEL.sdc``, ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
 
 Not yet done
 ------------
 
-The layout is not signed off yet, so no view is final. Figures that rest on the SRAMs' typical-only timing view, such as the bank's critical stage, are estimates. The gate-level scan run of load, capture and unload through every chain is not built yet.
-
-Status
-------
-
-Placement is the current stage.
+The design is not signed off. The bank gives SIGNOFF PASS on its own, with setup +56 ps and hold +10 ps after extraction. The top has its H-tree and clock trees but is not routed, so ``make handoff-top`` fails, and flat timing across both levels has not been run. Figures that rest on the SRAMs' typical-only timing view are estimates.
