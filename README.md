@@ -1,6 +1,6 @@
 # Address translation cache
 
-This repository holds the address translation cache (ATC) of a PCIe accelerator, from RTL to layout, in ASAP7 at 1.06 GHz (943 ps). Lookups of 57-bit virtual addresses enter on the west edge, one a cycle, and return a hit with its physical page and permissions, or a miss, on the east edge eight cycles later. The host link answers misses with fills and sends size-encoded invalidation ranges, which a sweep engine removes from every bank in one pass. Four copies of one hardened bank partition (`atc_bank`, four ways of 256 sets in four 256x128 SRAMs plus eight large-page entries) sit around a spine in the top (`atc_top`), which also holds the invalidation queue in two 32x46 SRAMs, the fill guard and a register port.
+This repository holds the address translation cache (ATC) of a PCIe accelerator, from RTL to layout, in ASAP7 at 1.06 GHz (943 ps). Lookups of 57-bit virtual addresses enter on the west edge, one a cycle, and return a hit with its physical page and permissions, or a miss, on the east edge eight cycles later. The host link answers misses with fills and sends size-encoded invalidation ranges, which a sweep engine removes from every bank in one pass. Four copies of one hardened bank partition (`atc_bank`, four ways of 256 sets in four 256x128 SRAMs plus six large-page entries) sit around a spine in the top (`atc_top`), which also holds the invalidation queue in two 32x46 SRAMs, the fill guard and a register port.
 
 ![placed top level](doc/atc_top_placed.png)
 
@@ -30,6 +30,12 @@ Figures from placement or the clock-tree stage rest on estimated wires; routed f
 | Static IR drop, top's share | at most 2% | not measured | |
 | Flat timing across both levels | setup and hold met | not run | |
 | Sign-off at both levels | SIGNOFF PASS | bank: SIGNOFF PASS; top: not run | runs/r07, 2d58a73 |
+
+## Status
+
+Done: the specification and interface, the ordering models, the RTL of both levels at full size, the independent testbench with its mutant and coverage runs, the constraints, synthesis and equivalence, both levels placed with scan on their designed floorplans at 943 ps, and the bank routed and signed off.
+
+Open: the top's routing, GDS and sign-off run, flat timing across both levels with extracted parasitics in both modes, the top's IR drop, `make signoff`, and RTL freeze. Each open check stands in signoff/pending with its figure or reason.
 
 The sign-off command (`signoff`, version 1.6d) is the project's sign-off and a tool that the project needs. The tools that synthesize, place and route, simulate and check equivalence are named, with their versions, in tools/README.rst.
 
