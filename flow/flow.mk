@@ -191,3 +191,13 @@ $(TOP_CTS)/9_clock_tree.odb: $(TOP_CTS)/8_htree.odb $(call stamp,top_clock_tree,
 
 .PHONY: cts-top
 cts-top: $(TOP_CTS)/9_clock_tree.odb
+
+# Top global route
+TOP_ROUTE := $(BUILD)/atc_top/route
+TOP_ROUTE_ENV = RESULTS=$(TOP_ROUTE) CLOCKED=$(TOP_CTS)/9_clock_tree.odb SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT)
+
+$(TOP_ROUTE)/10_global_route.odb: $(TOP_CTS)/9_clock_tree.odb $(call stamp,top_global_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/global_route.tcl)
+	$(call run_stage,$(TOP_ROUTE_ENV),flow/atc_top/global_route.tcl,$(TOP_ROUTE)/10_global_route.log)
+
+.PHONY: groute-top
+groute-top: $(TOP_ROUTE)/10_global_route.odb

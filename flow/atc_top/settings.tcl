@@ -97,3 +97,7 @@ set clock_max_skew 40
 # Hold margin
 # It covers the step from estimated to extracted wires.
 set hold_margin 15
+
+# Slew margin after routing, in percent of the limits
+# Routed wires run longer than their global-route estimate, so repair leaves room.
+set slew_margin 20
