@@ -78,3 +78,12 @@ Each row is a run that decided something. Its record is the file of the same nam
      - 0
      - 0
      - 2,799.8
+   * - r08
+     - top
+     - global route (stopped)
+     - -258.4
+     - -33,371.5
+     - +10.9 (FF)
+     - 13
+     - not run
+     - not recorded
