@@ -20,6 +20,7 @@ Figures from placement or the clock-tree stage rest on estimated wires; routed f
 | Bank setup and hold at 943 ps, routed | met at SS and FF | +56.0 ps and +10.0 ps (sign-off) | runs/r07, 2d58a73 |
 | Top setup at 943 ps, placed | met at SS | +4.8 ps (ideal clock) | runs/r03, f4a64b8 |
 | Top setup and hold after its clock trees | met | -45.1 ps on 8 scan paths, hold +14.5 ps | runs/r06, ea52939 |
+| Top setup after global route | met, no overflow | -258.4 ps, 13 tracks of overflow after repair | runs/r08, 5121f69 |
 | Bank outline and utilization | about 1.6:1, 53% | 158.544 x 100.440 um (1.58:1), 53.5% placed | runs/r04, 143e6a0 |
 | Top outline, channels | about 1.5:1, channels at most 12 um | 339.984 x 230.040 um (1.48:1), channels 9.94 and 4.32 um | runs/r03, f4a64b8 |
 | Cells, whole design, as placed | about 112,000 | 112,202 (4 x 18,623 + 37,710) | runs/r01, 143e6a0 |
