@@ -46,3 +46,12 @@ set_input_delay {*}$outside -min 0 $south_inputs
 set south_outputs [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
 set_output_delay {*}$outside -max 500 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
+
+# Scan data between the banks in the functional modes
+# Each bank's scan_out comes from a lockup latch that opens on the falling
+# edge, and runs only to the scan input of the next bank or of the top's
+# segment. With scan_en at 0 no flop selects its scan input, so these paths
+# carry no function: the equivalence check of the stitched netlists against
+# the RTL with scan_en held at 0 proves it. Their setup is timed in the shift
+# mode at its own period; hold stays, since it is the same check in both modes.
+set_false_path -setup -through [get_pins {u_bank*/scan_out[*]}]

@@ -79,8 +79,9 @@ $(BANK_ROUTE)/9_global_route.odb: $(BANK_ROUTE)/8_clock_tree.odb $(call stamp,ba
 $(BANK_FINAL)/atc_bank.def: $(BANK_ROUTE)/9_global_route.odb $(call stamp,bank_detailed_route,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/detailed_route.tcl)
 	$(call run_stage,$(BANK_ROUTE_ENV),flow/atc_bank/detailed_route.tcl,$(BANK_ROUTE)/10_detailed_route.log)
 
-$(BANK_FINAL)/atc_bank.gds: $(BANK_FINAL)/atc_bank.def $(call stamp,bank_gds,flow/atc_bank/gds.py)
-	DEF=$(BANK_FINAL)/atc_bank.def GDS=$@ $(PYTHON_KLAYOUT) flow/atc_bank/gds.py 2>&1 | tee $(BANK_ROUTE)/11_gds.log
+$(BANK_FINAL)/atc_bank.gds: $(BANK_FINAL)/atc_bank.def $(call stamp,bank_gds,flow/gds.py)
+	DESIGN=atc_bank DEF=$(BANK_FINAL)/atc_bank.def GDS=$@ MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  $(PYTHON_KLAYOUT) flow/gds.py 2>&1 | tee $(BANK_ROUTE)/11_gds.log
 
 $(BANK_FINAL)/atc_bank.png: $(BANK_FINAL)/atc_bank.def flow/picture.tcl
 	LEVEL=atc_bank DEF=$(BANK_FINAL)/atc_bank.def IMAGE=$@ $(PICTURE) flow/picture.tcl
@@ -110,9 +111,10 @@ TOP_NETLIST ?= $(BUILD)/atc_top/synth/atc_top.v
 TOP_FLOW_SDC ?= constraints/atc_top.sdc
 TOP_PLACE := $(BUILD)/atc_top/place
 TOP_SETTINGS := $(FLOW_COMMON) flow/atc_top/settings.tcl
-TOP_ENV = RESULTS=$(TOP_PLACE) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT)
+REPAIR_HOOK ?= $(wildcard tools/hooks/repair.tcl)
+TOP_ENV = RESULTS=$(TOP_PLACE) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) REPAIR_HOOK=$(REPAIR_HOOK)
 
-$(TOP_PLACE)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_VIEWS) $(call stamp,top_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/floorplan.tcl)
+$(TOP_PLACE)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_VIEWS) $(call stamp,top_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(REPAIR_HOOK) flow/atc_top/floorplan.tcl)
 	$(call run_stage,$(TOP_ENV),flow/atc_top/floorplan.tcl,$(TOP_PLACE)/1_floorplan.log)
 
 $(TOP_PLACE)/2_power.odb: $(TOP_PLACE)/1_floorplan.odb $(call stamp,top_power,$(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/power.tcl)
@@ -180,8 +182,9 @@ $(TOP_EARLY).pass: $(TOP_NETLIST) $(call stamp,early-top,$(TOP_NETLIST) $(TOP_SD
 # Top clock tree
 # The tree builder's options come from the router's hook.
 TOP_CTS := $(BUILD)/atc_top/cts
-TOP_CLOCK_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/clock.tcl
-TOP_CTS_ENV = RESULTS=$(TOP_CTS) PLACED=$(TOP_PLACE)/7_repair_timing.odb SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK)
+HTREE_HOOK ?= $(wildcard tools/hooks/htree.tcl)
+TOP_CLOCK_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/clock.tcl $(HTREE_HOOK)
+TOP_CTS_ENV = RESULTS=$(TOP_CTS) PLACED=$(TOP_PLACE)/7_repair_timing.odb SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK) HTREE_HOOK=$(HTREE_HOOK)
 
 $(TOP_CTS)/8_htree.odb: $(TOP_PLACE)/7_repair_timing.odb $(BANK_VIEWS) $(call stamp,top_htree,$(TOP_CLOCK_INPUTS) flow/scan.tcl flow/atc_top/htree.tcl)
 	$(call run_stage,$(TOP_CTS_ENV),flow/atc_top/htree.tcl,$(TOP_CTS)/8_htree.log)
@@ -194,10 +197,29 @@ cts-top: $(TOP_CTS)/9_clock_tree.odb
 
 # Top global route
 TOP_ROUTE := $(BUILD)/atc_top/route
-TOP_ROUTE_ENV = RESULTS=$(TOP_ROUTE) CLOCKED=$(TOP_CTS)/9_clock_tree.odb SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT)
+TOP_ROUTE_ENV = RESULTS=$(TOP_ROUTE) CLOCKED=$(TOP_CTS)/9_clock_tree.odb SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) HTREE_HOOK=$(HTREE_HOOK)
 
 $(TOP_ROUTE)/10_global_route.odb: $(TOP_CTS)/9_clock_tree.odb $(call stamp,top_global_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/global_route.tcl)
 	$(call run_stage,$(TOP_ROUTE_ENV),flow/atc_top/global_route.tcl,$(TOP_ROUTE)/10_global_route.log)
 
 .PHONY: groute-top
 groute-top: $(TOP_ROUTE)/10_global_route.odb
+
+# Top detailed route and GDS
+# The stage also writes the final database, netlist and SPEF beside the DEF.
+TOP_FINAL := $(BUILD)/atc_top/final
+TOP_FINAL_ENV = RESULTS=$(TOP_ROUTE) ROUTED=$(TOP_ROUTE)/10_global_route.odb FINAL=$(TOP_FINAL) SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) HTREE_HOOK=$(HTREE_HOOK)
+
+$(TOP_FINAL)/atc_top.def: $(TOP_ROUTE)/10_global_route.odb $(call stamp,top_detailed_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/detailed_route.tcl)
+	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/detailed_route.tcl,$(TOP_ROUTE)/11_detailed_route.log)
+
+$(TOP_FINAL)/atc_top.gds: $(TOP_FINAL)/atc_top.def $(BANK_FINAL)/atc_bank.gds $(call stamp,top_gds,flow/gds.py)
+	DESIGN=atc_top DEF=$(TOP_FINAL)/atc_top.def GDS=$@ MACRO_GDS=$(BANK_FINAL)/atc_bank.gds \
+	  MACRO_LEFS="$(BANK_ABSTRACT)/atc_bank.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef" \
+	  $(PYTHON_KLAYOUT) flow/gds.py 2>&1 | tee $(TOP_ROUTE)/12_gds.log
+
+$(TOP_FINAL)/atc_top.png: $(TOP_FINAL)/atc_top.def flow/picture.tcl
+	LEVEL=atc_top BANK_ABSTRACT=$(BANK_ABSTRACT) DEF=$(TOP_FINAL)/atc_top.def IMAGE=$@ $(PICTURE) flow/picture.tcl
+
+.PHONY: route-top
+route-top: $(TOP_FINAL)/atc_top.def $(TOP_FINAL)/atc_top.gds $(TOP_FINAL)/atc_top.png

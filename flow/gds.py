@@ -1,4 +1,4 @@
-# Bank GDS merge
+# GDS merge
 
 import os
 import re
@@ -7,9 +7,11 @@ import sys
 import klayout.db as kdb
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-design = os.environ.get("DESIGN", "atc_bank")
+design = os.environ["DESIGN"]
 def_file = os.environ["DEF"]
 gds_file = os.environ["GDS"]
+macro_lefs = os.environ.get("MACRO_LEFS", "").split()
+macro_gds = os.environ.get("MACRO_GDS", "").split()
 
 # Cells that may have no layout
 # The kit ships no layout for its fake SRAMs, so they stay empty cells, and
@@ -23,13 +25,15 @@ lef_files = [
         "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x128.lef",
     )
-]
+] + macro_lefs
 cell_gds = [
     os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds")
     for vt in ("R", "L", "SL")
 ]
+for name in lef_files + cell_gds + macro_gds:
+    if not os.path.isfile(name):
+        sys.exit(f"error: {name} is missing")
 
 # Load the platform's layer map
 # Its LEF paths count from the DEF's folder, so the LEF files are named here
@@ -40,7 +44,7 @@ options = tech.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
-# Read the routed bank
+# Read the routed level
 print(f"reading {def_file}")
 layout = kdb.Layout()
 layout.read(def_file, options)
@@ -58,14 +62,43 @@ for name in cell_gds:
     print(f"merging {name}")
     layout.read(name)
 
-# Keep the bank's own tree
+# Merge each hardened block
+# Its cleared abstract is renamed so that the block's own cell comes in
+# whole. Cells that the block shares with this level by name (the kit's
+# cells and vias) keep this level's copy, and must have the same shapes.
+skip = kdb.LoadLayoutOptions()
+skip.cell_conflict_resolution = kdb.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+errors = 0
+for name in macro_gds:
+    block = kdb.Layout()
+    block.read(name)
+    block_top = block.top_cell()
+    abstract = layout.cell(block_top.name)
+    if abstract is None:
+        sys.exit(f"error: {block_top.name} of {name} is placed nowhere in {design}")
+    for cell in block.each_cell():
+        own = layout.cell(cell.name)
+        if cell.cell_index() == block_top.cell_index() or own is None or allow_empty.fullmatch(cell.name):
+            continue
+        if own.dbbox() != cell.dbbox():
+            print(f"error: {cell.name} of {name} differs from this level's cell of that name")
+            errors += 1
+    abstract.name = f"{block_top.name}__abstract"
+    print(f"merging {name}")
+    layout.read(name, skip)
+    merged_block = layout.cell(block_top.name)
+    for inst in list(top.each_inst()):
+        if inst.cell_index == abstract.cell_index():
+            inst.cell_index = merged_block.cell_index()
+    abstract.delete()
+
+# Keep this level's own tree
 merged = kdb.Layout()
 merged.dbu = layout.dbu
 merged_top = merged.create_cell(design)
 merged_top.copy_tree(top)
 
 # Check that every cell has a layout
-errors = 0
 for cell in merged.each_cell():
     if cell.cell_index() == merged_top.cell_index() or not cell.is_empty():
         continue

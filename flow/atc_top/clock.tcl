@@ -57,3 +57,12 @@ proc layer_range {range} {
   }
   return $layers
 }
+
+# Apply the router's options for the H-tree
+# They come from a hook, which the tree, routing and repair stages source.
+proc apply_htree_hook {} {
+  global htree_layers
+  if {[info exists ::env(HTREE_HOOK)] && $::env(HTREE_HOOK) ne ""} {
+    source $::env(HTREE_HOOK)
+  }
+}

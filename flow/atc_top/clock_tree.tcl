@@ -10,6 +10,7 @@ source $flow_dir/atc_top/boundary.tcl
 read_kit_views $macro_lefs $corner_macro_libs
 open_stage 8_htree
 set_routing_layers -signal $signal_layers_top -clock $htree_layers
+apply_htree_hook
 set_wire_rc -clock -layer $clock_wire_layer
 
 set db [ord::get_db]
@@ -188,10 +189,10 @@ proc insert_delays {iterm count name} {
 
 # Add delay buffers behind a net's driver
 # The buffers stand beside the driver and take over all the net's loads.
-proc insert_delays_net {net count name driver} {
+proc insert_delays_net {net count name driver {cell ""}} {
   global delay_buffer
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $delay_buffer]
+  set master [[ord::get_db] findMaster [expr {$cell eq "" ? $delay_buffer : $cell}]]
   lassign [$driver getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set inst [odb::dbInst_create $block $master ${name}_$index]
@@ -208,6 +209,23 @@ proc insert_delays_net {net count name driver} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
+}
+
+# Take a delay buffer out again
+# Its loads go back to the net that feeds it.
+proc remove_delay {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # List the clock gates below a net
@@ -291,10 +309,13 @@ foreach bank $taps {
 set tap_mean [expr {[tcl::mathop::+ {*}[dict get $tap_arrivals slow]] / [llength $taps]}]
 
 # Delay the register roots to the banks' registers
-# The aim is the middle of the bank's own latency range. Each root's delay buffers stand at its branch point and are added one at a
-# time, because the first one, which drives the whole tree, adds more than
-# the others. Where a root is later than the banks already, the others are
-# delayed to it.
+# The aim is the middle of the bank's own latency range. Each root's delay
+# buffers stand at its branch point and are added one at a time, because the
+# first one, which drives the whole tree, adds more than the others. Each step
+# takes the weaker or the stronger buffer, whichever lands nearer the aim,
+# and none once neither does: one weak buffer ahead of the centre gates
+# added 93 ps and overshot by 54 ps. Where a root is later than the banks
+# already, the others are delayed to it.
 set root_sinks {}
 set root_means {}
 dict for {root net} $register_roots {
@@ -310,14 +331,27 @@ dict for {root net} $register_roots {
   set before [dict get $root_means $root]
   set driver [$block findInst htree_[lindex $root 1]_[lindex $root 0]]
   set now $before
-  set step $gate_step
   set count 0
-  while {$target - $now > $step / 2 && $count < 20} {
-    insert_delays_net $net 1 delay_[join $root _]_$count $driver
+  while {$count < 20} {
+    set name delay_[join $root _]_$count
+    set best ""
+    set best_gap [expr {abs($target - $now)}]
+    foreach cell [list $delay_buffer $register_root_buffer] {
+      insert_delays_net $net 1 $name $driver $cell
+      estimate_parasitics -placement
+      set gap [expr {abs($target - [mean_arrival $sinks slow])}]
+      remove_delay ${name}_0
+      if {$gap < $best_gap} {
+        set best $cell
+        set best_gap $gap
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    insert_delays_net $net 1 $name $driver $best
     estimate_parasitics -placement
-    set later [mean_arrival $sinks slow]
-    set step [expr {$later - $now}]
-    set now $later
+    set now [mean_arrival $sinks slow]
     incr count
   }
   puts [format "%s: %.1f ps before, %d delay buffers, %.1f ps after" $root $before $count $now]

@@ -8,6 +8,7 @@ read_kit $macro_lefs $macro_libs
 read_verilog $::env(NETLIST)
 link_design $design
 read_timing
+apply_repair_hook
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 read_timing
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers_top -clock $htree_layers
+apply_htree_hook
 
 set block [ord::get_db_block]
 

@@ -170,6 +170,7 @@ set htree_nets [htree_nets]
 foreach net $htree_nets {
   assign_ndr -ndr $htree_rule -net [$net getName]
 }
+apply_htree_hook
 
 # Legalize and fix the tree
 # The tree's cells are set FIRM and dont_touch, so that later legalizing and

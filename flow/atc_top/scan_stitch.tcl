@@ -131,11 +131,47 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 
+# Name the cell that clocks a flop
+# Before the clock tree a flop's clock net comes from a clock gate or from the
+# clock port itself.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
+# Keep the flops of each clock gate together in a walk
+# Flops under one gate share its tree, so their clocks arrive close together
+# and a shift between them needs no hold buffer. A step from one gate's flops
+# to another's crosses the skew between two trees. The walk's order holds
+# within each gate, and the gates follow in the order of their first flop.
+proc group_by_clock {walk} {
+  set order {}
+  set members [dict create]
+  foreach flop $walk {
+    set group [clock_group [lindex $flop 0]]
+    if {![dict exists $members $group]} {
+      lappend order $group
+    }
+    dict lappend members $group $flop
+  }
+  set grouped {}
+  foreach group $order {
+    lappend grouped {*}[dict get $members $group]
+  }
+  puts "[llength $walk] flops under [llength $order] clocks"
+  return $grouped
+}
+
 # Order the other flops
 # They are cut into one slice a chain from west to east. Each slice is walked
-# in columns, up one and down the next, from the end that makes the shorter
-# way from the last bank's scan_out pin to the segment's last flop. Tcl's
-# lsort is stable, so sorting by column keeps each column's order in y.
+# in columns, up one and down the next, with each clock gate's flops kept
+# together, from the end that makes the shorter way from the last bank's
+# scan_out pin to the segment's last flop. Tcl's lsort is stable, so sorting
+# by column keeps each column's order in y.
 set rest {}
 foreach flop $flops {
   if {[lsearch -exact $tails [lindex $flop 0]] < 0} {
@@ -156,6 +192,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend keyed [list $inst $index [expr {$index % 2 ? -$y : $y}] $x $y]
   }
   set walk [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  set walk [group_by_clock $walk]
   set start [pin_centre [bank_pin $last_bank "scan_out\[$chain\]"]]
   set tail [centre [lindex $tails $chain]]
   set forward [expr {[distance $start [lrange [lindex $walk 0] 3 4]] + [distance [lrange [lindex $walk end] 3 4] $tail]}]

@@ -13,7 +13,10 @@ set macro_libs [list $::env(BANK_ABSTRACT)/atc_bank_[dict get $bank_views $corne
 set core_margin 0.54
 set edge_gap 4.32
 set bank_gap 10.0
-set spine_height 22.0
+# The spine is 30 um high: at 22 um the first global routes of run r08
+# overflowed by 95,600 tracks, and the miss table's entries spread over 100
+# to 200 um of its length.
+set spine_height 30.0
 set bank_orient {0 R0 1 R0 2 MX 3 MX}
 set bank_halo 1.08
 
@@ -101,3 +104,20 @@ set hold_margin 15
 # Slew margin after routing, in percent of the limits
 # Routed wires run longer than their global-route estimate, so repair leaves room.
 set slew_margin 20
+
+# Router options of the repairs
+# They come from a hook, which the floorplan stage sources; the router keeps
+# them in the database.
+proc apply_repair_hook {} {
+  if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+    source $::env(REPAIR_HOOK)
+  }
+}
+
+# Fill
+# The filler of every threshold voltage is listed, because a gap takes the
+# implant of the cells beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
