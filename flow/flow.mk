@@ -205,13 +205,17 @@ $(TOP_ROUTE)/10_global_route.odb: $(TOP_CTS)/9_clock_tree.odb $(call stamp,top_g
 .PHONY: groute-top
 groute-top: $(TOP_ROUTE)/10_global_route.odb
 
-# Top detailed route and GDS
-# The stage also writes the final database, netlist and SPEF beside the DEF.
+# Top detailed route, ECO and GDS
 TOP_FINAL := $(BUILD)/atc_top/final
 TOP_FINAL_ENV = RESULTS=$(TOP_ROUTE) ROUTED=$(TOP_ROUTE)/10_global_route.odb FINAL=$(TOP_FINAL) SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) HTREE_HOOK=$(HTREE_HOOK)
 
-$(TOP_FINAL)/atc_top.def: $(TOP_ROUTE)/10_global_route.odb $(call stamp,top_detailed_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/detailed_route.tcl)
+$(TOP_ROUTE)/11_detailed_route.odb: $(TOP_ROUTE)/10_global_route.odb $(call stamp,top_detailed_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/detailed_route.tcl)
 	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/detailed_route.tcl,$(TOP_ROUTE)/11_detailed_route.log)
+
+# The ECO repairs hold on the extracted wires and writes the final database,
+# netlist and SPEF beside the DEF.
+$(TOP_FINAL)/atc_top.def: $(TOP_ROUTE)/11_detailed_route.odb $(call stamp,top_eco,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/eco.tcl)
+	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/eco.tcl,$(TOP_ROUTE)/12_eco.log)
 
 $(TOP_FINAL)/atc_top.gds: $(TOP_FINAL)/atc_top.def $(BANK_FINAL)/atc_bank.gds $(call stamp,top_gds,flow/gds.py)
 	DESIGN=atc_top DEF=$(TOP_FINAL)/atc_top.def GDS=$@ MACRO_GDS=$(BANK_FINAL)/atc_bank.gds \

@@ -10,8 +10,8 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 design = os.environ["DESIGN"]
 def_file = os.environ["DEF"]
 gds_file = os.environ["GDS"]
-macro_lefs = os.environ.get("MACRO_LEFS", "").split()
-macro_gds = os.environ.get("MACRO_GDS", "").split()
+macro_lefs = [os.path.abspath(name) for name in os.environ.get("MACRO_LEFS", "").split()]
+macro_gds = [os.path.abspath(name) for name in os.environ.get("MACRO_GDS", "").split()]
 
 # Cells that may have no layout
 # The kit ships no layout for its fake SRAMs, so they stay empty cells, and
@@ -35,9 +35,30 @@ for name in lef_files + cell_gds + macro_gds:
     if not os.path.isfile(name):
         sys.exit(f"error: {name} is missing")
 
+# Check that every cell came with its abstract
+# A master missing from the LEF files becomes an empty dummy, which the DEF
+# then places by a wrong origin when it is flipped.
+macros = set()
+for name in lef_files:
+    with open(name) as lef:
+        macros.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+masters = set()
+with open(def_file) as text:
+    inside = False
+    for line in text:
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.lstrip().startswith("- "):
+            masters.add(line.split()[2])
+missing = sorted(masters - macros)
+if not masters or missing:
+    sys.exit(f"error: no abstract for {', '.join(missing) or 'any component'}")
+
 # Load the platform's layer map
 # Its LEF paths count from the DEF's folder, so the LEF files are named here
-# in full, or the DEF's vias would be lost with only a warning.
+# in full, or the DEF's vias and macros would be lost with only a warning.
 tech = kdb.Technology()
 tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = tech.load_layout_options

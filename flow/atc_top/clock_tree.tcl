@@ -176,7 +176,7 @@ proc insert_delays {iterm count name} {
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
     set inst [odb::dbInst_create $block $master ${name}_$index]
-    set output [odb::dbNet_create $block ${name}_$index]
+    set output [odb::dbNet_create $block clknet_${name}_$index]
     $output setSigType CLOCK
     $iterm disconnect
     $iterm connect $output
@@ -196,7 +196,7 @@ proc insert_delays_net {net count name driver {cell ""}} {
   lassign [$driver getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set inst [odb::dbInst_create $block $master ${name}_$index]
-    set output [odb::dbNet_create $block ${name}_$index]
+    set output [odb::dbNet_create $block clknet_${name}_$index]
     $output setSigType CLOCK
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {

@@ -49,17 +49,12 @@ foreach net {VDD VSS} {
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 save_stage 11_detailed_route
-set final $::env(FINAL)
-file mkdir $final
-write_db $final/$design.odb
-write_def $final/$design.def
-write_verilog $final/$design.v
 
 # Extract and report
 # Setup is reported in the functional mode and hold with scan_en free.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/$design.spef
-read_spef $final/$design.spef
+write_spef $results/11_detailed_route.spef
+read_spef $results/11_detailed_route.spef
 set_case_analysis 0 [get_ports $scan_enable]
 report_placement $results/atc_top_detailed_route.rpt
 report_boundary_paths $results/atc_top_detailed_route_boundary.rpt

@@ -17,12 +17,13 @@ set block [ord::get_db_block]
 
 # Add a buffer of the tree at a point
 # The buffer is centred on the point, and its output drives a new clock net
-# of the same name.
+# named after it. Net and instance names differ, since a SPEF reader takes a
+# node of a net that shares an instance's name for a pin of that instance.
 proc add_clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $cell $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block clknet_$name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

@@ -7,7 +7,36 @@ source $flow_dir/atc_top/boundary.tcl
 
 read_kit $macro_lefs $macro_libs
 open_stage 5_scan_stitch
+set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers_top -clock $clock_layers
+
+# Buffer the inputs that meet logic
+# An input whose net reaches gates, and not only registers or the banks, gets
+# a buffer of its own beside its pin, kept from later repairs, so that every
+# such port has a buffer between it and the logic.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in [list $clock_port $scan_enable]} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![$master isBlock]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set buffer [insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $port_buffer \
+    -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name port_buffer]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "$port_buffers inputs meet logic and get a buffer"
 
 # Repair slew, load and fanout
 estimate_parasitics -placement

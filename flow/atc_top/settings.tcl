@@ -41,6 +41,9 @@ set edge_pitch_m4 0.192
 set edge_pitch_m6 0.384
 set south_pitch 0.256
 
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Taps
 set tap_distance 25
 
@@ -100,6 +103,11 @@ set clock_max_skew 40
 # Hold margin
 # It covers the step from estimated to extracted wires.
 set hold_margin 15
+
+# Hold margin of the ECO
+# The ECO repairs on extracted wires, so a few ps cover the step to
+# sign-off's own extraction.
+set eco_hold_margin 5
 
 # Slew margin after routing, in percent of the limits
 # Routed wires run longer than their global-route estimate, so repair leaves room.

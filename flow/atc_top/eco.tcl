@@ -1,0 +1,104 @@
+# Top hold ECO on the routed database
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/stage.tcl
+source $flow_dir/atc_top/settings.tcl
+source $flow_dir/atc_top/clock.tcl
+source $flow_dir/atc_top/boundary.tcl
+
+read_kit_views $macro_lefs $corner_macro_libs
+read_db $results/11_detailed_route.odb
+set ::clock_tree_built 1
+read_timing
+set_routing_layers -signal $signal_layers_top -clock $htree_layers
+apply_htree_hook
+
+set block [ord::get_db_block]
+
+# Read the extracted wires at each corner
+foreach scene [dict keys $timing_corners] {
+  read_spef -corner $scene $results/11_detailed_route.spef
+}
+
+# Note each net's pins and each cell's place
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }]]
+  }
+  return $pins
+}
+
+remove_fillers
+set before [net_pins]
+
+# Repair hold on the extracted wires
+# scan_en is left free, so that the shift paths are repaired as well.
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Route the changed nets again
+# A net whose pins changed or moved loses its wires, and the incremental
+# global route gives it new guides before the detailed route.
+set after [net_pins]
+set changed {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+global_route -start_incremental
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "[llength $changed] nets routed again"
+
+set signal_bottom [lindex [split $signal_layers_top -] 0]
+set signal_top [lindex [split $signal_layers_top -] 1]
+detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
+  -output_drc $results/atc_top_eco_drc.rpt -verbose 1
+set in [open $results/atc_top_eco_drc.rpt]
+set markers [regexp -all {violation type} [read $in]]
+close $in
+puts "$markers routing violations left"
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Write the routed top
+save_stage 12_eco
+set final $::env(FINAL)
+file mkdir $final
+write_db $final/$design.odb
+write_def $final/$design.def
+write_verilog $final/$design.v
+
+# Extract and report
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/$design.spef
+foreach scene [dict keys $timing_corners] {
+  read_spef -corner $scene $final/$design.spef
+}
+set_case_analysis 0 [get_ports $scan_enable]
+report_placement $results/atc_top_eco.rpt
+report_boundary_paths $results/atc_top_eco_boundary.rpt
+unset_case_analysis [get_ports $scan_enable]
+report_tree_and_hold $results/atc_top_eco.rpt
+report_hold_buffers $results/atc_top_eco.rpt
