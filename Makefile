@@ -21,17 +21,23 @@ RTL_ALL := $(RTL_BANK) $(RTL_TOP)
 .PHONY: all help
 all: help
 help:
-	@echo "make bench        testbench on the RTL"
-	@echo "make synth        synthesis of both levels"
-	@echo "make place        both levels through placement"
-	@echo "make ci           what CI runs"
-	@echo "make model        ordering models (outside CI)"
-	@echo "make signoff      every level from a clean build to GDS and sign-off"
+	@echo "make bench                testbench on the RTL"
+	@echo "make synth                synthesis of both levels"
+	@echo "make place                both levels through placement"
+	@echo "make ci                   what CI runs"
+	@echo "make model                ordering models (outside CI)"
+	@echo "make handoff              each level's layout and views, copied to build/handoff"
+	@echo "make signoff              every level from a clean build to GDS and sign-off"
+	@echo "make signoff-bank         the bank's layout and its sign-off run"
+	@echo "make signoff-top          the top's layout and its sign-off run"
+	@echo "make power-sources        the top's bump feed points, from its power grid"
+	@echo "make power-sources-check  the committed feed points against the power grid"
 
 include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/signoff.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tests/checks.mk

@@ -2,6 +2,21 @@
 
 HANDOFF := $(BUILD)/handoff
 
+# Top abstract and timing views
+# They are written as the bank's are, one corner a session, and read the
+# bank's views of the same corner.
+TOP_FINAL ?= $(BUILD)/atc_top/final
+TOP_ABSTRACT := $(BUILD)/atc_top/abstract
+TOP_VIEWS := $(TOP_ABSTRACT)/atc_top.lef $(foreach view,$(BANK_VIEW_NAMES),$(TOP_ABSTRACT)/atc_top_$(view).lib)
+
+$(TOP_ABSTRACT)/atc_top_%.lib: $(TOP_FINAL)/atc_top.def $(TOP_FLOW_SDC) $(BANK_VIEWS) flow/atc_top/abstract.tcl
+	$(call run_stage,RESULTS=$(TOP_ABSTRACT) ROUTED=$(TOP_FINAL) CORNER=$(view_corner_$*) VIEW=$* SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT),flow/atc_top/abstract.tcl,$(TOP_ABSTRACT)/$*.log)
+
+$(TOP_ABSTRACT)/atc_top.lef: $(TOP_ABSTRACT)/atc_top_slow.lib
+
+.PHONY: abstract-top
+abstract-top: $(TOP_VIEWS)
+
 # Copy one level's views
 # $(call handoff_views,LEVEL,FINAL,ABSTRACT) fails when a view is missing.
 define handoff_views
@@ -20,6 +35,5 @@ handoff: handoff-bank handoff-top
 handoff-bank: route-bank abstract-bank
 	$(call handoff_views,atc_bank,$(BUILD)/atc_bank/final,$(BUILD)/atc_bank/abstract)
 
-# The top's final layout and views are not built yet, so this target fails
-handoff-top:
-	$(call handoff_views,atc_top,$(BUILD)/atc_top/final,$(BUILD)/atc_top/abstract)
+handoff-top: route-top abstract-top
+	$(call handoff_views,atc_top,$(TOP_FINAL),$(TOP_ABSTRACT))

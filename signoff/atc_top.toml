@@ -1,5 +1,5 @@
 # Top level: sign-off configuration
-include = "signoff/atc_top.limits.toml"
+include = ["signoff/atc_top.limits.toml", "signoff/atc_top.power.toml"]
 design = "designs/atc_top.json"
 patience = 4
 
