@@ -89,3 +89,37 @@ METRICS_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 metrics:
 	python3 scripts/metrics.py $(foreach lef,$(METRICS_LEFS),--lef $(lef)) \
 		--bank $(METRICS_BANK_DEF) --top $(METRICS_TOP_DEF)
+
+# Flat timing across both levels
+# The banks are real hierarchy, not their Liberty model, each with the bank's
+# SPEF. A session reads one corner alone, so that no view mixes corners. Two
+# sessions run at a time, and the summary step reads their figures.
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_TOP_NETLIST ?= $(BUILD)/atc_top/final/atc_top.v
+FLAT_TOP_SPEF ?= $(BUILD)/atc_top/final/atc_top.spef
+FLAT_BANK_NETLIST ?= $(BUILD)/atc_bank/final/atc_bank.v
+FLAT_BANK_SPEF ?= $(BUILD)/atc_bank/final/atc_bank.spef
+FLAT_THREADS ?= 2
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+FLAT_ENV = FLAT_DIR=$(FLAT_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_THREADS=$(FLAT_THREADS)
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.figures $(FLAT_DIR)/summary.txt
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	    pids=""; \
+	    for mode in $(FLAT_MODES); do \
+	        echo "flat-timing: $$mode at $$corner, log in $(FLAT_DIR)/$$mode.$$corner.log"; \
+	        ( $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(TIMER) -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 \
+	            | tee $(FLAT_DIR)/$$mode.$$corner.log | { grep --line-buffered -E '^(flat|Error)' || true; } \
+	            | sed -u "s/^/[$$mode $$corner] /" ) & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	FLAT_STEP=summary FLAT_DIR=$(FLAT_DIR) FLAT_SESSIONS="$(foreach c,$(FLAT_CORNERS),$(foreach m,$(FLAT_MODES),$(m).$(c)))" \
+	    $(TIMER) -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	if [ $$status = 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL, see $(FLAT_DIR)/summary.txt and the logs"; exit 1; fi
