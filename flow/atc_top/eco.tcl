@@ -38,8 +38,11 @@ remove_fillers
 set before [net_pins]
 
 # Repair hold on the extracted wires
-# scan_en is left free, so that the shift paths are repaired as well.
-repair_timing -hold -hold_margin $eco_hold_margin
+# scan_en is left free, so that the shift paths are repaired as well. The
+# repair keeps a setup margin for the step to sign-off's extraction: without
+# it, hold buffers on rst_n left its path to lookup_ready 18 ps short at
+# sign-off, where the router's own extraction had read +11 ps.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 detailed_placement
 check_placement -verbose
 

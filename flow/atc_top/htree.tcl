@@ -89,6 +89,37 @@ foreach tap $taps {
 puts [format "clock pin (%.3f, %.3f), centre (%.3f, %.3f), branch points at x %.3f and %.3f, arms %.3f um" \
   $pin_x $pin_y $centre_x $centre_y [dict get $branches west] [dict get $branches east] $arm]
 
+# Keep the arms between the mesh's M8 straps
+# The via stacks from the M5 straps up to each M8 strap block M6 along it,
+# and an arm that runs under a strap jogs round every stack. In run r09 the
+# arms ran under one, the west arm came out with 20% more resistance than
+# the east one, and the taps spread by 18 ps. The arms and the roots on them
+# run along the middle of the gap between straps nearest the spine's middle.
+set straps {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        lappend straps [list [um [$box yMin]] [um [$box yMax]]]
+      }
+    }
+  }
+}
+set straps [lsort -real -index 0 [lsort -unique $straps]]
+set arm_y ""
+foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
+  set middle [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+  if {[lindex $upper 0] > [lindex $lower 1] && ($arm_y eq "" || abs($middle - $centre_y) < abs($arm_y - $centre_y))} {
+    set arm_y $middle
+  }
+}
+if {$arm_y eq ""} {
+  error "no gap between the M8 straps near the spine's middle"
+}
+set core_y [um [[$block getCoreArea] yMin]]
+set arm_y [expr {$core_y + (floor(($arm_y - $core_y) / $row_height) + 0.5) * $row_height}]
+puts [format "the arms run at y %.3f, between the M8 straps" $arm_y]
+
 # Take the sinks off the clock port
 # The banks go to their taps below, and the top's registers, clock gates and
 # SRAMs to the roots of the nearest branch point.
@@ -101,15 +132,14 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Build the trunk
-set core_y [um [[$block getCoreArea] yMin]]
 set root_height [um [[$db findMaster $htree_buffer] getHeight]]
 set trunk [add_clock_buffer htree_root $htree_buffer $clock_net $centre_x [expr {$core_y + $root_height / 2}]]
 
 # Build the arms
 set width [um [[$db findMaster $htree_buffer] getWidth]]
 set arms [dict create \
-  west [add_clock_buffer htree_arm_west $htree_buffer $trunk [expr {$centre_x - $width}] $centre_y] \
-  east [add_clock_buffer htree_arm_east $htree_buffer $trunk [expr {$centre_x + $width}] $centre_y]]
+  west [add_clock_buffer htree_arm_west $htree_buffer $trunk [expr {$centre_x - $width}] $arm_y] \
+  east [add_clock_buffer htree_arm_east $htree_buffer $trunk [expr {$centre_x + $width}] $arm_y]]
 
 # Build the drops
 # Each tap buffer stands in the spine just outside its bank's halo, so that
@@ -134,11 +164,11 @@ foreach group {west centre east} {
   if {$group eq "centre"} {
     set input $trunk
     set x $centre_x
-    set y [expr {$centre_y + $row_height}]
+    set y [expr {$arm_y + $row_height}]
   } else {
     set input [dict get $arms $group]
     set x [dict get $branches $group]
-    set y $centre_y
+    set y $arm_y
   }
   foreach kind {gates registers} {
     dict set register_roots $group $kind [add_clock_buffer htree_${kind}_$group $register_root_buffer $input $x $y]

@@ -49,12 +49,19 @@ set tap_distance 25
 
 # Power
 # The mesh on M8 and M9 joins each bank's M5 straps through via stacks, and
-# M6 and M7 carry no straps.
+# M6 and M7 carry no straps. Each net has an M8 and an M9 strap every 5.4 um:
+# at 10.8 um the drop at the banks' pins was 1.9% of the specification's 2%
+# in run r09.
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 2.88
 set mesh_width 1.6
-set mesh_pitch 10.8
+set mesh_pitch 5.4
+set stack_rows 6
+set regfile_strap_width 0.216
+set regfile_strap_spacing 0.072
+set regfile_strap_pitch 0.576
+set regfile_strap_offset 0.192
 
 # Placement
 set place_density 0.55
@@ -104,10 +111,11 @@ set clock_max_skew 40
 # It covers the step from estimated to extracted wires.
 set hold_margin 15
 
-# Hold margin of the ECO
+# Margins of the ECO
 # The ECO repairs on extracted wires, so a few ps cover the step to
 # sign-off's own extraction.
 set eco_hold_margin 5
+set eco_setup_margin 20
 
 # Slew margin after routing, in percent of the limits
 # Routed wires run longer than their global-route estimate, so repair leaves room.
