@@ -6,16 +6,17 @@ CHECKS_DIR ?= $(BUILD)/checks
 
 # Cell models
 # The kit models the RVT cells only, so the LVT and SLVT models are copies
-# with the suffix changed. They are written outside the repository.
+# with the suffix changed, fill and tap cells included. They are written
+# outside the repository.
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_KIT_FILES := $(addprefix $(CHECK_KIT)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 CHECK_CELLS := $(CHECK_KIT_FILES) $(CHECK_KIT)/empty.v $(CHECKS_DIR)/cells/cells_L.v $(CHECKS_DIR)/cells/cells_SL.v
 CHECK_MACROS := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_32x46.sv
 
-$(CHECKS_DIR)/cells/cells_%.v: $(CHECK_KIT_FILES)
+$(CHECKS_DIR)/cells/cells_%.v: $(CHECK_KIT_FILES) $(CHECK_KIT)/empty.v
 	@mkdir -p $(dir $@)
-	cat $(CHECK_KIT_FILES) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+	cat $(CHECK_KIT_FILES) $(CHECK_KIT)/empty.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 # Stop a check whose inputs or simulator are missing
 # $(call check_inputs,NAME,FILES)

@@ -184,7 +184,7 @@ def trace(modules, module, output, prefix):
             net = pin_net(module, inst, start)
         elif master.startswith(("BUF", "HB")) and pin == "Y":
             net = pin_net(module, inst, "A")
-        elif master.startswith("INV") and pin == "Y":
+        elif master.startswith(("INV", "CKINVDC")) and pin == "Y":
             inversions += 1
             net = pin_net(module, inst, "A")
         elif master.startswith("SDF") and pin == "QN":
