@@ -10,8 +10,10 @@ THREADS ?= 8
 
 # Rerun a stage only when the content of its inputs changes
 # $(call stamp,NAME,FILES) names a file whose date moves only when the files or the settings change.
+# Each make writes its new stamp under a name of its own, since two makes that
+# shared one name moved each other's half-written stamps and rebuilt the bank.
 define stamp
-$(shell mkdir -p $(BUILD)/stamps && { sha256sum $(sort $(2)) 2>/dev/null; echo '$(subst ','"'"',$(3))'; } | sha256sum > $(BUILD)/stamps/$(1).new && { cmp -s $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1) || mv $(BUILD)/stamps/$(1).new $(BUILD)/stamps/$(1); } && echo $(BUILD)/stamps/$(1))
+$(shell mkdir -p $(BUILD)/stamps && new=$$(mktemp $(BUILD)/stamps/$(1).XXXXXX) && { sha256sum $(sort $(2)) 2>/dev/null; echo '$(subst ','"'"',$(3))'; } | sha256sum > $$new && { if cmp -s $$new $(BUILD)/stamps/$(1); then rm -f $$new; else mv $$new $(BUILD)/stamps/$(1); fi; } && echo $(BUILD)/stamps/$(1))
 endef
 
 RTL_BANK := rtl/common/atc_clock_gate.sv rtl/common/atc_sram_256x128.sv $(sort $(wildcard rtl/bank/*.sv))

@@ -135,5 +135,8 @@ for cell in merged.top_cells():
 if errors:
     sys.exit(f"{errors} faults in the merge")
 
-merged.write(gds_file)
+# Write the GDS without dates, so that the same layout gives the same file
+save = kdb.SaveLayoutOptions()
+save.write_timestamps = False
+merged.write(gds_file, save)
 print(f"wrote {gds_file} with {merged.cells()} cells")
