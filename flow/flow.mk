@@ -227,3 +227,16 @@ $(TOP_FINAL)/atc_top.png: $(TOP_FINAL)/atc_top.def flow/picture.tcl
 
 .PHONY: route-top
 route-top: $(TOP_FINAL)/atc_top.def $(TOP_FINAL)/atc_top.gds $(TOP_FINAL)/atc_top.png
+
+# Pictures for the documents
+# The routed layouts are shown in doc/ at 800 pixels wide, in 64 colours.
+DOC_PICTURES := doc/atc_bank_routed.png doc/atc_top_routed.png
+
+doc/atc_bank_routed.png: $(BANK_FINAL)/atc_bank.png
+	convert $< -resize 800x -colors 64 PNG8:$@
+
+doc/atc_top_routed.png: $(TOP_FINAL)/atc_top.png
+	convert $< -resize 800x -colors 64 PNG8:$@
+
+.PHONY: doc-pictures
+doc-pictures: $(DOC_PICTURES)

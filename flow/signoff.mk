@@ -68,7 +68,7 @@ endef
 # Every level from a clean build
 # The scan, reset and floorplan checks are pointed at the routed netlists and
 # DEFs. Sub-make steps run under make -n too, as recursive lines do.
-SIGNOFF_STEP_NAMES := route-bank abstract-bank route-top abstract-top signoff-bank signoff-top \
+SIGNOFF_STEP_NAMES := route-bank abstract-bank route-top abstract-top power-sources-check signoff-bank signoff-top \
 	scan-bank scan-top reset-check metrics flat-timing
 SUBMAKE = $(MAKE) --no-print-directory
 
@@ -80,6 +80,7 @@ signoff:
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,abstract-bank,$(SUBMAKE) abstract-bank)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,route-top,$(SUBMAKE) route-top)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,abstract-top,$(SUBMAKE) abstract-top)
+	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,power-sources-check,$(SUBMAKE) power-sources-check)
 
 	$(call signoff_level,$(SIGNOFF_STEPS)/$@.tsv,signoff-bank,atc_bank)
 	$(call signoff_level,$(SIGNOFF_STEPS)/$@.tsv,signoff-top,atc_top)
