@@ -137,6 +137,6 @@ if errors:
 
 # Write the GDS without dates, so that the same layout gives the same file
 save = kdb.SaveLayoutOptions()
-save.write_timestamps = False
+save.gds2_write_timestamps = False
 merged.write(gds_file, save)
 print(f"wrote {gds_file} with {merged.cells()} cells")
