@@ -164,6 +164,29 @@ From the project root:
 
 The runs take about 16 s together in Verilator, of which the pages run takes 9 s. Each run stops with ``BENCH FAIL`` after 20 errors or 100,000 cycles (250,000 for the pages run, which needs about 170,000).
 
+Layout checks
+-------------
+
+These checks of the project's own cover what the sign-off command does not measure. Each prints its progress and ends with a PASS or FAIL line, and ``make signoff`` runs them on the routed layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it checks
+   * - ``make scan-bank``, ``make scan-top``
+     - traces every chain of the netlist, shifts a pattern through it, and runs one load, capture and unload
+   * - ``make reset-check``
+     - a four-state simulation from an unknown state, in which no control output may be unknown once reset has ended
+   * - ``make metrics``
+     - utilization, aspect ratios and channel widths, and the hold-buffer and SLVT shares of each level
+   * - ``make flat-timing``
+     - setup and hold across both levels, and the clock's tap arrivals, insertion and skew
+   * - ``make power-sources-check``
+     - that the committed bump feed points are those of the power grid as built
+
+``make flat-timing`` times ``atc_top`` with the four banks as real hierarchy, not their timing views. It runs ``scripts/flat_timing.tcl`` in OpenSTA once for each of ``func`` and ``shift`` at SS and FF, with one corner in each session and two sessions at a time. Each session reads both routed netlists, the top's SPEF, and the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``. It stops with FAIL if a file is missing, the link leaves a black box, or a SPEF annotates nothing. The port budgets refer to the register nearest the mean clock arrival of the top's own registers, as in the top's sign-off, and not of both levels. In ``shift`` the scan flops' enables are held at 1 in place of ``scan_en``, because the timer passes no rising edge through a clock gate whose test enable is held at 1. The check reports setup and hold, the clock arrival at each bank's ``clk`` pin and their spread, the insertion delay and the skew over the register clock pins of both levels, and judges the clock figures at SS against the specification's 10 ps, 595 ps and 100 ps. The figures of each session are written to ``build/flat/MODE.CORNER.figures`` and gathered in ``build/flat/summary.txt``. ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_BANK_NETLIST``, ``FLAT_BANK_SPEF`` and ``FLAT_DIR`` point it at other inputs.
+
 Not covered
 -----------
 

@@ -287,6 +287,43 @@ if {$spef_misses} {
 # The SDC's port delays refer to the mean clock arrival at the port registers (/opt/signoff/sdc.tcl). That helper takes
 # the tree as built and propagates the clocks only when ::clock_tree_built is set; without it the delays would be ideal.
 set ::clock_tree_built 1
+
+# Refer the ports to the top's own registers
+# The SDC sets its port budgets against the register nearest the mean clock
+# arrival of its level (at_mean_arrival). Flat, the banks' registers would
+# join that mean, which moved the ports' reference from about 370 to 403 ps
+# at SS. Once the SDC has sourced that helper, its proc is replaced by one
+# that leaves out the registers inside the banks and the SRAMs, as the top's
+# own session does, where both are macros.
+proc top_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} { return [list -clock $name] }
+    set own [dict filter $pins script {pin corners} {
+        expr {![string match u_bank*/* [sta::get_full_name $pin]] && ![get_property [$pin instance] is_memory]}
+    }]
+    if {![dict size $own]} { stop "no register of the top's own is clocked by $name" }
+    set sums {}
+    dict for {pin corners} $own { dict for {corner time} $corners { dict lappend sums $corner $time } }
+    set means [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    set ranked {}
+    dict for {pin corners} $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set off 0
+        dict for {corner time} [dict get $rising $name] { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} { stop "no register of the top's own sees a rising $name" }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    set ::clock_arrival::chosen($name,$label) $pin
+    return [list -clock $name -reference_pin $pin]
+}
+trace add execution source leave {apply {{command code result operation} {
+    if {[file tail [lindex $command 1]] eq "sdc.tcl" && [info commands ::at_mean_arrival] ne ""} {
+        proc ::at_mean_arrival {clock} { top_mean_arrival $clock }
+    }
+}}}
+
 step "reading $sdc" {
     if {[catch {captured [list read_sdc $sdc]} result]} { stop "read_sdc $sdc: $result" }
     lassign $result ok text
