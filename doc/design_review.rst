@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design's plan was reviewed before any design work by readers who had only the requirements and the plan, and a second time later. Each finding came with a failing case worked through the plan. Rows R1 to R10 come from the first review and rows S1 to S6 from the second. A serious finding gives a wrong result, loses work or stops progress, and a moderate one misses a target or costs performance.
+The design's plan was reviewed before any design work by readers who had only the requirements and the plan, and a second time later. Each finding came with a failing case worked through the plan. Rows R1 to R10 come from the first review and rows S1 to S6 from the second. Rows L1 and L2 were found in layout. A serious finding gives a wrong result, loses work or stops progress, and a moderate one misses a target or costs performance.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,8 @@ The design's plan was reviewed before any design work by readers who had only th
      - serious
      - The compares stay in the centre column, and soft blockages keep logic out of the channels and the bands under the SRAMs. The outline and utilization are unchanged.
      - run r04 (global route without overflow, detailed route without violations)
+   * - L2
+     - Found in layout. With the spine 22 um high, the top's first global routes overflowed by 95,600 tracks and, after the iterations, 9.6% of the die still asked for more than detailed routing can fill. The placer had to spread the miss table's entries over 100 to 200 um of the spine to find room (run r08).
+     - serious
+     - The spine is 29.16 um high, which makes the die 335.664 by 238.680 um (1.41:1). The first routes then overflowed by 21,983 tracks and 3.5% of the die was over that mark.
+     - run r09 (global and detailed route of the top without overflow or violations)

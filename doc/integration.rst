@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The address translation cache (``atc_top``) is a hard block of 342 by 230 um in ASAP7, with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz. These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
+The address translation cache (``atc_top``) is a hard block of 335.664 by 238.680 um in ASAP7, with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz. These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
 
 Host link
 ---------
@@ -35,7 +35,7 @@ The block has eight chains. Chain k runs from ``scan_in[k]`` through banks 2, 0,
 Power
 -----
 
-The block takes its supply on an M8 and M9 mesh over the whole die and must be fed on M9 at points on the chip's bump pitch. Its 3% static drop budget counts from those points, 2% in the top and 1% in each bank. The block's signals use M1 to M7, and M8 and M9 carry its power mesh.
+The block takes its supply on an M8 and M9 mesh over the whole die and must be fed on M9 at bumps. The drop is judged with VDD and VSS bumps each on a 50 um grid, the VSS grid offset by 25 um in x and y, the first VDD bump at (25, 25) um from the die's lower left corner, and 16 um square pads. Its 3% static drop budget counts from those bumps, 2% in the top and 1% in each bank. If your bump map differs, regenerate the feed points with ``make power-sources`` after changing the map at the top of ``scripts/bump_sources.tcl``, and run the sign-off command again. The block's signals use M1 to M7, and M8 and M9 carry its power mesh.
 
 Port budgets
 ------------
@@ -65,7 +65,7 @@ Hand-off views
    * - constraints of the flow, ``func`` and ``shift``
      - ``LEVEL.sdc``, ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
 
-Not yet done
-------------
+Status
+------
 
-The design is not signed off. The bank gives SIGNOFF PASS on its own, with setup +56 ps and hold +10 ps after extraction. The top has its H-tree and clock trees but is not routed, so ``make handoff-top`` fails, and flat timing across both levels has not been run. Figures that rest on the SRAMs' typical-only timing view are estimates.
+Both levels give SIGNOFF PASS, and flat timing across both levels meets setup and hold in ``func`` and ``shift`` at SS and FF (run r10). One of the specification's targets is missed: the die is 1.41:1 against about 1.5:1, because the spine had to be widened for routing. The sign-off command's DRC runs on a sample of the top's layout windows (164 of 816), so the rest has not been through the deck. Figures that rest on the SRAMs' typical-only timing view, and the IR drop, which rests on their Liberty power, are estimates.

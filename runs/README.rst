@@ -3,6 +3,8 @@ Runs
 
 Each row is a run that decided something. Its record is the file of the same name. Timing is at SS with 5% OCV and 30 ps setup uncertainty, and with an ideal clock before the clock tree.
 
+RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layout runs r09 and r10 called for no change of the RTL, since every failing path was mended in the floorplan, the clock tree or the flow. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
 .. list-table::
    :header-rows: 1
 
@@ -87,3 +89,30 @@ Each row is a run that decided something. Its record is the file of the same nam
      - 13
      - not run
      - not recorded
+   * - r09
+     - top
+     - detailed route, hold ECO, GDS
+     - +8.4
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,541.3
+   * - r10
+     - top
+     - sign-off (SIGNOFF PASS)
+     - +12.2
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 5,324.2
+   * - r11
+     - both
+     - make signoff (11 of 12 steps pass)
+     - +12.2 (top), +56.0 (bank), +5.3 (flat)
+     - 0
+     - +13.4 (top), +10.0 (bank), +14.2 (flat)
+     - 0
+     - 0
+     - 5,324.2 (top)
