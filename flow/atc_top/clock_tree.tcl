@@ -168,10 +168,10 @@ estimate_parasitics -placement
 
 # Add delay buffers ahead of a pin
 # The buffers stand beside the pin's cell and take the pin from its net.
-proc insert_delays {iterm count name} {
+proc insert_delays {iterm count name {cell ""}} {
   global delay_buffer
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $delay_buffer]
+  set master [[ord::get_db] findMaster [expr {$cell eq "" ? $delay_buffer : $cell}]]
   lassign [[$iterm getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
@@ -359,26 +359,60 @@ dict for {root net} $register_roots {
 # Delay the taps to the top's registers
 # Where the top's registers stay later than the banks', every tap buffer
 # gets the same delay buffers ahead of it, so that the four taps keep equal
-# stages.
+# stages. As for the roots, each step takes the weaker or the stronger
+# buffer, whichever lands nearer the aim, and none once neither does: with
+# the weak one alone the banks stayed 13.5 ps early on a wider die.
 set tap_buffers [lmap bank $taps {$block findInst htree_tap_$bank}]
-set before $bank_mean
-set now $before
-set step $gate_step
-set count 0
-while {$target - $now > $step / 2 && $count < 20} {
-  foreach buffer $tap_buffers {
+proc bank_registers_mean {} {
+  global taps bank_clock_pin bank_latency
+  expr {[tcl::mathop::+ {*}[lmap bank $taps {rising_arrival $bank/$bank_clock_pin slow}]] / [llength $taps] \
+    + [tcl::mathop::+ {*}[dict get $bank_latency slow]] / 2}
+}
+proc delay_taps {buffers name cell} {
+  foreach buffer $buffers {
     set arm [[[$buffer findITerm A] getNet] getName]
     unset_dont_touch [get_cells [$buffer getName]]
     unset_dont_touch [get_nets $arm]
-    insert_delays [$buffer findITerm A] 1 delay_[$buffer getName]_$count
+    insert_delays [$buffer findITerm A] 1 ${name}_[$buffer getName] $cell
     set_dont_touch [get_cells [$buffer getName]]
     set_dont_touch [get_nets $arm]
   }
   estimate_parasitics -placement
-  set later [expr {[tcl::mathop::+ {*}[lmap bank $taps {rising_arrival $bank/$bank_clock_pin slow}]] / [llength $taps] \
-    + [tcl::mathop::+ {*}[dict get $bank_latency slow]] / 2}]
-  set step [expr {$later - $now}]
-  set now $later
+}
+proc undelay_taps {buffers name} {
+  set block [ord::get_db_block]
+  foreach buffer $buffers {
+    set delay ${name}_[$buffer getName]_0
+    set arm [[[[$block findInst $delay] findITerm A] getNet] getName]
+    unset_dont_touch [get_cells [$buffer getName]]
+    unset_dont_touch [get_nets $arm]
+    remove_delay $delay
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets $arm]
+  }
+  estimate_parasitics -placement
+}
+set before $bank_mean
+set now $before
+set count 0
+while {$count < 20} {
+  set name delay_tap_$count
+  set best ""
+  set best_gap [expr {abs($target - $now)}]
+  foreach cell [list $delay_buffer $register_root_buffer] {
+    delay_taps $tap_buffers $name $cell
+    set gap [expr {abs($target - [bank_registers_mean])}]
+    undelay_taps $tap_buffers $name
+    if {$gap < $best_gap} {
+      set best $cell
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  delay_taps $tap_buffers $name $best
+  set now [bank_registers_mean]
   incr count
 }
 puts [format "bank registers: %.1f ps before, %d delay buffers at each tap, %.1f ps after" $before $count $now]

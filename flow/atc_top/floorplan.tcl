@@ -19,11 +19,11 @@ set block [ord::get_db_block]
 set bank [$db findMaster $bank_master]
 set bank_width [um [$bank getWidth]]
 set bank_height [um [$bank getHeight]]
-set west_x $edge_gap
+set west_x $side_gap
 set east_x [snap [expr {$west_x + $bank_width + $bank_gap}] $grid_x]
 set south_y $edge_gap
 set north_y [snap [expr {$south_y + $bank_height + $spine_height}] $grid_y]
-set die_width [snap [expr {$east_x + $bank_width + $edge_gap}] $grid_x]
+set die_width [snap [expr {$east_x + $bank_width + $side_gap}] $grid_x]
 set die_height [snap [expr {$north_y + $bank_height + $edge_gap}] [expr {2 * $row_height}]]
 set spine_y0 [expr {$south_y + $bank_height}]
 set spine_y1 $north_y

@@ -12,6 +12,10 @@ set macro_libs [list $::env(BANK_ABSTRACT)/atc_bank_[dict get $bank_views $corne
 # mirrored about x, so that every bank's ports face the spine.
 set core_margin 0.54
 set edge_gap 4.32
+# The west and east strips are wider, for the port registers beside their
+# pins, and keep the die near 1.5:1 with the spine at 30 um. They stay
+# plain channels of under 12 um.
+set side_gap 11.664
 set bank_gap 10.0
 # The spine is 30 um high: at 22 um the first global routes of run r08
 # overflowed by 95,600 tracks, and the miss table's entries spread over 100
