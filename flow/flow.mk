@@ -212,10 +212,13 @@ TOP_FINAL_ENV = RESULTS=$(TOP_ROUTE) ROUTED=$(TOP_ROUTE)/10_global_route.odb FIN
 $(TOP_ROUTE)/11_detailed_route.odb: $(TOP_ROUTE)/10_global_route.odb $(call stamp,top_detailed_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/detailed_route.tcl)
 	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/detailed_route.tcl,$(TOP_ROUTE)/11_detailed_route.log)
 
-# The ECO repairs hold on the extracted wires and writes the final database,
-# netlist and SPEF beside the DEF.
-$(TOP_FINAL)/atc_top.def: $(TOP_ROUTE)/11_detailed_route.odb $(call stamp,top_eco,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/eco.tcl)
+# The ECO repairs hold on the extracted wires. The tap balance then writes
+# the final database, netlist and SPEF beside the DEF.
+$(TOP_ROUTE)/12_eco.odb: $(TOP_ROUTE)/11_detailed_route.odb $(call stamp,top_eco,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/eco.tcl)
 	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/eco.tcl,$(TOP_ROUTE)/12_eco.log)
+
+$(TOP_FINAL)/atc_top.def: $(TOP_ROUTE)/12_eco.odb $(call stamp,top_taps,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/taps.tcl)
+	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/taps.tcl,$(TOP_ROUTE)/13_taps.log)
 
 $(TOP_FINAL)/atc_top.gds: $(TOP_FINAL)/atc_top.def $(BANK_FINAL)/atc_bank.gds $(call stamp,top_gds,flow/gds.py)
 	DESIGN=atc_top DEF=$(TOP_FINAL)/atc_top.def GDS=$@ MACRO_GDS=$(BANK_FINAL)/atc_bank.gds \

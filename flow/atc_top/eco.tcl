@@ -86,22 +86,9 @@ foreach net {VDD VSS} {
 }
 
 # Write the routed top
+# The database is written before extraction, which drops the router's patches.
 save_stage 12_eco
-set final $::env(FINAL)
-file mkdir $final
-write_db $final/$design.odb
-write_def $final/$design.def
-write_verilog $final/$design.v
 
-# Extract and report
+# Extract
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/$design.spef
-foreach scene [dict keys $timing_corners] {
-  read_spef -corner $scene $final/$design.spef
-}
-set_case_analysis 0 [get_ports $scan_enable]
-report_placement $results/atc_top_eco.rpt
-report_boundary_paths $results/atc_top_eco_boundary.rpt
-unset_case_analysis [get_ports $scan_enable]
-report_tree_and_hold $results/atc_top_eco.rpt
-report_hold_buffers $results/atc_top_eco.rpt
+write_spef $results/12_eco.spef
