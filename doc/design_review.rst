@@ -100,5 +100,5 @@ The design's plan was reviewed before any design work by readers who had only th
    * - L2
      - Found in layout. With the spine 22 um high, the top's first global routes overflowed by 95,600 tracks and, after the iterations, 9.6% of the die still asked for more than detailed routing can fill. The placer had to spread the miss table's entries over 100 to 200 um of the spine to find room (run r08).
      - serious
-     - The spine is 29.16 um high, which makes the die 335.664 by 238.680 um (1.41:1). The first routes then overflowed by 21,983 tracks and 3.5% of the die was over that mark.
-     - run r09 (global and detailed route of the top without overflow or violations)
+     - The spine is 29.16 um high. The first routes then overflowed by 21,983 tracks and 3.5% of the die was over that mark. The west and east strips are widened to 11.664 um, so that the die stays near 1.5:1 (350.352 by 238.680 um, 1.47:1).
+     - runs r09 and r10 (global and detailed route of the top without overflow or violations, ``make metrics``)

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The address translation cache (``atc_top``) is a hard block of 335.664 by 238.680 um in ASAP7, with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz. These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
+The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7, with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz. These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
 
 Host link
 ---------
@@ -68,4 +68,4 @@ Hand-off views
 Status
 ------
 
-Both levels give SIGNOFF PASS, and flat timing across both levels meets setup and hold in ``func`` and ``shift`` at SS and FF (run r10). One of the specification's targets is missed: the die is 1.41:1 against about 1.5:1, because the spine had to be widened for routing. The sign-off command's DRC runs on a sample of the top's layout windows (164 of 816), so the rest has not been through the deck. Figures that rest on the SRAMs' typical-only timing view, and the IR drop, which rests on their Liberty power, are estimates.
+Both levels give SIGNOFF PASS, and flat timing across both levels meets setup and hold in ``func`` and ``shift`` at SS and FF (run r10). The sign-off command's DRC runs on a sample of the top's layout windows (164 of 816), so the rest has not been through the deck. Figures that rest on the SRAMs' typical-only timing view, and the IR drop, which rests on their Liberty power, are estimates.

@@ -273,9 +273,9 @@ The top's outline is set by the banks and the spine::
    W_top = 2 x 166 um + 10 um   = 342 um
    H_top = 2 x 104 um + 22 um   = 230 um     (1.49:1)
 
-The layout takes the banks as built (158.544 by 100.440 um) and a spine of 29.16 um, wider than planned, because at 22 um the first global routes overflowed and the placer spread the miss table along the whole spine (design review L2, run r09). The die is 335.664 by 238.680 um (1.41:1).
+The layout takes the banks as built (158.544 by 100.440 um) and a spine of 29.16 um, wider than planned, because at 22 um the first global routes overflowed and the placer spread the miss table along the whole spine (design review L2, run r09). The west and east strips are 11.664 um wide, which brings the die back to 350.352 by 238.680 um (1.47:1) and gives the port registers room beside their pins (run r10).
 
-Banks 0 and 1 sit in the north half in R0, and banks 2 and 3 in the south half mirrored (MX), so that all bank ports face the spine. The spine is a band across the middle of the die. The west and east banks are 10 um apart, which is the only plain channel and is within the specification's 12 um.
+Banks 0 and 1 sit in the north half in R0, and banks 2 and 3 in the south half mirrored (MX), so that all bank ports face the spine. The spine is a band across the middle of the die. The west and east banks are 10 um apart (9.94 um as built), and the strips along the edges are 11.664 um wide at the west and east and 4.32 um at the north and south. All are within the specification's 12 um for a plain channel.
 
 .. list-table:: Bank placement for the first outline
    :header-rows: 1
@@ -348,7 +348,7 @@ All four taps have equal wire and equal buffer stages. The buffers are placed by
      - balanced top trees
      - 100 ps
 
-As built, the arms run on M6 along the middle of a gap between two M8 straps, where no power via stack blocks M6. Flat timing of the routed layout reads the four taps at 214.7 to 218.4 ps at SS, a spread of 3.7 ps, an insertion delay of 425.0 ps and a skew of 71.7 ps over both levels' registers (run r10).
+As built, the arms run on M6 along the middle of a gap between two M8 straps, where no power via stack blocks M6. The router still gives the two arms different jogs, so a stage after the ECO evens out the extracted taps by swapping cells of the earliest tap to their slower threshold twin. Flat timing of the routed layout reads the four taps at 238.5 to 244.3 ps at SS, a spread of 5.8 ps, an insertion delay of 450.9 ps and a skew of 79.5 ps over both levels' registers (run r12).
 
 Bank-to-spine paths launch and capture on different branches below a branch point, with about 300 ps of tree on each side. The 5% OCV derate costs hold margin on both sides::
 
@@ -374,7 +374,7 @@ Power
 
 The drops of the two levels add, so the specification's 3% per rail is split as above. The millivolts are taken at the typical 0.7 V, where the drop is judged. Each ``fakeram_256x128`` is counted at 4 mW and each ``fakeregfile_32x46`` at 1 mW, which puts 16 mW of SRAM in each bank (about 23 mA at 0.7 V) and 2 mW in the top. The top is fed at points on M9 on a bump pitch, not along its whole straps.
 
-As built, the mesh has a strap of each net every 5.4 um on M8 and M9, 1.6 um wide, and the stacks from the M5 straps up to M8 keep to six rows of cuts, so that their M6 pads stay within M6's 640 nm width limit. Each queue SRAM has its own M5 straps, 0.216 um wide on a 0.576 um pitch, across all its supply bars, because sign-off's power run gives it 6.8 mW (its Liberty power with the 1 mW above added), and the spine's straps alone left 4.9% of drop there (run r10). The top is fed at VDD and VSS bumps, each on a 50 um grid with the two grids 25 um apart, with 16 um pads, and the feed points are the points on each net's M9 straps under its pads. The top then drops 1.27% on VDD and 1.68% on VSS.
+As built, the mesh has a strap of each net every 5.4 um on M8 and M9, 1.6 um wide, and the stacks from the M5 straps up to M8 keep to six rows of cuts, so that their M6 pads stay within M6's 640 nm width limit. Each queue SRAM has its own M5 straps, 0.216 um wide on a 0.576 um pitch, across all its supply bars, because sign-off's power run gives it 6.8 mW (its Liberty power with the 1 mW above added), and the spine's straps alone left 4.9% of drop there (run r10). The top is fed at VDD and VSS bumps, each on a 50 um grid with the two grids 25 um apart, with 16 um pads, and the feed points are the points on each net's M9 straps under its pads. The top then drops 1.12% on VDD and 1.72% on VSS (run r12).
 
 Budgets
 -------

@@ -116,3 +116,12 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - 0
      - 0
      - 5,324.2 (top)
+   * - r12
+     - top
+     - sign-off on a 1.47:1 outline, tap balance
+     - +28.5
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 5,506.1

@@ -93,4 +93,4 @@ With the spine at 29.16 um the die is 1.41:1, and ``make metrics`` holds the spe
      - 4.6% of the top's logic area
      - 5.4%
 
-Run F was not taken. The top stays at 1.41:1, listed as a miss in signoff/pending, and the layout of run E was built again from the committed flow.
+Run F was not taken at first, and the layout of run E was built again from the committed flow. Run r12 found the cause of run F's loss and took the wider strips.

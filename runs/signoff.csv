@@ -17,15 +17,15 @@ atc_bank,wire_length_um,171011
 atc_top,bench_invalidation_cycles,1074
 atc_top,bench_latency_cycles,8
 atc_top,bench_lookups_per_cycle,1
-atc_top,cell_area_um2,5324.19
-atc_top,core_area_um2,79497.2
-atc_top,die_area_um2,80116.3
+atc_top,cell_area_um2,5333.47
+atc_top,core_area_um2,82987
+atc_top,die_area_um2,83622
 atc_top,excepted_endpoints,32
 atc_top,exceptions,3
-atc_top,hold_slack_ns,0.013371
+atc_top,hold_slack_ns,0.015796
 atc_top,period_ns,0.943
-atc_top,power_mw,154.044
-atc_top,setup_slack_ns,0.012167
+atc_top,power_mw,154.221
+atc_top,setup_slack_ns,0.028533
 atc_top,synth_cells,29056
 atc_top,timed_endpoints,26886
-atc_top,wire_length_um,437247
+atc_top,wire_length_um,448254

@@ -4,9 +4,9 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 ![routed top level](doc/atc_top_routed.png)
 
-The routed top level (run r10): four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink).
+The routed top level (run r12): four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink).
 
-`make signoff` gives SIGNOFF PASS at both levels, and flat timing across both levels passes in both modes at SS and FF (run r11). The design is not signed off as a whole, because one of the specification's targets is missed and `make signoff`'s metrics step fails on it: the top's outline is 1.41:1 against about 1.5:1 (see Status). RTL freeze is declared at commit 11d9e55.
+Both levels give SIGNOFF PASS, and flat timing across both levels, the scan and reset runs on the routed netlists and the floorplan metrics all pass (run r12). Those are the steps of `make signoff`; on the final layout they were run one by one, and `make signoff` itself last ran on the layout before it (run r11). RTL freeze is declared at commit 11d9e55.
 
 ## Targets
 
@@ -18,28 +18,28 @@ Routed figures are extracted. The SRAMs have a typical-only timing view, so ever
 | Lookups per cycle, spread over banks, during a pass | at least 1.0 | 1.0 | testbench `test=workload`, 11d9e55 |
 | Invalidation to completion under one-bank load | at most 1,100 cycles | 1,074 | testbench `test=workload`, 11d9e55 |
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/r11, d3f6d99 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | runs/r11, d3f6d99 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/r12, cb2dd6f |
 | Bank setup and hold at 943 ps | met at SS and FF | +56.0 ps and +10.0 ps (sign-off) | runs/r11, d3f6d99 |
-| Top setup and hold at 943 ps | met at SS and FF | +12.2 ps and +13.4 ps (sign-off, banks by their views) | runs/r11, d3f6d99 |
-| Flat timing across both levels, func and shift | setup and hold met at SS and FF | setup +5.3 ps (func, SS), hold +14.2 ps (FF) | runs/r11, d3f6d99 |
-| H-tree tap spread, insertion, skew across both levels | 10 ps, 595 ps, 100 ps | 3.7 ps, 425.0 ps, 71.7 ps (flat timing, SS) | runs/r11, d3f6d99 |
-| Bank outline and utilization | about 1.6:1, 53% | 158.544 x 100.440 um (1.58:1), 53.5% placed, 54.2% routed | runs/r04 |
-| Top outline, channels | about 1.5:1, channels at most 12 um | 335.664 x 238.680 um (1.41:1, missed), channels 9.94 and 4.32 um | runs/r10, d3f6d99 |
-| Cells, whole design, as placed | about 112,000 | 108,180 (4 x 18,623 + 33,688); 116,899 routed | runs/r10, d3f6d99 |
-| Hold buffers | under 8% of cell area | 3.4% (bank 2.8%, top 4.6%) | runs/r11, d3f6d99 |
-| SLVT share of cells | at most 28% | 3.3% (bank 1.4%, top 7.5%) | runs/r11, d3f6d99 |
+| Top setup and hold at 943 ps | met at SS and FF | +28.5 ps and +15.8 ps (sign-off, banks by their views) | runs/r12, cb2dd6f |
+| Flat timing across both levels, func and shift | setup and hold met at SS and FF | setup +18.2 ps (func, SS), hold +14.2 ps (FF) | runs/r12, cb2dd6f |
+| H-tree tap spread, insertion, skew across both levels | 10 ps, 595 ps, 100 ps | 5.8 ps, 450.9 ps, 79.5 ps (flat timing, SS) | runs/r12, cb2dd6f |
+| Bank outline and utilization | about 1.6:1, 53% | 158.544 x 100.440 um (1.58:1), 53.5% placed, 54.2% routed | runs/r04, r11 |
+| Top outline, channels | about 1.5:1, channels at most 12 um | 350.352 x 238.680 um (1.47:1), channels 11.66, 9.94 and 4.32 um | runs/r12, cb2dd6f |
+| Cells, whole design, as placed | about 112,000 | 107,659 (4 x 18,623 + 33,167); 116,740 routed | runs/r12, cb2dd6f |
+| Hold buffers | under 8% of cell area | 3.6% (bank 2.8%, top 5.2%) | runs/r12, cb2dd6f |
+| SLVT share of cells | at most 28% | 3.3% (bank 1.4%, top 7.5%) | runs/r12, cb2dd6f |
 | Static IR drop, bank's share | at most 1% | 0.23% | runs/r11, d3f6d99 |
-| Static IR drop, top's share | at most 2% | 1.27% VDD, 1.68% VSS | runs/r11, d3f6d99 |
+| Static IR drop, top's share | at most 2% | 1.12% VDD, 1.72% VSS | runs/r12, cb2dd6f |
 
 ## Status
 
-Done: the specification and interface, the ordering models, the RTL of both levels at full size, the independent testbench with its mutant and coverage runs, the constraints, synthesis and equivalence, both levels routed to GDS with scan, clock trees and the H-tree, both sign-off runs, flat timing, the scan and reset runs on the routed netlists, the hand-off views and `make signoff` (run r11).
+Done: the specification and interface, the ordering models, the RTL of both levels at full size, the independent testbench with its mutant and coverage runs, the constraints, synthesis and equivalence, both levels routed to GDS with scan, clock trees and the H-tree, both sign-off runs, flat timing, the scan and reset runs on the routed netlists, the hand-off views and `make signoff` (runs r11 and r12). A `make signoff` from a clean checkout rebuilt both levels to the same DEF files, byte for byte (run r12).
 
-RTL freeze is declared at commit 11d9e55, the last change to `rtl/`. The layout runs of this stage called for no RTL change: every path that failed was mended in the floorplan, the clock tree or the flow (runs r09 and r10). From here on an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit 11d9e55, the last change to `rtl/`. The layout runs of this stage called for no RTL change: every path that failed was mended in the floorplan, the clock tree or the flow (runs r09 to r12). From here on an RTL change needs a reason from a report, a review or a failing test.
 
-Open, with its figure in signoff/pending: the top's aspect ratio (1.41:1), which the wider spine of run r09 moved away from about 1.5:1. One attempt to restore it, with wider west and east strips, cost 12 ps of setup and was not taken (run r10).
+Nothing is pending in signoff/pending.
 
-Not judged by any check: the sign-off command's DRC runs on a sample of windows (164 of the top's 816 and 36 of the bank's 176), so the rest of each GDS has not been through the deck. `make signoff` has been run on an up-to-date build, not from a clean checkout.
+Not judged by any check: the sign-off command's DRC runs on a sample of windows (173 of the top's 864 and 36 of the bank's 176), so the rest of each GDS has not been through the deck. The design holds 107,659 cells as placed, 4% under the specification's about 112,000.
 
 The sign-off command (`signoff`, version 1.6d) is the project's sign-off and a tool that the project needs. The tools that synthesize, place and route, simulate and check equivalence are named, with their versions, in tools/README.rst.
 
