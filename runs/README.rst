@@ -125,3 +125,12 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - 0
      - 0
      - 5,506.1
+   * - r13
+     - both
+     - make signoff (12 of 12 steps pass)
+     - +28.5 (top), +56.0 (bank), +18.2 (flat)
+     - 0
+     - +15.8 (top), +10.0 (bank), +14.2 (flat)
+     - 0
+     - 0
+     - 5,506.1 (top)

@@ -6,7 +6,7 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 The routed top level (run r12): four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink).
 
-Both levels give SIGNOFF PASS, and flat timing across both levels, the scan and reset runs on the routed netlists and the floorplan metrics all pass (run r12). Those are the steps of `make signoff`; on the final layout they were run one by one, and `make signoff` itself last ran on the layout before it (run r11). RTL freeze is declared at commit 11d9e55.
+`make signoff` passes every step on the final layout (run r13): SIGNOFF PASS at both levels, flat timing across both levels in both modes at SS and FF, the scan and reset runs on the routed netlists, the floorplan metrics and the feed-point check. RTL freeze is declared at commit 11d9e55.
 
 ## Targets
 
@@ -17,8 +17,8 @@ Routed figures are extracted. The SRAMs have a typical-only timing view, so ever
 | Lookup latency, west to east | at most 9 cycles | 8 | testbench `test=workload`, 11d9e55 |
 | Lookups per cycle, spread over banks, during a pass | at least 1.0 | 1.0 | testbench `test=workload`, 11d9e55 |
 | Invalidation to completion under one-bank load | at most 1,100 cycles | 1,074 | testbench `test=workload`, 11d9e55 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/r11, d3f6d99 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/r12, cb2dd6f |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | runs/r13, 101e04f |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | runs/r13, 101e04f |
 | Bank setup and hold at 943 ps | met at SS and FF | +56.0 ps and +10.0 ps (sign-off) | runs/r11, d3f6d99 |
 | Top setup and hold at 943 ps | met at SS and FF | +28.5 ps and +15.8 ps (sign-off, banks by their views) | runs/r12, cb2dd6f |
 | Flat timing across both levels, func and shift | setup and hold met at SS and FF | setup +18.2 ps (func, SS), hold +14.2 ps (FF) | runs/r12, cb2dd6f |
@@ -33,7 +33,7 @@ Routed figures are extracted. The SRAMs have a typical-only timing view, so ever
 
 ## Status
 
-Done: the specification and interface, the ordering models, the RTL of both levels at full size, the independent testbench with its mutant and coverage runs, the constraints, synthesis and equivalence, both levels routed to GDS with scan, clock trees and the H-tree, both sign-off runs, flat timing, the scan and reset runs on the routed netlists, the hand-off views and `make signoff` (runs r11 and r12). A `make signoff` from a clean checkout rebuilt both levels to the same DEF files, byte for byte (run r12).
+Done: the specification and interface, the ordering models, the RTL of both levels at full size, the independent testbench with its mutant and coverage runs, the constraints, synthesis and equivalence, both levels routed to GDS with scan, clock trees and the H-tree, both sign-off runs, flat timing, the scan and reset runs on the routed netlists, the hand-off views and `make signoff` (run r13). A `make signoff` from a clean checkout rebuilt both levels to the same DEF files, byte for byte (run r12).
 
 RTL freeze is declared at commit 11d9e55, the last change to `rtl/`. The layout runs of this stage called for no RTL change: every path that failed was mended in the floorplan, the clock tree or the flow (runs r09 to r12). From here on an RTL change needs a reason from a report, a review or a failing test.
 
