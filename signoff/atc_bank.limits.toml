@@ -24,3 +24,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: about 53% utilization at about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 15400
+max = 16300

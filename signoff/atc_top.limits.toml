@@ -71,3 +71,8 @@ max = 9
 [[goal]]
 figure = "bench_max_invalidation_cycles"
 max = 1100
+
+# Outline at RTL freeze: four banks, the spine and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 85000
