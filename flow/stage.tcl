@@ -316,3 +316,54 @@ proc report_hold_buffers {file} {
   close $out
   puts $line
 }
+
+# Route the nets in detail
+# A stage goes on to its files with violations left, because sign-off's
+# routing check judges them afresh. Returns the count left in the report.
+proc route_in_detail {signal_layers drc_report} {
+  lassign [split $signal_layers -] bottom top
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $drc_report -verbose 1
+  set in [open $drc_report]
+  set markers [regexp -all {violation type} [read $in]]
+  close $in
+  puts "$markers routing violations left"
+  return $markers
+}
+
+# Check antennas
+# The kit's LEF has no antenna rules, so the check should find nothing, and
+# the kit has no diode to repair with.
+proc check_no_antennas {report} {
+  set antennas [check_antennas -report_file $report]
+  if {$antennas > 0} {
+    error "$antennas antenna violations, and the kit has no diode cell"
+  }
+}
+
+# Fill the rows and check the routed level
+proc fill_rows {fill_cells} {
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  check_macros
+  check_supplies
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# Extract the routed wires into a SPEF file
+proc extract_spef {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Write the final database, DEF and netlist
+proc write_final {final design} {
+  file mkdir $final
+  write_db $final/$design.odb
+  write_def $final/$design.def
+  write_verilog $final/$design.v
+}

@@ -11,50 +11,23 @@ read_timing
 set_routing_layers -signal $signal_layers_bank -clock $clock_layers
 
 # Route
-set signal_bottom [lindex [split $signal_layers_bank -] 0]
-set signal_top [lindex [split $signal_layers_bank -] 1]
-detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
-  -output_drc $results/atc_bank_route_drc.rpt -verbose 1
+route_in_detail $signal_layers_bank $results/atc_bank_route_drc.rpt
 
-# Count the markers left
-# The stage goes on to the final files, because sign-off's routing check
-# judges them afresh.
-set in [open $results/atc_bank_route_drc.rpt]
-set markers [regexp -all {violation type} [read $in]]
-close $in
-puts "$markers routing violations left"
-
-# Repair antennas
-# The kit's LEF has no antenna rules, so the check should find nothing, and
-# the kit has no diode to repair with.
-set antennas [check_antennas -report_file $results/atc_bank_antenna.rpt]
-if {$antennas > 0} {
-  error "$antennas antenna violations, and the kit has no diode cell"
-}
+# Check antennas
+check_no_antennas $results/atc_bank_antenna.rpt
 
 # Fill the rows
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_macros
-check_supplies
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+fill_rows $fill_cells
 
 # Write the routed bank
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 save_stage 10_detailed_route
 set final $::env(FINAL)
-file mkdir $final
-write_db $final/$design.odb
-write_def $final/$design.def
-write_verilog $final/$design.v
+write_final $final $design
 
 # Extract and report
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/$design.spef
+extract_spef $final/$design.spef
 read_spef $final/$design.spef
 set_case_analysis 0 [get_ports $scan_enable]
 report_placement $results/atc_bank_detailed_route.rpt

@@ -14,36 +14,13 @@ set_routing_layers -signal $signal_layers_top -clock $htree_layers
 apply_htree_hook
 
 # Route
-set signal_bottom [lindex [split $signal_layers_top -] 0]
-set signal_top [lindex [split $signal_layers_top -] 1]
-detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
-  -output_drc $results/atc_top_route_drc.rpt -verbose 1
-
-# Count the markers left
-# The stage goes on to the final files, because sign-off's routing check
-# judges them afresh.
-set in [open $results/atc_top_route_drc.rpt]
-set markers [regexp -all {violation type} [read $in]]
-close $in
-puts "$markers routing violations left"
+route_in_detail $signal_layers_top $results/atc_top_route_drc.rpt
 
 # Check antennas
-# The kit's LEF has no antenna rules, so the check should find nothing, and
-# the kit has no diode to repair with.
-set antennas [check_antennas -report_file $results/atc_top_antenna.rpt]
-if {$antennas > 0} {
-  error "$antennas antenna violations, and the kit has no diode cell"
-}
+check_no_antennas $results/atc_top_antenna.rpt
 
 # Fill the rows
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_macros
-check_supplies
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+fill_rows $fill_cells
 
 # Write the routed top
 # The database and DEF are written before extraction, which drops the
@@ -52,8 +29,7 @@ save_stage 11_detailed_route
 
 # Extract and report
 # Setup is reported in the functional mode and hold with scan_en free.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/11_detailed_route.spef
+extract_spef $results/11_detailed_route.spef
 read_spef $results/11_detailed_route.spef
 set_case_analysis 0 [get_ports $scan_enable]
 report_placement $results/atc_top_detailed_route.rpt

@@ -66,29 +66,14 @@ foreach name $changed {
 global_route -end_incremental
 puts "[llength $changed] nets routed again"
 
-set signal_bottom [lindex [split $signal_layers_top -] 0]
-set signal_top [lindex [split $signal_layers_top -] 1]
-detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
-  -output_drc $results/atc_top_eco_drc.rpt -verbose 1
-set in [open $results/atc_top_eco_drc.rpt]
-set markers [regexp -all {violation type} [read $in]]
-close $in
-puts "$markers routing violations left"
+route_in_detail $signal_layers_top $results/atc_top_eco_drc.rpt
 
 # Fill the rows again
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_macros
-check_supplies
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+fill_rows $fill_cells
 
 # Write the routed top
 # The database is written before extraction, which drops the router's patches.
 save_stage 12_eco
 
 # Extract
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/12_eco.spef
+extract_spef $results/12_eco.spef

@@ -102,10 +102,7 @@ check_placement -verbose
 # Write the routed top
 save_stage 13_taps
 set final $::env(FINAL)
-file mkdir $final
-write_db $final/$design.odb
-write_def $final/$design.def
-write_verilog $final/$design.v
+write_final $final $design
 file copy -force $results/12_eco.spef $final/$design.spef
 
 # Report
