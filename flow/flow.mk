@@ -43,7 +43,7 @@ $(BANK_PLACE)/6_place.odb: $(BANK_PLACE)/5_scan_stitch.odb $(call stamp,bank_pla
 $(BANK_PLACE)/7_repair_timing.odb: $(BANK_PLACE)/6_place.odb $(call stamp,bank_repair_timing,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/repair_timing.tcl)
 	$(call run_stage,$(BANK_ENV),flow/atc_bank/repair_timing.tcl,$(BANK_PLACE)/7_repair_timing.log)
 
-$(BANK_PLACE)/atc_bank.png: $(BANK_PLACE)/7_repair_timing.odb flow/picture.tcl
+$(BANK_PLACE)/atc_bank.png: $(BANK_PLACE)/7_repair_timing.odb $(call stamp,bank_place_picture,flow/picture.tcl)
 	LEVEL=atc_bank DEF=$(BANK_PLACE)/atc_bank.def IMAGE=$@ $(PICTURE) flow/picture.tcl
 
 # Check the floorplan and scan
@@ -83,7 +83,7 @@ $(BANK_FINAL)/atc_bank.gds: $(BANK_FINAL)/atc_bank.def $(call stamp,bank_gds,flo
 	DESIGN=atc_bank DEF=$(BANK_FINAL)/atc_bank.def GDS=$@ MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  $(PYTHON_KLAYOUT) flow/gds.py 2>&1 | tee $(BANK_ROUTE)/11_gds.log
 
-$(BANK_FINAL)/atc_bank.png: $(BANK_FINAL)/atc_bank.def flow/picture.tcl
+$(BANK_FINAL)/atc_bank.png: $(BANK_FINAL)/atc_bank.def $(call stamp,bank_route_picture,flow/picture.tcl)
 	LEVEL=atc_bank DEF=$(BANK_FINAL)/atc_bank.def IMAGE=$@ $(PICTURE) flow/picture.tcl
 
 .PHONY: route-bank
@@ -98,7 +98,7 @@ view_corner_fast := FF
 view_corner_typical := TT
 BANK_VIEWS := $(BANK_ABSTRACT)/atc_bank.lef $(foreach view,$(BANK_VIEW_NAMES),$(BANK_ABSTRACT)/atc_bank_$(view).lib)
 
-$(BANK_ABSTRACT)/atc_bank_%.lib: $(BANK_FINAL)/atc_bank.def $(BANK_FLOW_SDC) flow/atc_bank/abstract.tcl
+$(BANK_ABSTRACT)/atc_bank_%.lib: $(BANK_FINAL)/atc_bank.def $(call stamp,bank_abstract,$(BANK_FLOW_SDC) $(BANK_SETTINGS) flow/atc_bank/abstract.tcl)
 	$(call run_stage,RESULTS=$(BANK_ABSTRACT) ROUTED=$(BANK_FINAL) CORNER=$(view_corner_$*) VIEW=$* SDC=$(BANK_FLOW_SDC),flow/atc_bank/abstract.tcl,$(BANK_ABSTRACT)/$*.log)
 
 $(BANK_ABSTRACT)/atc_bank.lef: $(BANK_ABSTRACT)/atc_bank_slow.lib
@@ -135,7 +135,7 @@ $(TOP_PLACE)/6_place.odb: $(TOP_PLACE)/5_scan_stitch.odb $(call stamp,top_place,
 $(TOP_PLACE)/7_repair_timing.odb: $(TOP_PLACE)/6_place.odb $(call stamp,top_repair_timing,$(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/boundary.tcl flow/atc_top/repair_timing.tcl)
 	$(call run_stage,$(TOP_ENV),flow/atc_top/repair_timing.tcl,$(TOP_PLACE)/7_repair_timing.log)
 
-$(TOP_PLACE)/atc_top.png: $(TOP_PLACE)/7_repair_timing.odb flow/picture.tcl
+$(TOP_PLACE)/atc_top.png: $(TOP_PLACE)/7_repair_timing.odb $(call stamp,top_place_picture,flow/picture.tcl)
 	LEVEL=atc_top BANK_ABSTRACT=$(BANK_ABSTRACT) DEF=$(TOP_PLACE)/atc_top.def IMAGE=$@ $(PICTURE) flow/picture.tcl
 
 # Check the top's floorplan and scan
@@ -225,7 +225,7 @@ $(TOP_FINAL)/atc_top.gds: $(TOP_FINAL)/atc_top.def $(BANK_FINAL)/atc_bank.gds $(
 	  MACRO_LEFS="$(BANK_ABSTRACT)/atc_bank.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef" \
 	  $(PYTHON_KLAYOUT) flow/gds.py 2>&1 | tee $(TOP_ROUTE)/12_gds.log
 
-$(TOP_FINAL)/atc_top.png: $(TOP_FINAL)/atc_top.def flow/picture.tcl
+$(TOP_FINAL)/atc_top.png: $(TOP_FINAL)/atc_top.def $(call stamp,top_route_picture,flow/picture.tcl)
 	LEVEL=atc_top BANK_ABSTRACT=$(BANK_ABSTRACT) DEF=$(TOP_FINAL)/atc_top.def IMAGE=$@ $(PICTURE) flow/picture.tcl
 
 .PHONY: route-top

@@ -69,7 +69,7 @@ endef
 # The scan, reset and floorplan checks are pointed at the routed netlists and
 # DEFs. Sub-make steps run under make -n too, as recursive lines do.
 SIGNOFF_STEP_NAMES := route-bank abstract-bank route-top abstract-top power-sources-check signoff-bank signoff-top \
-	scan-bank scan-top reset-check metrics flat-timing
+	scan-bank scan-top reset-check metrics flat-timing handoff
 SUBMAKE = $(MAKE) --no-print-directory
 
 .PHONY: signoff signoff-bank signoff-top
@@ -90,6 +90,7 @@ signoff:
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,reset-check,$(SUBMAKE) reset-check RESET_BANK_NETLIST=$(ROUTED_BANK).v RESET_TOP_NETLIST=$(ROUTED_TOP).v)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,metrics,$(SUBMAKE) metrics METRICS_BANK_DEF=$(ROUTED_BANK).def METRICS_TOP_DEF=$(ROUTED_TOP).def)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,flat-timing,$(SUBMAKE) flat-timing)
+	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,handoff,$(SUBMAKE) handoff)
 
 	$(call signoff_table,$(SIGNOFF_STEPS)/$@.tsv,$(SIGNOFF_STEP_NAMES))
 
