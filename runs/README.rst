@@ -134,3 +134,21 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - 0
      - 0
      - 5,506.1 (top)
+   * - r14
+     - both
+     - worst paths by class, read from r13
+     - +28.5 (top), +56.0 (bank), +18.2 (flat)
+     - 0
+     - +15.8 (top), +10.0 (bank), +14.2 (flat)
+     - -
+     - -
+     - -
+   * - r15
+     - both
+     - rebuild with shared stage steps, byte-identical to r12
+     - as r12
+     - as r12
+     - as r12
+     - 0
+     - 0
+     - as r12

@@ -124,3 +124,34 @@ flat-timing:
 	FLAT_STEP=summary FLAT_DIR=$(FLAT_DIR) FLAT_SESSIONS="$(foreach c,$(FLAT_CORNERS),$(foreach m,$(FLAT_MODES),$(m).$(c)))" \
 	    $(TIMER) -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	if [ $$status = 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL, see $(FLAT_DIR)/summary.txt and the logs"; exit 1; fi
+
+# Worst paths of each level by class
+# The bank and the top are read as their sign-off run timed them, the flat
+# design as flat-timing does. For each mode and corner the three levels run
+# side by side, one thread each, and the summary step reads their lists.
+WORST_DIR ?= $(BUILD)/worst_paths
+WORST_SIGNOFF ?= $(BUILD)/signoff
+WORST_LEVELS := bank top flat
+WORST_RUNS := func.SS func.FF shift.SS shift.FF
+WORST_SESSIONS := $(foreach run,$(WORST_RUNS),$(foreach level,$(WORST_LEVELS),$(level).$(run)))
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(WORST_DIR)/summary.txt
+	@status=0; for run in $(WORST_RUNS); do \
+	    mode=$${run%.*}; corner=$${run#*.}; pids=""; \
+	    for level in $(WORST_LEVELS); do \
+	        log=$(WORST_DIR)/$$level.$$run.log; \
+	        echo "worst-paths: $$level $$mode at $$corner, log in $$log"; \
+	        ( $(FLAT_ENV) WORST_DIR=$(WORST_DIR) WORST_SIGNOFF=$(WORST_SIGNOFF) \
+	            WORST_LEVEL=$$level WORST_MODE=$$mode WORST_CORNER=$$corner \
+	            $(TIMER) -no_init -no_splash -exit scripts/worst_paths.tcl > $$log 2>&1 \
+	            || { grep -E '^(worst paths|flat): FAIL|^Error' $$log; echo "worst-paths: $$level.$$run FAIL"; exit 1; } ) & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	WORST_STEP=summary WORST_DIR=$(WORST_DIR) WORST_SESSIONS="$(WORST_SESSIONS)" \
+	    $(TIMER) -no_init -no_splash -exit scripts/worst_paths.tcl || status=1; \
+	if [ $$status = 0 ]; then echo "worst-paths: PASS, lists in $(WORST_DIR)"; else echo "worst-paths: FAIL"; exit 1; fi
