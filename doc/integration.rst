@@ -1,7 +1,9 @@
 Integration notes
 =================
 
-The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7, with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz. These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
+The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7 (run r12, run I), with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz (943 ps). These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
+
+The block you take is the layout of run r12, run I, which ``make signoff`` signed off in run r13. Every figure below names the run that produced it.
 
 Host link
 ---------
@@ -21,51 +23,289 @@ After a reset of the block, send no fill for a miss that you saw before it, and 
 Clock and reset
 ---------------
 
-Connect ``clk`` to the south clock pin. The block's own H-tree takes it to the four banks. Its insertion delay is budgeted at 550 ps from the pin to any register, against the specification's 595 ps. The port budgets count from the mean clock arrival at the block's port registers, so balance the chip's clock to that arrival and use the reported tap arrivals of the block's timing run, not the budget, when you close timing at the boundary.
+Connect ``clk`` to the south clock pin, at the middle of the edge on M7. The block's own H-tree takes it to one tap at each bank's clock pin and to the top's own register trees.
+
+Balance the chip's clock to the block's registers, not to its pin. The port budgets count from the mean clock arrival at the block's registers, so your registers at the block's ports should see each edge that long after it reaches ``clk``. In a clock tree tool, give ``clk`` the mean as its insertion delay. The block's Liberty views carry its clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, so a timer that reads them accounts for the block's tree. The tap arrivals and the insertion to the latest register are internal to the block and are not the reference.
+
+.. list-table:: Budget reference at the top (sign-off, run r13)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - mean clock arrival at the block's registers, from ``clk``
+     - 380.8 ps
+     - 291.1 ps
+     - 241.0 ps
+   * - largest distance of a port register from that mean (499 port registers, at most 47.15 ps in sign-off)
+     - 28.5 ps
+     - 20.3 ps
+     - 21.6 ps
+
+.. list-table:: Clock across both levels (flat timing, run r12, run I)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Specification's limit
+   * - tap of ``u_bank0`` (north-west)
+     - 244.31 ps
+     - 166.63 ps
+     -
+   * - tap of ``u_bank1`` (north-east)
+     - 238.61 ps
+     - 159.01 ps
+     -
+   * - tap of ``u_bank2`` (south-west)
+     - 244.19 ps
+     - 166.54 ps
+     -
+   * - tap of ``u_bank3`` (south-east)
+     - 238.50 ps
+     - 158.91 ps
+     -
+   * - tap spread
+     - 5.81 ps
+     - 7.72 ps
+     - 10 ps, judged at SS
+   * - insertion, ``clk`` to the latest register
+     - 450.93 ps
+     - 290.08 ps
+     - 595 ps
+   * - skew across both levels
+     - 79.53 ps
+     - 66.21 ps
+     - 100 ps
+   * - skew with the derates (latest late against earliest early arrival)
+     - 134.84 ps
+     - 96.78 ps
+     - not judged
+
+A tap is measured at the first clock buffer inside the bank.
 
 ``rst_n`` is active low and must be synchronous to ``clk``, both in assertion and release, because it is only registered inside the block. Drive it from a register on ``clk``. A reset of one cycle is enough. The readies rise at most four cycles after ``rst_n`` is sampled high, as the interface specification, section Clock and reset, gives.
-
-Scan
-----
-
-The block has eight chains. Chain k runs from ``scan_in[k]`` through banks 2, 0, 1 and 3 and then the top's own segment, to ``scan_out[k]``. Each bank's segment ends on a lockup latch, and the top's segment ends on a rising-edge flop near the south pins. If you chain ``scan_out`` into a block on another clock branch, put a lockup latch at that joint.
-
-``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds about 2,000 flops (estimate before the chains are stitched).
-
-Power
------
-
-The block takes its supply on an M8 and M9 mesh over the whole die and must be fed on M9 at bumps. The drop is judged with VDD and VSS bumps each on a 50 um grid, the VSS grid offset by 25 um in x and y, the first VDD bump at (25, 25) um from the die's lower left corner, and 16 um square pads. Its 3% static drop budget counts from those bumps, 2% in the top and 1% in each bank. If your bump map differs, regenerate the feed points with ``make power-sources`` after changing the map at the top of ``scripts/bump_sources.tcl``, and run the sign-off command again. The block's signals use M1 to M7, and M8 and M9 carry its power mesh.
 
 Port budgets
 ------------
 
-The port budgets, drivers and loads are given in the interface specification, section Ports. Your logic must deliver each input within its input delay after the clock at the block's port registers, and capture each output with no more than its output delay. The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at every port. A weaker driver or a larger load uses up your side of the budget. Pins lie on M4 and M6 on the east and west edges and on M7 on the south edge.
+The port budgets, drivers and loads are given in the interface specification, section Ports. Your logic must deliver each input within its input delay after the reference above, and capture each output with no more than its output delay. The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at every port. A weaker driver or a larger load uses up your side of the budget. The west pins lie on M4 along the spine. The east pins lie on M4 within the spine's band and on M6 over the east banks, and the south pins on M7.
+
+Power
+-----
+
+The block takes VDD and VSS on a mesh of M8 and M9 straps over the whole die. Its power pins are the M9 straps, and you feed it at bumps on M9. The signals use M1 to M7.
+
+.. list-table:: Supply as built (the top of run r12, run I, and the bank of run r11)
+   :header-rows: 1
+
+   * - Level
+     - Rails and straps
+     - Power pins
+   * - ``atc_top``
+     - M1 and M2 rails, M5 straps in the spine, dense M5 straps over the two queue SRAMs, and the mesh of 1.6 um straps on M8 and M9 with one of each net every 5.4 um
+     - M9
+   * - ``atc_bank``
+     - M1 and M2 rails, and M5 straps 0.12 um wide on a 2.88 um pitch across the SRAMs' M4 supply bars
+     - M5, joined to the mesh by via stacks through M6 and M7
+
+The drop was judged with VDD and VSS bumps each on a 50 um grid, the VSS grid offset by 25 um in x and y from the VDD grid, the first VDD bump at (25, 25) um from the die's lower left corner, and 16 um square pads. Each bump feeds every M9 strap of its own net under its pad, on the pad's centre row. That gives 35 VDD bumps with 105 feed points and 24 VSS bumps with 72 (``make power-sources``, run r12, run I). The points are committed in ``signoff/atc_top.power.toml``, which ``scripts/bump_sources.tcl`` writes from the power grid, and ``make signoff`` checks that the committed table still matches the grid. If your bump map differs, change the map at the top of ``scripts/bump_sources.tcl``, run ``make power-sources``, and run the sign-off again.
+
+The static drop of the two levels adds, so the specification's 3% per rail is split into 1% for a bank and 2% for the top. A bank's drop is taken from ideal supplies at its M5 pins, and the top's from the bump feed points down to its cells and the banks' pins.
+
+.. list-table:: Static drop at TT, 0.7 V, on the workload, an estimate (sign-off, run r13)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Specification's share
+     - Worst point
+   * - ``atc_bank``
+     - 0.23% (1.60 mV)
+     - 0.19% (1.35 mV)
+     - 1%
+     - way 1's SRAM clock buffer (VDD)
+   * - ``atc_top``
+     - 1.12% (7.82 mV)
+     - 1.72% (12.07 mV)
+     - 2%
+     - the two queue SRAMs at the spine's east end
+   * - both levels, added
+     - 1.35%
+     - 1.92%
+     - 3%
+     -
+
+The sign-off power run takes each SRAM's power from its Liberty view on the workload and adds the specification's figure for that SRAM. Both the power and the drop are therefore estimates, and they count each SRAM above either figure alone. The top's worst drop sits at the queue SRAMs, so it rests on this estimate.
+
+.. list-table:: SRAM power in the power and IR-drop runs, an estimate (sign-off, run r13)
+   :header-rows: 1
+
+   * - SRAM
+     - Count
+     - Specification's figure
+     - From its Liberty view
+     - Used, each
+   * - ``fakeram_256x128``
+     - 4 in each bank
+     - 4 mW
+     - 2.98 to 3.05 mW
+     - 6.98 to 7.05 mW
+   * - ``fakeregfile_32x46``
+     - 2 in the top
+     - 1 mW
+     - 5.83 mW
+     - 6.83 mW
+
+With these figures a bank draws 32.44 mW, 28.0 mW of it in its SRAMs, and the whole block 154.2 mW (run r13, estimates).
+
+Scan
+----
+
+The block has eight chains. Chain k runs from ``scan_in[k]`` through banks 2, 0, 1 and 3 and then the top's own segment, to ``scan_out[k]``. Each bank's segment ends on a lockup latch, and the top's segment ends on a rising-edge flop of the register port near the south pins. If you chain ``scan_out`` into a block on another clock branch, put a lockup latch at that joint.
+
+``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 or 2,382 flops, 403 or 404 in each bank and 765 or 766 in the top's segment, 19,021 in all (the bank of run r11 and the top of run r12, run I).
 
 Hand-off views
 --------------
 
-``make handoff-bank`` and ``make handoff-top`` copy each level's views from its routed database into ``build/handoff/LEVEL/``, with ``LEVEL`` either ``atc_top`` or ``atc_bank``, and stop on any view that is missing. The views are not committed. You need the bank's views only to rebuild the top.
+``make handoff`` copies each level's views into ``build/handoff/LEVEL/``, with ``LEVEL`` either ``atc_top`` or ``atc_bank``, and stops on any view that is missing. It then writes the constraints and checks each file in the timer on the handed-off netlist and parasitics, and fails unless the file reads cleanly, constrains every path, gives no negative slack and keeps the flow's port reference. ``make handoff-bank`` and ``make handoff-top`` do one level each. The views are not committed. You need the bank's views only to rebuild the top.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Built by
+     - ``atc_top``
+     - ``atc_bank``
    * - layout
      - ``LEVEL.gds``
-   * - abstract
-     - ``LEVEL.lef``
-   * - timing model at SS (0.63 V, 100 C), TT and FF, each written with one corner loaded
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-   * - netlist
+     - ``make route-top``, ``make route-bank``
+     - run r12, run I
+     - run r11
+   * - netlist of the routed layout
      - ``LEVEL.v``
+     - ``make route-top``, ``make route-bank``
+     - run r12, run I
+     - run r11
    * - parasitics of the routed layout
      - ``LEVEL.spef``
-   * - constraints of the flow, ``func`` and ``shift``
-     - ``LEVEL.sdc``, ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``make route-top``, ``make route-bank``
+     - run r12, run I
+     - run r11
+   * - abstract
+     - ``LEVEL.lef``
+     - ``make abstract-top``, ``make abstract-bank``
+     - run r13
+     - run r11
+   * - timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written with one corner loaded
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``make abstract-top``, ``make abstract-bank``
+     - run r13
+     - run r11
+   * - constraints of ``func`` and ``shift`` at SS and FF
+     - ``LEVEL.func.slow.sdc``, ``LEVEL.func.fast.sdc``, ``LEVEL.shift.slow.sdc``, ``LEVEL.shift.fast.sdc``
+     - ``make handoff``
+     - run r12, run I
+     - run r11
+
+The bank's layout and views have not changed since run r11, and run r13 signed them off again. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
+
+Partition budgets
+-----------------
+
+If you rebuild the top from the bank's views, the bank was signed off with the budgets below, in the bank's own sign-off configuration and SDC. Each budget is the top's share of the 913 ps of a boundary cycle (943 ps less 30 ps of setup uncertainty), counted from the mean clock arrival at the bank's registers, and every minimum delay is zero. The top's sign-off times the boundary with the bank's timing views, and flat timing times it with both levels' netlists and parasitics. The derivations and the arrivals as built are given in the specification, section Budgets.
+
+.. list-table:: Bank budgets in ``func``, and the worst slack across the boundary (flat timing, run r12, run I)
+   :header-rows: 1
+
+   * - Bank ports
+     - Budget (top's share)
+     - Driven or captured in the top by
+     - Derived from
+     - Setup, ``func`` at SS
+     - Hold, ``func`` at FF
+   * - request inputs
+     - input delay 450 ps
+     - the request register of ``u_request_bus`` (E1)
+     - the spine register's clock to output and the broadcast's wire and repeaters
+     - +159.9 ps
+     - +36.6 ps
+   * - sweep inputs and ``clear_all``
+     - input delay 450 ps
+     - the sweep registers of ``u_inval_frontend`` at the spine's east end, and ``u_reg_block``
+     - as for the requests
+     - +82.6 ps
+     - +62.5 ps
+   * - ``rst_n`` and ``scan_en``
+     - input delay 450 ps
+     - the second reset stage in ``u_reset``, and the ``scan_en`` pin
+     - as for the requests
+     - +426.5 ps (``scan_en`` is held low)
+     - +97.0 ps
+   * - results
+     - output delay 550 ps
+     - the pair-merge registers of ``u_result_return`` (E6)
+     - about 60 um of M4 to the pair-merge register, the merge of two banks and its setup
+     - +370.5 ps
+     - +46.1 ps
+   * - ``sweep_done``
+     - output delay 550 ps
+     - the completion logic of ``u_inval_frontend``
+     - as for the results
+     - +144.5 ps
+     - +105.7 ps
+   * - ``scan_in``
+     - input delay 650 ps
+     - the previous bank's lockup latch, or the ``scan_in`` pin for bank 2
+     - the half cycle before the latch opens (471.5 ps), the latch and the wire between banks
+     - +76.5 ps, from the ``scan_in`` pin
+     - +51.5 ps
+   * - ``scan_out``
+     - output delay 250 ps
+     - the next bank's first scan flop, or the top's segment after bank 3
+     - the wire to the next scan flop alone, which leaves the bank 191.5 ps after the latch opens
+     - not timed in ``func``
+     - +463.9 ps
+   * - every port in ``shift``
+     - 40% of the 10 ns period, 4,000 ps
+     - as above
+     - the tester's share, as at the top's ports
+     - +4,279.5 ps at SS (bank 0's lockup latch to bank 1)
+     - the checks of ``func``
+
+Paths from a bank's lockup latch to the next bank carry no data while ``scan_en`` is low, so the top's ``func`` constraints take out their setup and ``shift`` times it. Hold was timed in ``func`` at FF, which covers ``shift`` as well, since the hold check is the same in both modes.
 
 Status
 ------
 
-Both levels give SIGNOFF PASS, and flat timing across both levels meets setup and hold in ``func`` and ``shift`` at SS and FF (run r10). The sign-off command's DRC runs on a sample of the top's layout windows (164 of 816), so the rest has not been through the deck. Figures that rest on the SRAMs' typical-only timing view, and the IR drop, which rests on their Liberty power, are estimates.
+``make signoff`` passed all 12 of its steps in run r13.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``atc_bank`` (run r13)
+     - ``atc_top`` (run r13)
+     - Flat, both levels (run r12, run I)
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+     - PASS in ``func`` and ``shift`` at SS and FF
+   * - setup, ``func`` at SS
+     - +56.0 ps
+     - +28.5 ps
+     - +18.2 ps
+   * - hold, FF
+     - +10.0 ps
+     - +15.8 ps
+     - +14.2 ps
+   * - layout windows that the DRC deck ran on
+     - 36 of 176
+     - 173 of 864
+     -
+
+The sign-off command's DRC runs on a sample of the layout windows, so the rest of each GDS has not been through the deck. The SRAMs have typical-only timing views, so every slack through them is an estimate, and the power and IR drop rest on the SRAMs' Liberty power, as given under Power above.

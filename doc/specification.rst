@@ -1,9 +1,9 @@
 Specification
 =============
 
-The address translation cache (ATC) translates the virtual addresses of a PCIe accelerator into physical pages. It sits beside the accelerator's host link. Lookups enter on the west edge, one per cycle, and each result leaves on the east edge eight cycles later as a hit with its page and permissions, or as a miss. The host link answers misses with fills, sends size-encoded invalidation ranges, and takes one completion for each invalidation pass. The design is built in ASAP7 at 1.06 GHz (943 ps) as one hardened partition, the bank, placed four times around a horizontal spine in the top level. It holds about 112,000 cells and 18 SRAM macros.
+The address translation cache (ATC) translates the virtual addresses of a PCIe accelerator into physical pages. It sits beside the accelerator's host link. Lookups enter on the west edge, one per cycle, and each result leaves on the east edge eight cycles later as a hit with its page and permissions, or as a miss. The host link answers misses with fills, sends size-encoded invalidation ranges, and takes one completion for each invalidation pass. The design is built in ASAP7 at 1.06 GHz (943 ps) as one hardened partition, the bank, placed four times around a horizontal spine in the top level. It holds 18 SRAM macros, and 116,740 cells after routing (sign-off, run r13).
 
-What is seen at the ports and registers is given in the interface specification. This document gives how the design produces it, with its floorplan, clock, power and budgets.
+What is seen at the ports and registers is given in the interface specification, and is not repeated here.
 
 Levels and names
 ----------------
@@ -43,11 +43,11 @@ Units and sizes
    * - Unit
      - Level
      - Contents
-     - Planned cells
+     - Cells, planned (routed in run r13)
    * - bank pipeline and ways
      - ``atc_bank``
      - four ``fakeram_256x128`` SRAMs (one per way), 1,024 valid flops, 768 pseudo-LRU flops
-     - 24,000 for the whole bank
+     - 24,000 for the whole bank (19,690)
    * - large-page array
      - ``atc_bank``
      - ``LARGE_ENTRIES`` fully associative entries of 128 KB to 1 GB, in flops
@@ -59,7 +59,7 @@ Units and sizes
    * - spine
      - ``atc_top``
      - west input, hash, request broadcast, context pipeline, result return, east output, slot scheduling
-     - 16,000 for the whole top
+     - 16,000 for the whole top (37,980)
    * - invalidation front end
      - ``atc_top``
      - 32-entry queue in two ``fakeregfile_32x46`` SRAMs side by side (92-bit entries), pass loader, completion
@@ -113,7 +113,7 @@ A lookup is accepted at edge E0 and the host link captures its result at E8. Tha
      - top, east end
      - result joined with its context, east output register
 
-The E4 stage is the bank's critical path. The SRAM read data is taken as valid 240 ps after the edge (218 ps from the typical-only SRAM view plus a 10% derate), which leaves about 640 ps for the compare, the way select and the setup of the register. This figure is an estimate until the SRAM has a slow-corner view.
+The E4 stage was planned as the bank's critical path. The SRAM read data is taken as valid 240 ps after the edge (218 ps from the typical-only SRAM view plus a 10% derate), which leaves about 640 ps for the compare, the way select and the setup of the register. This figure is an estimate until the SRAM has a slow-corner view.
 
 The ID and the page offset never enter a bank. They travel in the context pipeline, so a lookup crosses to the banks in 66 bits (``req_valid``, ``req_vpn``, ``req_pasid``) and not 90.
 
@@ -178,13 +178,13 @@ Each SRAM holds one way of all 256 sets, addressed by the set index. One word ho
    * - 127:114
      - unused, written as zero
 
-The bank index is ``VA[17:16] ^ VA[27:26] ^ VA[37:36] ^ VA[47:46]`` and the set index is ``VA[25:18]``. Every index bit lies at or above bit 16, so every entry of 4 KB to 64 KB lies in exactly one bank and one set. A large page is cached in the bank that its missed address hashed to, so it can be held by more than one bank.
+The bank and set indices that the interface specification, section Lookups, gives use only address bits at or above bit 16, so every entry of 4 KB to 64 KB lies in exactly one bank and one set.
 
 A lookup reads all four ways of its set. A way hits when its valid bit is set, its PASID is equal and the VA agrees with its base above its size. The large-page array is compared at E3 in the same way.
 
-Replacement within a set is tree pseudo-LRU with three bits per set, updated on every hit and fill. A fill takes the lowest free way first. The large-page array takes its lowest free entry, else the entry that a round-robin pointer names.
+Replacement follows the interface specification, section Lookups, with three pseudo-LRU bits per set and a round-robin pointer for the large-page array.
 
-A fill writes its way at E4, from the valid and replacement bits registered at E3, and the top leaves the bank idle in the cycle after a fill. Selecting the victim straight from the 1,024 valid and 768 replacement flops at E2 missed the SRAM's write-enable setup by 66 ps after placement and repair. A bank sweeps one set in every cycle in which its input register holds no request and held no fill in the cycle before. The sweep reads the set's four ways, compares them with the four ranges, and clears the matching valid bits two cycles after the read. The large-page entries are compared with the four ranges once per pass. Range registers not loaded since the previous start match nothing. The bank pulses ``sweep_done`` when it has read all 256 sets, applied their clears and checked its large-page entries. ``clear_all`` clears every valid bit of the bank, and serves the register port's flush.
+A fill writes its way at E4, from the valid and replacement bits registered at E3, and the top leaves the bank idle in the cycle after a fill. Selecting the victim straight from the 1,024 valid and 768 replacement flops at E2 missed the SRAM's write-enable setup by 66 ps after placement and repair (run r02). A bank sweeps one set in every cycle in which its input register holds no request and held no fill in the cycle before. The sweep reads the set's four ways, compares them with the four ranges, and clears the matching valid bits two cycles after the read. The large-page entries are compared with the four ranges once per pass. Range registers not loaded since the previous start match nothing. The bank pulses ``sweep_done`` when it has read all 256 sets, applied their clears and checked its large-page entries. ``clear_all`` clears every valid bit of the bank, and serves the register port's flush.
 
 The spine
 ---------
@@ -198,20 +198,18 @@ The register block sits at the spine's centre. The invalidation front end with i
 Reset
 -----
 
-``rst_n`` is registered twice at the top and once more at each bank input, so the banks leave reset one cycle after the top's own logic. Every ready and acknowledge register is cleared by the first reset stage, so that no port accepts a transfer in the cycle after reset is first sampled. They stay low until the banks have left reset. The port behaviour is given in the interface specification, section Clock and reset.
+``rst_n`` is registered twice at the top and once more at each bank input, so the banks leave reset one cycle after the top's own logic. Every ready and acknowledge register is cleared by the first reset stage and stays low until the banks have left reset, which gives the port behaviour of the interface specification, section Clock and reset.
 
 Reset clears every valid bit (cache and large-page array), the LRU bits, the queue pointers, the miss table's valid bits, the pass state and the counters. SRAM contents are not cleared and need not be, because nothing in them is read as valid after reset. There is one clock domain, so a reset always acts on the whole design. The scan path is not reset.
 
 Scan and clock gating
 ---------------------
 
-Scan has eight chains at the top. Chain k runs from ``scan_in[k]`` through chain k of banks 2, 0, 1 and 3, then through the top's own segment k, to ``scan_out[k]``. Each bank chain ends on a lockup latch at its ``scan_out`` pin, because neighbouring banks sit on different clock branches. That latch also covers the crossing into the next segment, so the crossing from bank 3 into the top's segment needs no latch of its own. The top's segment ends on a rising-edge flop near the south pins.
+The chains run in the order that the interface specification, section Scan chains, gives. Each bank chain ends on a lockup latch at its ``scan_out`` pin, because neighbouring banks sit on different clock branches. That latch also covers the crossing into the next segment, so the crossing from bank 3 into the top's segment needs no latch of its own.
 
-The top's segment is placed last for timing. Ending a chain on a lockup latch fails the ``scan_out`` budget in ``func``, because the latch opens at 471.5 ps and 471.5 ps plus the 500 ps output budget plus 30 ps of uncertainty is 1,001.5 ps, more than the 943 ps cycle. From a rising-edge flop, the path has 413 ps for clock-to-output and wire.
+The top's segment is placed last for timing. Ending a chain on a lockup latch would fail the top's ``scan_out`` budget in ``func``, because the latch opens at 471.5 ps and 471.5 ps plus the 500 ps output budget plus 30 ps of uncertainty is 1,001.5 ps, more than the 943 ps cycle. From a rising-edge flop, the path has 413 ps for clock-to-output and wire. As built, each top segment ends on a register-port flop 11.8 to 16.3 um from its ``scan_out`` pin (run r12, run I).
 
-``scan_en``, ``scan_in`` and ``scan_out`` are never registered. ``scan_en`` reaches every scan flop and every clock gate's test enable through a buffer tree, so that all flops at both levels shift and capture on the same edges. A bank holds about 3,460 scan flops, which gives each chain about 430 flops in each bank (estimate before synthesis).
-
-Every clock gate is an ICG cell behind a wrapper, with its test enable on ``scan_en``.
+``scan_en`` reaches every scan flop and every clock gate's test enable through a buffer tree, so that all flops at both levels shift and capture on the same edges. Every clock gate is an ICG cell behind a wrapper, with its test enable on ``scan_en``.
 
 Floorplan
 ---------
@@ -219,162 +217,226 @@ Floorplan
 Bank
 ~~~~
 
-The bank's first outline comes from its area at the specification's 53% utilization and 1.6:1 aspect ratio::
+.. image:: atc_bank_routed.png
+   :alt: the routed bank, four SRAMs along the north edge and the logic in the centre column and the port strip
+   :width: 100%
 
-   A_sram  = 4 x 16.72 um x 84.0 um        = 5,618 um2
-   A_cells = about 24,000 cells             = about 3,100 um2
-   A_core  = (A_sram + A_cells) / 0.53      = about 16,450 um2
-   W       = sqrt(1.6 x A_core)             = about 162 um
-   H       = W / 1.6                        = about 101 um
+The routed bank (layout of run r11, signed off again in run r13), north up. The four SRAMs stand along the north edge, and the ports lie along the south edge.
 
-The first outline is 166 by 104 um (17,264 um2). At 53% that leaves about 430 um2, 14% of the cell area, for the clock tree, hold buffers and repair buffers. The outline is set again from the area of the first synthesis, which its run record gives, by the same formulas. The height is a whole, even number of 0.27 um rows, and the origin and size lie on the placement and routing grids, so that the rows, rails and straps land in the same places when the bank is mirrored.
+The bank's outline follows from its area at the specification's 53% utilization and 1.6:1 aspect ratio. The floorplan stage sums the synthesized netlist, counts each plain flop as its scan twin, adds the eight lockup latches, and allows 3% for the placement's repairs::
 
-All ports lie on the south edge on M5. That is 262 pins on 166 um, about 0.6 um a pin, so pin room is no constraint. The clock pin is at the middle of that edge.
+   A_sram  = 4 x 16.72 um x 84.0 um                          =  5,617.9 um2
+   A_cells = synthesized cells                                =  2,359.3 um2
+   A_scan  = scan flops and lockup latches, added             =    236.9 um2
+   A_core  = (A_sram + 1.03 x (A_cells + A_scan)) / 0.53     = 15,645 um2
+   H_die   = 372 rows x 0.27 um                               =  100.440 um
+   W_die   = A_core / 99.360 um + 2 x 0.54 um, on 0.432 um    =  158.544 um
 
-The four SRAMs stand along the north edge. Their 84 um height leaves a strip of about 16 um along the south edge for the port registers and for every wire that crosses the bank from west to east, on M2 and M4 only. From west to east they are placed as follows.
+The row count is the one of the form 8q + 4 nearest the height sqrt(A_core / 1.6) plus the two core margins, because only such a bank keeps its rows, rails and M4 tracks in place when it is mirrored about x. The die is 158.544 by 100.440 um (1.58:1), 15,924 um2, within the specification's 15,400 to 16,300 um2, and the core is 157.464 by 99.360 um (floorplan stage, layout of run r11). Routed, the clock tree, 920 hold buffers, the taps and the repairs add 193 um2 to the allowance, and the bank fills 54.2% of its core (``make metrics``, run r12, run I).
 
-The plan put each pair's way compares and sweep comparators in its channel. Each way's compare cone also reads the four sweep ranges (base, mask and PASID) and the lookup key, which every way and the large-page array share, so the east pair's cones in their channel made 1,082 nets cross the rows under way 2, against about 440 with every cone in the centre column and 626 free tracks. The compares therefore stay in the centre column, soft blockages keep logic out of the channels and the bands under the SRAMs, and only each SRAM's read data, write data and address cross under it (run r04).
+The SRAMs' 84 um height leaves 15.3 um of rows between the core's south edge and the SRAMs for the port registers and for every wire that crosses the bank from west to east, on M2 and M4 only. The plan put each pair's way compares and sweep comparators in its channel, but each compare cone also reads the four sweep ranges and the lookup key, which every way and the large-page array share. Fenced into the channels, the cones made 910 nets cross under way 1 and 800 under way 2, against 626 tracks. The compares therefore stay in the centre column, and soft blockages keep logic out of the channels and out of the bands under the SRAMs, which leaves 436 and 448 nets there (run r04).
 
-.. list-table::
+.. list-table:: Bank floorplan, west to east (layout of run r11)
    :header-rows: 1
 
-   * - Position, west to east
-     - Content
+   * - Content
+     - x (um)
      - Orientation
-   * - 1
-     - way 0 SRAM
+   * - way 0 SRAM
+     - 0.540 to 17.260
      - MY, pins facing east
-   * - 2
-     - channel of the west pair, with the pins of ways 0 and 1 and their hold buffers
+   * - west channel with the pins of ways 0 and 1 and a 1.296 um hold-buffer strip at each
+     - 17.260 to 39.258 (22.0 um)
      -
-   * - 3
-     - way 1 SRAM
+   * - way 1 SRAM
+     - 39.258 to 55.978
      - R0, pins facing west
-   * - 4
-     - centre column with the way compares and sweep comparators of all four ways, valid and LRU flops, large-page array and sweep control
+   * - centre column with the way compares and sweep comparators of all four ways, the valid and LRU flops, the large-page array and sweep control
+     - 57.058 to 101.466
      -
-   * - 5
-     - way 2 SRAM
+   * - way 2 SRAM
+     - 102.546 to 119.266
      - MY, pins facing east
-   * - 6
-     - channel of the east pair, with the pins of ways 2 and 3 and their hold buffers
+   * - east channel with the pins of ways 2 and 3 and their hold-buffer strips
+     - 119.266 to 141.264 (22.0 um)
      -
-   * - 7
-     - way 3 SRAM
+   * - way 3 SRAM
+     - 141.264 to 157.984
      - R0, pins facing west
 
-The SRAM's pins are on its west edge in R0, which is why ways 0 and 2 are mirrored. Its read-data pins lie in its lower half, near the port strip. The bank routes on M1 to M5.
+The SRAM's pins are on its west edge in R0, which is why ways 0 and 2 are mirrored. All 262 ports lie on the south edge on M5, at a pitch of 0.576 um, with ``clk`` at x = 79.260 um. From west to east they are the requests, ``scan_in``, ``scan_en`` and ``rst_n``, ``clk``, ``scan_out``, the results and the sweep ports. The bank routes on M1 to M5.
 
 Top
 ~~~
 
-The top's outline is set by the banks and the spine::
+.. image:: atc_top_routed.png
+   :alt: the routed top level, four banks around the spine, with the top's wires on M6 and M7 over the banks
+   :width: 100%
 
-   W_top = 2 x 166 um + 10 um   = 342 um
-   H_top = 2 x 104 um + 22 um   = 230 um     (1.49:1)
+The routed top level (run r12, run I), north up. The four banks sit around the spine, and the top's wires run over the banks on M6 (blue) and M7 (pink).
 
-The layout takes the banks as built (158.544 by 100.440 um) and a spine of 29.16 um, wider than planned, because at 22 um the first global routes overflowed and the placer spread the miss table along the whole spine (design review L2, run r09). The west and east strips are 11.664 um wide, which brings the die back to 350.352 by 238.680 um (1.47:1) and gives the port registers room beside their pins (run r10).
+The top's outline is set by the banks, the spine and the plain channels::
 
-Banks 0 and 1 sit in the north half in R0, and banks 2 and 3 in the south half mirrored (MX), so that all bank ports face the spine. The spine is a band across the middle of the die. The west and east banks are 10 um apart (9.94 um as built), and the strips along the edges are 11.664 um wide at the west and east and 4.32 um at the north and south. All are within the specification's 12 um for a plain channel.
+   W_top = 2 x 11.664 um + 2 x 158.544 um + 9.936 um   = 350.352 um
+   H_top = 2 x 4.320 um  + 2 x 100.440 um + 29.160 um  = 238.680 um   (1.47:1)
 
-.. list-table:: Bank placement for the first outline
+The die is 83,622 um2 (run r12, run I), within the specification's 85,000 um2. Bank origins stand on 0.432 um in x and 4.32 um in y, so that the rows and tracks of the mirrored banks fall on the top's own, and the channels asked for come out slightly narrower.
+
+.. list-table:: Channels as built (``make metrics``, run r12, run I)
+   :header-rows: 1
+
+   * - Channel
+     - Asked
+     - Built
+     - Holds
+   * - west and east strips
+     - 11.664 um
+     - 11.66 um
+     - the port registers beside the west and east pins
+   * - between the west and east banks
+     - 10.0 um
+     - 9.94 um
+     - the H-tree's trunk, between banks 2 and 3
+   * - north and south strips
+     - 4.32 um
+     - 4.32 um
+     - one grid step of rows along the edge, with the south pins' port buffers and the tree's root
+   * - spine, between the north and south banks
+     - 30.0 um
+     - 29.16 um
+     - the top's logic and its east-west wiring
+
+Every plain channel is within the specification's 12 um. The west and east strips were widened from 4.32 um to bring the die from 1.41:1 back near 1.5:1 (run r12). The spine's height is set by wiring and not by area. At 22 um the first global routes overflowed by 95,600 tracks, and at 29.16 um by 21,983, which the router's iterations cleared (run r09). The top's 5,333.5 um2 of cells fill only 28% of the 19,086 um2 of core outside the macros (sign-off, run r13).
+
+.. list-table:: Macros of the top (run r12, run I)
    :header-rows: 1
 
    * - Instance
      - Lower-left corner (um)
      - Orientation
    * - ``u_bank0``
-     - (0, 126)
+     - (11.664, 133.920)
      - R0
    * - ``u_bank1``
-     - (176, 126)
+     - (180.144, 133.920)
      - R0
    * - ``u_bank2``
-     - (0, 0)
+     - (11.664, 4.320)
      - MX
    * - ``u_bank3``
-     - (176, 0)
+     - (180.144, 4.320)
      - MX
+   * - ``u_inval_frontend.u_queue_high.u_macro``
+     - (302.184, 110.928)
+     - R0
+   * - ``u_inval_frontend.u_queue_low.u_macro``
+     - (314.280, 110.928)
+     - R0
 
-The band's 7,524 um2 hold the top's 16,000 cells (about 2,070 um2 at the bank's cell density) and the two register-file SRAMs (204 um2), about 30% of it (estimate before synthesis). Its width is set by the east-west wiring on M2, M4 and M6 (the request and sweep buses, the context pipeline and the results), not by cell area.
-
-The west end holds the lookup input and hash, the centre the register block, and the east end the invalidation front end, the fill guard and the result output. The 91 west pins lie along the spine on M4. The 360 east pins lie on M4 within the spine band and on M6 over the east banks beside it. Their registers sit in the spine as near as the banks allow, and the two register-file SRAMs sit back from the east edge to leave the band to them. The 98 clock, reset, scan and register pins lie on the south edge on M7 near the centre. The top routes signals on M1 to M7 and its power on M8 and M9.
+Banks 2 and 3 are mirrored about x, so that every bank's ports face the spine. The 91 west pins lie along the spine on M4. Of the 360 east pins, 141 lie on M4 within the spine band and the rest on M6 over the east banks, and the queue SRAMs stand 30 um back from the east edge to leave the band beside those pins to the port registers. The 98 clock, reset, scan and register pins lie on the south edge on M7 near the centre. The top routes signals on M1 to M7 and its power on M8 and M9.
 
 Clock
 -----
 
-The clock pin is at the middle of the south edge, at (171, 0). The H-tree runs north on M7 up the channel between banks 2 and 3 to the spine's centre, splits west and east on M6 along the spine to the banks' centre lines, and drops north and south on M7 to each bank's clock pin. For the first outline the branch points are these.
+The clock pin is at the middle of the south edge, on M7. The H-tree runs north between banks 2 and 3 to the spine, splits west and east along a row between two M8 straps, and drops north and south to each bank's clock pin. Every stage of the tree is one master (``BUFx24_ASAP7_75t_L``), and the tree's wires run on M6 and M7 with double width and spacing.
 
-.. list-table::
+.. list-table:: H-tree as placed (run r12, run I)
    :header-rows: 1
 
    * - Point
      - Location (um)
-     - Wire from the pin
-   * - centre branch point
-     - (171, 115)
-     - 115 um
+     - Distance from the pin
+   * - clock pin
+     - (175.184, 0)
+     -
+   * - centre, where the trunk meets the arms
+     - (175.164, 118.125)
+     - 118.1 um
    * - west and east branch points
-     - (83, 115) and (259, 115)
-     - 203 um
+     - (90.924, 118.125) and (259.404, 118.125)
+     - 202.4 um
    * - taps of banks 2 and 3
-     - (83, 104) and (259, 104)
-     - 214 um
+     - (90.924, 104.610) and (259.404, 104.610)
+     - 215.9 um
    * - taps of banks 0 and 1
-     - (83, 126) and (259, 126)
-     - 214 um
+     - (90.924, 134.070) and (259.404, 134.070)
+     - 218.3 um
 
-All four taps have equal wire and equal buffer stages. The buffers are placed by script, and the tree's wires use double width and double spacing. The top's own registers hang off trees built from the west, centre and east branch points, balanced to the drop and the bank's internal latency.
+The arms run in the gap between M8 straps nearest the spine's middle, because the via stacks under each strap block M6 (run r10). The top's own registers hang off a root for the clock gates and a root for the other registers at each branch point, and delay buffers on these roots and two at each tap bring both levels' registers to the latency of the deepest gated tree. A last stage after the ECO swaps cells of the earliest taps to their slower threshold twin, which took the spread from 11.5 to 5.8 ps (run r12).
 
-.. list-table::
+.. list-table:: Clock budgets, as built at SS (flat timing, run r12, run I)
    :header-rows: 1
 
    * - Figure
-     - Budget
+     - Plan
+     - As built
      - Specification's limit
    * - pin to tap
      - 250 ps
+     - 238.5 to 244.3 ps
      -
-   * - tap to bank sinks
+   * - tap to the latest bank register
      - 300 ps
+     - 206.6 ps
      -
-   * - insertion, pin to any sink
-     - 250 ps + 300 ps = 550 ps
+   * - insertion, pin to any register
+     - 550 ps
+     - 450.9 ps
      - 595 ps
-   * - tap arrival spread
+   * - tap spread
      - equal wire and stages
+     - 5.8 ps
      - 10 ps
    * - skew across both levels
-     - balanced top trees
+     - balanced trees
+     - 79.5 ps
      - 100 ps
 
-As built, the arms run on M6 along the middle of a gap between two M8 straps, where no power via stack blocks M6. The router still gives the two arms different jogs, so a stage after the ECO evens out the extracted taps by swapping cells of the earliest tap to their slower threshold twin. Flat timing of the routed layout reads the four taps at 238.5 to 244.3 ps at SS, a spread of 5.8 ps, an insertion delay of 450.9 ps and a skew of 79.5 ps over both levels' registers (run r12).
+The taps sit later than the tree's wire needs, because the delay buffers carry the banks up to the top's gated trees. The banks' registers still see the clock later than the top's, 404.7 ps against 374.4 ps on average at SS, and the skew across both levels runs from a top register at 371.4 ps to a bank register at 450.9 ps (flat timing, run r12, run I). The tap and insertion figures at FF are given in the integration notes, section Clock and reset.
 
-Bank-to-spine paths launch and capture on different branches below a branch point, with about 300 ps of tree on each side. The 5% OCV derate costs hold margin on both sides::
-
-   OCV hold loss = 0.05 x 300 ps (launch early) + 0.05 x 300 ps (capture late) = about 30 ps
-
-A boundary path therefore needs about 38 ps beyond the capture flop's hold time, with the 8 ps hold uncertainty. The port registers on both sides of each boundary get this from hold repair, and flat timing at SS and FF proves it. Setup loses the same 30 ps on these paths, which the partition budgets leave room for. The banks have about 1,000 boundary signal pins. With up to three hold buffers (``HB1xp67_ASAP7_75t_R``, 0.058 um2) on each, hold repair takes about 175 um2, about 1.2% of the design's 14,500 um2 of cells against the specification's 8% (estimate). SLVT cells are held to the specification's 28% of cells.
+Paths across a bank boundary launch and capture on different branches below a branch point, and the 5% OCV derate acts on the clock paths that they do not share. The plan counted about 30 ps of hold on such paths (5% of about 300 ps on each side). As built, the derates widen the spread between the latest and the earliest register by 55.3 ps at SS and 30.6 ps at FF (flat timing, run r12, run I). Hold repair covers them, and took 3.56% of the cell area of both levels (bank 2.78%, top 5.19%) against the specification's 8%, while SLVT cells are 3.34% of all cells against its 28% (``make metrics``, run r12, run I).
 
 Power
 -----
 
-.. list-table::
+.. list-table:: Power grids (the bank of run r11 and the top of run r12, run I)
    :header-rows: 1
 
    * - Level
      - Grid
      - Static drop budget
    * - ``atc_bank``
-     - M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply pins. The supply ends on M5.
+     - M1 and M2 rails, and M5 straps 0.12 um wide on a 2.88 um pitch that also cross the SRAMs' M4 supply bars. The supply ends on M5, which holds the bank's pins.
      - 1% (7 mV)
    * - ``atc_top``
      - its own rails and M5 straps in the spine, and a mesh on M8 and M9 over the whole die, joined to every bank's M5 straps by via stacks through M6 and M7, which carry no straps
      - 2% (14 mV)
 
-The drops of the two levels add, so the specification's 3% per rail is split as above. The millivolts are taken at the typical 0.7 V, where the drop is judged. Each ``fakeram_256x128`` is counted at 4 mW and each ``fakeregfile_32x46`` at 1 mW, which puts 16 mW of SRAM in each bank (about 23 mA at 0.7 V) and 2 mW in the top. The top is fed at points on M9 on a bump pitch, not along its whole straps.
+The drops of the two levels add, so the specification's 3% per rail is split as above. The millivolts are taken at the typical 0.7 V, where the drop is judged. The plan counted each ``fakeram_256x128`` at 4 mW and each ``fakeregfile_32x46`` at 1 mW, the specification's figures, which put 16 mW of SRAM in each bank (about 23 mA at 0.7 V) and 2 mW in the top. The sign-off power run adds those figures to the SRAMs' Liberty power, so it counts 6.98 to 7.05 mW for each 256x128 and 6.83 mW for each 32x46 (run r13, estimates). Every drop below rests on that power and is an estimate too.
 
-As built, the mesh has a strap of each net every 5.4 um on M8 and M9, 1.6 um wide, and the stacks from the M5 straps up to M8 keep to six rows of cuts, so that their M6 pads stay within M6's 640 nm width limit. Each queue SRAM has its own M5 straps, 0.216 um wide on a 0.576 um pitch, across all its supply bars, because sign-off's power run gives it 6.8 mW (its Liberty power with the 1 mW above added), and the spine's straps alone left 4.9% of drop there (run r10). The top is fed at VDD and VSS bumps, each on a 50 um grid with the two grids 25 um apart, with 16 um pads, and the feed points are the points on each net's M9 straps under its pads. The top then drops 1.12% on VDD and 1.72% on VSS (run r12).
+As built, each net has an M8 and an M9 strap 1.6 um wide every 5.4 um (run r12, run I). At 10.8 um the drop at the banks' pins was 1.9% of the top's 2% (run r10). The stacks from the M5 straps up to M8 keep to six rows of cuts, so that their M6 pads stay within M6's 640 nm width limit. Each queue SRAM has its own M5 straps, 0.216 um wide on a 0.576 um pitch, across all its supply bars, because with the spine's straps alone the drop there was 4.9% (run r10). The top is fed at VDD and VSS bumps, each on a 50 um grid with the two grids 25 um apart and 16 um pads, and the feed points are the points on each net's M9 straps under its pads.
+
+.. list-table:: Static drop, estimate (sign-off, run r13)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Specification's share
+   * - ``atc_bank``
+     - 0.23%
+     - 0.19%
+     - 1%
+   * - ``atc_top``
+     - 1.12%
+     - 1.72%
+     - 2%
+   * - both, added
+     - 1.35%
+     - 1.92%
+     - 3%
+
+The top's worst drop lies at the queue SRAMs, whose estimate carries 5.83 mW of Liberty power each on top of the plan's 1 mW.
 
 Budgets
 -------
@@ -397,22 +459,41 @@ The top's port budgets are given in the interface specification, section Ports. 
    * - register port, ``rst_n`` and ``scan_out``
      - 913 - 500 = 413 ps
 
-The partition budgets give the top the larger share of each boundary cycle, because the top's side holds the long wires of the broadcast and the pair merge, while the bank registers every port next to its pin.
+The partition budgets split each boundary cycle between the top's pipeline and the bank, which registers every port next to its pin. The top's side holds the long wires. The request register (E1) and the sweep registers broadcast across the spine to all four banks, and each bank's output register (E5) drives about 60 um of M4 to the pair-merge register (E6) beside its pair, about 12 fF with the flop's pin. The scan ports see a lockup latch that opens on the falling edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Bank ports
-     - Budget in the bank's SDC (top's share)
+     - Top's share (the bank's SDC)
      - Bank's share
-   * - inputs (request, sweep, ``clear_all``, ``rst_n``)
+     - Top's side
+   * - inputs (request, sweep, ``clear_all``, ``rst_n``, ``scan_en``)
      - input delay 450 ps
      - 913 - 450 = 463 ps, pin to input register
+     - clock to output of the spine register, the broadcast's wire and repeaters
    * - outputs (result, ``sweep_done``)
      - output delay 550 ps
      - 913 - 550 = 363 ps, output register to pin
+     - the wire to the pair-merge register, the merge of two banks and its setup
+   * - ``scan_in``
+     - input delay 650 ps
+     - 263 ps
+     - the half cycle of 471.5 ps before the previous bank's latch opens, and 178.5 ps for the latch and the wire between banks
+   * - ``scan_out``
+     - output delay 250 ps
+     - 663 ps, of which 191.5 ps follow the latch's opening
+     - the wire to the next bank's first scan flop
+   * - every port in ``shift``
+     - 40% of 10 ns, 4,000 ps
+     - 5,970 ps
+     - the tester's share, as at the top's ports
 
-A register next to its pin needs far less than its share, and that spare time covers the 30 ps of OCV that the budgets leave out. Flat timing across both levels, with extracted parasitics, proves the split in ``func`` and ``shift``.
+As built, the split holds for the outputs and not for the inputs, while the sum holds for both. At SS the worst request path starts at a register clocked 21 ps after the banks' mean clock arrival, and after 138 ps of clock to output and 412 ps of wire and three repeaters it reaches its bank's first buffer 570 ps after that mean. The worst sweep path, from the spine's east end to bank 0, arrives at 671 ps. The bank's input registers use at most 150 ps of their 463 ps in hold buffers and setup, so both paths still meet. On the way out, the worst result leaves its bank 182 ps after the banks' mean clock arrival and ``sweep_done`` 188 ps after it, well inside the bank's 363 ps (flat timing, run r12, run I).
+
+From the ``scan_in`` pin, the top's 500 ps south budget and the wire to bank 2 bring the bit to bank 2 at 622 ps, inside its 650 ps. Between banks, the latch, its buffer and the top's wire and repeaters take 77, 24 and 331 ps after the latch opens (in ``shift``), more than the 178.5 ps that ``func`` leaves. Those paths carry no data while ``scan_en`` is low, so the top's ``func`` constraints take out their setup and ``shift`` times it.
+
+A register next to its pin needs far less than its share, and that spare time covers the OCV that the budgets leave out. The top's sign-off times every boundary path with the banks' timing views, and flat timing across both levels, with extracted parasitics, proves them in ``func`` and ``shift``. Their worst slacks are given in the integration notes, section Partition budgets.
 
 Workload figures
 ----------------
@@ -426,18 +507,22 @@ The testbench's workload run prints three figures as ``FIGURE`` lines.
      - Measured as
      - Bound
      - By design
+     - Measured (sign-off, run r13)
    * - ``lookups_per_cycle``
      - lookups accepted per cycle over 10,000 cycles of back-to-back hits spread over all banks, with no fill, while a pass runs on ranges that those lookups do not touch
      - at least 1.0
+     - 1.0
      - 1.0
    * - ``latency_cycles``
      - the longest edge count from a lookup's acceptance to the capture of its result
      - at most 9
      - 8
+     - 8
    * - ``invalidation_cycles``
      - the longest time from accepting an invalidation into an idle front end to presenting its completion, under full lookup load to one bank
      - at most 1,100
      - about 1,072
+     - 1,074
 
 Under full load to one bank, that bank sweeps only in forced slots, so it sweeps one set every four cycles and runs at most six sets behind that pace. The invalidation bound is the sum below. The small terms are estimates that the RTL fixes, and the workload run measures the total.
 
