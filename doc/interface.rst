@@ -281,7 +281,7 @@ Under load, a bank gets a sweep cycle only when it has no lookup or fill. The sp
 Register port
 -------------
 
-The register port is a four-phase handshake. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it samples ``reg_ack`` high. ``reg_ack`` stays high, with ``reg_rdata`` holding the read data, until ``reg_req`` is sampled low. The next request may start once ``reg_ack`` is sampled low. ``reg_rdata`` is zero outside a read acknowledge. Addresses are byte addresses of 32-bit registers, and bits 1 and 0 are ignored. Unmapped addresses read zero, and writes to them are ignored.
+The register port is a four-phase handshake. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it samples ``reg_ack`` high. ``reg_ack`` stays high, with ``reg_rdata`` holding the read data, until ``reg_req`` is sampled low. The next request may start once ``reg_ack`` is sampled low. Let E be the edge at which ``reg_req`` is first sampled high for a request. ``reg_ack`` rises at edge E+5 for a write of 1 to ``FLUSH``, and at edge E+1 for every other request, including reads, other writes and a write of 0 to ``CONTROL``. ``reg_rdata`` is zero outside a read acknowledge. Addresses are byte addresses of 32-bit registers, and bits 1 and 0 are ignored. Unmapped addresses read zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +361,24 @@ Where requests meet
      - The pass starts only after the fill is written, and removes it if it overlaps.
    * - sweep clear and fill set on one valid bit in one cycle
      - The clear wins. The fill is lost and the page misses again.
+   * - fill writes a way in the cycle before the sweep reads its set
+     - The read sees the new entry and compares it. The entry is removed if it overlaps a range of the pass, and kept otherwise.
+   * - fill writes a way in the cycle of the read, or in the cycle after it (the cycle before the clear)
+     - This cannot occur. The bank does not read in the two cycles of a fill, so the read follows the write, as in the row above.
+   * - fill writes a way in the cycle of the clear
+     - The new entry is not compared. If the fill took a way that the clear removes, the clear wins and the fill is lost. Otherwise the entry is kept.
+   * - fill writes a way in the cycle after the clear
+     - The new entry is not compared and is kept.
+   * - large-page fill in the cycle before the check of its entry
+     - The check sees the new entry and compares it. The entry is removed if it overlaps a range of the pass, and kept otherwise.
+   * - large-page fill in the cycle of the check (the cycle before the clear)
+     - The new entry is not compared. If the fill replaced an entry that the check matched, the clear at the next edge removes the new entry too, and the page misses again. Otherwise the entry is kept.
+   * - large-page fill in the cycle after the check (the cycle of the clear)
+     - The new entry is not compared. If the fill took the entry that the clear removes, the clear wins and the fill is lost. Otherwise the entry is kept.
+   * - large-page fill in the cycle after the clear
+     - The new entry is not compared and is kept.
+   * - fill kept without a compare that overlaps a range of the pass
+     - Allowed. A pass starts only after every fill accepted before it has been written, so each of those is compared. A fill that reaches a bank later was checked by the guard against every invalidation of the pass, and is written only if its miss was recorded after the overlapping invalidation was accepted. This is the exception that the completion guarantee makes, so no translation whose invalidation has completed is returned.
    * - two fills of one translation in one set
      - Both are written into different ways, and the lowest way answers.
    * - SRAM way and large-page entry both hit
@@ -476,6 +494,8 @@ The bank (``atc_bank``) is a hardened partition, placed four times. All its port
      - as at the top
 
 A fill writes its SRAM way at the second edge after it is loaded (E4), from the valid and replacement state registered at E3, so the top sends that bank no request in the cycle after a fill. A bank sweeps one set in each cycle in which its input register holds no request and held no fill in the cycle before, and removes the matching ways two cycles after the read. Range registers not loaded since the previous start match nothing. A bank's own ``rst_n`` comes from the top's second reset stage and is registered once more inside the bank.
+
+Let S be the edge at which the input register loads ``sweep_start``. The pass reads set 0 first and the other sets in ascending order, in the cycles that the rule above allows from the cycle after S. A set read in the cycle that ends at edge D has its matching ways cleared at D+2, and a fill's choice of way at E3 does not see a clear at E3 or E4. Large-page entry i is checked in the cycle that ends at S+2+i and, if it matches, cleared at S+3+i. A large-page fill takes its entry from the valid bits of its bank cycle, in which the input register holds it, and writes the entry at the edge that ends that cycle. ``sweep_done`` rises at the edge that clears the last set. The race rows of Where requests meet name each cycle by the edge that ends it.
 
 Scan chains
 -----------

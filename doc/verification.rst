@@ -1,16 +1,16 @@
 Verification
 ============
 
-The testbench (``atc_tb``) drives ``atc_top`` through its ports alone, with the four banks in place, and checks every result, completion, ready and register read against a transaction-level reference model. It is written from the Interface specification and does not look inside the design.
+The testbench (``atc_tb``) drives ``atc_top`` through its ports alone, with the four banks in place, and checks every result, completion, ready and register read against a transaction-level reference model. It is written from the Interface specification and does not look inside the design. For the races between a sweep and a fill that the top's ports cannot reach, it also drives a second ``atc_bank`` of its own through the partition ports.
 
 Testbench
 ---------
 
 The bench has three parts:
 
-* ``model/atc_reference.sv`` holds the reference model. It keeps the translations that may be cached, the miss table with its counts, poison levels and poison counts, the invalidation queue, the passes that completions report, and the counters. It files entries by bank and set so that a result finds them quickly, but does not model ways or replacement.
+* ``model/atc_reference.sv`` holds the reference model. It keeps the translations that may be cached, the miss table with its counts, poison levels and poison counts, the invalidation queue, the passes that completions report, and the counters. It files entries by bank and set so that a result finds them quickly, but does not model ways or replacement. It also holds the register acknowledge latencies and the outcome of a fill against the sweep of its set or large-page entry, by edges.
 * ``tb/atc_bench_pkg.sv`` holds the random number generator, the page table that the host link answers from, and the size encodings.
-* ``tb/atc_tb.sv`` holds the clock, reset, drivers, monitors and host link, and ``tb/atc_tests.svh`` holds the test sequences.
+* ``tb/atc_tb.sv`` holds the clock, reset, drivers, monitors and host link, and the second bank with its driver and monitor. ``tb/atc_tests.svh`` holds the test sequences.
 
 Every input is driven at the falling edge of ``clk`` and every output is sampled there, so that a transfer at a rising edge is known exactly. The host link answers each miss with one fill after a random delay, in miss order for each page and PASID. ``scan_en`` and ``scan_in`` are held at zero. The bench uses its own random number generator, seeded by ``+seed``, so that a run repeats in any simulator.
 
@@ -20,6 +20,7 @@ Wherever the Interface specification leaves an outcome open, the model accepts e
 * a lookup that reads an entry before a sweep or a flush removes it;
 * a fill in flight during a flush;
 * a lookup to a set that may have overflowed its four ways, or a bank whose large-page array may have overflowed;
+* a fill written while a pass may clear a translation of the same set or large-page array, which may be lost to the clear, unless a directed case has placed it and tells the model its outcome;
 * a counter that counts its event a few cycles before or after the port shows it.
 
 A hit must give the page and permissions of a translation that may still be cached, and never one that a presented completion, a flush or a reset has removed. A miss is an error only where the translation is certainly cached, which means that its fill was written and its slot has passed, no flush, reset or overlapping invalidation has followed, and its set or large-page array cannot have overflowed.
@@ -53,12 +54,12 @@ Checks in every cycle
    * - ``cpl_*``
      - the vector and local bit of the next one to four queued invalidations, held until ``cpl_ready``, no sooner than 264 cycles after the pass's last invalidation, and a full pass of four when four were queued
    * - ``reg_ack``, ``reg_rdata``
-     - four-phase protocol, ``reg_rdata`` zero outside a read acknowledge and steady during it, every read checked against the model
+     - four-phase protocol, ``reg_ack`` rising exactly at E+1, or at E+5 after a write of 1 to ``FLUSH``, ``reg_rdata`` zero outside a read acknowledge and steady during it, every read checked against the model
 
 Runs
 ----
 
-Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its progress, the ``FIGURE latency_cycles`` line, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its progress, the number of register acknowledges checked at E+1 and at E+5, the ``FIGURE latency_cycles`` line, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +75,8 @@ Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its
      - Resets three times in mid-traffic (three cycles with valid held on every port, one cycle, and twenty cycles with a flush request pending), then takes a lookup, invalidation, fill and register read in the first cycle that each port allows, and reads every register.
      - Clock and reset, R9
    * - ``test=races``
-     - Runs the sequence miss, 16 other misses, invalidation, second miss, old fill and new fill. Places an invalidation from four edges before to one edge after a miss leaves, and from two edges before to four edges after a fill is accepted. Races lookups against a fill and against the sweep of their own page.
-     - Where requests meet, R2
+     - Runs the sequence miss, 16 other misses, invalidation, second miss, old fill and new fill. Places an invalidation from four edges before to one edge after a miss leaves, and from two edges before to four edges after a fill is accepted. Races lookups against a fill and against the sweep of their own page. Last, places fills against the sweep (see below).
+     - Where requests meet, Bank partition ports, R2
    * - ``test=queue``
      - Holds a completion, fills the queue to 32, checks ``inval_ready`` and ``STATUS``, then releases completions under backpressure. The ranges cover every size encoding, the whole space and other PASIDs, and every cached translation is looked up afterwards. It then caches a 2 MB translation in every bank and four 4 KB translations in one set of every bank inside it, and runs full passes of four ranges that each differ from a cached entry in one address bit (VA[56:12]) or one PASID bit. Every range reaches every pass position, and only the ranges inside the 2 MB block may remove it. Last, every range size from 2^19 to 2^57 bytes is sent once in each pass position, each range with its own PASID. Each range has a 4 KB entry in every bank just inside its top (the bit below the size set) and one just above it (the size bit set). After the passes, every entry inside must miss and every entry above must hit.
      - Invalidations and completions, Size encoding
@@ -97,6 +98,13 @@ Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its
    * - ``test=random,seed=N``
      - Mixes lookups, fills, invalidations with page-table changes, completion backpressure and register accesses for 4,000 cycles. Seed 1 is lookup-heavy, seed 2 invalidation-heavy and seed 3 register-heavy.
      - all of the above
+
+The sweep and fill race ends the races run, because the sign-off takes at most twelve runs, and runs alone as ``make bench-one TEST=sweepfill``. It places a fill in the cycle before, of and after the read and the clear of a set, and of the check and the clear of a large-page entry. Each position is placed twice, once with a fill inside the range that takes a free slot and once with a fill outside it that takes the slot that the clear removes. The outcome comes from lookups after the pass and is compared with the model's rule.
+
+* At the top, bank 1 gets one pass for each set from set 3 up, with one fill that missed three edges after the invalidation and is taken at the first edge that ``fill_ready`` allows. The first set whose fill is removed is the one read after the fill, which gives the edge at which the fill reaches its bank (8 edges after the bank loads ``sweep_start``). That places the way positions before the read, at the clear and after the clear, and the large-page position after the clear of entry 5. The ports do not show when a bank reads a set, and the sign-off does not let the bench reach inside the design, so these positions rest on the bank's rules in the Interface specification and on the first removed fill. A fill reaches its bank after the last large-page check has ended, so the run asserts that the other large-page positions cannot be reached from the top.
+* On the second bank, one pass places a fill in eight sets at exact edges, and one pass for each position places a fill in large-page entry 2. The fills meant for the cycle of the read and the cycle after it must find their read deferred past the write, and ``sweep_done`` must rise at the edge that clears the last set.
+
+The run prints every placement and fails if a position is not placed.
 
 Review finding S1 (steady fills can keep an invalidation pass from starting) is checked by the end of the stream run. The RTL passes it. The pass loads within 18 cycles of the invalidation and completes within 440.
 
@@ -130,7 +138,7 @@ The testbench cases that the ordering models' counterexamples gave (see ``model/
    * - every lookup sent to one bank during a pass
      - ``test=workload`` (``invalidation_cycles``) and ``test=stream``
    * - fill and sweep clear on one valid bit at one edge
-     - not covered (see below)
+     - ``test=races`` (sweep and fill race)
 
 Figures
 -------
@@ -192,7 +200,6 @@ Not covered
 
 The following are not checked:
 
-* A sweep clear and a fill set on one valid bit in one cycle, the last of the ordering model cases. The order in which a bank sweeps its sets is not visible at the ports, so the bench cannot place a fill on the way that a sweep clears, and the rule that the clear wins is not exercised.
 * Which of two duplicate ways answers, which cannot be seen at the ports.
 * The range boundary in every pass position for sizes of 8 KB to 256 KB. A range that small fixes VA[17:16] of the entries just inside it, and these bits choose the bank, so one range cannot have such entries in every bank.
 * The round-robin pointer of the large entries after a flush, which the specification leaves open, so each bank's order is checked once from reset.

@@ -22,10 +22,19 @@ package atc_reference;
   localparam int COUNT_EARLY = 3;
   localparam int COUNT_LATE = 8;
 
+  // Edges from the first sampling of reg_req to the rise of reg_ack
+  localparam int ACK_DELAY = 1;
+  localparam int FLUSH_ACK_DELAY = 5;
+
   typedef enum int {
     C_LOOKUPS, C_HITS, C_MISSES, C_WRITTEN, C_POISONED, C_UNMATCHED, C_FAILED, C_INVALS, C_CPLS
   } counter_e;
   localparam int COUNTERS = 9;
+
+  // Outcomes of a fill that meets the sweep of its set or large-page entry
+  localparam int RACE_REMOVED = 1;
+  localparam int RACE_KEPT = 2;
+  localparam int RACE_LOST = 4;
 
   localparam int O_WRITTEN = 1;
   localparam int O_POISONED = 2;
@@ -89,6 +98,28 @@ package atc_reference;
     int top;
     top = (a_log2 > b_log2) ? a_log2 : b_log2;
     return clear_below(a ^ b, top) == '0;
+  endfunction
+
+  // Register port: only a write of 1 to CONTROL.FLUSH waits for the banks
+  function automatic bit is_flush(bit write, bit [11:0] addr, bit [31:0] data);
+    return write && addr[11:2] == 10'd1 && data[0];
+  endfunction
+
+  function automatic int ack_delay(bit write, bit [11:0] addr, bit [31:0] data);
+    return is_flush(write, addr, data) ? FLUSH_ACK_DELAY : ACK_DELAY;
+  endfunction
+
+  // Fill against sweep, by edges: the fill writes at write_edge, and the set is read (or the large
+  // entry's check cycle ends) at read_edge. The clear follows two edges after a read and one edge
+  // after a check. Returns 0 where the bank cannot place the write, because it defers its read.
+  function automatic int sweep_fill_outcome(bit in_array, longint write_edge, longint read_edge, bit overlaps,
+                                            bit took_cleared);
+    longint offset;
+    offset = write_edge - read_edge;
+    if (offset < 0) return overlaps ? RACE_REMOVED : RACE_KEPT;
+    if (!in_array && offset < 2) return 0;
+    if (took_cleared && offset <= (in_array ? 1 : 2)) return RACE_LOST;
+    return RACE_KEPT;
   endfunction
 
   // PCIe size encoding: S low is 4 KB, else 2^(13+n) with n trailing ones
@@ -517,6 +548,38 @@ package atc_reference;
         end
     endfunction
 
+    // A pass may clear a translation that sits in the same set or large-page array as a new fill.
+    // The clear wins where it lands on the fill's way or entry, so such a fill may be lost.
+    function bit meets_clear(cached_entry t, longint when);
+      int place;
+      place = place_of(t);
+      if (!by_place.exists(place)) return 0;
+      foreach (by_place[place][i])
+        if (by_place[place][i].dead_result > when && by_place[place][i].dead_lookup > when)
+          foreach (outstanding[j])
+            if (outstanding[j].pasid == by_place[place][i].pasid
+                && overlap(by_place[place][i].full_base, by_place[place][i].size_log2, outstanding[j].base,
+                           outstanding[j].size_log2))
+              return 1;
+      return 0;
+    endfunction
+
+    // A directed case placed this fill against the sweep and knows the outcome
+    function void fill_meets_sweep(int seq, int outcome, longint completion);
+      cached_entry t;
+      if (!fills.exists(seq) || fills[seq].entry == null) begin
+        error($sformatf("fill %0d placed against the sweep was not written", seq));
+        return;
+      end
+      t = fills[seq].entry;
+      case (outcome)
+        RACE_KEPT: t.guaranteed = 1;
+        RACE_LOST: t.dead_lookup = t.fill_edge - 2;
+        RACE_REMOVED: if (t.dead_result > completion) t.dead_result = completion;
+        default: error($sformatf("fill %0d placed where the bank cannot write it", seq));
+      endcase
+    endfunction
+
     function void count_fill(cached_entry t);
       int place;
       place = place_of(t);
@@ -556,6 +619,7 @@ package atc_reference;
       foreach (outstanding[i])
         if (outstanding[i].pasid == t.pasid && overlap(t.full_base, size, outstanding[i].base, outstanding[i].size_log2))
           t.guaranteed = 0;
+      if (meets_clear(t, f.when)) t.guaranteed = 0;
       foreach (finished[i])
         if (finished[i].pasid == t.pasid && miss_edge <= finished[i].when
             && overlap(t.block_base, t.block_log2, finished[i].base, finished[i].size_log2)

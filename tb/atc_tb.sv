@@ -128,6 +128,63 @@ module atc_tb;
     .scan_out        (scan_out)
   );
 
+  // A second bank, driven through its partition ports
+
+  logic        direct_clock_on = 1'b0;
+  logic        direct_clk;
+  logic        direct_rst_n = 1'b0;
+  logic        direct_req_valid = 1'b0;
+  logic        direct_req_fill = 1'b0;
+  logic [44:0] direct_req_vpn = '0;
+  logic [19:0] direct_req_pasid = '0;
+  logic [4:0]  direct_fill_size = '0;
+  logic [39:0] direct_fill_ppn = '0;
+  logic [5:0]  direct_fill_perm = '0;
+  logic        direct_rsp_valid;
+  logic        direct_rsp_hit;
+  logic [39:0] direct_rsp_ppn;
+  logic [5:0]  direct_rsp_perm;
+  logic        direct_sweep_load = 1'b0;
+  logic [1:0]  direct_sweep_index = '0;
+  logic [44:0] direct_sweep_base = '0;
+  logic [5:0]  direct_sweep_size = '0;
+  logic [19:0] direct_sweep_pasid = '0;
+  logic        direct_sweep_start = 1'b0;
+  logic        direct_sweep_done;
+  logic        direct_clear_all = 1'b0;
+  logic [7:0]  direct_scan_out;
+
+  // Clock the bank only while a case drives it, so that the other runs do not simulate it.
+  // The enable changes at the falling edge, so the gated clock has no glitch.
+  assign direct_clk = clk & direct_clock_on;
+
+  atc_bank direct_bank (
+    .clk         (direct_clk),
+    .rst_n       (direct_rst_n),
+    .req_valid   (direct_req_valid),
+    .req_fill    (direct_req_fill),
+    .req_vpn     (direct_req_vpn),
+    .req_pasid   (direct_req_pasid),
+    .fill_size   (direct_fill_size),
+    .fill_ppn    (direct_fill_ppn),
+    .fill_perm   (direct_fill_perm),
+    .rsp_valid   (direct_rsp_valid),
+    .rsp_hit     (direct_rsp_hit),
+    .rsp_ppn     (direct_rsp_ppn),
+    .rsp_perm    (direct_rsp_perm),
+    .sweep_load  (direct_sweep_load),
+    .sweep_index (direct_sweep_index),
+    .sweep_base  (direct_sweep_base),
+    .sweep_size  (direct_sweep_size),
+    .sweep_pasid (direct_sweep_pasid),
+    .sweep_start (direct_sweep_start),
+    .sweep_done  (direct_sweep_done),
+    .clear_all   (direct_clear_all),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (direct_scan_out)
+  );
+
   // Bench state
 
   typedef struct {
@@ -191,6 +248,28 @@ module atc_tb;
     perm_t  perm;
     bit     hold;
   } remap_t;
+
+  typedef struct {
+    bit     fill;
+    vpn_t   vpn;
+    pasid_t pasid;
+    int     log2;
+    ppn_t   ppn;
+    perm_t  perm;
+  } direct_request_t;
+
+  typedef struct {
+    int     index;
+    vpn_t   base;
+    int     log2;
+    pasid_t pasid;
+  } direct_range_t;
+
+  typedef struct {
+    bit     hit;
+    ppn_t   ppn;
+    perm_t  perm;
+  } direct_result_t;
 
   atc_model    model;
   page_table   pt;
@@ -260,6 +339,8 @@ module atc_tb;
   bit [31:0]    reg_read_value = '0;
   bit           reg_dropped = 1'b0;
   int           reg_hold_left = 0;
+  int           acks_on_time = 0;
+  int           flush_acks_on_time = 0;
 
   // Observations and figures
   bit           expect_lookup_ready = 1'b0;
@@ -273,6 +354,17 @@ module atc_tb;
   longint       last_accept[3] = '{0, 0, 0};
   longint       accepted_lookups = 0;
   int           queued_before = 0;
+  bit           fill_ready_before = 1'b0;
+  longint       fill_ready_rise = -1;
+
+  // The second bank's traffic, by the edge at which its input register loads it
+  direct_request_t direct_requests[longint];
+  direct_range_t   direct_ranges[longint];
+  longint          direct_start = NEVER;
+  bit              direct_in_reset = 1'b0;
+  bit              direct_live = 1'b0;
+  direct_result_t  direct_results[longint];
+  longint          direct_done[$];
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -475,6 +567,8 @@ module atc_tb;
       model.fill_done(now);
       fill_check_edge = -1;
     end
+    if (fill_ready && !fill_ready_before) fill_ready_rise = now;
+    fill_ready_before = fill_ready;
     upper = model.outstanding.size();
     if (out_of_reset() && upper < QUEUE_DEPTH && queued_before < QUEUE_DEPTH && !inval_ready)
       fail($sformatf("inval_ready low with at most %0d invalidations queued", upper));
@@ -533,23 +627,36 @@ module atc_tb;
     int c;
     c = counter_of(addr);
     if (c >= 0) model.counter_cleared(c, reg_start, reg_ack_edge);
-    else if (addr[11:2] == 10'd1 && data[0]) model.flush(reg_start, reg_ack_edge);
+    else if (is_flush(1, addr, data)) model.flush(reg_start, reg_ack_edge);
   endfunction
 
   function automatic void observe_register();
+    longint due;
+    bit flush;
     if (reg_ack && reg_state != 1 && reg_state != 2 && reg_state != 3)
       fail("reg_ack high with no request");
     if (reg_rdata != 0 && !(reg_ack && !reg_op_write && reg_state >= 1 && reg_state <= 3))
       fail($sformatf("reg_rdata %08h outside a read acknowledge", reg_rdata));
+    flush = is_flush(reg_op_write, reg_op_addr, reg_op_data);
+    due = reg_start + ack_delay(reg_op_write, reg_op_addr, reg_op_data);
     case (reg_state)
       1: begin
         if (reg_ack) begin
+          if (now != due)
+            fail($sformatf("reg_ack for the %s at %03h rose at E+%0d, expected E+%0d (E = %0d)",
+                           flush ? "flush" : reg_op_write ? "write" : "read", reg_op_addr, now - reg_start,
+                           due - reg_start, reg_start));
+          else if (flush) flush_acks_on_time++;
+          else acks_on_time++;
           reg_ack_edge = now;
           reg_read_value = reg_rdata;
           if (reg_op_write) apply_write(reg_op_addr, reg_op_data);
           else check_read(reg_op_addr, reg_rdata);
           reg_state = 2;
           reg_hold_left = reg_op_hold;
+        end else if (now == due) begin
+          fail($sformatf("no reg_ack at E+%0d for the %s at %03h (E = %0d)", due - reg_start,
+                         flush ? "flush" : reg_op_write ? "write" : "read", reg_op_addr, reg_start));
         end else if (reg_start > 0 && now - reg_start > ACK_TIMEOUT) begin
           fail($sformatf("no reg_ack for the request at %03h", reg_op_addr));
           reg_state = 0;
@@ -698,7 +805,7 @@ module atc_tb;
           reg_wdata = reg_op_data;
           reg_start = now + 1;
           reg_state = 1;
-          if (reg_op_write && reg_op_addr[11:2] == 10'd1 && reg_op_data[0]) model.flush_requested(now + 1);
+          if (is_flush(reg_op_write, reg_op_addr, reg_op_data)) model.flush_requested(now + 1);
         end else begin
           reg_req = reset_junk > 0;
           reg_write = rng.next() & 1;
@@ -716,6 +823,64 @@ module atc_tb;
       end
       default: ;
     endcase
+  endfunction
+
+  // Second bank: check each result three edges after its lookup, and drive the next edge's inputs
+  function automatic void observe_direct();
+    longint loaded;
+    loaded = now - 3;
+    if (!direct_live) return;
+    if (direct_rsp_valid) begin
+      if (!direct_requests.exists(loaded) || direct_requests[loaded].fill)
+        fail($sformatf("bank: result at %0d with no lookup loaded at %0d", now, loaded));
+      else direct_results[loaded] = '{hit: direct_rsp_hit, ppn: direct_rsp_ppn, perm: direct_rsp_perm};
+      if (!direct_rsp_hit && (direct_rsp_ppn != 0 || direct_rsp_perm != 0))
+        fail($sformatf("bank: miss at %0d carries page %010h perm %02h", now, direct_rsp_ppn, direct_rsp_perm));
+    end else if (direct_requests.exists(loaded) && !direct_requests[loaded].fill) begin
+      fail($sformatf("bank: no result at %0d for the lookup loaded at %0d", now, loaded));
+    end
+    if (direct_sweep_done) direct_done.push_back(now);
+  endfunction
+
+  function automatic void drive_direct();
+    longint next;
+    direct_request_t r;
+    direct_range_t range;
+    next = now + 1;
+    direct_req_valid = direct_requests.exists(next);
+    if (direct_req_valid) begin
+      r = direct_requests[next];
+      direct_req_fill = r.fill;
+      direct_req_vpn = r.vpn;
+      direct_req_pasid = r.pasid;
+    end else begin
+      direct_req_fill = rng.next() & 1;
+      direct_req_vpn = 45'(rng.next());
+      direct_req_pasid = 20'(rng.next());
+    end
+    if (direct_req_valid && r.fill) begin
+      direct_fill_size = 5'(r.log2 - 12);
+      direct_fill_ppn = r.ppn;
+      direct_fill_perm = r.perm;
+    end else begin
+      direct_fill_size = 5'(rng.next());
+      direct_fill_ppn = 40'(rng.next());
+      direct_fill_perm = 6'(rng.next());
+    end
+    direct_sweep_load = direct_ranges.exists(next);
+    if (direct_sweep_load) begin
+      range = direct_ranges[next];
+      direct_sweep_index = 2'(range.index);
+      direct_sweep_base = clear_below(range.base, range.log2);
+      direct_sweep_size = 6'(range.log2);
+      direct_sweep_pasid = range.pasid;
+    end else begin
+      direct_sweep_index = 2'(rng.next());
+      direct_sweep_base = 45'(rng.next());
+      direct_sweep_size = 6'(rng.next());
+      direct_sweep_pasid = 20'(rng.next());
+    end
+    direct_sweep_start = next == direct_start;
   endfunction
 
   function automatic void start_reset();
@@ -815,6 +980,10 @@ module atc_tb;
     drive_inval();
     drive_fill();
     drive_completion();
+    if (direct_clock_on) begin
+      observe_direct();
+      drive_direct();
+    end
     if (reg_state == 4) begin
       reg_req = reset_junk > 0 || (rst_n && !rst_drive);
       if (reset_junk == 0 && !(rst_n && !rst_drive)) begin
@@ -826,6 +995,7 @@ module atc_tb;
     else if (reset_junk > 0) reset_junk--;
     if (rst_drive) reset_junk = 0;
     rst_n = rst_drive;
+    direct_rst_n = rst_drive & ~direct_in_reset;
 
     // Check
     model.advance(now - 1);
@@ -1015,6 +1185,8 @@ module atc_tb;
     drain();
     note($sformatf("%0d lookups, %0d fills, %0d invalidations, %0d completions, %0d resets",
                    accepted_lookups, fill_count, inval_count, completions, resets));
+    note($sformatf("%0d register acknowledges at E+%0d, %0d flush acknowledges at E+%0d",
+                   acks_on_time, ACK_DELAY, flush_acks_on_time, FLUSH_ACK_DELAY));
     $display("FIGURE latency_cycles %0d", max_latency);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -1040,6 +1212,7 @@ module atc_tb;
       "workload": test_workload();
       "reset": test_reset();
       "races": test_races();
+      "sweepfill": test_sweep_fill();
       "queue": test_queue();
       "misstable": test_misstable();
       "registers": test_registers();

@@ -421,6 +421,8 @@
         fail($sformatf("lookup presented at %0d hit after the completion at %0d", lookup_log[i].presented, inval_done[iseq]));
     host_hold = 0;
     drain();
+
+    test_sweep_fill();
   endtask
 
   task automatic drain_results();
@@ -2018,4 +2020,461 @@
     if (round % 15 == 0)
       note($sformatf("round %0d: %0d entries, %0d fills written, %0d poisoned", round, entries, written, poisoned));
     flush_cache();
+  endtask
+
+  // Sweep clear against fill
+
+  localparam int RACE_BANK = 1;
+  localparam int RACE_LAST_SET = 24;
+  localparam int DIRECT_ENTRY = 2;
+
+  int race_placed[string];
+
+  function automatic string race_position(bit in_array, longint offset);
+    if (in_array)
+      case (offset)
+        -1: return "in the cycle before the check";
+        0: return "in the cycle of the check, before the clear";
+        1: return "in the cycle after the check, of the clear";
+        2: return "in the cycle after the clear";
+        default: return offset < 0 ? $sformatf("%0d edges before the check", -offset)
+                                   : $sformatf("%0d edges after the check", offset);
+      endcase
+    case (offset)
+      -1: return "in the cycle before the read";
+      0: return "in the cycle of the read";
+      1: return "in the cycle after the read, before the clear";
+      2: return "in the cycle of the clear";
+      3: return "in the cycle after the clear";
+      default: return offset < 0 ? $sformatf("%0d edges before the read", -offset)
+                                 : $sformatf("%0d edges after the read", offset);
+    endcase
+  endfunction
+
+  function automatic string race_outcome_name(int outcome);
+    case (outcome)
+      RACE_REMOVED: return "removed";
+      RACE_KEPT: return "kept";
+      RACE_LOST: return "lost";
+      default: return "not possible";
+    endcase
+  endfunction
+
+  function automatic string race_key(string level, bit in_array, longint offset, bit cleared);
+    string kind;
+    kind = in_array ? "large" : "way";
+    return $sformatf("%s %s %0d %0d", level, kind, offset, cleared);
+  endfunction
+
+  // Record a placed fill and compare its outcome with the model's
+  function automatic void race_placed_at(string level, bit in_array, longint offset, bit in_range, bit cleared,
+                                         int expected, int seen, int place);
+    string text;
+    string kind;
+    string slot;
+    string fill;
+    kind = in_array ? "large entry" : "set";
+    slot = in_array ? "entry" : "way";
+    fill = {in_range ? "inside" : "outside", " the range into ",
+            cleared ? $sformatf("the %s that the clear removes", slot) : $sformatf("a free %s", slot)};
+    text = $sformatf("%s, %s %0d, fill %s, written %s: %s", level, kind, place, fill, race_position(in_array, offset),
+                     race_outcome_name(seen));
+    if (seen != expected)
+      fail($sformatf("%s, expected %s", text, race_outcome_name(expected)));
+    else note(text);
+    race_placed[race_key(level, in_array, offset, cleared)]++;
+  endfunction
+
+  // Top: one fill of bank RACE_BANK races its pass, found through the ports
+
+  function automatic va_t race_way_page(int set, int t);
+    return in_bank({5'h1c, 26'(t + 1), 8'(set), 6'h00, 12'h000}, RACE_BANK);
+  endfunction
+
+  function automatic va_t race_large_page(int t);
+    return in_bank({5'h1d, 31'(t + 1), 21'h0_3000}, RACE_BANK);
+  endfunction
+
+  // Miss on the racer three edges after the invalidation is accepted, and offer its fill while the
+  // pass holds fill_ready low, so that it is taken at the first edge after the ranges are loaded
+  task automatic race_fill(va_t racer, va_t range_base, int range_log2, output int iseq, output int fseq);
+    int lseq;
+    longint target;
+    host_hold = 1;
+    target = now + 4;
+    lseq = push_lookup(racer, PASID_A, target);
+    iseq = push_inval(range_base, range_log2, PASID_A, 0, target + 3);
+    wait_lookup(lseq);
+    fseq = host_take(racer, PASID_A, 0);
+    wait_fill(fseq);
+    if (!inval_accept.exists(iseq) || inval_accept[iseq] != lookup_log[lseq].accept + 3)
+      fail($sformatf("race: invalidation not accepted three edges after the racer's lookup at %0d",
+                     lookup_log[lseq].accept));
+    if (fill_ready_rise != fill_accept[fseq] - 1 || fill_ready_rise <= inval_accept[iseq])
+      fail($sformatf("race: fill taken at %0d, not at the first edge after fill_ready rose (%0d) for the pass",
+                     fill_accept[fseq], fill_ready_rise));
+    wait_inval_done(iseq);
+  endtask
+
+  // Way 0 holds the invalidated page, so that the tree points at it once the set is full
+  task automatic top_way_race(int set, bit cleared, int expected, output bit racer_hit);
+    va_t old_page;
+    va_t racer;
+    va_t residents[$];
+    int iseq;
+    int fseq;
+    ppn_t page;
+
+    old_page = race_way_page(set, 0);
+    if (cleared) begin
+      for (int t = 1; t < 4; t++) residents.push_back(race_way_page(set, t));
+      racer = race_way_page(set, 4);
+    end else begin
+      residents.push_back(race_way_page(set, 1));
+      racer = old_page | 57'h1000;
+    end
+    flush_cache();
+    warm(old_page, PASID_A);
+    drain();
+    foreach (residents[i]) begin
+      warm(residents[i], PASID_A);
+      drain();
+    end
+
+    race_fill(racer, old_page, cleared ? 12 : 13, iseq, fseq);
+    if (expected != 0) model.fill_meets_sweep(fill_model_seq[fseq], expected, inval_done[iseq]);
+    expect_miss(old_page, PASID_A, $sformatf("race set %0d, invalidated page", set));
+    foreach (residents[i]) expect_translation(residents[i], PASID_A, $sformatf("race set %0d, resident", set));
+    look(racer, PASID_A, racer_hit, page);
+    if (racer_hit && page != lookup_hit_page(racer))
+      fail($sformatf("race set %0d: racer hit page %010h, expected %010h", set, page, lookup_hit_page(racer)));
+    host_hold = 0;
+    drain();
+  endtask
+
+  // Entries 0 to entry-1 hold other pages, and the entry itself the invalidated one
+  task automatic top_large_race(int entry, longint offset);
+    va_t old_page;
+    va_t racer;
+    va_t residents[$];
+    int iseq;
+    int fseq;
+    bit hit;
+    ppn_t page;
+    int outcome;
+
+    old_page = race_large_page(1);
+    racer = race_large_page(2);
+    for (int k = 0; k < entry; k++) residents.push_back(race_large_page(4 + k));
+    void'(pt.add(PASID_A, old_page, 21, random_pa(21), PERM_RW));
+    void'(pt.add(PASID_A, racer, 21, random_pa(21), PERM_RW));
+    foreach (residents[i]) void'(pt.add(PASID_A, residents[i], 21, random_pa(21), PERM_RW));
+    flush_cache();
+    foreach (residents[i]) begin
+      warm(residents[i], PASID_A);
+      drain();
+    end
+    warm(old_page, PASID_A);
+    drain();
+
+    race_fill(racer, old_page, 22, iseq, fseq);
+    outcome = sweep_fill_outcome(1, offset, 0, 1, 1);
+    model.fill_meets_sweep(fill_model_seq[fseq], outcome, inval_done[iseq]);
+    expect_miss(old_page, PASID_A, "race large entry, invalidated page");
+    foreach (residents[i]) expect_translation(residents[i], PASID_A, $sformatf("race large entry %0d", i));
+    look(racer, PASID_A, hit, page);
+    race_placed_at("top", 1, offset, 1, 1, outcome, hit ? RACE_KEPT : RACE_LOST, entry);
+    host_hold = 0;
+    drain();
+  endtask
+
+  // The racer's fill reaches its bank at the same edge after the pass start in every pass. The first
+  // set whose overlapping racer is removed is read after the fill, so that edge follows from it.
+  task automatic top_sweep_races();
+    bit hit[int];
+    int first;
+    longint delay;
+    longint reads[int];
+    longint write;
+    int expected;
+    int entry;
+
+    note("race: fills of bank 1 against its sweep, one pass for each set, until the fill precedes the read");
+    first = -1;
+    for (int set = 3; set <= RACE_LAST_SET && first < 0; set++) begin
+      top_way_race(set, 0, 0, hit[set]);
+      if (!hit[set]) first = set;
+    end
+    if (first < 0) begin
+      fail($sformatf("race: no fill reached sets 3 to %0d of bank 1 before their read", RACE_LAST_SET));
+      return;
+    end
+
+    // Edges after the bank loads sweep_start: fill loaded at delay, set s read at s + 2 before it, s + 4 after
+    delay = first + 1;
+    note($sformatf("race: the fill is loaded by its bank %0d edges after the bank loads sweep_start", delay));
+    for (int set = first - 2; set <= first; set++) begin
+      reads[set] = set + 1 < delay ? set + 2 : set + 4;
+      write = delay + 2;
+      if (!hit.exists(set)) continue;
+      expected = sweep_fill_outcome(0, write, reads[set], 1, 0);
+      race_placed_at("top", 0, write - reads[set], 1, 0, expected, hit[set] ? RACE_KEPT : RACE_REMOVED, set);
+    end
+    for (int set = first - 2; set <= first; set++) begin
+      bit racer_hit;
+      expected = sweep_fill_outcome(0, delay + 2, reads[set], 0, 1);
+      top_way_race(set, 1, expected, racer_hit);
+      race_placed_at("top", 0, delay + 2 - reads[set], 0, 1, expected, racer_hit ? RACE_KEPT : RACE_LOST, set);
+    end
+
+    // Entry e's check cycle ends e + 2 edges after the start, and a large fill writes one edge after its load
+    for (longint offset = -1; offset <= 1; offset++) begin
+      entry = int'(delay + 1 - 2 - offset);
+      if (entry >= 0 && entry < LARGE_ENTRIES)
+        fail($sformatf("race: the top reaches large entry %0d %s, which this case places only on the second bank",
+                       entry, race_position(1, offset)));
+    end
+    note($sformatf("race: a large fill writes %0d edges after the start and the last check ends at %0d, %s",
+                   delay + 1, LARGE_ENTRIES + 1, "so the top cannot place it before or at a check or a clear"));
+    entry = int'(delay + 1 - 2 - 2);
+    if (entry < 0 || entry >= LARGE_ENTRIES) fail("race: no large entry whose clear the top's fill follows by one cycle");
+    else top_large_race(entry, 2);
+  endtask
+
+  // Second bank: every position, placed by edge through the partition ports
+
+  function automatic vpn_t direct_page(int set, int t);
+    return {5'h1e, 26'(t + 1), 8'(set), 6'h00};
+  endfunction
+
+  function automatic vpn_t direct_large_page(int t);
+    return {5'h1d, 31'(t + 1), 9'h000};
+  endfunction
+
+  task automatic direct_reset();
+    direct_clock_on = 1;
+    direct_live = 0;
+    direct_in_reset = 1;
+    direct_requests.delete();
+    direct_ranges.delete();
+    direct_results.delete();
+    direct_done.delete();
+    direct_start = NEVER;
+    cycles(3);
+    direct_in_reset = 0;
+    cycles(3);
+    direct_live = 1;
+  endtask
+
+  function automatic void direct_request(longint at, bit fill, vpn_t vpn, int log2 = 12, ppn_t ppn = 0);
+    if (direct_requests.exists(at) || (direct_requests.exists(at - 1) && direct_requests[at - 1].fill)
+        || (fill && direct_requests.exists(at + 1)))
+      fail($sformatf("bench: second bank request at %0d next to another", at));
+    direct_requests[at] = '{fill: fill, vpn: clear_below(vpn, log2), pasid: PASID_A, log2: log2,
+                            ppn: clear_page_below(ppn, log2), perm: PERM_RW};
+  endfunction
+
+  // The pass reads set 0 first, then one set in each cycle whose input register holds no request and
+  // held no fill in the cycle before. Each entry is the edge that ends the set's read cycle.
+  function automatic void direct_reads(ref longint reads[256]);
+    longint t;
+    int set;
+    t = direct_start + 1;
+    set = 0;
+    while (set < 256) begin
+      if (!direct_requests.exists(t) && !(direct_requests.exists(t - 1) && direct_requests[t - 1].fill)) begin
+        reads[set] = t + 1;
+        set++;
+      end
+      t++;
+    end
+  endfunction
+
+  task automatic direct_run_until(longint last);
+    while (now < last) @(tick);
+  endtask
+
+  // Look up each page one edge apart, and wait for the results
+  task automatic direct_look(vpn_t pages[$], ref direct_result_t results[$]);
+    longint first;
+    first = now + 2;
+    foreach (pages[i]) direct_request(first + i, 0, pages[i]);
+    direct_run_until(first + pages.size() + 4);
+    results.delete();
+    foreach (pages[i])
+      if (direct_results.exists(first + i)) results.push_back(direct_results[first + i]);
+      else results.push_back('{hit: 0, ppn: '1, perm: '1});
+  endtask
+
+  function automatic void direct_expect(direct_result_t r, bit hit, ppn_t ppn, string what);
+    if (r.hit != hit || (hit && (r.ppn != ppn || r.perm != PERM_RW)))
+      fail($sformatf("bank: %s gave hit %b page %010h perm %02h, expected %s", what, r.hit, r.ppn, r.perm,
+                     hit ? $sformatf("a hit on %010h", ppn) : "a miss"));
+  endfunction
+
+  // One pass over eight sets, each with one fill placed from the read of its set
+  task automatic direct_way_races();
+    int sets[8];
+    int nominal[8];
+    bit cleared[8];
+    longint loads[8];
+    longint reads[256];
+    ppn_t ppn_of[vpn_t];
+    vpn_t pages[$];
+    direct_result_t results[$];
+    longint at;
+    int k;
+
+    note("race: second bank, ways of eight sets in one pass");
+    direct_reset();
+    for (int c = 0; c < 8; c++) begin
+      sets[c] = 16 + 12 * c;
+      nominal[c] = c % 4;
+      cleared[c] = c >= 4;
+    end
+
+    // Old page in way 0 of every set, inside the range. A set whose fill takes the cleared way is full.
+    at = now + 2;
+    foreach (sets[c]) begin
+      for (int t = 0; t < (cleared[c] ? 4 : 2); t++) begin
+        ppn_of[direct_page(sets[c], t)] = random_pa(12);
+        direct_request(at, 1, direct_page(sets[c], t), 12, ppn_of[direct_page(sets[c], t)]);
+        at += 2;
+      end
+      if (cleared[c]) ppn_of[direct_page(sets[c], 4)] = random_pa(12);
+      else ppn_of[direct_page(sets[c], 0) | 45'h1] = random_pa(12);
+    end
+    direct_ranges[at] = '{index: 0, base: direct_page(0, 0), log2: 26, pasid: PASID_A};
+    direct_start = at + 2;
+
+    // Place each fill, nominal edges after its set's read, counting the fills placed before it
+    foreach (sets[c]) begin
+      vpn_t racer;
+      direct_reads(reads);
+      loads[c] = reads[sets[c]] + nominal[c] - 2;
+      racer = cleared[c] ? direct_page(sets[c], 4) : direct_page(sets[c], 0) | 45'h1;
+      direct_request(loads[c], 1, racer, 12, ppn_of[racer]);
+    end
+    direct_reads(reads);
+    direct_run_until(reads[255] + 4);
+    if (direct_done.size() != 1 || direct_done[0] != reads[255] + 2)
+      fail($sformatf("bank: sweep_done at %s, expected one pulse at %0d after the last read at %0d",
+                     direct_done.size() > 0 ? $sformatf("%0d", direct_done[0]) : "no edge", reads[255] + 2,
+                     reads[255]));
+
+    foreach (sets[c]) begin
+      pages.push_back(direct_page(sets[c], 0));
+      for (int t = 1; t < (cleared[c] ? 4 : 2); t++) pages.push_back(direct_page(sets[c], t));
+      pages.push_back(cleared[c] ? direct_page(sets[c], 4) : direct_page(sets[c], 0) | 45'h1);
+    end
+    direct_look(pages, results);
+
+    k = 0;
+    foreach (sets[c]) begin
+      longint offset;
+      int expected;
+      int seen;
+      vpn_t racer;
+      offset = loads[c] + 2 - reads[sets[c]];
+      racer = pages[k + (cleared[c] ? 4 : 2)];
+      direct_expect(results[k], 0, 0, $sformatf("set %0d, invalidated page", sets[c]));
+      for (int t = 1; t < (cleared[c] ? 4 : 2); t++)
+        direct_expect(results[k + t], 1, ppn_of[pages[k + t]], $sformatf("set %0d, way %0d", sets[c], t));
+      expected = sweep_fill_outcome(0, loads[c] + 2, reads[sets[c]], !cleared[c], cleared[c]);
+      seen = !results[k + (cleared[c] ? 4 : 2)].hit ? (cleared[c] ? RACE_LOST : RACE_REMOVED) : RACE_KEPT;
+      if (results[k + (cleared[c] ? 4 : 2)].hit && results[k + (cleared[c] ? 4 : 2)].ppn != ppn_of[racer])
+        fail($sformatf("bank: set %0d racer hit page %010h", sets[c], results[k + (cleared[c] ? 4 : 2)].ppn));
+      if (nominal[c] < 2) begin
+        if (sweep_fill_outcome(0, reads[sets[c]] + nominal[c], reads[sets[c]], 1, 0) != 0)
+          fail("race: the model allows a fill to write in the cycle of its set's read");
+        if (offset != nominal[c] - 2)
+          fail($sformatf("bank: set %0d read %0d edges after the fill's write, expected %0d", sets[c], -offset,
+                         2 - nominal[c]));
+        note($sformatf("bank, set %0d, fill loaded to write %s: the bank defers the read to %0d edges after the write",
+                       sets[c], race_position(0, nominal[c]), -offset));
+        race_placed[race_key("deferred", 0, nominal[c], cleared[c])]++;
+      end
+      race_placed_at("bank", 0, offset, !cleared[c], cleared[c], expected, seen, sets[c]);
+      k += cleared[c] ? 5 : 3;
+    end
+  endtask
+
+  // One pass for each position of entry DIRECT_ENTRY. The cleared case fills all entries and
+  // replaces entries 0 and 1, which leaves the round-robin pointer at entry 2.
+  task automatic direct_large_race(longint offset, bit cleared);
+    vpn_t pages[$];
+    ppn_t ppn_of[vpn_t];
+    vpn_t old_page;
+    vpn_t racer;
+    direct_result_t results[$];
+    longint at;
+    longint load;
+    int expected;
+    int seen;
+
+    direct_reset();
+    old_page = direct_large_page(1);
+    racer = cleared ? direct_large_page(12) : direct_large_page(2);
+    if (cleared) pages = '{direct_large_page(4), direct_large_page(5), old_page, direct_large_page(7),
+                           direct_large_page(8), direct_large_page(9), direct_large_page(10), direct_large_page(11)};
+    else pages = '{direct_large_page(4), direct_large_page(5)};
+    at = now + 2;
+    foreach (pages[i]) begin
+      ppn_of[pages[i]] = random_pa(21);
+      direct_request(at, 1, pages[i], 21, ppn_of[pages[i]]);
+      at += 2;
+    end
+    ppn_of[racer] = random_pa(21);
+    direct_ranges[at] = '{index: 0, base: old_page, log2: 22, pasid: PASID_A};
+    direct_start = at + 2;
+    load = direct_start + 1 + DIRECT_ENTRY + offset;
+    direct_request(load, 1, racer, 21, ppn_of[racer]);
+    direct_run_until(load + 8);
+
+    pages.push_back(racer);
+    direct_look(pages, results);
+    foreach (pages[i]) begin
+      bit replaced;
+      replaced = cleared && i < 2;
+      if (pages[i] == racer) continue;
+      if (pages[i] == old_page) direct_expect(results[i], 0, 0, "invalidated large page");
+      else direct_expect(results[i], !replaced, ppn_of[pages[i]], $sformatf("large page %0d", i));
+    end
+    expected = sweep_fill_outcome(1, load + 1, direct_start + 2 + DIRECT_ENTRY, !cleared, cleared);
+    seen = !results[$].hit ? (cleared ? RACE_LOST : RACE_REMOVED) : RACE_KEPT;
+    if (results[$].hit && results[$].ppn != ppn_of[racer])
+      fail($sformatf("bank: large racer hit page %010h", results[$].ppn));
+    race_placed_at("bank", 1, offset, !cleared, cleared, expected, seen, DIRECT_ENTRY);
+  endtask
+
+  task automatic test_sweep_fill();
+    int offsets[3] = '{-1, 2, 3};
+    string missing;
+    int count;
+
+    race_placed.delete();
+    top_sweep_races();
+    direct_way_races();
+    note("race: second bank, large entry 2, one pass for each position");
+    for (int c = 0; c < 2; c++)
+      for (longint offset = -1; offset <= 2; offset++) direct_large_race(offset, c == 1);
+    direct_clock_on = 0;
+
+    // Every position must be placed, at the top where the ports reach it and on the second bank always
+    missing = "";
+    for (int c = 0; c < 2; c++) begin
+      foreach (offsets[i]) begin
+        if (!race_placed.exists(race_key("top", 0, offsets[i], c))) missing = {missing, " ", race_key("top", 0, offsets[i], c)};
+        if (!race_placed.exists(race_key("bank", 0, offsets[i], c))) missing = {missing, " ", race_key("bank", 0, offsets[i], c)};
+      end
+      for (int d = 0; d < 2; d++)
+        if (!race_placed.exists(race_key("deferred", 0, d, c))) missing = {missing, " ", race_key("deferred", 0, d, c)};
+      for (int d = -1; d <= 2; d++)
+        if (!race_placed.exists(race_key("bank", 1, d, c))) missing = {missing, " ", race_key("bank", 1, d, c)};
+    end
+    if (!race_placed.exists(race_key("top", 1, 2, 1))) missing = {missing, " ", race_key("top", 1, 2, 1)};
+    count = 0;
+    foreach (race_placed[key]) count += race_placed[key];
+    if (missing != "") fail($sformatf("race: positions not placed:%s", missing));
+    else note($sformatf("race: %0d placements, every position placed", count));
   endtask
