@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7 (run r12, run I), with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz (943 ps). These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
+The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7 (run r16), with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz (943 ps). These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
 
-The block you take is the layout of run r12, run I, which ``make signoff`` signed off in run r13. Every figure below names the run that produced it.
+The block you take is release 1.0 (commit 4f15bcc), built from a clean checkout and signed off by ``make signoff`` in run r16. Every figure below names the run that produced it.
 
 Host link
 ---------
@@ -27,7 +27,7 @@ Connect ``clk`` to the south clock pin, at the middle of the edge on M7. The blo
 
 Balance the chip's clock to the block's registers, not to its pin. The port budgets count from the mean clock arrival at the block's registers, so your registers at the block's ports should see each edge that long after it reaches ``clk``. In a clock tree tool, give ``clk`` the mean as its insertion delay. The block's Liberty views carry its clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, so a timer that reads them accounts for the block's tree. The tap arrivals and the insertion to the latest register are internal to the block and are not the reference.
 
-.. list-table:: Budget reference at the top (sign-off, run r13)
+.. list-table:: Budget reference at the top (sign-off, run r16)
    :header-rows: 1
 
    * - Figure
@@ -43,7 +43,7 @@ Balance the chip's clock to the block's registers, not to its pin. The port budg
      - 20.3 ps
      - 21.6 ps
 
-.. list-table:: Clock across both levels (flat timing, run r12, run I)
+.. list-table:: Clock across both levels (flat timing, run r16)
    :header-rows: 1
 
    * - Figure
@@ -97,7 +97,7 @@ Power
 
 The block takes VDD and VSS on a mesh of M8 and M9 straps over the whole die. Its power pins are the M9 straps, and you feed it at bumps on M9. The signals use M1 to M7.
 
-.. list-table:: Supply as built (the top of run r12, run I, and the bank of run r11)
+.. list-table:: Supply as built (run r16)
    :header-rows: 1
 
    * - Level
@@ -110,11 +110,11 @@ The block takes VDD and VSS on a mesh of M8 and M9 straps over the whole die. It
      - M1 and M2 rails, and M5 straps 0.12 um wide on a 2.88 um pitch across the SRAMs' M4 supply bars
      - M5, joined to the mesh by via stacks through M6 and M7
 
-The drop was judged with VDD and VSS bumps each on a 50 um grid, the VSS grid offset by 25 um in x and y from the VDD grid, the first VDD bump at (25, 25) um from the die's lower left corner, and 16 um square pads. Each bump feeds every M9 strap of its own net under its pad, on the pad's centre row. That gives 35 VDD bumps with 105 feed points and 24 VSS bumps with 72 (``make power-sources``, run r12, run I). The points are committed in ``signoff/atc_top.power.toml``, which ``scripts/bump_sources.tcl`` writes from the power grid, and ``make signoff`` checks that the committed table still matches the grid. If your bump map differs, change the map at the top of ``scripts/bump_sources.tcl``, run ``make power-sources``, and run the sign-off again.
+The drop was judged with VDD and VSS bumps each on a 50 um grid, the VSS grid offset by 25 um in x and y from the VDD grid, the first VDD bump at (25, 25) um from the die's lower left corner, and 16 um square pads. Each bump feeds every M9 strap of its own net under its pad, on the pad's centre row. That gives 35 VDD bumps with 105 feed points and 24 VSS bumps with 72 (``make power-sources``, run r16). The points are committed in ``signoff/atc_top.power.toml``, which ``scripts/bump_sources.tcl`` writes from the power grid, and ``make signoff`` checks that the committed table still matches the grid. If your bump map differs, change the map at the top of ``scripts/bump_sources.tcl``, run ``make power-sources``, and run the sign-off again.
 
 The static drop of the two levels adds, so the specification's 3% per rail is split into 1% for a bank and 2% for the top. A bank's drop is taken from ideal supplies at its M5 pins, and the top's from the bump feed points down to its cells and the banks' pins.
 
-.. list-table:: Static drop at TT, 0.7 V, on the workload, an estimate (sign-off, run r13)
+.. list-table:: Static drop at TT, 0.7 V, on the workload, an estimate (sign-off, run r16)
    :header-rows: 1
 
    * - Level
@@ -140,7 +140,7 @@ The static drop of the two levels adds, so the specification's 3% per rail is sp
 
 The sign-off power run takes each SRAM's power from its Liberty view on the workload and adds the specification's figure for that SRAM. Both the power and the drop are therefore estimates, and they count each SRAM above either figure alone. The top's worst drop sits at the queue SRAMs, so it rests on this estimate.
 
-.. list-table:: SRAM power in the power and IR-drop runs, an estimate (sign-off, run r13)
+.. list-table:: SRAM power in the power and IR-drop runs, an estimate (sign-off, run r16)
    :header-rows: 1
 
    * - SRAM
@@ -159,14 +159,14 @@ The sign-off power run takes each SRAM's power from its Liberty view on the work
      - 5.83 mW
      - 6.83 mW
 
-With these figures a bank draws 32.44 mW, 28.0 mW of it in its SRAMs, and the whole block 154.2 mW (run r13, estimates).
+With these figures a bank draws 32.44 mW, 28.0 mW of it in its SRAMs, and the whole block 154.2 mW (run r16, estimates).
 
 Scan
 ----
 
 The block has eight chains. Chain k runs from ``scan_in[k]`` through banks 2, 0, 1 and 3 and then the top's own segment, to ``scan_out[k]``. Each bank's segment ends on a lockup latch, and the top's segment ends on a rising-edge flop of the register port near the south pins. If you chain ``scan_out`` into a block on another clock branch, put a lockup latch at that joint.
 
-``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 or 2,382 flops, 403 or 404 in each bank and 765 or 766 in the top's segment, 19,021 in all (the bank of run r11 and the top of run r12, run I).
+``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 or 2,382 flops, 403 or 404 in each bank and 765 or 766 in the top's segment, 19,021 in all (run r16).
 
 Hand-off views
 --------------
@@ -184,42 +184,42 @@ Hand-off views
    * - layout
      - ``LEVEL.gds``
      - ``make route-top``, ``make route-bank``
-     - run r12, run I
-     - run r11
+     - run r16
+     - run r16
    * - netlist of the routed layout
      - ``LEVEL.v``
      - ``make route-top``, ``make route-bank``
-     - run r12, run I
-     - run r11
+     - run r16
+     - run r16
    * - parasitics of the routed layout
      - ``LEVEL.spef``
      - ``make route-top``, ``make route-bank``
-     - run r12, run I
-     - run r11
+     - run r16
+     - run r16
    * - abstract
      - ``LEVEL.lef``
      - ``make abstract-top``, ``make abstract-bank``
-     - run r13
-     - run r11
+     - run r16
+     - run r16
    * - timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written with one corner loaded
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``make abstract-top``, ``make abstract-bank``
-     - run r13
-     - run r11
+     - run r16
+     - run r16
    * - constraints of ``func`` and ``shift`` at SS and FF
      - ``LEVEL.func.slow.sdc``, ``LEVEL.func.fast.sdc``, ``LEVEL.shift.slow.sdc``, ``LEVEL.shift.fast.sdc``
      - ``make handoff``
-     - run r12, run I
-     - run r11
+     - run r16
+     - run r16
 
-The bank's layout and views have not changed since run r11, and run r13 signed them off again. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
+Run r16 rebuilt both levels and their views from a clean checkout of release 1.0 (commit 4f15bcc), byte for byte the layouts of run r11 (bank) and run r12 (top), and signed them off. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
 
 Partition budgets
 -----------------
 
 If you rebuild the top from the bank's views, the bank was signed off with the budgets below, in the bank's own sign-off configuration and SDC. Each budget is the top's share of the 913 ps of a boundary cycle (943 ps less 30 ps of setup uncertainty), counted from the mean clock arrival at the bank's registers, and every minimum delay is zero. The top's sign-off times the boundary with the bank's timing views, and flat timing times it with both levels' netlists and parasitics. The derivations and the arrivals as built are given in the specification, section Budgets.
 
-.. list-table:: Bank budgets in ``func``, and the worst slack across the boundary (flat timing, run r12, run I)
+.. list-table:: Bank budgets in ``func``, and the worst slack across the boundary (flat timing, run r16)
    :header-rows: 1
 
    * - Bank ports
@@ -282,18 +282,18 @@ Paths from a bank's lockup latch to the next bank carry no data while ``scan_en`
 Status
 ------
 
-``make signoff`` passed all 12 of its steps in run r13.
+``make signoff`` passed all 13 of its steps in run r16, from a clean checkout of release 1.0 (commit 4f15bcc).
 
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Figure
-     - ``atc_bank`` (run r13)
-     - ``atc_top`` (run r13)
-     - Flat, both levels (run r12, run I)
+     - ``atc_bank`` (run r16)
+     - ``atc_top`` (run r16)
+     - Flat, both levels (run r16)
    * - verdict
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
      - PASS in ``func`` and ``shift`` at SS and FF
    * - setup, ``func`` at SS
      - +56.0 ps

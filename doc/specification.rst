@@ -1,7 +1,7 @@
 Specification
 =============
 
-The address translation cache (ATC) translates the virtual addresses of a PCIe accelerator into physical pages. It sits beside the accelerator's host link. Lookups enter on the west edge, one per cycle, and each result leaves on the east edge eight cycles later as a hit with its page and permissions, or as a miss. The host link answers misses with fills, sends size-encoded invalidation ranges, and takes one completion for each invalidation pass. The design is built in ASAP7 at 1.06 GHz (943 ps) as one hardened partition, the bank, placed four times around a horizontal spine in the top level. It holds 18 SRAM macros, and 116,740 cells after routing (sign-off, run r13).
+The address translation cache (ATC) translates the virtual addresses of a PCIe accelerator into physical pages. It sits beside the accelerator's host link. Lookups enter on the west edge, one per cycle, and each result leaves on the east edge eight cycles later as a hit with its page and permissions, or as a miss. The host link answers misses with fills, sends size-encoded invalidation ranges, and takes one completion for each invalidation pass. The design is built in ASAP7 at 1.06 GHz (943 ps) as one hardened partition, the bank, placed four times around a horizontal spine in the top level. It holds 18 SRAM macros, and 116,740 cells after routing (sign-off, run r16).
 
 What is seen at the ports and registers is given in the interface specification, and is not repeated here.
 
@@ -43,7 +43,7 @@ Units and sizes
    * - Unit
      - Level
      - Contents
-     - Cells, planned (routed in run r13)
+     - Cells, planned (routed in run r16)
    * - bank pipeline and ways
      - ``atc_bank``
      - four ``fakeram_256x128`` SRAMs (one per way), 1,024 valid flops, 768 pseudo-LRU flops
@@ -207,7 +207,7 @@ Scan and clock gating
 
 The chains run in the order that the interface specification, section Scan chains, gives. Each bank chain ends on a lockup latch at its ``scan_out`` pin, because neighbouring banks sit on different clock branches. That latch also covers the crossing into the next segment, so the crossing from bank 3 into the top's segment needs no latch of its own.
 
-The top's segment is placed last for timing. Ending a chain on a lockup latch would fail the top's ``scan_out`` budget in ``func``, because the latch opens at 471.5 ps and 471.5 ps plus the 500 ps output budget plus 30 ps of uncertainty is 1,001.5 ps, more than the 943 ps cycle. From a rising-edge flop, the path has 413 ps for clock-to-output and wire. As built, each top segment ends on a register-port flop 11.8 to 16.3 um from its ``scan_out`` pin (run r12, run I).
+The top's segment is placed last for timing. Ending a chain on a lockup latch would fail the top's ``scan_out`` budget in ``func``, because the latch opens at 471.5 ps and 471.5 ps plus the 500 ps output budget plus 30 ps of uncertainty is 1,001.5 ps, more than the 943 ps cycle. From a rising-edge flop, the path has 413 ps for clock-to-output and wire. As built, each top segment ends on a register-port flop 11.8 to 16.3 um from its ``scan_out`` pin (run r16).
 
 ``scan_en`` reaches every scan flop and every clock gate's test enable through a buffer tree, so that all flops at both levels shift and capture on the same edges. Every clock gate is an ICG cell behind a wrapper, with its test enable on ``scan_en``.
 
@@ -221,7 +221,7 @@ Bank
    :alt: the routed bank, four SRAMs along the north edge and the logic in the centre column and the port strip
    :width: 100%
 
-The routed bank (layout of run r11, signed off again in run r13), north up. The four SRAMs stand along the north edge, and the ports lie along the south edge.
+The routed bank (run r16), north up. The four SRAMs stand along the north edge, and the ports lie along the south edge.
 
 The bank's outline follows from its area at the specification's 53% utilization and 1.6:1 aspect ratio. The floorplan stage sums the synthesized netlist, counts each plain flop as its scan twin, adds the eight lockup latches, and allows 3% for the placement's repairs::
 
@@ -232,11 +232,11 @@ The bank's outline follows from its area at the specification's 53% utilization 
    H_die   = 372 rows x 0.27 um                               =  100.440 um
    W_die   = A_core / 99.360 um + 2 x 0.54 um, on 0.432 um    =  158.544 um
 
-The row count is the one of the form 8q + 4 nearest the height sqrt(A_core / 1.6) plus the two core margins, because only such a bank keeps its rows, rails and M4 tracks in place when it is mirrored about x. The die is 158.544 by 100.440 um (1.58:1), 15,924 um2, within the specification's 15,400 to 16,300 um2, and the core is 157.464 by 99.360 um (floorplan stage, layout of run r11). Routed, the clock tree, 920 hold buffers, the taps and the repairs add 193 um2 to the allowance, and the bank fills 54.2% of its core (``make metrics``, run r12, run I).
+The row count is the one of the form 8q + 4 nearest the height sqrt(A_core / 1.6) plus the two core margins, because only such a bank keeps its rows, rails and M4 tracks in place when it is mirrored about x. The die is 158.544 by 100.440 um (1.58:1), 15,924 um2, within the specification's 15,400 to 16,300 um2, and the core is 157.464 by 99.360 um (floorplan stage, run r16). Routed, the clock tree, 920 hold buffers, the taps and the repairs add 193 um2 to the allowance, and the bank fills 54.2% of its core (``make metrics``, run r16).
 
 The SRAMs' 84 um height leaves 15.3 um of rows between the core's south edge and the SRAMs for the port registers and for every wire that crosses the bank from west to east, on M2 and M4 only. The plan put each pair's way compares and sweep comparators in its channel, but each compare cone also reads the four sweep ranges and the lookup key, which every way and the large-page array share. Fenced into the channels, the cones made 910 nets cross under way 1 and 800 under way 2, against 626 tracks. The compares therefore stay in the centre column, and soft blockages keep logic out of the channels and out of the bands under the SRAMs, which leaves 436 and 448 nets there (run r04).
 
-.. list-table:: Bank floorplan, west to east (layout of run r11)
+.. list-table:: Bank floorplan, west to east (run r16)
    :header-rows: 1
 
    * - Content
@@ -273,16 +273,16 @@ Top
    :alt: the routed top level, four banks around the spine, with the top's wires on M6 and M7 over the banks
    :width: 100%
 
-The routed top level (run r12, run I), north up. The four banks sit around the spine, and the top's wires run over the banks on M6 (blue) and M7 (pink).
+The routed top level (run r16), north up. The four banks sit around the spine, and the top's wires run over the banks on M6 (blue) and M7 (pink).
 
 The top's outline is set by the banks, the spine and the plain channels::
 
    W_top = 2 x 11.664 um + 2 x 158.544 um + 9.936 um   = 350.352 um
    H_top = 2 x 4.320 um  + 2 x 100.440 um + 29.160 um  = 238.680 um   (1.47:1)
 
-The die is 83,622 um2 (run r12, run I), within the specification's 85,000 um2. Bank origins stand on 0.432 um in x and 4.32 um in y, so that the rows and tracks of the mirrored banks fall on the top's own, and the channels asked for come out slightly narrower.
+The die is 83,622 um2 (run r16), within the specification's 85,000 um2. Bank origins stand on 0.432 um in x and 4.32 um in y, so that the rows and tracks of the mirrored banks fall on the top's own, and the channels asked for come out slightly narrower.
 
-.. list-table:: Channels as built (``make metrics``, run r12, run I)
+.. list-table:: Channels as built (``make metrics``, run r16)
    :header-rows: 1
 
    * - Channel
@@ -306,9 +306,9 @@ The die is 83,622 um2 (run r12, run I), within the specification's 85,000 um2. B
      - 29.16 um
      - the top's logic and its east-west wiring
 
-Every plain channel is within the specification's 12 um. The west and east strips were widened from 4.32 um to bring the die from 1.41:1 back near 1.5:1 (run r12). The spine's height is set by wiring and not by area. At 22 um the first global routes overflowed by 95,600 tracks, and at 29.16 um by 21,983, which the router's iterations cleared (run r09). The top's 5,333.5 um2 of cells fill only 28% of the 19,086 um2 of core outside the macros (sign-off, run r13).
+Every plain channel is within the specification's 12 um. The west and east strips were widened from 4.32 um to bring the die from 1.41:1 back near 1.5:1 (run r12). The spine's height is set by wiring and not by area. At 22 um the first global routes overflowed by 95,600 tracks, and at 29.16 um by 21,983, which the router's iterations cleared (run r09). The top's 5,333.5 um2 of cells fill only 28% of the 19,086 um2 of core outside the macros (sign-off, run r16).
 
-.. list-table:: Macros of the top (run r12, run I)
+.. list-table:: Macros of the top (run r16)
    :header-rows: 1
 
    * - Instance
@@ -340,7 +340,7 @@ Clock
 
 The clock pin is at the middle of the south edge, on M7. The H-tree runs north between banks 2 and 3 to the spine, splits west and east along a row between two M8 straps, and drops north and south to each bank's clock pin. Every stage of the tree is one master (``BUFx24_ASAP7_75t_L``), and the tree's wires run on M6 and M7 with double width and spacing.
 
-.. list-table:: H-tree as placed (run r12, run I)
+.. list-table:: H-tree as placed (run r16)
    :header-rows: 1
 
    * - Point
@@ -364,7 +364,7 @@ The clock pin is at the middle of the south edge, on M7. The H-tree runs north b
 
 The arms run in the gap between M8 straps nearest the spine's middle, because the via stacks under each strap block M6 (run r10). The top's own registers hang off a root for the clock gates and a root for the other registers at each branch point, and delay buffers on these roots and two at each tap bring both levels' registers to the latency of the deepest gated tree. A last stage after the ECO swaps cells of the earliest taps to their slower threshold twin, which took the spread from 11.5 to 5.8 ps (run r12).
 
-.. list-table:: Clock budgets, as built at SS (flat timing, run r12, run I)
+.. list-table:: Clock budgets, as built at SS (flat timing, run r16)
    :header-rows: 1
 
    * - Figure
@@ -392,14 +392,14 @@ The arms run in the gap between M8 straps nearest the spine's middle, because th
      - 79.5 ps
      - 100 ps
 
-The taps sit later than the tree's wire needs, because the delay buffers carry the banks up to the top's gated trees. The banks' registers still see the clock later than the top's, 404.7 ps against 374.4 ps on average at SS, and the skew across both levels runs from a top register at 371.4 ps to a bank register at 450.9 ps (flat timing, run r12, run I). The tap and insertion figures at FF are given in the integration notes, section Clock and reset.
+The taps sit later than the tree's wire needs, because the delay buffers carry the banks up to the top's gated trees. The banks' registers still see the clock later than the top's, 404.7 ps against 374.4 ps on average at SS, and the skew across both levels runs from a top register at 371.4 ps to a bank register at 450.9 ps (flat timing, run r16). The tap and insertion figures at FF are given in the integration notes, section Clock and reset.
 
-Paths across a bank boundary launch and capture on different branches below a branch point, and the 5% OCV derate acts on the clock paths that they do not share. The plan counted about 30 ps of hold on such paths (5% of about 300 ps on each side). As built, the derates widen the spread between the latest and the earliest register by 55.3 ps at SS and 30.6 ps at FF (flat timing, run r12, run I). Hold repair covers them, and took 3.56% of the cell area of both levels (bank 2.78%, top 5.19%) against the specification's 8%, while SLVT cells are 3.34% of all cells against its 28% (``make metrics``, run r12, run I).
+Paths across a bank boundary launch and capture on different branches below a branch point, and the 5% OCV derate acts on the clock paths that they do not share. The plan counted about 30 ps of hold on such paths (5% of about 300 ps on each side). As built, the derates widen the spread between the latest and the earliest register by 55.3 ps at SS and 30.6 ps at FF (flat timing, run r16). Hold repair covers them, and took 3.56% of the cell area of both levels (bank 2.78%, top 5.19%) against the specification's 8%, while SLVT cells are 3.34% of all cells against its 28% (``make metrics``, run r16).
 
 Power
 -----
 
-.. list-table:: Power grids (the bank of run r11 and the top of run r12, run I)
+.. list-table:: Power grids (run r16)
    :header-rows: 1
 
    * - Level
@@ -412,11 +412,11 @@ Power
      - its own rails and M5 straps in the spine, and a mesh on M8 and M9 over the whole die, joined to every bank's M5 straps by via stacks through M6 and M7, which carry no straps
      - 2% (14 mV)
 
-The drops of the two levels add, so the specification's 3% per rail is split as above. The millivolts are taken at the typical 0.7 V, where the drop is judged. The plan counted each ``fakeram_256x128`` at 4 mW and each ``fakeregfile_32x46`` at 1 mW, the specification's figures, which put 16 mW of SRAM in each bank (about 23 mA at 0.7 V) and 2 mW in the top. The sign-off power run adds those figures to the SRAMs' Liberty power, so it counts 6.98 to 7.05 mW for each 256x128 and 6.83 mW for each 32x46 (run r13, estimates). Every drop below rests on that power and is an estimate too.
+The drops of the two levels add, so the specification's 3% per rail is split as above. The millivolts are taken at the typical 0.7 V, where the drop is judged. The plan counted each ``fakeram_256x128`` at 4 mW and each ``fakeregfile_32x46`` at 1 mW, the specification's figures, which put 16 mW of SRAM in each bank (about 23 mA at 0.7 V) and 2 mW in the top. The sign-off power run adds those figures to the SRAMs' Liberty power, so it counts 6.98 to 7.05 mW for each 256x128 and 6.83 mW for each 32x46 (run r16, estimates). Every drop below rests on that power and is an estimate too.
 
-As built, each net has an M8 and an M9 strap 1.6 um wide every 5.4 um (run r12, run I). At 10.8 um the drop at the banks' pins was 1.9% of the top's 2% (run r10). The stacks from the M5 straps up to M8 keep to six rows of cuts, so that their M6 pads stay within M6's 640 nm width limit. Each queue SRAM has its own M5 straps, 0.216 um wide on a 0.576 um pitch, across all its supply bars, because with the spine's straps alone the drop there was 4.9% (run r10). The top is fed at VDD and VSS bumps, each on a 50 um grid with the two grids 25 um apart and 16 um pads, and the feed points are the points on each net's M9 straps under its pads.
+As built, each net has an M8 and an M9 strap 1.6 um wide every 5.4 um (run r16). At 10.8 um the drop at the banks' pins was 1.9% of the top's 2% (run r10). The stacks from the M5 straps up to M8 keep to six rows of cuts, so that their M6 pads stay within M6's 640 nm width limit. Each queue SRAM has its own M5 straps, 0.216 um wide on a 0.576 um pitch, across all its supply bars, because with the spine's straps alone the drop there was 4.9% (run r10). The top is fed at VDD and VSS bumps, each on a 50 um grid with the two grids 25 um apart and 16 um pads, and the feed points are the points on each net's M9 straps under its pads.
 
-.. list-table:: Static drop, estimate (sign-off, run r13)
+.. list-table:: Static drop, estimate (sign-off, run r16)
    :header-rows: 1
 
    * - Level
@@ -489,7 +489,7 @@ The partition budgets split each boundary cycle between the top's pipeline and t
      - 5,970 ps
      - the tester's share, as at the top's ports
 
-As built, the split holds for the outputs and not for the inputs, while the sum holds for both. At SS the worst request path starts at a register clocked 21 ps after the banks' mean clock arrival, and after 138 ps of clock to output and 412 ps of wire and three repeaters it reaches its bank's first buffer 570 ps after that mean. The worst sweep path, from the spine's east end to bank 0, arrives at 671 ps. The bank's input registers use at most 150 ps of their 463 ps in hold buffers and setup, so both paths still meet. On the way out, the worst result leaves its bank 182 ps after the banks' mean clock arrival and ``sweep_done`` 188 ps after it, well inside the bank's 363 ps (flat timing, run r12, run I).
+As built, the split holds for the outputs and not for the inputs, while the sum holds for both. At SS the worst request path starts at a register clocked 21 ps after the banks' mean clock arrival, and after 138 ps of clock to output and 412 ps of wire and three repeaters it reaches its bank's first buffer 570 ps after that mean. The worst sweep path, from the spine's east end to bank 0, arrives at 671 ps. The bank's input registers use at most 150 ps of their 463 ps in hold buffers and setup, so both paths still meet. On the way out, the worst result leaves its bank 182 ps after the banks' mean clock arrival and ``sweep_done`` 188 ps after it, well inside the bank's 363 ps (flat timing, run r16).
 
 From the ``scan_in`` pin, the top's 500 ps south budget and the wire to bank 2 bring the bit to bank 2 at 622 ps, inside its 650 ps. Between banks, the latch, its buffer and the top's wire and repeaters take 77, 24 and 331 ps after the latch opens (in ``shift``), more than the 178.5 ps that ``func`` leaves. Those paths carry no data while ``scan_en`` is low, so the top's ``func`` constraints take out their setup and ``shift`` times it.
 
@@ -507,7 +507,7 @@ The testbench's workload run prints three figures as ``FIGURE`` lines.
      - Measured as
      - Bound
      - By design
-     - Measured (sign-off, run r13)
+     - Measured (sign-off, run r16)
    * - ``lookups_per_cycle``
      - lookups accepted per cycle over 10,000 cycles of back-to-back hits spread over all banks, with no fill, while a pass runs on ranges that those lookups do not touch
      - at least 1.0

@@ -152,3 +152,12 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - 0
      - 0
      - as r12
+   * - r16
+     - both
+     - make signoff from a clean checkout of release 1.0 (13 of 13 steps pass)
+     - +28.5 (top), +56.0 (bank), +18.2 (flat)
+     - 0
+     - +15.8 (top), +10.0 (bank), +14.2 (flat)
+     - 0
+     - 0
+     - 5,506.1 (top)
