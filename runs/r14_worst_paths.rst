@@ -3,6 +3,8 @@ r14: the worst paths of each level, by class
 
 The bank, the top and the flat design were timed again in OpenSTA 3.1.0 to list their worst paths by class. The bank and the top were read exactly as sign-off read them in run r13, which ran ``make signoff`` on the build of commit 101e04f (the design, constraints and flow of commit a651a25) with the layouts of run I of run r12. Each session took the netlist that sign-off wrote from its database, the Liberty files that its timing script names, its own extraction and the project's SDC. Every session's worst setup and hold slack equals sign-off's to within 0.05 ps. The flat design was timed by the flat timing script itself, on the router's SPEF of both levels, and repeats run r13's figures (setup +18.2 ps at SS, hold +14.2 ps at FF). Each session read one corner, in ``func`` and in ``shift``. Nothing was changed in the layout or the constraints.
 
+``make worst-paths`` ran again on the clean build of run r16 (commit 4f15bcc, release 1.0), whose layouts and sign-off reports equal run r13's, and printed the same summary, byte for byte. Every figure below therefore holds for run r16 too.
+
 A path is put in the first class that fits it:
 
 .. list-table::
