@@ -161,3 +161,12 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - 0
      - 0
      - 5,506.1 (top)
+   * - r17
+     - both
+     - release checks (SIGNOFF PASS at the release bars)
+     - +28.5 (top), +56.0 (bank)
+     - 0
+     - +15.8 (top), +10.0 (bank)
+     - 0
+     - 0
+     - 5,333.5 (top, sign-off)
