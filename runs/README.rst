@@ -170,3 +170,12 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - 0
      - 0
      - 5,333.5 (top, sign-off)
+   * - r18
+     - both
+     - further DRC draws on the release GDS (5 at the bank, 2 at the top)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
