@@ -236,10 +236,10 @@ route-top: $(TOP_FINAL)/atc_top.def $(TOP_FINAL)/atc_top.gds $(TOP_FINAL)/atc_to
 DOC_PICTURES := doc/atc_bank_routed.png doc/atc_top_routed.png
 
 doc/atc_bank_routed.png: $(BANK_FINAL)/atc_bank.png
-	convert $< -resize 800x -colors 64 PNG8:$@
+	convert $< -resize 800x -colors 64 -define png:exclude-chunks=date,time PNG8:$@
 
 doc/atc_top_routed.png: $(TOP_FINAL)/atc_top.png
-	convert $< -resize 800x -colors 64 PNG8:$@
+	convert $< -resize 800x -colors 64 -define png:exclude-chunks=date,time PNG8:$@
 
 .PHONY: doc-pictures
 doc-pictures: $(DOC_PICTURES)
