@@ -40,7 +40,7 @@ Both levels of release 1.0 give SIGNOFF PASS in the sign-off command (`signoff`,
 These rest on estimates or samples, and are not signed off beyond them:
 
 * The SRAMs have typical-only timing views, so every slack through an SRAM pin is an estimate, and their power, and so the IR drop, comes from their Liberty views plus the specification's figures.
-* The sign-off command's DRC runs on a sample of windows, 173 of the top's 864 and 36 of the bank's 176. Further draws of other windows passed too, five more at the bank and two more at the top (run r18), but the rest of each GDS has not been through the deck.
+* The sign-off command's DRC runs on a sample of windows, 173 of the top's 864 and 36 of the bank's 176. Further draws passed too: in run r19, 15 draws at the bank read 108 of its 176 windows (61%) and 12 at the top read 511 of its 864 (59%), counted by `scripts/drc_windows.py`. The rest of each GDS has not been through the deck, and the command has no option to read it all.
 * The design holds 107,659 cells as placed, 4% under the specification's about 112,000.
 * The bank's input budget of 450 ps is smaller than the top's share on the request and sweep paths, which reach the banks 570 and 671 ps after their mean clock arrival. Only flat timing closes those boundaries, because the bank's side uses at most 150 ps (the specification, section Budgets).
 * The thinnest margins are the bank's hold, +10.0 ps at FF, and the top's fill-guard setup path, +18.2 ps in flat timing. Run r14 gives the worst paths of each level by class, with their causes.
