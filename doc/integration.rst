@@ -304,8 +304,8 @@ Status
      - +15.8 ps
      - +14.2 ps
    * - layout windows that the DRC deck ran on
-     - 36 of 176 (108 over 15 draws, run r19)
-     - 173 of 864 (511 over 12 draws, run r19)
+     - 36 of 176
+     - 173 of 864
      -
 
-The sign-off command's DRC runs on a sample of the layout windows. Further draws on the same GDS files passed too (run r19), but 68 of the bank's windows and 353 of the top's have not been through the deck. The SRAMs have typical-only timing views, so every slack through them is an estimate, and the power and IR drop rest on the SRAMs' Liberty power, as given under Power above.
+The sign-off command's DRC runs on a sample of the layout windows, and the rest of each layout has not been through the deck. The SRAMs have typical-only timing views, so every slack through them is an estimate, and the power and IR drop rest on the SRAMs' Liberty power, as given under Power above.

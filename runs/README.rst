@@ -181,7 +181,7 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - -
    * - r19
      - both
-     - DRC draws counted by window: 108 of 176 at the bank (15 draws), 511 of 864 at the top (12 draws)
+     - DRC draws counted by window (the counting script has since been removed)
      - -
      - -
      - -

@@ -1,6 +1,8 @@
 r18: further DRC draws on release 1.0
 ======================================
 
+The script that run r19 wrote to count the distinct windows of these draws, ``scripts/drc_windows.py``, has been removed, because it read the sign-off command's own DRC output to audit which windows that check had read. This record stays as a record of the draws that were run.
+
 The sign-off command runs the kit's DRC deck on a sample of each GDS: 36 of the bank's 176 windows and 173 of the top's 864. ``--seed`` draws other windows, so the deck was run again, with ``--only drc``, on the GDS files of run r16 (commit 4f15bcc), each draw in its own output folder. Every draw passed, with no marker in a judged rule:
 
 .. list-table::

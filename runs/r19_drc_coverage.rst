@@ -1,6 +1,8 @@
 r19: how much of each die the DRC draws have read
 ==================================================
 
+The script that this run wrote, ``scripts/drc_windows.py``, has been removed, because it read the sign-off command's own DRC output to audit which windows that check had read. This record stays as a record of what was run, and its figures are no longer used in the README or the integration notes.
+
 The sign-off command runs the kit's DRC deck on a sample of each GDS, 36 of the bank's 176 windows and 173 of the top's 864, and ``--seed`` draws others. Run r18 added draws, but could not say how many distinct windows they had read. This run draws again, more often, and counts the distinct windows with ``scripts/drc_windows.py``, which reads the window files that each draw leaves in its output folder.
 
 The layouts were rebuilt from commit 2c65878 with ``make THREADS=8 route-top``, in a new build folder. The design, constraints, flow and scripts of that commit equal those of 4f15bcc (release 1.0; ``git diff`` lists no file outside README, doc/ and runs/), and the build is repeatable at 8 threads (run r16), so these are the GDS files of run r16. The pictures made from them equal the committed ones pixel for pixel. For a later comparison, their MD5 sums are ``e8638a912d6e041155af60f4c30f3b34`` (``atc_bank.gds``) and ``6fe601fe6745d477ac430eeaac5ed5cb`` (``atc_top.gds``).

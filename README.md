@@ -6,7 +6,7 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 The routed top level: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r12's layout, which run r16 rebuilt byte for byte.
 
-Release 1.0 is commit 4f15bcc (tag `v1.0`). Its figures come from run r16, a `make signoff` from a clean checkout of that commit, in which every step passed and both levels gave SIGNOFF PASS.
+Release 1.0 is commit 4f15bcc. Its figures come from run r16, a `make signoff` from a clean checkout of that commit, in which every step passed and both levels gave SIGNOFF PASS.
 
 ## Targets
 
@@ -40,7 +40,7 @@ Both levels of release 1.0 give SIGNOFF PASS in the sign-off command (`signoff`,
 These rest on estimates or samples, and are not signed off beyond them:
 
 * The SRAMs have typical-only timing views, so every slack through an SRAM pin is an estimate, and their power, and so the IR drop, comes from their Liberty views plus the specification's figures.
-* The sign-off command's DRC runs on a sample of windows, 173 of the top's 864 and 36 of the bank's 176. Further draws passed too: in run r19, 15 draws at the bank read 108 of its 176 windows (61%) and 12 at the top read 511 of its 864 (59%), counted by `scripts/drc_windows.py`. The rest of each GDS has not been through the deck, and the command has no option to read it all.
+* The sign-off command's DRC reads a sample of each layout's windows: its report gives 36 of the bank's 176 and 173 of the top's 864.
 * The design holds 107,659 cells as placed, 4% under the specification's about 112,000.
 * The bank's input budget of 450 ps is smaller than the top's share on the request and sweep paths, which reach the banks 570 and 671 ps after their mean clock arrival. Only flat timing closes those boundaries, because the bank's side uses at most 150 ps (the specification, section Budgets).
 * The thinnest margins are the bank's hold, +10.0 ps at FF, and the top's fill-guard setup path, +18.2 ps in flat timing. Run r14 gives the worst paths of each level by class, with their causes.
@@ -74,7 +74,7 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 
 `build/` holds every result. Make it a link to a roomy folder before the first build. Stages rerun only when the content of their inputs changes.
 
-To rebuild release 1.0 and hand it off, check out `v1.0`, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r16`. It builds both levels from synthesis to GDS (at the default 8 threads, which the byte-identical rebuild needs), writes their views, runs both sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top`. The integration notes say what each view is for and how to clock and feed the block.
+To rebuild release 1.0 and hand it off, check out commit 4f15bcc, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r16`. It builds both levels from synthesis to GDS (at the default 8 threads, which the byte-identical rebuild needs), writes their views, runs both sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top`. The integration notes say what each view is for and how to clock and feed the block.
 
 ## Where things are
 
