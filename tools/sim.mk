@@ -6,7 +6,10 @@ SIM_SEED ?= 1
 
 .PHONY: bench-sim
 
-$(SIM_DIR)/files.f: tools/sim.mk tb/bench.mk
+# The file list is written anew for every run, so that a run with other
+# BENCH_SOURCES never simulates the old files.
+.PHONY: $(SIM_DIR)/files.f
+$(SIM_DIR)/files.f:
 	@mkdir -p $(SIM_DIR)
 	@{ echo "+incdir+tb"; echo "--timescale 1ns/1ps"; \
 	   for f in $(BENCH_SOURCES) $(BENCH_FILES); do echo "$$f"; done; } > $@
