@@ -12,7 +12,7 @@ The bench has three parts:
 * ``tb/atc_bench_pkg.sv`` holds the random number generator, the page table that the host link answers from, and the size encodings.
 * ``tb/atc_tb.sv`` holds the clock, reset, drivers, monitors and host link, and the second bank with its driver and monitor. ``tb/atc_tests.svh`` holds the test sequences.
 
-Every input is driven at the falling edge of ``clk`` and every output is sampled there, so that a transfer at a rising edge is known exactly. The host link answers each miss with one fill after a random delay, in miss order for each page and PASID. ``scan_en`` and ``scan_in`` are held at zero. The bench uses its own random number generator, seeded by ``+seed``, so that a run repeats in any simulator.
+Every input is driven at the falling edge of ``clk`` and every output is sampled there, so that a transfer at a rising edge is known exactly. The host link answers each miss with one fill after a random delay, in miss order for each page and PASID. ``scan_en`` and ``scan_in`` are held at zero. The bench uses its own random number generator, seeded by ``+seed``, and draws each random value in a statement of its own, so that a run repeats in any simulator. Verilator evaluates the arguments of a call from right to left and the four-state simulator from left to right, so two draws in one call would give the two simulators different runs.
 
 Wherever the Interface specification leaves an outcome open, the model accepts every allowed outcome and then follows each of them. These cases are:
 
@@ -59,7 +59,7 @@ Checks in every cycle
 Runs
 ----
 
-Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its progress, the number of register acknowledges checked at E+1 and at E+5, the ``FIGURE latency_cycles`` line, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its progress, the number of register acknowledges checked at E+1 and at E+5, the number of flushes and how many of them had lookups, fills and invalidations in flight, the ``FIGURE latency_cycles`` line, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its
      - Streams 3,072 lookups in 4 KB steps, 16 in a row to each bank, during passes, with ``lookup_ready`` required high throughout. Then, one bank at a time, loads the bank with hits so that its sweep runs at the forced pace, invalidates a 64 MB range over entries in sets 0, 127 and 240 to 255, and looks these entries up from the first cycle of the completion. None may hit, and entries of the same sets outside the range must stay. Last, lookups of 4,096 pages of bank 0 keep missing, and the host link answers every miss as soon as ``fill_ready`` allows, so that lookups and fills alternate. An invalidation is queued into an idle front end at each of the eight phases of the fill period. The first fill taken more than three edges after the invalidation must come within 32 cycles, which shows that the pass has loaded its ranges, and the completion must follow within 1,100 cycles. The run prints both times for each phase.
      - Invalidations and completions, R6, S1
    * - ``test=random,seed=N``
-     - Mixes lookups, fills, invalidations with page-table changes, completion backpressure and register accesses for 4,000 cycles. Seed 1 is lookup-heavy, seed 2 invalidation-heavy and seed 3 register-heavy.
+     - Mixes lookups, fills, invalidations with page-table changes, completion backpressure, register accesses and flushes for 4,000 cycles. Seed 1 is lookup-heavy, seed 2 invalidation-heavy and seed 3 register-heavy, and they start a flush in 2, 3 and 4 cycles out of a thousand (see below).
      - all of the above
 
 The sweep and fill race ends the races run, because the sign-off takes at most twelve runs, and runs alone as ``make bench-one TEST=sweepfill``. It places a fill in the cycle before, of and after the read and the clear of a set, and of the check and the clear of a large-page entry. Each position is placed twice, once with a fill inside the range that takes a free slot and once with a fill outside it that takes the slot that the clear removes. The outcome comes from lookups after the pass and is compared with the model's rule.
@@ -107,6 +107,38 @@ The sweep and fill race ends the races run, because the sign-off takes at most t
 The run prints every placement and fails if a position is not placed.
 
 Review finding S1 (steady fills can keep an invalidation pass from starting) is checked by the end of the stream run. The RTL passes it. The pass loads within 18 cycles of the invalidation and completes within 440.
+
+A random run starts each flush, a write of 1 to ``FLUSH``, in a random cycle in which the register port is free, with bits 1 and 0 of ``reg_addr`` set at random. The model judges it like every other request. ``reg_ack`` must rise at E+5, no lookup accepted after that edge may hit a translation whose fill took its slot before E, and a fill in flight may be kept or lost. The run prints each flush with the traffic that was in flight from E to the acknowledge. A lookup counts while its result is due, a fill from its acceptance until ``fill_ready`` rises again, and an invalidation until its completion is presented. The run fails with fewer than four flushes, or with no flush that had all three in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flushes
+     - Lookups in flight
+     - Fills in flight
+     - Invalidations in flight
+     - All three
+   * - ``test=random,seed=1``
+     - 8
+     - 4
+     - 8
+     - 8
+     - 4
+   * - ``test=random,seed=2``
+     - 14
+     - 5
+     - 14
+     - 14
+     - 5
+   * - ``test=random,seed=3``
+     - 12
+     - 7
+     - 12
+     - 11
+     - 6
+
+A fill is in flight at nearly every flush, because the host link's answers keep the fill port busy. Each flush empties the cache, and the misses that follow fill the miss table and hold ``lookup_ready`` low, so only 320 of 851, 186 of 737 and 179 of 715 lookups hit in the three runs. With flushes turned off the same runs hit in about 70% of their lookups.
 
 Ordering model cases
 --------------------
@@ -168,9 +200,16 @@ From the project root:
 
 * ``make bench`` builds the bench under ``build/bench`` and runs every entry of ``BENCH_RUNS``. It prints each run's verdict and figures and a line ``N passed, N failed``, and fails if any run fails.
 * ``make bench-one TEST=races`` runs one entry, with its progress on the terminal. The log of each run is kept in ``build/bench``.
-* ``make bench-sim`` runs the same entries in the four-state simulator (see ``tools/``).
+* ``make bench-sim`` runs the same entries in the four-state simulator (see ``tools/`` and Four-state runs below).
 
 The runs take about 16 s together in Verilator, of which the pages run takes 9 s. Each run stops with ``BENCH FAIL`` after 20 errors or 100,000 cycles (250,000 for the pages run, which needs about 170,000).
+
+Four-state runs
+---------------
+
+``make bench-sim`` runs every entry of ``BENCH_RUNS`` in the four-state simulator, in which every register and memory starts unknown. All twelve runs pass, the random runs with their flushes included, in about 15 s together. Each run prints the same progress lines, counts and figures as in Verilator, and every output has the same value in every cycle from edge 2 on. At edge 1, before the reset has acted, the result data, ``result_hit``, ``cpl_itag_vector`` and ``cpl_local`` are unknown, which Clock and reset in the Interface specification allows. Inside the miss table, the registered compare of a lookup with an entry that has not yet been written stays unknown until the next lookup loads it again. The design uses it only in a cycle with a recorded miss, after such a load, and no unknown value reached an output in any run.
+
+The runner writes its file list anew for every run, so a run with other ``BENCH_SOURCES`` simulates those files.
 
 Layout checks
 -------------

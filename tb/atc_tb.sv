@@ -342,6 +342,13 @@ module atc_tb;
   int           acks_on_time = 0;
   int           flush_acks_on_time = 0;
 
+  // Flushes, and the traffic in flight from the request to the acknowledge
+  bit           flush_open = 1'b0;
+  bit [2:0]     flush_traffic = '0;
+  int           flushes = 0;
+  int           flushes_with[3] = '{0, 0, 0};
+  int           flushes_with_all = 0;
+
   // Observations and figures
   bit           expect_lookup_ready = 1'b0;
   longint       lookup_ready_low = 0;
@@ -630,6 +637,19 @@ module atc_tb;
     else if (is_flush(1, addr, data)) model.flush(reg_start, reg_ack_edge);
   endfunction
 
+  // Note a lookup awaiting its result, a fill before its slot and an invalidation not yet completed
+  function automatic void observe_flush();
+    if (!flush_open) return;
+    flush_traffic[0] |= model.expected.size() > 0;
+    flush_traffic[1] |= model.awaiting_done.size() > 0;
+    flush_traffic[2] |= model.outstanding.size() > 0;
+    if (reg_state == 1) return;
+    flush_open = 0;
+    flushes++;
+    for (int k = 0; k < 3; k++) if (flush_traffic[k]) flushes_with[k]++;
+    if (flush_traffic == 3'b111) flushes_with_all++;
+  endfunction
+
   function automatic void observe_register();
     longint due;
     bit flush;
@@ -805,7 +825,11 @@ module atc_tb;
           reg_wdata = reg_op_data;
           reg_start = now + 1;
           reg_state = 1;
-          if (is_flush(reg_op_write, reg_op_addr, reg_op_data)) model.flush_requested(now + 1);
+          if (is_flush(reg_op_write, reg_op_addr, reg_op_data)) begin
+            model.flush_requested(now + 1);
+            flush_open = 1;
+            flush_traffic = '0;
+          end
         end else begin
           reg_req = reset_junk > 0;
           reg_write = rng.next() & 1;
@@ -945,6 +969,7 @@ module atc_tb;
     fill_check_edge = -1;
     if (reg_busy) reg_dropped = 1;
     reg_state = 4;
+    flush_open = 0;
     reg_start = 0;
     reset_junk = hold_in_reset ? 2 : 0;
     queued_before = 0;
@@ -970,6 +995,7 @@ module atc_tb;
       observe_results();
       observe_completion();
       observe_register();
+      observe_flush();
     end
     observe_readies();
 
@@ -1187,6 +1213,8 @@ module atc_tb;
                    accepted_lookups, fill_count, inval_count, completions, resets));
     note($sformatf("%0d register acknowledges at E+%0d, %0d flush acknowledges at E+%0d",
                    acks_on_time, ACK_DELAY, flush_acks_on_time, FLUSH_ACK_DELAY));
+    note($sformatf("%0d flushes, in flight: lookups in %0d, fills in %0d, invalidations in %0d, all three in %0d",
+                   flushes, flushes_with[0], flushes_with[1], flushes_with[2], flushes_with_all));
     $display("FIGURE latency_cycles %0d", max_latency);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

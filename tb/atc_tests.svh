@@ -3,6 +3,8 @@
   localparam perm_t PERM_R = 6'b000001;
   localparam perm_t PERM_RW = 6'b000011;
   localparam perm_t PERM_NONE = 6'b101000;
+  localparam int RANDOM_FLUSHES_MIN = 4;
+  localparam int RANDOM_BUSY_FLUSHES_MIN = 1;
 
   bit [31:0] register_value;
 
@@ -15,6 +17,16 @@
 
   function automatic ppn_t random_pa(int log2);
     return clear_page_below(40'(rng.next()), log2);
+  endfunction
+
+  // Draw every random value in a statement of its own. Verilator evaluates call arguments right to
+  // left and the four-state simulator left to right, and a run must repeat in both.
+  function automatic mapping add_random(pasid_t pasid, va_t va, int log2, int pa_log2);
+    perm_t perm;
+    ppn_t pa;
+    perm = random_perm();
+    pa = random_pa(pa_log2);
+    return pt.add(pasid, va, log2, pa, perm);
   endfunction
 
   task automatic expect_register(bit [11:0] addr, bit [31:0] value, string what);
@@ -59,9 +71,15 @@
     va_t far;
     int sizes[6] = '{12, 13, 16, 21, 30, 40};
     int log2;
+    bit is_local;
+    bit whole;
     far = {5'h1f, 52'(rng.next())};
     log2 = sizes[rng.below(6)];
-    if (rng.chance(25)) return push_inval(far, rng.chance(20) ? 57 : log2, PASID_B, rng.chance(20));
+    if (rng.chance(25)) begin
+      is_local = rng.chance(20);
+      whole = rng.chance(20);
+      return push_inval(far, whole ? 57 : log2, PASID_B, is_local);
+    end
     return push_inval(far, log2, PASID_A, rng.chance(10));
   endfunction
 
@@ -88,14 +106,14 @@
     for (int k = 0; k < 64; k++) begin
       va_t a;
       a = region + 57'(k) * 57'h1_0000;
-      void'(pt.add(PASID_A, a, 16, random_pa(16), random_perm()));
+      void'(add_random(PASID_A, a, 16, 16));
       for (int p = 0; p < 16; p++) pages.push_back(a + 57'(p) * 57'h1000);
       void'(push_lookup(a + 57'(rng.below(16)) * 57'h1000, PASID_A));
     end
     for (int t = 0; t < 2; t++) begin
       va_t a;
       a = large_region + 57'(t) * 57'h20_0000;
-      void'(pt.add(PASID_A, a, 21, random_pa(21), random_perm()));
+      void'(add_random(PASID_A, a, 21, 21));
       for (int b = 0; b < 4; b++) void'(push_lookup(in_bank(a + 57'(rng.below(512)) * 57'h1000, b), PASID_A));
       for (int p = 0; p < 512; p += 7) pages.push_back(a + 57'(p) * 57'h1000);
     end
@@ -216,7 +234,7 @@
     for (int i = 0; i < 8; i++) begin
       va_t a;
       a = {5'h01, 40'(rng.next()), 12'h000};
-      void'(pt.add(PASID_A, a, 12 + 2 * (i % 3), random_pa(16), random_perm()));
+      void'(add_random(PASID_A, a, 12 + 2 * (i % 3), 16));
       pages.push_back(a);
       warm(a, PASID_A);
     end
@@ -459,8 +477,8 @@
     bases = '{57'h00_0040_0000_3000, 57'h00_0040_0000_5000, 57'h00_0040_0010_0000,
               57'h00_0040_0200_0000, 57'h00_0041_0000_0000, 57'h00_0040_0030_0000};
     for (int i = 0; i < 6; i++) begin
-      void'(pt.add(PASID_A, bases[i], sizes[i], random_pa(sizes[i]), random_perm()));
-      void'(pt.add(PASID_B, bases[i], sizes[i], random_pa(sizes[i]), random_perm()));
+      void'(add_random(PASID_A, bases[i], sizes[i], sizes[i]));
+      void'(add_random(PASID_B, bases[i], sizes[i], sizes[i]));
       for (int b = 0; b < 4; b++) begin
         va_t a;
         a = sizes[i] > 16 ? in_bank(bases[i] + 57'h2_3000, b) : bases[i] + 57'(b % (1 << (sizes[i] - 12))) * 57'h1000;
@@ -954,7 +972,7 @@
     note("two fills of one translation in one set");
     host_hold = 1;
     base = 57'h00_0500_0200_0000;
-    void'(pt.add(PASID_A, base, 14, random_pa(14), random_perm()));
+    void'(add_random(PASID_A, base, 14, 14));
     void'(push_lookup(base, PASID_A));
     void'(push_lookup(base + 57'h3000, PASID_A));
     drain_results();
@@ -990,7 +1008,7 @@
     samples.delete();
     for (int t = 0; t < LARGE_ENTRIES; t++) begin
       base = in_bank(57'h00_0700_0000_0000 + (57'(t) << 32) + 57'h4_3000, 2);
-      void'(pt.add(PASID_A, base, 21, random_pa(21), random_perm()));
+      void'(add_random(PASID_A, base, 21, 21));
       samples.push_back(base);
       warm(base, PASID_A);
     end
@@ -1120,7 +1138,7 @@
 
     region = 57'h00_0a00_0000_0000;
     for (int k = 0; k < 64; k++) begin
-      void'(pt.add(PASID_A, region + 57'(k) * 57'h1_0000, 16, random_pa(16), random_perm()));
+      void'(add_random(PASID_A, region + 57'(k) * 57'h1_0000, 16, 16));
       void'(push_lookup(region + 57'(k) * 57'h1_0000 + 57'h5000, PASID_A));
     end
     drain();
@@ -1135,7 +1153,11 @@
           expect_lookup_ready = 1;
         end
         void'(push_lookup(region + 57'(page) * 57'h1000 + 57'(rng.below(4096)), PASID_A));
-        if (model.outstanding.size() + inval_queue.size() == 0) void'(push_inval({5'h0f, 40'(rng.next()), 12'h000}, 12 + rng.below(20), PASID_A));
+        if (model.outstanding.size() + inval_queue.size() == 0) begin
+          int log2;
+          log2 = 12 + rng.below(20);
+          void'(push_inval({5'h0f, 40'(rng.next()), 12'h000}, log2, PASID_A));
+        end
       end
     drain_results();
     expect_lookup_ready = 0;
@@ -1240,14 +1262,17 @@
     int lookup_percent;
     int inval_permille;
     int reg_permille;
+    int flush_permille;
     int duration;
+    int flushes_seen;
 
     case (seed % 3)
-      1: begin lookup_percent = 90; inval_permille = 8; reg_permille = 10; end
-      2: begin lookup_percent = 60; inval_permille = 30; reg_permille = 10; end
-      default: begin lookup_percent = 75; inval_permille = 12; reg_permille = 30; end
+      1: begin lookup_percent = 90; inval_permille = 8; reg_permille = 10; flush_permille = 2; end
+      2: begin lookup_percent = 60; inval_permille = 30; reg_permille = 10; flush_permille = 3; end
+      default: begin lookup_percent = 75; inval_permille = 12; reg_permille = 30; flush_permille = 4; end
     endcase
     duration = 4000;
+    flushes_seen = flushes;
     host_delay_min = 2;
     host_delay_max = 40;
     cpl_mode = 1;
@@ -1257,39 +1282,69 @@
       int sizes[10] = '{12, 12, 13, 14, 16, 17, 21, 30, 31, 16};
       int log2;
       va_t base;
+      ppn_t pa;
+      perm_t perm;
       log2 = sizes[rng.below(10)];
       base = (57'(i + 1) << 33) | (57'(rng.next()) & 57'h1_ffff_ffff);
-      maps.push_back(pt.add(i % 3 == 2 ? PASID_B : PASID_A, base, log2, random_pa(log2),
-                            i == 5 ? PERM_NONE : random_perm()));
+      pa = random_pa(log2);
+      perm = i == 5 ? PERM_NONE : random_perm();
+      maps.push_back(pt.add(i % 3 == 2 ? PASID_B : PASID_A, base, log2, pa, perm));
     end
     for (int i = 0; i < 24; i++) hot.push_back({5'h10, 40'(rng.next()), 12'h000});
 
-    note($sformatf("random mix: lookups %0d%%, invalidations %0d per mille, registers %0d per mille",
-                   lookup_percent, inval_permille, reg_permille));
+    note($sformatf("random mix: lookups %0d%%, invalidations %0d per mille, registers %0d per mille, flushes %0d per mille",
+                   lookup_percent, inval_permille, reg_permille, flush_permille));
     for (int c = 0; c < duration; c++) begin
       if (lookup_queue.size() < 2 && rng.chance(lookup_percent)) begin
+        va_t a;
+        pasid_t pasid;
         if (rng.chance(80)) begin
           mapping m;
-          va_t a;
           m = maps[rng.below(maps.size())];
           a = va_of(m.base) + (57'(rng.next()) & ((57'(1) << (m.size_log2 > 30 ? 30 : m.size_log2)) - 1));
           if (rng.chance(40)) a = va_of(m.base) + (57'(rng.below(8)) << 12);
-          void'(push_lookup(a, m.pasid));
-        end else void'(push_lookup(hot[rng.below(hot.size())] + 57'(rng.below(4096)), rng.chance(50) ? PASID_A : PASID_C));
+          pasid = m.pasid;
+        end else begin
+          a = hot[rng.below(hot.size())];
+          a = a + 57'(rng.below(4096));
+          pasid = rng.chance(50) ? PASID_A : PASID_C;
+        end
+        void'(push_lookup(a, pasid));
       end
+
       if (rng.below(1000) < inval_permille && inval_queue.size() < 4 && itag_busy != '1) begin
         mapping m;
+        va_t a;
         int log2;
         int iseq;
         bit whole;
+        bit is_local;
         m = maps[rng.below(maps.size())];
         whole = rng.chance(50);
         log2 = whole ? m.size_log2 + rng.below(3) : m.size_log2 - rng.below(m.size_log2 - 11);
-        iseq = push_inval(va_of(m.base) + (whole ? 57'h0 : (57'(rng.next()) & ((57'(1) << m.size_log2) - 1))),
-                          log2 > 57 ? 57 : log2, m.pasid, rng.chance(20));
-        if (whole && held_ranges.size() == 0 && rng.chance(60)) inval_remap[iseq] = '{map: m, pa: random_pa(m.size_log2), perm: random_perm(), hold: 1};
+        a = va_of(m.base);
+        if (!whole) a = a + (57'(rng.next()) & ((57'(1) << m.size_log2) - 1));
+        is_local = rng.chance(20);
+        iseq = push_inval(a, log2 > 57 ? 57 : log2, m.pasid, is_local);
+        if (whole && held_ranges.size() == 0 && rng.chance(60)) begin
+          ppn_t pa;
+          perm_t perm;
+          pa = random_pa(m.size_log2);
+          perm = random_perm();
+          inval_remap[iseq] = '{map: m, pa: pa, perm: perm, hold: 1};
+        end
       end
-      if (!reg_busy && rng.below(1000) < reg_permille) begin
+
+      // Flush through CONTROL, with the ignored address bits at random
+      if (!reg_busy && rng.below(1000) < flush_permille) begin
+        reg_op_write = 1;
+        reg_op_addr = REG_CONTROL | 12'(rng.below(4));
+        reg_op_data = 32'h1;
+        reg_op_at = 0;
+        reg_op_hold = rng.below(4);
+        reg_dropped = 0;
+        reg_busy = 1;
+      end else if (!reg_busy && rng.below(1000) < reg_permille) begin
         int word;
         word = rng.below(16);
         reg_op_write = rng.chance(15);
@@ -1301,12 +1356,33 @@
         reg_dropped = 0;
         reg_busy = 1;
       end
-      if (c % 1000 == 0) note($sformatf("%0d cycles, %0d lookups, %0d completions", c, accepted_lookups, completions));
+
+      if (c % 1000 == 0) note($sformatf("%0d cycles, %0d lookups, %0d completions, %0d flushes", c, accepted_lookups,
+                                        completions, flushes));
       @(tick);
+      if (flushes != flushes_seen) begin
+        string traffic;
+        traffic = "";
+        if (flush_traffic[0]) traffic = {traffic, " lookups"};
+        if (flush_traffic[1]) traffic = {traffic, " fills"};
+        if (flush_traffic[2]) traffic = {traffic, " invalidations"};
+        if (traffic == "") traffic = " nothing";
+        flushes_seen = flushes;
+        note($sformatf("flush %0d acknowledged, in flight:%s", flushes, traffic));
+      end
     end
     cpl_mode = 0;
     drain();
     read_all_registers();
+
+    note($sformatf("%0d hits, %0d misses", model.count_of(C_HITS), model.count_of(C_MISSES)));
+
+    // Check that the flushes met traffic
+    if (flushes < RANDOM_FLUSHES_MIN)
+      fail($sformatf("only %0d flushes in %0d cycles, expected at least %0d", flushes, duration, RANDOM_FLUSHES_MIN));
+    if (flushes_with_all < RANDOM_BUSY_FLUSHES_MIN)
+      fail($sformatf("only %0d flushes with lookups, fills and invalidations in flight, expected at least %0d",
+                     flushes_with_all, RANDOM_BUSY_FLUSHES_MIN));
   endtask
 
   // Exact replacement in the ways of a set and in the large-page array
@@ -1430,7 +1506,7 @@
     flush_cache();
     foreach (large_slots[e]) large_slots[e] = -1;
     large_next = 0;
-    for (int t = 0; t < LARGE_ENTRIES + 3; t++) void'(pt.add(PASID_A, large_page(bank, t), 21, random_pa(21), random_perm()));
+    for (int t = 0; t < LARGE_ENTRIES + 3; t++) void'(add_random(PASID_A, large_page(bank, t), 21, 21));
     for (int t = 0; t < LARGE_ENTRIES + 3; t++) large_step(bank, t);
     for (int n = 0; n < steps; n++) large_step(bank, rng.below(LARGE_ENTRIES + 3));
 
@@ -1529,18 +1605,20 @@
     range_t ranges[$];
     int codes[2][4] = '{'{0, 3, 5, 6}, '{1, 2, 4, 7}};
     int hash;
+    perm_t perm;
 
     // One 2 MB translation in every bank, with four 4 KB translations of one set inside it in each bank
     block = {5'h15, 31'h2a5a_5a5a, 21'h0};
     hash = bank_of(block) ^ int'(block[17:16]);
-    void'(pt.add(PASID_A, block, 21, random_pa(21), random_perm()));
+    void'(add_random(PASID_A, block, 21, 21));
     for (int b = 0; b < 4; b++) begin
       bit [1:0] high;
       high = 2'(b ^ hash);
       // Every leaves page is an even-parity code in VA[17:12], so a single flipped bit never reaches another
       for (int w = 0; w < 4; w++) begin
         leaves[b][w] = block + {high, 4'(codes[high[0] ^ high[1]][w]), 12'h000};
-        pt.override_page(PASID_A, leaves[b][w], 12, random_pa(12), random_perm());
+        perm = random_perm();
+        pt.override_page(PASID_A, leaves[b][w], 12, random_pa(12), perm);
         void'(push_lookup(leaves[b][w], PASID_A));
       end
       block_hits[b] = block + {3'b100, high, 4'h8, 12'h000};
