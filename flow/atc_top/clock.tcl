@@ -66,3 +66,234 @@ proc apply_htree_hook {} {
     source $::env(HTREE_HOOK)
   }
 }
+
+# Pair the banks west and east of the spine's centre
+# Returns west and east bank names by turns; a pair's clock pins share their
+# height.
+proc tap_twins {} {
+  global bank_master bank_clock_pin
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set axis [expr {([$core xMin] + [$core xMax]) / 2}]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+      set box [[$inst findITerm $bank_clock_pin] getBBox]
+      lappend pins [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set twins {}
+  foreach west [lsort -index 0 $pins] {
+    foreach east $pins {
+      if {[lindex $west 1] < $axis && [lindex $east 1] > $axis && [lindex $west 2] == [lindex $east 2]} {
+        lappend twins [lindex $west 0] [lindex $east 0]
+      }
+    }
+  }
+  if {[llength $twins] != [llength $pins]} {
+    error "the banks' clock pins do not pair west and east"
+  }
+  return $twins
+}
+
+# List the delay buffers ahead of a bank's tap buffer, from the arm down
+proc tap_chain {bank} {
+  set block [ord::get_db_block]
+  set cell [$block findInst htree_tap_$bank]
+  set chain {}
+  while {1} {
+    set cell [[[[$cell findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match delay_* [$cell getName]]} {
+      return $chain
+    }
+    set chain [linsert $chain 0 $cell]
+  }
+}
+
+# Place cells as a mirror image about the core's middle
+# twins names west and east cells by turns. A west cell goes on the row and
+# sites nearest its centre (rows stop at the banks' halos), in the row's
+# orientation, and its twin on the mirrored sites, flipped about y; a cell
+# in no pair is centred on the middle. The rows and sites are symmetric
+# about the core's middle, but the well taps are not, so a pair or a centre
+# cell moves out site by site until it clears them.
+proc mirror_tree_cells {cells twins} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set axis_2 [expr {[$core xMin] + [$core xMax]}]
+  set east_of [dict create]
+  set west_of [dict create]
+  foreach {west east} $twins {
+    dict set east_of $west $east
+    dict set west_of $east $west
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [lsearch -exact $cells $inst] < 0} {
+      set box [$inst getBBox]
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst $cells {
+    set name [$inst getName]
+    if {[dict exists $west_of $name]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    lassign [centre $inst] x y
+    set row ""
+    set distance 0
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      set apart [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {[$box xMin] <= $x && $x < [$box xMax] && ($row eq "" || $apart < $distance)} {
+        set row $candidate
+        set distance $apart
+      }
+    }
+    if {$row eq ""} {
+      error "$name lies on no row"
+    }
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set row_y [lindex [$row getOrigin] 1]
+    set row_top [expr {$row_y + [[$row getSite] getHeight]}]
+    set orient [$row getOrient]
+    set paired [dict exists $east_of $name]
+    if {$paired} {
+      set left [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
+    } else {
+      set left [expr {$origin + round(($axis_2 / 2.0 - $width / 2.0 - $origin) / $site) * $site}]
+    }
+    # Step out of the well taps, both twins alike
+    set placed 0
+    foreach step [concat 0 {*}[lmap i [lsearch -all [lrepeat 40 x] x] {list [expr {$i + 1}] [expr {-$i - 1}]}]] {
+      set west_left [expr {$left + $step * $site}]
+      set spans [list $west_left]
+      if {$paired} {
+        lappend spans [expr {$axis_2 - $west_left - $width}]
+      }
+      set clear 1
+      foreach span $spans {
+        foreach box $fixed {
+          lassign $box x0 y0 x1 y1
+          if {$x0 < $span + $width && $span < $x1 && $y0 < $row_top && $row_y < $y1} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear} {
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "no clear sites for $name"
+    }
+    $inst setOrient $orient
+    $inst setLocation $west_left $row_y
+    $inst setPlacementStatus PLACED
+    if {$paired} {
+      set twin [$block findInst [dict get $east_of $name]]
+      $twin setOrient [dict get {R0 MY MX R180} $orient]
+      $twin setLocation [expr {$axis_2 - $west_left - $width}] $row_y
+      $twin setPlacementStatus PLACED
+    }
+  }
+}
+
+# List the nets that are routed before all others
+# They are the H-tree's nets and the nets between the taps' delay buffers.
+proc htree_first_nets {} {
+  set block [ord::get_db_block]
+  set nets [htree_nets]
+  foreach inst [$block getInsts] {
+    if {[string match delay_tap_* [$inst getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $nets
+}
+
+# Route the H-tree alone
+# All other signal nets are held back for this route by marking them
+# special, which the router leaves as it finds them, and get their mark
+# back after it. The tree's global routes are dropped, so that the router
+# finds each net's shortest way on the tree's layers over an empty die but
+# for the cells' pins and the power grid.
+proc route_htree_alone {signal_layers drc_report} {
+  set block [ord::get_db_block]
+  set tree [htree_first_nets]
+  set names [lmap net $tree {$net getName}]
+  foreach net $tree {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [lsearch -exact $names [$net getName]] < 0} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  # Quiet the router's note on each net that it leaves as it is
+  if {[info commands hold_back_notes] ne ""} {
+    hold_back_notes 1
+  }
+  lassign [split $signal_layers -] bottom top
+  set failed [catch {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+      -output_drc $drc_report -verbose 1
+  } message]
+  if {[info commands hold_back_notes] ne ""} {
+    hold_back_notes 0
+  }
+  foreach net $held {
+    $net clearSpecial
+  }
+  if {$failed} {
+    error $message
+  }
+  puts "H-tree routed alone: [llength $tree] nets, [llength $held] held back"
+}
+
+# Route in detail round the H-tree
+# As route_in_detail, but the tree's wires, routed alone before, are FIXED
+# for the route and ROUTED again after it. As ROUTED wires the router moved
+# them to make way: in a trial it rerouted the whole east arm, which then
+# took 60 um of M7 through the spine. The router does not count violations
+# on fixed wires, so the markers are counted by a check of the whole design
+# after the route.
+proc route_in_detail_round_htree {signal_layers drc_report} {
+  lassign [split $signal_layers -] bottom top
+  set tree [htree_first_nets]
+  foreach net $tree {
+    $net setWireType FIXED
+  }
+  set failed [catch {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+      -output_drc $drc_report -verbose 1
+  } message]
+  foreach net $tree {
+    $net setWireType ROUTED
+  }
+  if {$failed} {
+    error $message
+  }
+  if {[info commands check_routes] eq ""} {
+    error "the router's hook has no check of a routed design, so the violations on the fixed tree would go uncounted"
+  }
+  check_routes $signal_layers $drc_report
+  set in [open $drc_report]
+  set markers [regexp -all {violation type} [read $in]]
+  close $in
+  puts "$markers routing violations left"
+  return $markers
+}
+
+# Report the H-tree's wires
+# Each net's length by layer, from the drawn wires, in the log.
+proc report_htree_wires {} {
+  report_wire_length -net [lmap net [htree_first_nets] {$net getName}] -detailed_route -verbose
+}

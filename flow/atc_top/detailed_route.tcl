@@ -13,8 +13,19 @@ read_timing
 set_routing_layers -signal $signal_layers_top -clock $htree_layers
 apply_htree_hook
 
+# Route the H-tree first, alone
+# In release 1.0 the router took the tree with all other nets, and the arms
+# wove round the spine's signals on M6: the west arm took 41 um of M7 and
+# the east arm 30 um, which spread the taps by 11.5 ps at SS. Routed alone,
+# each arm runs straight on one M6 track between the M8 straps and drops on
+# one M7 column, as the mirror image of the other. The other nets are then
+# routed round the tree's wires, which are held fixed for that route.
+route_htree_alone $signal_layers_top $results/atc_top_htree_drc.rpt
+report_htree_wires
+
 # Route
-route_in_detail $signal_layers_top $results/atc_top_route_drc.rpt
+route_in_detail_round_htree $signal_layers_top $results/atc_top_route_drc.rpt
+report_htree_wires
 
 # Check antennas
 check_no_antennas $results/atc_top_antenna.rpt

@@ -141,6 +141,22 @@ set arms [dict create \
   west [add_clock_buffer htree_arm_west $htree_buffer $trunk [expr {$centre_x - $width}] $arm_y] \
   east [add_clock_buffer htree_arm_east $htree_buffer $trunk [expr {$centre_x + $width}] $arm_y]]
 
+# Name the twins of the mirror image
+# Each west cell of the tree has an east twin, the same distance from the
+# spine's centre; the taps pair by the height of their banks.
+set htree_twins [list htree_arm_west htree_arm_east htree_gates_west htree_gates_east \
+  htree_registers_west htree_registers_east]
+foreach west $taps {
+  foreach east $taps {
+    if {[lindex $west 2] < $centre_x && [lindex $east 2] > $centre_x && abs([lindex $west 3] - [lindex $east 3]) < $grid_y} {
+      lappend htree_twins htree_tap_[[lindex $west 0] getName] htree_tap_[[lindex $east 0] getName]
+    }
+  }
+}
+if {[llength $htree_twins] != 10} {
+  error "the taps do not pair west and east: $htree_twins"
+}
+
 # Build the drops
 # Each tap buffer stands in the spine just outside its bank's halo, so that
 # the net into the bank is a short stub.
@@ -203,18 +219,31 @@ foreach net $htree_nets {
 }
 apply_htree_hook
 
-# Legalize and fix the tree
-# The tree's cells are set FIRM and dont_touch, so that later legalizing and
-# repairs leave the four taps alike.
-detailed_placement
+# Place the tree as a mirror image
+# The rows and sites are symmetric about the core's middle, the spine's
+# centre. Each west cell goes on the sites nearest its point, its east twin
+# on the mirrored sites, flipped so that its pins mirror the west cell's,
+# and the centre cells on the middle. Release 1.0 left the tree to the
+# legalizer, which put the east arm buffer 0.8 um further out than the west
+# one, the bank 3 tap buffer 0.3 um off bank 1's, and the arms began at
+# different places. The cells are fixed before legalizing, which moves the
+# logic round them.
 set htree_cells {}
 foreach inst [$block getInsts] {
   if {[string match htree_* [$inst getName]]} {
     lappend htree_cells $inst
   }
 }
+mirror_tree_cells $htree_cells $htree_twins
 foreach inst $htree_cells {
   $inst setPlacementStatus FIRM
+}
+
+# Legalize and fix the tree
+# The tree's cells are set FIRM and dont_touch, so that later legalizing and
+# repairs leave the four taps alike.
+detailed_placement
+foreach inst $htree_cells {
   set_dont_touch [get_cells [$inst getName]]
   lassign [centre $inst] x y
   puts [format "%-28s %-22s (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]

@@ -35,9 +35,53 @@ foreach bank $banks {
   dict set chains $bank $chain
 }
 
-proc tap_arrivals {} {
+proc tap_arrivals {scene} {
   global banks bank_clock_pin
-  lmap bank $banks {rising_arrival $bank/$bank_clock_pin slow}
+  lmap bank $banks {rising_arrival $bank/$bank_clock_pin $scene}
+}
+
+# Read the taps at both corners
+# Returns the arrivals and spread of each corner and, last, the worse spread.
+# Besides the worse spread, the result holds the taps' total lag behind the
+# latest tap at both corners, which a swap of one of two equally early taps
+# narrows although the spread stays.
+proc tap_spreads {} {
+  global timing_corners
+  set result {}
+  set worst 0.0
+  set lag 0.0
+  foreach scene [dict keys $timing_corners] {
+    set arrivals [tap_arrivals $scene]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set spread [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
+    dict set result $scene [list $arrivals $spread]
+    set worst [expr {max($worst, $spread)}]
+    foreach arrival $arrivals {
+      set lag [expr {$lag + $latest - $arrival}]
+    }
+  }
+  dict set result worst $worst
+  dict set result lag $lag
+  return $result
+}
+
+# Tell whether the taps of one trial are better than another's
+# The worse spread counts first, and the total lag where the worse spreads
+# are within 0.05 ps.
+proc better_taps {trial best} {
+  set trial_worst [dict get $trial worst]
+  set best_worst [dict get $best worst]
+  expr {$trial_worst < $best_worst - 0.05
+    || ($trial_worst < $best_worst + 0.05 && [dict get $trial lag] < [dict get $best lag] - 0.1)}
+}
+
+proc format_spreads {spreads} {
+  global timing_corners
+  join [lmap scene [dict keys $timing_corners] {
+    lassign [dict get $spreads $scene] arrivals spread
+    format "%s %s ps, spread %.1f ps" [dict get $timing_corners $scene] \
+      [join [lmap value $arrivals {format %.1f $value}] ", "] $spread
+  }] "; "
 }
 
 # Name the slower twin of a cell
@@ -56,47 +100,54 @@ proc slower_twin {master} {
   return NULL
 }
 
-# Even out the tap arrivals
-# The router gives the two arms different jogs round the spine's wiring, and
-# the extracted taps came out 11.5 ps apart on the wider die. The earliest
-# tap's cells are swapped, nearest the arm first, to their slower threshold,
-# one at a time, while that narrows the spread.
+# Trim the tap arrivals at both corners
+# The arms are routed alike, so the taps differ only by what is left: the
+# drops' neighbours and the banks' own pins. A swap to a slower threshold
+# delays a tap by about three times as much at SS as at FF (6.8 against
+# 2.1 ps for a tap buffer in release 1.0), so a swap that evens out SS can
+# open FF, as it did there (5.8 ps at SS, 7.7 ps at FF). Each step therefore
+# tries every cell of every tap that has a slower twin and keeps the swap
+# that most narrows the worse of the two spreads, until both are within the
+# aim or no swap narrows it. Where two taps are equally early, a swap of
+# one leaves the spread and narrows the taps' total lag, and is kept too.
 set tap_spread_aim 3
-set arrivals [tap_arrivals]
-set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-puts [format "taps at %s ps, spread %.1f ps" [join [lmap value $arrivals {format %.1f $value}] ", "] $spread]
+set spreads [tap_spreads]
+puts "taps at [format_spreads $spreads]"
 set swaps 0
-while {$spread > $tap_spread_aim && $swaps < 12} {
-  set earliest [lindex $banks [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]]
-  set swapped 0
-  foreach cell [dict get $chains $earliest] {
-    set twin [slower_twin [$cell getMaster]]
-    if {$twin eq "NULL"} {
-      continue
-    }
-    set master [$cell getMaster]
-    unset_dont_touch [get_cells [$cell getName]]
-    $cell swapMaster $twin
-    set after [tap_arrivals]
-    set narrower [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}]
-    if {$narrower < $spread} {
+while {[dict get $spreads worst] > $tap_spread_aim && $swaps < 12} {
+  set best ""
+  set best_spreads $spreads
+  foreach bank $banks {
+    foreach cell [dict get $chains $bank] {
+      set twin [slower_twin [$cell getMaster]]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set master [$cell getMaster]
+      unset_dont_touch [get_cells [$cell getName]]
+      $cell swapMaster $twin
+      set after [tap_spreads]
+      $cell swapMaster $master
       set_dont_touch [get_cells [$cell getName]]
-      puts [format "%s: %s to %s, spread %.1f ps" [$cell getName] [$master getName] [$twin getName] $narrower]
-      set arrivals $after
-      set spread $narrower
-      set swapped 1
-      incr swaps
-      break
+      if {[better_taps $after $best_spreads]} {
+        set best $cell
+        set best_spreads $after
+      }
     }
-    $cell swapMaster $master
-    set_dont_touch [get_cells [$cell getName]]
   }
-  if {!$swapped} {
+  if {$best eq ""} {
     break
   }
+  set master [$best getMaster]
+  set twin [slower_twin $master]
+  unset_dont_touch [get_cells [$best getName]]
+  $best swapMaster $twin
+  set_dont_touch [get_cells [$best getName]]
+  set spreads [tap_spreads]
+  puts [format "%s: %s to %s, worse spread %.1f ps" [$best getName] [$master getName] [$twin getName] [dict get $spreads worst]]
+  incr swaps
 }
-puts [format "%d cells swapped, taps at %s ps, spread %.1f ps" $swaps \
-  [join [lmap value $arrivals {format %.1f $value}] ", "] $spread]
+puts "$swaps cells swapped, taps at [format_spreads $spreads]"
 check_placement -verbose
 
 # Write the routed top
