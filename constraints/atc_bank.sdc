@@ -25,33 +25,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Request
-set request [get_ports {req_valid req_fill req_vpn[*] req_pasid[*] fill_size[*] fill_ppn[*] fill_perm[*]}]
-set_input_delay {*}$outside -max 450 $request
-set_input_delay {*}$outside -min 0 $request
-
-# Result
-set result [get_ports {rsp_valid rsp_hit rsp_ppn[*] rsp_perm[*]}]
-set_output_delay {*}$outside -max 550 $result
-set_output_delay {*}$outside -min 0 $result
-
-# Sweep
-set sweep [get_ports {sweep_load sweep_index[*] sweep_base[*] sweep_size[*] sweep_pasid[*] sweep_start clear_all}]
-set_input_delay {*}$outside -max 450 $sweep
-set_input_delay {*}$outside -min 0 $sweep
-set_output_delay {*}$outside -max 550 [get_ports sweep_done]
-set_output_delay {*}$outside -min 0 [get_ports sweep_done]
-
-# Reset and scan
-set control [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -max 450 $control
-set_input_delay {*}$outside -min 0 $control
-
-# scan_in comes from the previous bank's lockup latch, which opens on the falling
-# edge, so the outside takes the half cycle, the latch and the wire between banks.
-set_input_delay {*}$outside -max 650 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-# Each chain leaves through a lockup latch that opens on the falling edge, so scan_out gets
-# a short budget. Outside the bank it only runs to the next bank's first scan flop.
-set_output_delay {*}$outside -max 250 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Partition budgets
+# Each port group takes its delays from the budget table, which flat timing
+# reads too, to measure both sides of every boundary against it.
+source [file join [file dirname [info script]] atc_bank.budgets.tcl]
+dict for {group budget} $bank_budgets {
+  lassign $budget direction names earliest latest
+  set ports [get_ports $names]
+  set_${direction}_delay {*}$outside -max $latest $ports
+  set_${direction}_delay {*}$outside -min $earliest $ports
+}

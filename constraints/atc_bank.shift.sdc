@@ -30,6 +30,23 @@ set outside [at_mean_arrival clk]
 
 # Every port, at 40% of the shift period
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Earliest arrivals
+# The top's paths and clock tree are the same in both modes, so each port
+# group keeps the minimum delay of the budget table.
+source [file join [file dirname [info script]] atc_bank.budgets.tcl]
+dict for {group budget} $bank_budgets {
+  lassign $budget direction names earliest latest
+  set_${direction}_delay {*}$outside -min $earliest [get_ports $names]
+}
+
+# Scan ports
+# scan_in comes from the lockup latch of the bank before, or of the top's
+# chain head, which opens on the falling edge at 5 ns. The bit changes no
+# earlier than 100 ps before that edge, to cover the clock between the
+# latch's branch and the bank, and the latch and the wire take at most 500 ps
+# after it. scan_out changes no earlier than 100 ps before the edge either.
+set_input_delay {*}$outside -max 5500 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 4900 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -min -4900 [get_ports {scan_out[*]}]

@@ -47,11 +47,15 @@ set south_outputs [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
 set_output_delay {*}$outside -max 500 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
-# Scan data between the banks in the functional modes
-# Each bank's scan_out comes from a lockup latch that opens on the falling
-# edge, and runs only to the scan input of the next bank or of the top's
-# segment. With scan_en at 0 no flop selects its scan input, so these paths
-# carry no function: the equivalence check of the stitched netlists against
-# the RTL with scan_en held at 0 proves it. Their setup is timed in the shift
-# mode at its own period; hold stays, since it is the same check in both modes.
-set_false_path -setup -through [get_pins {u_bank*/scan_out[*]}]
+# Scan data into and between the banks in the functional modes
+# Each chain enters through a head latch at the top that opens on the falling
+# edge, each bank's scan_in comes from that latch or from the bank before
+# it, and each bank's scan_out runs only to the next bank's scan_in or to the
+# top's segment. With scan_en at 0 no flop selects its scan input, so these
+# paths carry no function: the equivalence check of the stitched netlists
+# against the RTL with scan_en held at 0 proves it. Their setup is timed in
+# the shift mode at its own period; hold stays, since it is the same check in
+# both modes. Without the first line, the head latches would borrow time from
+# the south pins' 500 ps budget in this mode and report no slack.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -through [get_pins {u_bank*/scan_in[*] u_bank*/scan_out[*]}]

@@ -5,6 +5,9 @@ PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THRE
 
 FLOW_COMMON := flow/settings.tcl flow/stage.tcl
 
+# The bank SDC reads its port budgets from a table of their own
+BANK_SDC += constraints/atc_bank.budgets.tcl
+
 # Bank
 BANK_NETLIST ?= $(BUILD)/atc_bank/synth/atc_bank.v
 BANK_FLOW_SDC ?= constraints/atc_bank.sdc
@@ -75,13 +78,17 @@ $(BANK_ROUTE)/8_clock_tree.odb: $(BANK_PLACE)/7_repair_timing.odb $(call stamp,b
 $(BANK_ROUTE)/9_global_route.odb: $(BANK_ROUTE)/8_clock_tree.odb $(call stamp,bank_global_route,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/global_route.tcl)
 	$(call run_stage,$(BANK_ROUTE_ENV),flow/atc_bank/global_route.tcl,$(BANK_ROUTE)/9_global_route.log)
 
-# The stage also writes the final database, netlist and SPEF beside the DEF.
-$(BANK_FINAL)/atc_bank.def: $(BANK_ROUTE)/9_global_route.odb $(call stamp,bank_detailed_route,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/detailed_route.tcl)
+$(BANK_ROUTE)/10_detailed_route.odb: $(BANK_ROUTE)/9_global_route.odb $(call stamp,bank_detailed_route,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/detailed_route.tcl)
 	$(call run_stage,$(BANK_ROUTE_ENV),flow/atc_bank/detailed_route.tcl,$(BANK_ROUTE)/10_detailed_route.log)
+
+# The ECO repairs hold on the extracted wires, and writes the final
+# database, netlist and SPEF beside the DEF.
+$(BANK_FINAL)/atc_bank.def: $(BANK_ROUTE)/10_detailed_route.odb $(call stamp,bank_eco,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/eco.tcl)
+	$(call run_stage,$(BANK_ROUTE_ENV),flow/atc_bank/eco.tcl,$(BANK_ROUTE)/11_eco.log)
 
 $(BANK_FINAL)/atc_bank.gds: $(BANK_FINAL)/atc_bank.def $(call stamp,bank_gds,flow/gds.py)
 	DESIGN=atc_bank DEF=$(BANK_FINAL)/atc_bank.def GDS=$@ MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
-	  $(PYTHON_KLAYOUT) flow/gds.py 2>&1 | tee $(BANK_ROUTE)/11_gds.log
+	  $(PYTHON_KLAYOUT) flow/gds.py 2>&1 | tee $(BANK_ROUTE)/12_gds.log
 
 $(BANK_FINAL)/atc_bank.png: $(BANK_FINAL)/atc_bank.def $(call stamp,bank_route_picture,flow/picture.tcl)
 	LEVEL=atc_bank DEF=$(BANK_FINAL)/atc_bank.def IMAGE=$@ $(PICTURE) flow/picture.tcl
@@ -189,7 +196,7 @@ TOP_CTS_ENV = RESULTS=$(TOP_CTS) PLACED=$(TOP_PLACE)/7_repair_timing.odb SDC=$(T
 $(TOP_CTS)/8_htree.odb: $(TOP_PLACE)/7_repair_timing.odb $(BANK_VIEWS) $(call stamp,top_htree,$(TOP_CLOCK_INPUTS) flow/scan.tcl flow/atc_top/htree.tcl)
 	$(call run_stage,$(TOP_CTS_ENV),flow/atc_top/htree.tcl,$(TOP_CTS)/8_htree.log)
 
-$(TOP_CTS)/9_clock_tree.odb: $(TOP_CTS)/8_htree.odb $(call stamp,top_clock_tree,$(TOP_CLOCK_INPUTS) $(CLOCK_TREE_HOOK) flow/scan.tcl flow/atc_top/boundary.tcl flow/atc_top/clock_tree.tcl)
+$(TOP_CTS)/9_clock_tree.odb: $(TOP_CTS)/8_htree.odb $(call stamp,top_clock_tree,$(TOP_CLOCK_INPUTS) $(CLOCK_TREE_HOOK) flow/scan.tcl flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/atc_top/clock_tree.tcl)
 	$(call run_stage,$(TOP_CTS_ENV),flow/atc_top/clock_tree.tcl,$(TOP_CTS)/9_clock_tree.log)
 
 .PHONY: cts-top
@@ -199,7 +206,7 @@ cts-top: $(TOP_CTS)/9_clock_tree.odb
 TOP_ROUTE := $(BUILD)/atc_top/route
 TOP_ROUTE_ENV = RESULTS=$(TOP_ROUTE) CLOCKED=$(TOP_CTS)/9_clock_tree.odb SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) HTREE_HOOK=$(HTREE_HOOK)
 
-$(TOP_ROUTE)/10_global_route.odb: $(TOP_CTS)/9_clock_tree.odb $(call stamp,top_global_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/global_route.tcl)
+$(TOP_ROUTE)/10_global_route.odb: $(TOP_CTS)/9_clock_tree.odb $(call stamp,top_global_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/atc_top/global_route.tcl)
 	$(call run_stage,$(TOP_ROUTE_ENV),flow/atc_top/global_route.tcl,$(TOP_ROUTE)/10_global_route.log)
 
 .PHONY: groute-top
@@ -214,7 +221,7 @@ $(TOP_ROUTE)/11_detailed_route.odb: $(TOP_ROUTE)/10_global_route.odb $(call stam
 
 # The ECO repairs hold on the extracted wires. The tap balance then writes
 # the final database, netlist and SPEF beside the DEF.
-$(TOP_ROUTE)/12_eco.odb: $(TOP_ROUTE)/11_detailed_route.odb $(call stamp,top_eco,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/eco.tcl)
+$(TOP_ROUTE)/12_eco.odb: $(TOP_ROUTE)/11_detailed_route.odb $(call stamp,top_eco,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/atc_top/eco.tcl)
 	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/eco.tcl,$(TOP_ROUTE)/12_eco.log)
 
 $(TOP_FINAL)/atc_top.def: $(TOP_ROUTE)/12_eco.odb $(call stamp,top_taps,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/taps.tcl)

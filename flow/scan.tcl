@@ -160,3 +160,38 @@ proc build_enable_tree {enable_net loads buffer_name fanout} {
   [lindex $loads 0] connect $enable_net
   set_dont_touch [get_cells scan_enable_buffer_*]
 }
+
+# Name the cell that clocks a flop
+# Before the clock tree a flop's clock net comes from a clock gate or from the
+# clock port itself.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
+# Keep the flops of each clock gate together in a walk
+# Flops under one gate share its tree, so their clocks arrive close together
+# and a shift between them needs no hold buffer. A step from one gate's flops
+# to another's crosses the skew between two trees. The walk's order holds
+# within each gate, and the gates follow in the order of their first flop.
+proc group_by_clock {walk} {
+  set order {}
+  set members [dict create]
+  foreach flop $walk {
+    set group [clock_group [lindex $flop 0]]
+    if {![dict exists $members $group]} {
+      lappend order $group
+    }
+    dict lappend members $group $flop
+  }
+  set grouped {}
+  foreach group $order {
+    lappend grouped {*}[dict get $members $group]
+  }
+  puts "[llength $walk] flops under [llength $order] clocks"
+  return $grouped
+}

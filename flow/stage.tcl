@@ -367,3 +367,39 @@ proc write_final {final design} {
   write_def $final/$design.def
   write_verilog $final/$design.v
 }
+
+# Note each net's pins and each cell's place
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }]]
+  }
+  return $pins
+}
+
+# Take the wires off the nets that an ECO changed
+# A net whose pins changed or moved loses its wires, and the incremental
+# global route gives it new guides for the detailed route that follows.
+proc unroute_changed_nets {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  global_route -start_incremental
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "[llength $changed] nets to route again"
+}

@@ -485,6 +485,7 @@ step "measuring the clock across both levels" {
     set earliest ""
     set earliest_early ""
     set levels {top 0 bank 0}
+    set bank_midpoints {}
     set unreached {}
     foreach pin [concat $registers $srams] {
         lassign [rise_arrival $pin $clock] early late
@@ -493,6 +494,7 @@ step "measuring the clock across both levels" {
         if {$insertion eq "" || $late > $insertion} { set insertion $late; set insertion_pin $name }
         if {$pin in $srams || [dict exists $memories [get_full_name [$pin instance]]]} continue
         dict incr levels [expr {[string match u_bank*/* $name] ? "bank" : "top"}]
+        if {[regexp {^(u_bank[0-9]+)/} $name -> bank] && $early ne ""} { dict lappend bank_midpoints $bank [expr {($early + $late) / 2}] }
         if {$latest eq "" || $late > $latest} { set latest $late; set latest_pin $name }
         if {$earliest eq "" || $late < $earliest} { set earliest $late; set earliest_pin $name }
         if {$early ne "" && ($earliest_early eq "" || $early < $earliest_early)} { set earliest_early $early }
@@ -519,12 +521,183 @@ step "measuring the clock across both levels" {
         with derates (latest late - earliest early) [fmt [expr {$latest - $earliest_early}]] ps"
 }
 
+# Partition budgets
+
+# {worst value, pin} of a pin property over pins, the largest or the smallest; empty where no pin is timed.
+proc pin_extreme {pins body largest} {
+    set best ""
+    set best_pin ""
+    foreach pin $pins {
+        set value [uplevel 1 [list apply [list pin $body] $pin]]
+        if {$value eq ""} continue
+        if {$best eq "" || ($largest ? $value > $best : $value < $best)} { set best $value; set best_pin [get_full_name $pin] }
+    }
+    list $best $best_pin
+}
+
+# A timed pin property in ps, or empty where the pin is not timed.
+proc timed {pin property} {
+    set value [get_property $pin $property]
+    if {$value eq "" || abs($value) > 1e20} { return "" }
+    return $value
+}
+
+# Latest arrival, earliest arrival, latest required (setup) and earliest required (hold) at a pin, over rise and fall.
+proc latest_arrival {pin} {
+    set values [lmap edge {rise fall} { timed $pin arrival_max_$edge }]
+    set values [lsearch -all -inline -not -exact $values ""]
+    expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}
+}
+proc earliest_arrival {pin} {
+    set values [lmap edge {rise fall} { timed $pin arrival_min_$edge }]
+    set values [lsearch -all -inline -not -exact $values ""]
+    expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}
+}
+proc setup_required {pin} {
+    set values {}
+    foreach edge {rise fall} {
+        set slack [timed $pin slack_max_$edge]
+        set arrival [timed $pin arrival_max_$edge]
+        if {$slack ne "" && $arrival ne ""} { lappend values [expr {$arrival + $slack}] }
+    }
+    expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}
+}
+proc hold_required {pin} {
+    set values {}
+    foreach edge {rise fall} {
+        set slack [timed $pin slack_min_$edge]
+        set arrival [timed $pin arrival_min_$edge]
+        if {$slack ne "" && $arrival ne ""} { lappend values [expr {$arrival - $slack}] }
+    }
+    expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}
+}
+
+# The bank's cells on a port's net: the input pins that an input port drives, or the output pin that drives an output port.
+proc bank_cell_pins {bank port direction} {
+    set net [get_nets -quiet $bank/$port]
+    if {![llength $net]} { stop "no net $bank/$port" }
+    set wanted [expr {$direction eq "input" ? "input" : "output"}]
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $wanted} { lappend pins $pin }
+    }
+    if {![llength $pins]} { stop "$bank/$port has no $wanted pin of a cell inside the bank" }
+    return $pins
+}
+
+# Each port group is measured at the bank's own cells on its nets, against the
+# mean clock arrival at that bank's registers. The top's share of an input is
+# the arrival there, and the bank's share what the boundary cycle leaves after
+# that arrival and the slack. Outputs are the other way round. Setup is judged
+# at SS and hold at FF. The top's functional constraints take out the setup of
+# the scan crossings between banks, so a group whose pins are all untimed for
+# setup is judged only if it is not a scan group.
+set budget_lines {}
+set budget_failures {}
+proc budget_line {group quantity value pin bound relation} {
+    global corner
+    if {$value eq ""} {
+        set text [format "%-10s %-24s untimed" $group $quantity]
+        set ok [expr {$group in {scan_in scan_out}}]
+    } else {
+        set ok [expr {$relation eq "<=" ? $value <= $bound : $value >= $bound}]
+        set text [format "%-10s %-24s %8.1f ps %s %6.1f  %s  (%s)" $group $quantity $value $relation $bound [expr {$ok ? "PASS" : "FAIL"}] $pin]
+    }
+    lappend ::budget_lines $text
+    say "budget $text"
+    if {!$ok} { lappend ::budget_failures "$group $quantity" }
+    figure budget_${group}_[string map {" " _} $quantity]_ps [expr {$value eq "" ? "untimed" : [fmt $value]}]
+}
+
+if {$mode eq "func"} {
+    step "measuring the partition budgets" {
+        source [file join $repo constraints atc_bank.budgets.tcl]
+        set port_lines {}
+        set reference {}
+        foreach bank $banks {
+            if {![dict exists $bank_midpoints $bank]} { stop "no register of $bank has a clock arrival" }
+            set values [dict get $bank_midpoints $bank]
+            dict set reference $bank [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            say "$bank: mean clock arrival [fmt [dict get $reference $bank]] ps over [llength $values] registers"
+        }
+        dict for {group budget} $bank_budgets {
+            lassign $budget direction patterns earliest latest
+            set samples {}
+            foreach bank $banks {
+                set mean [dict get $reference $bank]
+                foreach port [get_pins -quiet [lmap pattern $patterns { string cat $bank/ $pattern }]] {
+                    foreach pin [bank_cell_pins $bank [string range [get_full_name $port] [string length $bank/] end] $direction] { lappend samples $pin $mean }
+                }
+            }
+            if {![llength $samples]} { stop "budget group $group matches no bank pin" }
+            set pins [dict keys $samples]
+
+            # List each port's shares over the banks
+            set ports {}
+            foreach {pin mean} $samples {
+                regexp {^u_bank[0-9]+/} [get_full_name $pin] prefix
+                set net [get_full_name [get_nets -of_objects $pin]]
+                dict lappend ports [regsub {^u_bank[0-9]+/} $net ""] $pin
+            }
+            foreach {port port_pins} $ports {
+                if {$corner eq "SS"} {
+                    set late [lindex [pin_extreme $port_pins { set a [latest_arrival $pin]; expr {$a eq "" ? "" : $a - [dict get $::samples $pin]} } 1] 0]
+                    set rest [lindex [pin_extreme $port_pins { set r [setup_required $pin]; expr {$r eq "" ? "" : [dict get $::samples $pin] + $::boundary_cycle - $r} } 1] 0]
+                } else {
+                    set late [lindex [pin_extreme $port_pins { set a [earliest_arrival $pin]; expr {$a eq "" ? "" : $a - [dict get $::samples $pin]} } 0] 0]
+                    set rest [lindex [pin_extreme $port_pins { set r [hold_required $pin]; expr {$r eq "" ? "" : $r - [dict get $::samples $pin]} } 1] 0]
+                }
+                lappend port_lines [format "%-10s %-18s %-6s %10s %10s" $group $port $direction \
+                    [expr {$late eq "" ? "untimed" : [fmt $late]}] [expr {$rest eq "" ? "untimed" : [fmt $rest]}]]
+            }
+            if {$corner eq "SS"} {
+                lassign [pin_extreme $pins { set a [latest_arrival $pin]; expr {$a eq "" ? "" : $a - [dict get $::samples $pin]} } 1] late late_pin
+                lassign [pin_extreme $pins { set r [setup_required $pin]; expr {$r eq "" ? "" : [dict get $::samples $pin] + $::boundary_cycle - $r} } 1] rest rest_pin
+                set worst [lindex [pin_extreme $pins { timed $pin slack_max } 0] 0]
+                lappend budget_lines [format "%-10s %-24s %8s ps" $group "worst slack, setup" [expr {$worst eq "" ? "untimed" : [fmt $worst]}]]
+                figure budget_${group}_setup_slack_ps [expr {$worst eq "" ? "untimed" : [fmt $worst]}]
+                if {$direction eq "input"} {
+                    budget_line $group "top's share, setup" $late $late_pin $latest <=
+                    budget_line $group "bank's share, setup" $rest $rest_pin [expr {$boundary_cycle - $latest}] <=
+                } else {
+                    budget_line $group "bank's share, setup" $late $late_pin [expr {$boundary_cycle - $latest}] <=
+                    budget_line $group "top's share, setup" $rest $rest_pin $latest <=
+                }
+            } else {
+                lassign [pin_extreme $pins { set a [earliest_arrival $pin]; expr {$a eq "" ? "" : $a - [dict get $::samples $pin]} } 0] early early_pin
+                lassign [pin_extreme $pins { set r [hold_required $pin]; expr {$r eq "" ? "" : $r - [dict get $::samples $pin]} } 1] need need_pin
+                set worst [lindex [pin_extreme $pins { timed $pin slack_min } 0] 0]
+                lappend budget_lines [format "%-10s %-24s %8s ps" $group "worst slack, hold" [expr {$worst eq "" ? "untimed" : [fmt $worst]}]]
+                figure budget_${group}_hold_slack_ps [expr {$worst eq "" ? "untimed" : [fmt $worst]}]
+                if {$direction eq "input"} {
+                    budget_line $group "top's earliest, hold" $early $early_pin $earliest >=
+                    budget_line $group "bank's need, hold" $need $need_pin $earliest <=
+                } else {
+                    budget_line $group "bank's earliest, hold" $early $early_pin [expr {-$earliest}] >=
+                    budget_line $group "top's need, hold" $need $need_pin [expr {-$earliest}] <=
+                }
+            }
+        }
+        set file [file join $out_dir $mode.$corner.budgets.txt]
+        set out [open $file w]
+        puts $out [join $budget_lines \n]
+        puts $out ""
+        puts $out [format "%-10s %-18s %-6s %10s %10s" group port dir [expr {$corner eq "SS" ? "arrival" : "earliest"}] [expr {$corner eq "SS" ? "rest" : "need"}]]
+        puts $out [join $port_lines \n]
+        close $out
+        say "budgets in $file"
+    }
+}
+
 # Judgement
 
 judge "parasitics" $annotation_ok "[llength $harmful] drivers with loads unannotated (at most $max_unannotated), $partial partially, $spef_misses SPEF objects not found (at most $max_spef_misses)"
 judge "clock reaches registers" [expr {![llength $unreached]}] "[llength $unreached] register clock pins without a rising $clock arrival (their checks are not timed)"
 judge "setup" [expr {$setup_wns >= 0}] "WNS $setup_wns ps, TNS $setup_tns ps ($mode, $corner)"
 judge "hold" [expr {$hold_wns >= 0}] "WNS $hold_wns ps, TNS $hold_tns ps ($mode, $corner)"
+if {$mode eq "func"} {
+    judge "partition budgets" [expr {![llength $budget_failures]}] "[llength $budget_lines] shares measured, failing: [expr {[llength $budget_failures] ? [join $budget_failures {, }] : "none"}]"
+}
 if {$corner eq $clock_corner} {
     judge "tap spread" [expr {$spread <= $limit_tap_spread}] "[fmt $spread] ps (at most $limit_tap_spread ps)"
     judge "insertion" [expr {$insertion <= $limit_insertion}] "[fmt $insertion] ps (at most $limit_insertion ps)"

@@ -16,34 +16,97 @@ sdc = ["constraints/atc_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/atc_bank.shift.sdc"]
 
+# Partition budgets, as the constraints' budget table gives them
+[[timing.port]]
+name = ["req_valid", "req_fill"]
+modes = ["func"]
+input_ns = [0.010, 0.460]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
+[[timing.port]]
+name = ["req_vpn*", "req_pasid*", "fill_size*", "fill_ppn*", "fill_perm*"]
+modes = ["func"]
+input_ns = [0.0, 0.635]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
+[[timing.port]]
+name = ["sweep_load", "sweep_start", "clear_all"]
+modes = ["func"]
+input_ns = [0.015, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
+[[timing.port]]
+name = ["sweep_index*", "sweep_base*", "sweep_size*", "sweep_pasid*"]
+modes = ["func"]
+input_ns = [0.005, 0.700]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+modes = ["func"]
+input_ns = [0.035, 0.520]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
 # Scan chains pass between banks through a lockup latch that opens half a cycle late
 [[timing.port]]
-name = ["scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-output_ns = [0.0, 0.250]
+input_ns = [0.400, 0.700]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
 [[timing.port]]
 name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.650]
+modes = ["shift"]
+input_ns = [4.900, 5.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
-# Partition budgets: the top takes the larger share of each boundary cycle
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-4.900, 4.000]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.100, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
+[[timing.port]]
+name = ["rsp_valid", "rsp_hit", "rsp_ppn*", "rsp_perm*"]
+modes = ["func"]
+output_ns = [0.0, 0.515]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
+[[timing.port]]
+name = ["sweep_done"]
+modes = ["func"]
+output_ns = [0.0, 0.640]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 12.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.550]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.385]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0, 40]
+input_pct = [1, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0

@@ -41,3 +41,8 @@ reason = "scan flops, chains and lockup latches are inserted after synthesis by 
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[*]"]
 reason = "registers sit at word addresses, so the two byte-address bits are ignored, and the only writable bit is CONTROL's FLUSH (reg_wdata[0]); counters clear on any write"
+
+[[allow]]
+what = "latch"
+names = ["scan_head_*"]
+reason = "each scan chain enters the first bank through a lockup latch, so that every bank takes scan_in half a cycle after the edge, as its budget assumes"

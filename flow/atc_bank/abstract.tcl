@@ -12,13 +12,16 @@ read_db $::env(ROUTED)/$design.odb
 read_spef $::env(ROUTED)/$design.spef
 
 # Drop the driving cells from the constraints
-# The view would else count the clock port's driver into every arc.
+# The view would else count the clock port's driver into every arc. The copy
+# lies in another folder, so the files that the SDC sources from its own
+# folder are named by their full path.
 set in [open $::env(SDC)]
 set view_sdc $results/${design}_view.sdc
 set out [open $view_sdc w]
+set sdc_dir [file dirname [file normalize $::env(SDC)]]
 foreach line [split [read $in] \n] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $out $line
+    puts $out [string map [list {[file dirname [info script]]} [list $sdc_dir]] $line]
   }
 }
 close $in

@@ -19,16 +19,13 @@ check_no_antennas $results/atc_bank_antenna.rpt
 # Fill the rows
 fill_rows $fill_cells
 
-# Write the routed bank
-# The database and DEF are written before extraction, which drops the
-# router's patches.
+# Save the routed bank
+# The database is written before extraction, which drops the router's patches.
 save_stage 10_detailed_route
-set final $::env(FINAL)
-write_final $final $design
 
 # Extract and report
-extract_spef $final/$design.spef
-read_spef $final/$design.spef
+extract_spef $results/10_detailed_route.spef
+read_spef $results/10_detailed_route.spef
 set_case_analysis 0 [get_ports $scan_enable]
 report_placement $results/atc_bank_detailed_route.rpt
 unset_case_analysis [get_ports $scan_enable]

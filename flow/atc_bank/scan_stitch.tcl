@@ -14,7 +14,8 @@ set block [ord::get_db_block]
 # Order the scan flops
 # The flops are cut into one slice a chain from west to east, and each slice
 # is walked up its west half and down its east half, so every chain starts
-# and ends near the south edge where its ports are.
+# and ends near the south edge where its ports are. Each clock gate's flops
+# are then kept together, as in the top's segments.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -29,7 +30,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set half [expr {[llength $slice] / 2}]
   set up [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
-  lappend chains [lmap flop [concat $up $down] {lindex $flop 0}]
+  set walk [group_by_clock [concat $up $down]]
+  lappend chains [lmap flop $walk {lindex $flop 0}]
 }
 
 # Stitch the chains

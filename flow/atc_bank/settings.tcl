@@ -69,6 +69,13 @@ set port_buffer BUFx2_ASAP7_75t_R
 # hold inside a block loses in flat timing at the top.
 set hold_margin 15
 
+# Margins of the ECO
+# The ECO repairs on extracted wires. Its hold margin covers the step to
+# sign-off's own extraction, which read 3 ps more than the router's (run r14),
+# and the 4 to 6 ps that hold inside a block loses in flat timing.
+set eco_hold_margin 12
+set eco_setup_margin 20
+
 # Slew margin after routing, in percent of the limits
 # Routed wires run longer than their global-route estimate, so repair leaves room.
 set slew_margin 20

@@ -6,6 +6,7 @@ source $flow_dir/atc_top/settings.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/atc_top/clock.tcl
 source $flow_dir/atc_top/boundary.tcl
+source $flow_dir/atc_top/hold_legs.tcl
 
 read_kit_views $macro_lefs $corner_macro_libs
 open_stage 8_htree
@@ -518,6 +519,30 @@ dict for {regfile iterms} $regfile_clocks {
 }
 detailed_placement
 
+# Mirror the taps' delay buffers
+# The arms' drops end on the first delay buffer of each tap, so the east
+# taps' delay buffers go on the mirror image of the west ones' legal places,
+# as the tree's own cells do, and are fixed there. In release 1.0 the
+# legalizer put bank 1's first delay buffer 0.3 um from bank 3's, and the
+# east drop ran in two columns.
+set delay_twins {}
+foreach {west east} [tap_twins] {
+  set west_chain [tap_chain $west]
+  set east_chain [tap_chain $east]
+  if {[llength $west_chain] != [llength $east_chain]} {
+    error "the taps of $west and $east have different delay chains"
+  }
+  foreach west_cell $west_chain east_cell $east_chain {
+    lappend delay_twins [$west_cell getName] [$east_cell getName]
+  }
+}
+set delay_cells [lmap name $delay_twins {$block findInst $name}]
+mirror_tree_cells $delay_cells $delay_twins
+foreach inst $delay_cells {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+
 # Time the ports against the tree
 # The SDC sets its port delays against the mean clock arrival once the tree
 # is marked built, and the kit's RC script resets the clock wires.
@@ -570,7 +595,7 @@ unset_case_analysis [get_ports $scan_enable]
 
 # Repair hold at both corners
 # scan_en is left free here, so that the shift paths get their hold buffers.
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_on_legs $hold_margin
 
 # Legalize
 detailed_placement

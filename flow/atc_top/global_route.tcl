@@ -5,6 +5,7 @@ source $flow_dir/stage.tcl
 source $flow_dir/atc_top/settings.tcl
 source $flow_dir/atc_top/clock.tcl
 source $flow_dir/atc_top/boundary.tcl
+source $flow_dir/atc_top/hold_legs.tcl
 
 read_kit_views $macro_lefs $corner_macro_libs
 read_db $::env(CLOCKED)
@@ -39,7 +40,7 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup
 unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_on_legs $hold_margin
 
 # Repair slew again after hold repair
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

@@ -67,6 +67,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set last_bank [lindex $scan_banks end]
 
+# Open each chain on a lockup latch
+# The latch is open while the clock is low, so the first bank takes its
+# scan_in from a latch that opens on the falling edge, as every other bank
+# does from the bank before it. The bank's scan_in budget counts on that.
+set clock_net [port_net $clock_port]
+set latch_master [[ord::get_db] findMaster $lockup_latch]
+set first_bank [lindex $scan_banks 0]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bank_iterm [bank_pin $first_bank "scan_in\[$chain\]"]
+  set port_net [$bank_iterm getNet]
+  set latch [odb::dbInst_create $block $latch_master "scan_head_$chain"]
+  set net [odb::dbNet_create $block "scan_head_out_$chain"]
+  $bank_iterm disconnect
+  $bank_iterm connect $net
+  [$latch findITerm D] connect $port_net
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm Q] connect $net
+  lassign [pin_centre $bank_iterm] x y
+  $latch setLocation [expr {$x - [$latch_master getWidth] / 2}] [expr {$y - [$latch_master getHeight]}]
+  $latch setPlacementStatus PLACED
+}
+puts "$scan_chains chains open on lockup latches before $first_bank"
+
 # Pick the last flop of each segment
 # It is the flop nearest its scan_out pin among those that capture a south
 # port, else among all, as long as it is no synchronizer stage and its QN
@@ -129,41 +152,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   } else {
     set others [lreplace $others $best $best]
   }
-}
-
-# Name the cell that clocks a flop
-# Before the clock tree a flop's clock net comes from a clock gate or from the
-# clock port itself.
-proc clock_group {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return [$net getName]
-  }
-  return [[$driver getInst] getName]
-}
-
-# Keep the flops of each clock gate together in a walk
-# Flops under one gate share its tree, so their clocks arrive close together
-# and a shift between them needs no hold buffer. A step from one gate's flops
-# to another's crosses the skew between two trees. The walk's order holds
-# within each gate, and the gates follow in the order of their first flop.
-proc group_by_clock {walk} {
-  set order {}
-  set members [dict create]
-  foreach flop $walk {
-    set group [clock_group [lindex $flop 0]]
-    if {![dict exists $members $group]} {
-      lappend order $group
-    }
-    dict lappend members $group $flop
-  }
-  set grouped {}
-  foreach group $order {
-    lappend grouped {*}[dict get $members $group]
-  }
-  puts "[llength $walk] flops under [llength $order] clocks"
-  return $grouped
 }
 
 # Order the other flops

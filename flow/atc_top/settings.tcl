@@ -77,6 +77,7 @@ set place_density 0.55
 set scan_chains 8
 set scan_enable scan_en
 set scan_banks {u_bank2 u_bank0 u_bank1 u_bank3}
+set lockup_latch DLLx1_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
 set scan_column 2.16
@@ -116,10 +117,14 @@ set clock_max_skew 40
 set hold_margin 15
 
 # Margins of the ECO
-# The ECO repairs on extracted wires, so a few ps cover the step to
-# sign-off's own extraction.
-set eco_hold_margin 5
-set eco_setup_margin 20
+# The ECO repairs on extracted wires, and sign-off's own extraction differs.
+# It read setup up to 11 ps worse than the router's (cpl_ready in run r20),
+# so no hold buffer goes on a path with less than 30 ps of setup. It read
+# hold 6 ps worse on the fill guard's one-gate paths between two gate trees
+# (poison_level_q to level_q), so the hold margin of 21 ps leaves about
+# 15 ps at sign-off.
+set eco_hold_margin 21
+set eco_setup_margin 30
 
 # Slew margin after routing, in percent of the limits
 # Routed wires run longer than their global-route estimate, so repair leaves room.

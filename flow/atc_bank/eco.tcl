@@ -1,0 +1,99 @@
+# Bank hold ECO on the routed database
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/stage.tcl
+source $flow_dir/atc_bank/settings.tcl
+
+read_kit_corners $macro_lefs $macro_libs
+read_db $results/10_detailed_route.odb
+set ::clock_tree_built 1
+read_timing
+set_routing_layers -signal $signal_layers_bank -clock $clock_layers
+
+# Read the extracted wires at each corner
+foreach scene [dict keys $timing_corners] {
+  read_spef -corner $scene $results/10_detailed_route.spef
+}
+
+# Report hold before the repair
+# Setup is reported in the functional mode, as in the stage's other reports.
+set report $results/atc_bank_eco.rpt
+sta::redirect_file_begin $report
+sta::report_line "before the hold ECO"
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 1
+set_case_analysis 0 [get_ports $scan_enable]
+report_worst_slack -max -digits 1
+unset_case_analysis [get_ports $scan_enable]
+sta::redirect_file_end
+
+# Note the nets before the repair
+remove_fillers
+set before [net_pins]
+
+# Repair hold on the extracted wires
+# scan_en is left free, so that the shift paths are repaired as well, and the
+# setup margin keeps the functional paths clear of the new buffers.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Buffer the inputs that still meet a cell other than a buffer
+# Sign-off wants a buffer at every switching port. Hold repair gives most
+# inputs one, but a port whose minimum delay already covers its hold checks
+# gets none.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+    puts "buffered input [$bterm getName]"
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# Route the changed nets again
+unroute_changed_nets $before
+route_in_detail $signal_layers_bank $results/atc_bank_eco_drc.rpt
+
+# Fill the rows again
+fill_rows $fill_cells
+
+# Write the routed bank
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 11_eco
+set final $::env(FINAL)
+write_final $final $design
+
+# Extract and report
+extract_spef $final/$design.spef
+foreach scene [dict keys $timing_corners] {
+  read_spef -corner $scene $final/$design.spef
+}
+sta::redirect_file_append_begin $report
+sta::report_line "after the hold ECO"
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -fields {fanout cap slew} -digits 1
+set_case_analysis 0 [get_ports $scan_enable]
+report_worst_slack -max -digits 1
+unset_case_analysis [get_ports $scan_enable]
+sta::redirect_file_end
+set in [open $report]
+puts [read $in]
+close $in
+set_case_analysis 0 [get_ports $scan_enable]
+report_placement $results/atc_bank_final.rpt
+unset_case_analysis [get_ports $scan_enable]
+report_tree_and_hold $results/atc_bank_final.rpt
+report_hold_buffers $results/atc_bank_final.rpt
