@@ -78,8 +78,8 @@ Each run is one entry of ``BENCH_RUNS`` in ``tb/bench.mk``. Every run prints its
      - Runs the sequence miss, 16 other misses, invalidation, second miss, old fill and new fill. Places an invalidation from four edges before to one edge after a miss leaves, and from two edges before to four edges after a fill is accepted. Races lookups against a fill and against the sweep of their own page. Last, places fills against the sweep (see below).
      - Where requests meet, Bank partition ports, R2
    * - ``test=queue``
-     - Holds a completion, fills the queue to 32, checks ``inval_ready`` and ``STATUS``, then releases completions under backpressure. The ranges cover every size encoding, the whole space and other PASIDs, and every cached translation is looked up afterwards. It then caches a 2 MB translation in every bank and four 4 KB translations in one set of every bank inside it, and runs full passes of four ranges that each differ from a cached entry in one address bit (VA[56:12]) or one PASID bit. Every range reaches every pass position, and only the ranges inside the 2 MB block may remove it. Last, every range size from 2^19 to 2^57 bytes is sent once in each pass position, each range with its own PASID. Each range has a 4 KB entry in every bank just inside its top (the bit below the size set) and one just above it (the size bit set). After the passes, every entry inside must miss and every entry above must hit.
-     - Invalidations and completions, Size encoding
+     - Holds a completion, fills the queue to 32, checks ``inval_ready`` and ``STATUS``, then releases completions under backpressure. The ranges cover every size encoding, the whole space and other PASIDs, and every cached translation is looked up afterwards. It then caches a 2 MB translation in every bank and four 4 KB translations in one set of every bank inside it, and runs full passes of four ranges that each differ from a cached entry in one address bit (VA[56:12]) or one PASID bit. Every range reaches every pass position, and only the ranges inside the 2 MB block may remove it. Last, every range size from 2^19 to 2^57 bytes is sent once in each pass position, each range with its own PASID. Each range has a 4 KB entry in every bank just inside its top (the bit below the size set) and one just above it (the size bit set). After the passes, every entry inside must miss and every entry above must hit. Then every size encoding (S low, runs of 0 to 44 ones, and the all-ones field) is sent with two PASIDs of its own, two encodings at a time. With the first PASID, 4 KB translations are cached at the lowest and highest page of the range and one page past each end. With the second, misses of the lowest, highest and middle pages are outstanding when the range is accepted, and their fills are held until the completion. After it, the held fills must be dropped, the translations inside must miss and those outside must hit.
+     - Invalidations and completions, Size encoding, Fills and the miss table
    * - ``test=misstable``
      - Sends 48 lookups to 40 pages with the host link silent, checks that lookups stall and that no fill is lost, and counts the fill slots of written, failed, unmatched and poisoned fills. Then sends 48 misses back to back, which take all 32 entries, and checks every poison level from 12 to 57. Each page is missed twice and poisoned at one level (some by a second, wider invalidation too), and its fills of one size below the level and of the level itself must be written and dropped, as ``FILLS_WRITTEN`` and ``FILLS_POISONED`` show. Then 90 rounds each fill all 32 entries with pages that differ from one 4 KB range in a single bit, so that every entry takes every level from 13 to 57 twice, once answered one size below it and once at it. Then 500 lookups of one page miss with the host link silent. They must share one entry, and the 500 fills must all be written, none unmatched. Last, page B misses once before and once after an invalidation of its 128 KB block, and an invalidation of page A beside it follows. That second invalidation resets B's poison count to two, so both 4 KB fills of B must be dropped and the next miss of B must be written.
      - Fills and the miss table, R2
@@ -138,7 +138,7 @@ A random run starts each flush, a write of 1 to ``FLUSH``, in a random cycle in 
      - 11
      - 6
 
-A fill is in flight at nearly every flush, because the host link's answers keep the fill port busy. Each flush empties the cache, and the misses that follow fill the miss table and hold ``lookup_ready`` low, so only 320 of 851, 186 of 737 and 179 of 715 lookups hit in the three runs. With flushes turned off the same runs hit in about 70% of their lookups.
+A fill is in flight at nearly every flush, because the host link's answers keep the fill port busy. Each flush empties the cache, and the misses that follow fill the miss table and hold ``lookup_ready`` low, so only 320 of 851, 186 of 737 and 179 of 715 lookups hit in the three runs. With flushes turned off the same runs hit in about 70% of their lookups. Because of the flushes, their invalidations find few cached translations and outstanding misses to act on, and the size sweep at the end of the queue run checks every range size against both.
 
 Ordering model cases
 --------------------

@@ -1081,10 +1081,16 @@ module atc_tb;
   endtask
 
   function automatic int push_inval(va_t addr, int log2, pasid_t pasid, bit is_local = 0, longint at = 0);
-    inval_item_t i;
+    bit [44:0] field;
     bit s;
+    field = encode_range(addr[56:12], log2, s);
+    return push_inval_field(field, s, pasid, is_local, at);
+  endfunction
+
+  function automatic int push_inval_field(bit [44:0] field, bit s, pasid_t pasid, bit is_local = 0, longint at = 0);
+    inval_item_t i;
     int itag;
-    i.addr = encode_range(addr[56:12], log2, s);
+    i.addr = field;
     i.s = s;
     i.pasid = pasid;
     // Keep local invalidations four apart, so that every completion names its pass exactly

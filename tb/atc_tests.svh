@@ -555,6 +555,7 @@
 
     check_range_bits();
     check_range_sizes();
+    check_size_sweep();
   endtask
 
   // Full miss table
@@ -1745,6 +1746,136 @@
       if (i % 256 == 255) check_later("entries above the ranges");
     end
     check_later("entries above the ranges");
+  endtask
+
+  // Every size encoding over translations at both ends of its range and over misses held across its pass
+
+  localparam int SWEEP_CODES = 47;
+
+  typedef struct {
+    bit [44:0] field;
+    bit        s;
+    int        log2;
+    vpn_t      base;
+    pasid_t    pasid;
+  } sweep_range_t;
+
+  // Code 0 has S low, codes 1 to 45 a run of 0 to 44 ones, and code 46 the all-ones field
+  function automatic sweep_range_t sweep_range(int code);
+    sweep_range_t r;
+    int ones;
+    ones = code - 1;
+    r.s = code > 0;
+    r.log2 = code == 0 ? 12 : code == SWEEP_CODES - 1 ? 57 : 13 + ones;
+    r.pasid = 20'h5_0000 | 20'(code << 1);
+
+    // Keep a block on each side of the range where the space allows
+    r.base = r.log2 >= 57 ? '0 : clear_below(45'(rng.next()), r.log2);
+    if (r.log2 <= 55) begin
+      r.base[r.log2 - 12] = 1'b1;
+      r.base[r.log2 - 11] = 1'b0;
+    end else if (r.log2 == 56) r.base[44] = 1'b1;
+
+    r.field = r.base;
+    if (code == SWEEP_CODES - 1) r.field = '1;
+    else for (int i = 0; i < ones; i++) r.field[i] = 1'b1;
+    return r;
+  endfunction
+
+  task automatic sweep_pair(int first, ref int checked);
+    sweep_range_t ranges[$];
+    vpn_t cached[$];
+    pasid_t cached_pasid[$];
+    bit cached_inside[$];
+    vpn_t missed[$];
+    pasid_t missed_pasid[$];
+    int seqs[$];
+    longint done_at;
+    string sizes;
+
+    for (int code = first; code < first + 2 && code < SWEEP_CODES; code++) ranges.push_back(sweep_range(code));
+
+    // Pick the pages: both ends inside, one block past each end, and held misses at both ends and the middle
+    sizes = "";
+    foreach (ranges[i]) begin
+      vpn_t base;
+      vpn_t top;
+      vpn_t middle;
+      pasid_t pasid;
+      base = ranges[i].base;
+      top = base | ~clear_below('1, ranges[i].log2);
+      middle = ranges[i].log2 > 12 ? base | (45'(1) << (ranges[i].log2 - 13)) : base;
+      pasid = ranges[i].pasid;
+      sizes = {sizes, $sformatf(" 2^%0d (S %b, field %012h)", ranges[i].log2, ranges[i].s, ranges[i].field)};
+      cached.push_back(base);
+      cached_inside.push_back(1);
+      if (top != base) begin
+        cached.push_back(top);
+        cached_inside.push_back(1);
+      end
+      if (base != '0) begin
+        cached.push_back(base - 1);
+        cached_inside.push_back(0);
+      end
+      if (top != '1) begin
+        cached.push_back(top + 1);
+        cached_inside.push_back(0);
+      end
+      while (cached_pasid.size() < cached.size()) cached_pasid.push_back(pasid);
+      missed.push_back(base);
+      if (top != base) missed.push_back(top);
+      if (middle != base && middle != top) missed.push_back(middle);
+      while (missed_pasid.size() < missed.size()) missed_pasid.push_back(pasid | 20'h1);
+    end
+    note($sformatf("sizes%s: %0d translations, %0d misses held", sizes, cached.size(), missed.size()));
+
+    // Cache the translations and check that they hit
+    flush_cache();
+    foreach (cached[i]) void'(push_lookup(va_of(cached[i]), cached_pasid[i]));
+    drain();
+    foreach (cached[i]) look_later(va_of(cached[i]), 1, cached_pasid[i]);
+    check_later("size sweep translation before the pass");
+
+    // Hold the misses with their fills until the completion
+    host_hold = 1;
+    foreach (missed[i]) seqs.push_back(push_lookup(va_of(missed[i]), missed_pasid[i]));
+    drain_results();
+    foreach (seqs[i])
+      if (lookup_log[seqs[i]].hit) fail($sformatf("size sweep: %015h hit before its range was sent", va_of(missed[i])));
+    seqs.delete();
+
+    foreach (ranges[i]) begin
+      seqs.push_back(push_inval_field(ranges[i].field, ranges[i].s, ranges[i].pasid));
+      seqs.push_back(push_inval_field(ranges[i].field, ranges[i].s, ranges[i].pasid | 20'h1));
+    end
+    done_at = 0;
+    foreach (seqs[i]) begin
+      wait_inval_done(seqs[i]);
+      if (inval_done.exists(seqs[i]) && inval_done[seqs[i]] > done_at) done_at = inval_done[seqs[i]];
+    end
+    host_hold = 0;
+    drain();
+
+    // Check that every held fill came after the completion and was dropped
+    foreach (missed[i])
+      if (!host_fill_of.exists(missed[i]) || !fill_accept.exists(host_fill_of[missed[i]])
+          || fill_accept[host_fill_of[missed[i]]] <= done_at)
+        fail($sformatf("size sweep: no fill of %015h after the completion", va_of(missed[i])));
+      else if (outcome_of(host_fill_of[missed[i]]) != O_POISONED)
+        fail($sformatf("size sweep: model does not poison the fill of %015h", va_of(missed[i])));
+
+    foreach (cached[i]) look_later(va_of(cached[i]), !cached_inside[i], cached_pasid[i]);
+    foreach (missed[i]) look_later(va_of(missed[i]), 0, missed_pasid[i]);
+    check_later("size sweep lookup after the completion");
+    checked += ranges.size();
+  endtask
+
+  task automatic check_size_sweep();
+    int checked;
+    checked = 0;
+    note($sformatf("%0d size encodings over cached translations and held misses, two to a pass", SWEEP_CODES));
+    for (int code = 0; code < SWEEP_CODES; code += 2) sweep_pair(code, checked);
+    if (checked != SWEEP_CODES) fail($sformatf("size sweep covered %0d of %0d encodings", checked, SWEEP_CODES));
   endtask
 
   // Every PASID bit at both values, through miss, fill, hit and invalidation
