@@ -13,9 +13,9 @@ set boundary_cycle 913
 # earlier than that far after the mean.
 #
 # The top's share moved by up to 60 ps between trial layouts, because the
-# top's repairs see only the sum. Each maximum therefore leaves at least
-# 25 ps to the top's latest arrival and to the bank's share in every trial
-# that run r20 measured by flat timing, at SS, and lies near the middle where
+# top's repairs see only the sum. Each maximum was set to leave at least
+# 25 ps to the top's latest arrival and to the bank's share in the trials of
+# run r20, measured by flat timing at SS, and lies near the middle where
 # there is room. Each minimum is at least 10 ps below the top's earliest
 # arrival in those trials, at FF, and the request data keep zero, because
 # the request register is clocked ahead of the banks. All are rounded to 5 ps.

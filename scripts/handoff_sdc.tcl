@@ -104,7 +104,7 @@ foreach file $sdc_files {
       continue
     }
     set word [lindex [regexp -inline {^\s*(\S*)} $command] 1]
-    if {$word ne "" && ![string match #* $word] && $word ni {set source if foreach}
+    if {$word ne "" && ![string match #* $word] && $word ni {set source if foreach dict}
         && ![dict exists $recorded $file:$first]} {
       error "handoff-sdc: $file:$first: $word is not recorded, so the hand-off would lose it"
     }

@@ -32,15 +32,23 @@ name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_in = 0, "u_bank2/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted after synthesis by the layout flow"
+reason = "scan flops, chains and lockup latches are inserted after synthesis by the layout flow; scan_in carries no data while scan_en is low, so it is held in the functional comparison, and so is bank 2's scan_in, which the layout feeds from the head latches in place of the port"
 
 [[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[*]"]
 reason = "registers sit at word addresses, so the two byte-address bits are ignored, and the only writable bit is CONTROL's FLUSH (reg_wdata[0]); counters clear on any write"
+
+# The functional constraints take the setup of scan_in out, so its head latches count as a crossing there
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["scan_head_*"]
+modes = ["func"]
+reason = "scan_in is a test input that carries no data while scan_en is low, so the func constraints take its setup out; in shift it is timed against clk into the head latch, which opens on the falling edge"
 
 [[allow]]
 what = "latch"
