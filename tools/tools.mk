@@ -32,7 +32,7 @@ SYNTH_INPUTS := tools/synth.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl
 # Bank synthesis
 BANK_SYNTH := $(BUILD)/atc_bank/synth
 BANK_NETLIST := $(BANK_SYNTH)/atc_bank.v
-BANK_SDC := $(sort $(wildcard constraints/atc_bank*.sdc))
+BANK_SDC := $(sort $(wildcard constraints/atc_bank*.sdc) constraints/atc_bank.budgets.tcl)
 
 .PHONY: synth synth-bank synth-top
 synth: synth-bank synth-top
