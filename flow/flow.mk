@@ -5,9 +5,6 @@ PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THRE
 
 FLOW_COMMON := flow/settings.tcl flow/stage.tcl
 
-# The bank SDC reads its port budgets from a table of their own
-BANK_SDC += constraints/atc_bank.budgets.tcl
-
 # Bank
 BANK_NETLIST ?= $(BUILD)/atc_bank/synth/atc_bank.v
 BANK_FLOW_SDC ?= constraints/atc_bank.sdc
