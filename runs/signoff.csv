@@ -13,7 +13,7 @@ atc_bank,power_mw,32.5731
 atc_bank,setup_slack_ns,0.025632
 atc_bank,synth_cells,17602
 atc_bank,timed_endpoints,14054
-atc_bank,wire_length_um,174892
+atc_bank,wire_length_um,179040
 atc_top,bench_invalidation_cycles,1074
 atc_top,bench_latency_cycles,8
 atc_top,bench_lookups_per_cycle,1
@@ -28,4 +28,4 @@ atc_top,power_mw,154.984
 atc_top,setup_slack_ns,0.014176
 atc_top,synth_cells,28624
 atc_top,timed_endpoints,26886
-atc_top,wire_length_um,471376
+atc_top,wire_length_um,483150
