@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7 (run r16), with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz (943 ps). These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
+The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7 (run r25), with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz (943 ps). These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
 
-The block you take is release 1.0 (commit 4f15bcc), built from a clean checkout and signed off by ``make signoff`` in run r16. Every figure below names the run that produced it.
+The block you take is release 1.1 (commit af4abb7), built from a clean checkout and signed off by ``make signoff`` in run r25, with the release bars of ``signoff run --release`` passed at both levels in run r26. Every figure below names the run that produced it.
 
 Host link
 ---------
@@ -27,7 +27,7 @@ Connect ``clk`` to the south clock pin, at the middle of the edge on M7. The blo
 
 Balance the chip's clock to the block's registers, not to its pin. The port budgets count from the mean clock arrival at the block's registers, so your registers at the block's ports should see each edge that long after it reaches ``clk``. In a clock tree tool, give ``clk`` the mean as its insertion delay. The block's Liberty views carry its clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, so a timer that reads them accounts for the block's tree. The tap arrivals and the insertion to the latest register are internal to the block and are not the reference.
 
-.. list-table:: Budget reference at the top (sign-off, run r16)
+.. list-table:: Budget reference at the top (sign-off, run r25)
    :header-rows: 1
 
    * - Figure
@@ -35,15 +35,15 @@ Balance the chip's clock to the block's registers, not to its pin. The port budg
      - TT
      - FF
    * - mean clock arrival at the block's registers, from ``clk``
-     - 380.8 ps
-     - 291.1 ps
-     - 241.0 ps
+     - 385.0 ps
+     - 295.0 ps
+     - 244.7 ps
    * - largest distance of a port register from that mean (499 port registers, at most 47.15 ps in sign-off)
-     - 28.5 ps
-     - 20.3 ps
-     - 21.6 ps
+     - 32.3 ps
+     - 22.8 ps
+     - 21.5 ps
 
-.. list-table:: Clock across both levels (flat timing, run r16)
+.. list-table:: Clock across both levels (flat timing, run r25)
    :header-rows: 1
 
    * - Figure
@@ -51,39 +51,39 @@ Balance the chip's clock to the block's registers, not to its pin. The port budg
      - FF
      - Specification's limit
    * - tap of ``u_bank0`` (north-west)
-     - 244.31 ps
-     - 166.63 ps
+     - 250.41 ps
+     - 163.45 ps
      -
    * - tap of ``u_bank1`` (north-east)
-     - 238.61 ps
-     - 159.01 ps
+     - 255.71 ps
+     - 167.09 ps
      -
    * - tap of ``u_bank2`` (south-west)
-     - 244.19 ps
-     - 166.54 ps
+     - 250.25 ps
+     - 163.30 ps
      -
    * - tap of ``u_bank3`` (south-east)
-     - 238.50 ps
-     - 158.91 ps
+     - 255.74 ps
+     - 167.08 ps
      -
    * - tap spread
-     - 5.81 ps
-     - 7.72 ps
+     - 5.49 ps
+     - 3.79 ps
      - 10 ps, judged at SS
    * - insertion, ``clk`` to the latest register
-     - 450.93 ps
-     - 290.08 ps
+     - 437.94 ps
+     - 285.35 ps
      - 595 ps
    * - skew across both levels
-     - 79.53 ps
-     - 66.21 ps
+     - 72.23 ps
+     - 60.13 ps
      - 100 ps
    * - skew with the derates (latest late against earliest early arrival)
-     - 134.84 ps
-     - 96.78 ps
+     - 126.10 ps
+     - 91.68 ps
      - not judged
 
-A tap is measured at the first clock buffer inside the bank.
+A tap is measured at the first clock buffer inside the bank. Both arms of the H-tree are routed alike (run r21), yet the east taps come about 5 ps after the west ones at SS and 3.7 ps at FF; no threshold swap was possible, and the cause is not found (run r25). At SS the skew's earliest end is a register of the top's context pipe and its latest a request register of bank 3.
 
 ``rst_n`` is active low and must be synchronous to ``clk``, both in assertion and release, because it is only registered inside the block. Drive it from a register on ``clk``. A reset of one cycle is enough. The readies rise at most four cycles after ``rst_n`` is sampled high, as the interface specification, section Clock and reset, gives.
 
@@ -97,7 +97,7 @@ Power
 
 The block takes VDD and VSS on a mesh of M8 and M9 straps over the whole die. Its power pins are the M9 straps, and you feed it at bumps on M9. The signals use M1 to M7.
 
-.. list-table:: Supply as built (run r16)
+.. list-table:: Supply as built (run r25)
    :header-rows: 1
 
    * - Level
@@ -110,11 +110,11 @@ The block takes VDD and VSS on a mesh of M8 and M9 straps over the whole die. It
      - M1 and M2 rails, and M5 straps 0.12 um wide on a 2.88 um pitch across the SRAMs' M4 supply bars
      - M5, joined to the mesh by via stacks through M6 and M7
 
-The drop was judged with VDD and VSS bumps each on a 50 um grid, the VSS grid offset by 25 um in x and y from the VDD grid, the first VDD bump at (25, 25) um from the die's lower left corner, and 16 um square pads. Each bump feeds every M9 strap of its own net under its pad, on the pad's centre row. That gives 35 VDD bumps with 105 feed points and 24 VSS bumps with 72 (``make power-sources``, run r16). The points are committed in ``signoff/atc_top.power.toml``, which ``scripts/bump_sources.tcl`` writes from the power grid, and ``make signoff`` checks that the committed table still matches the grid. If your bump map differs, change the map at the top of ``scripts/bump_sources.tcl``, run ``make power-sources``, and run the sign-off again.
+The drop was judged with VDD and VSS bumps each on a 50 um grid, the VSS grid offset by 25 um in x and y from the VDD grid, the first VDD bump at (25, 25) um from the die's lower left corner, and 16 um square pads. Each bump feeds every M9 strap of its own net under its pad, on the pad's centre row. That gives 35 VDD bumps with 105 feed points and 24 VSS bumps with 72 (``make power-sources``, run r25). The points are committed in ``signoff/atc_top.power.toml``, which ``scripts/bump_sources.tcl`` writes from the power grid, and ``make signoff`` checks that the committed table still matches the grid. If your bump map differs, change the map at the top of ``scripts/bump_sources.tcl``, run ``make power-sources``, and run the sign-off again.
 
 The static drop of the two levels adds, so the specification's 3% per rail is split into 1% for a bank and 2% for the top. A bank's drop is taken from ideal supplies at its M5 pins, and the top's from the bump feed points down to its cells and the banks' pins.
 
-.. list-table:: Static drop at TT, 0.7 V, on the workload, an estimate (sign-off, run r16)
+.. list-table:: Static drop at TT, 0.7 V, on the workload, an estimate (sign-off, run r25)
    :header-rows: 1
 
    * - Level
@@ -123,24 +123,24 @@ The static drop of the two levels adds, so the specification's 3% per rail is sp
      - Specification's share
      - Worst point
    * - ``atc_bank``
-     - 0.23% (1.60 mV)
-     - 0.19% (1.35 mV)
+     - 0.23% (1.62 mV)
+     - 0.18% (1.25 mV)
      - 1%
      - way 1's SRAM clock buffer (VDD)
    * - ``atc_top``
-     - 1.12% (7.82 mV)
-     - 1.72% (12.07 mV)
+     - 1.12% (7.85 mV)
+     - 1.73% (12.08 mV)
      - 2%
      - the two queue SRAMs at the spine's east end
    * - both levels, added
      - 1.35%
-     - 1.92%
+     - 1.90%
      - 3%
      -
 
 The sign-off power run takes each SRAM's power from its Liberty view on the workload and adds the specification's figure for that SRAM. Both the power and the drop are therefore estimates, and they count each SRAM above either figure alone. The top's worst drop sits at the queue SRAMs, so it rests on this estimate.
 
-.. list-table:: SRAM power in the power and IR-drop runs, an estimate (sign-off, run r16)
+.. list-table:: SRAM power in the power and IR-drop runs, an estimate (sign-off, run r16, with the same SRAMs and workload in release 1.1)
    :header-rows: 1
 
    * - SRAM
@@ -159,14 +159,14 @@ The sign-off power run takes each SRAM's power from its Liberty view on the work
      - 5.83 mW
      - 6.83 mW
 
-With these figures a bank draws 32.44 mW, 28.0 mW of it in its SRAMs, and the whole block 154.2 mW (run r16, estimates).
+With these figures a bank draws 32.61 mW, and the whole block 154.9 mW (run r25, estimates).
 
 Scan
 ----
 
-The block has eight chains. Chain k runs from ``scan_in[k]`` through banks 2, 0, 1 and 3 and then the top's own segment, to ``scan_out[k]``. Each bank's segment ends on a lockup latch, and the top's segment ends on a rising-edge flop of the register port near the south pins. If you chain ``scan_out`` into a block on another clock branch, put a lockup latch at that joint.
+The block has eight chains. Chain k runs from ``scan_in[k]`` through a lockup latch, banks 2, 0, 1 and 3 and then the top's own segment, to ``scan_out[k]``. The latch at the chain's head is open while ``clk`` is low, so ``scan_in`` must be steady around the rising edge of ``clk`` only, as for any input. Each bank's segment ends on a lockup latch, and the top's segment ends on a rising-edge flop of the register port near the south pins. If you chain ``scan_out`` into a block on another clock branch, put a lockup latch at that joint.
 
-``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 or 2,382 flops, 403 or 404 in each bank and 765 or 766 in the top's segment, 19,021 in all (run r16).
+``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 or 2,382 flops, 403 or 404 in each bank and 765 or 766 in the top's segment, 19,021 in all, and five lockup latches (run r25).
 
 Hand-off views
 --------------
@@ -184,125 +184,133 @@ Hand-off views
    * - layout
      - ``LEVEL.gds``
      - ``make route-top``, ``make route-bank``
-     - run r16
-     - run r16
+     - run r25
+     - run r25
    * - netlist of the routed layout
      - ``LEVEL.v``
      - ``make route-top``, ``make route-bank``
-     - run r16
-     - run r16
+     - run r25
+     - run r25
    * - parasitics of the routed layout
      - ``LEVEL.spef``
      - ``make route-top``, ``make route-bank``
-     - run r16
-     - run r16
+     - run r25
+     - run r25
    * - abstract
      - ``LEVEL.lef``
      - ``make abstract-top``, ``make abstract-bank``
-     - run r16
-     - run r16
+     - run r25
+     - run r25
    * - timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written with one corner loaded
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``make abstract-top``, ``make abstract-bank``
-     - run r16
-     - run r16
+     - run r25
+     - run r25
    * - constraints of ``func`` and ``shift`` at SS and FF
      - ``LEVEL.func.slow.sdc``, ``LEVEL.func.fast.sdc``, ``LEVEL.shift.slow.sdc``, ``LEVEL.shift.fast.sdc``
      - ``make handoff``
-     - run r16
-     - run r16
+     - run r25
+     - run r25
 
-Run r16 rebuilt both levels and their views from a clean checkout of release 1.0 (commit 4f15bcc), byte for byte the layouts of run r11 (bank) and run r12 (top), and signed them off. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
+Run r25 rebuilt both levels and their views from a clean checkout of release 1.1 (commit af4abb7) and signed them off. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
 
 Partition budgets
 -----------------
 
-If you rebuild the top from the bank's views, the bank was signed off with the budgets below, in the bank's own sign-off configuration and SDC. Each budget is the top's share of the 913 ps of a boundary cycle (943 ps less 30 ps of setup uncertainty), counted from the mean clock arrival at the bank's registers, and every minimum delay is zero. The top's sign-off times the boundary with the bank's timing views, and flat timing times it with both levels' netlists and parasitics. The derivations and the arrivals as built are given in the specification, section Budgets.
+If you rebuild the top from the bank's views, the bank was signed off with the budgets below, in the bank's own sign-off configuration and SDC. Each budget is the top's share of the 913 ps of a boundary cycle (943 ps less 30 ps of setup uncertainty), counted from the mean clock arrival at the bank's registers, as a minimum and a maximum delay. Your top must deliver each input group no earlier than its minimum and no later than its maximum, and capture each output group within its maximum. The bank changes an output no earlier than the negative of the minimum. The budgets are kept in one table among the bank's constraints, and the specification, section Budgets, gives their derivation and each side's share as built.
 
-.. list-table:: Bank budgets in ``func``, and the worst slack across the boundary (flat timing, run r16)
+The top's sign-off times the boundary with the bank's timing views, which see only the sum of the two shares. Flat timing times it with both levels' netlists and parasitics, and also measures each side's share against the budget, so it is the check that the split holds.
+
+.. list-table:: Bank budgets in ``func``, and the worst slack across the boundary (flat timing, run r25)
    :header-rows: 1
 
-   * - Bank ports
+   * - Group
+     - Ports
      - Budget (top's share)
      - Driven or captured in the top by
-     - Derived from
      - Setup, ``func`` at SS
      - Hold, ``func`` at FF
-   * - request inputs
-     - input delay 450 ps
+   * - request valid
+     - ``req_valid``, ``req_fill``
+     - input delay 10 to 460 ps
      - the request register of ``u_request_bus`` (E1)
-     - the spine register's clock to output and the broadcast's wire and repeaters
-     - +159.9 ps
-     - +36.6 ps
-   * - sweep inputs and ``clear_all``
-     - input delay 450 ps
+     - +210.83 ps
+     - +191.46 ps
+     - +62.70 ps
+     - ``req_vpn``, ``req_pasid``, ``fill_size``, ``fill_ppn``, ``fill_perm``
+     - input delay 0 to 635 ps
+     - the request register of ``u_request_bus`` (E1), broadcast across the spine
+     - +128.17 ps
+     - +52.69 ps
+   * - sweep control
+     - ``sweep_load``, ``sweep_start``, ``clear_all``
+     - input delay 15 to 560 ps
      - the sweep registers of ``u_inval_frontend`` at the spine's east end, and ``u_reg_block``
-     - as for the requests
-     - +82.6 ps
-     - +62.5 ps
-   * - ``rst_n`` and ``scan_en``
-     - input delay 450 ps
-     - the second reset stage in ``u_reset``, and the ``scan_en`` pin
-     - as for the requests
-     - +426.5 ps (``scan_en`` is held low)
-     - +97.0 ps
-   * - results
-     - output delay 550 ps
-     - the pair-merge registers of ``u_result_return`` (E6)
-     - about 60 um of M4 to the pair-merge register, the merge of two banks and its setup
-     - +370.5 ps
-     - +46.1 ps
-   * - ``sweep_done``
-     - output delay 550 ps
-     - the completion logic of ``u_inval_frontend``
-     - as for the results
-     - +144.5 ps
-     - +105.7 ps
-   * - ``scan_in``
-     - input delay 650 ps
-     - the previous bank's lockup latch, or the ``scan_in`` pin for bank 2
-     - the half cycle before the latch opens (471.5 ps), the latch and the wire between banks
-     - +76.5 ps, from the ``scan_in`` pin
-     - +51.5 ps
-   * - ``scan_out``
-     - output delay 250 ps
-     - the next bank's first scan flop, or the top's segment after bank 3
-     - the wire to the next scan flop alone, which leaves the bank 191.5 ps after the latch opens
+     - +241.84 ps
+     - +158.43 ps
+     - +70.57 ps
+     - ``sweep_index``, ``sweep_base``, ``sweep_size``, ``sweep_pasid``
+     - input delay 5 to 700 ps
+     - the sweep registers of ``u_inval_frontend``, broadcast across the spine
+     - +118.61 ps
+     - +46.78 ps
+   * - control
+     - ``rst_n``, ``scan_en``
+     - input delay 35 to 520 ps
+     - the second reset stage in ``u_reset``, and the ``scan_en`` pin (held low in ``func``)
+     - +440.38 ps
+     - +484.27 ps
+     - +78.60 ps
+     - ``scan_in``
+     - input delay 400 to 700 ps
+     - the lockup latch of the bank before, or the chain's head latch for bank 2
      - not timed in ``func``
-     - +463.9 ps
-   * - every port in ``shift``
-     - 40% of the 10 ns period, 4,000 ps
-     - as above
-     - the tester's share, as at the top's ports
-     - +4,279.5 ps at SS (bank 0's lockup latch to bank 1)
-     - the checks of ``func``
-
-Paths from a bank's lockup latch to the next bank carry no data while ``scan_en`` is low, so the top's ``func`` constraints take out their setup and ``shift`` times it. Hold was timed in ``func`` at FF, which covers ``shift`` as well, since the hold check is the same in both modes.
+     - +469.45 ps
+   * - result
+     - ``rsp_valid``, ``rsp_hit``, ``rsp_ppn``, ``rsp_perm``
+     - output delay 0 to 515 ps
+     - the pair-merge registers of ``u_result_return`` (E6)
+     - +384.32 ps
+     - +358.93 ps
+     - +52.78 ps
+     - ``sweep_done``
+     - output delay 0 to 640 ps
+     - the completion logic of ``u_inval_frontend``
+     - +249.37 ps
+     - +133.06 ps
+   * - scan out
+     - ``scan_out``
+     - output delay -100 to 200 ps
+     - the next bank's first scan flop, or the top's segment after bank 3
+     - not timed in ``func``
+     - +463.14 ps
+     - +493.64 ps
+Paths into and between the banks' scan ports carry no data while ``scan_en`` is low, so the top's ``func`` constraints take out their setup and ``shift`` times it. Hold was timed in ``func`` at FF, which covers ``shift`` as well, since the hold check is the same in both modes. In ``shift`` every port keeps the minimum delay of the table, ``scan_in`` counts from the falling edge at 5 ns, and every other maximum is 40% of the 10 ns period.
 
 Status
 ------
 
-``make signoff`` passed all 13 of its steps in run r16, from a clean checkout of release 1.0 (commit 4f15bcc).
+``make signoff`` passed all 13 of its steps in run r25, from a clean checkout of release 1.1 (commit af4abb7), and ``signoff run --release`` passed at both levels on that build (run r26).
 
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Figure
-     - ``atc_bank`` (run r16)
-     - ``atc_top`` (run r16)
-     - Flat, both levels (run r16)
+     - ``atc_bank`` (run r25)
+     - ``atc_top`` (run r25)
+     - Flat, both levels (run r25)
    * - verdict
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
-     - PASS in ``func`` and ``shift`` at SS and FF
+     - PASS in ``func`` and ``shift`` at SS and FF, with every partition budget held on both sides
    * - setup, ``func`` at SS
-     - +56.0 ps
-     - +28.5 ps
-     - +18.2 ps
+     - +22.6 ps
+     - +17.1 ps
+     - +9.3 ps
    * - hold, FF
-     - +10.0 ps
-     - +15.8 ps
-     - +14.2 ps
+     - +17.9 ps
+     - +15.5 ps
+     - +18.1 ps
    * - layout windows that the DRC deck ran on
      - 36 of 176
      - 173 of 864

@@ -500,4 +500,4 @@ Let S be the edge at which the input register loads ``sweep_start``. The pass re
 Scan chains
 -----------
 
-Chain k runs from ``scan_in[k]`` through chain k of banks 2, 0, 1 and 3, then through the top's own segment k, to ``scan_out[k]``. Each bank chain ends on a lockup latch at its ``scan_out`` pin, and the top's segment ends on a rising-edge flop near the south pins. ``scan_en`` reaches every scan flop and every clock gate's test enable through a buffer tree and is never registered.
+Chain k runs from ``scan_in[k]`` through a lockup latch at the top, then through chain k of banks 2, 0, 1 and 3 and the top's own segment k, to ``scan_out[k]``. Each bank chain ends on a lockup latch at its ``scan_out`` pin, and the top's segment ends on a rising-edge flop near the south pins. ``scan_en`` reaches every scan flop and every clock gate's test enable through a buffer tree and is never registered.

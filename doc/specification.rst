@@ -1,7 +1,7 @@
 Specification
 =============
 
-The address translation cache (ATC) translates the virtual addresses of a PCIe accelerator into physical pages. It sits beside the accelerator's host link. Lookups enter on the west edge, one per cycle, and each result leaves on the east edge eight cycles later as a hit with its page and permissions, or as a miss. The host link answers misses with fills, sends size-encoded invalidation ranges, and takes one completion for each invalidation pass. The design is built in ASAP7 at 1.06 GHz (943 ps) as one hardened partition, the bank, placed four times around a horizontal spine in the top level. It holds 18 SRAM macros, and 116,740 cells after routing (sign-off, run r16).
+The address translation cache (ATC) translates the virtual addresses of a PCIe accelerator into physical pages. It sits beside the accelerator's host link. Lookups enter on the west edge, one per cycle, and each result leaves on the east edge eight cycles later as a hit with its page and permissions, or as a miss. The host link answers misses with fills, sends size-encoded invalidation ranges, and takes one completion for each invalidation pass. The design is built in ASAP7 at 1.06 GHz (943 ps) as one hardened partition, the bank, placed four times around a horizontal spine in the top level. It holds 18 SRAM macros, and 118,779 cells after routing (``make metrics``, run r25).
 
 What is seen at the ports and registers is given in the interface specification, and is not repeated here.
 
@@ -43,11 +43,11 @@ Units and sizes
    * - Unit
      - Level
      - Contents
-     - Cells, planned (routed in run r16)
+     - Cells, planned (routed in run r25)
    * - bank pipeline and ways
      - ``atc_bank``
      - four ``fakeram_256x128`` SRAMs (one per way), 1,024 valid flops, 768 pseudo-LRU flops
-     - 24,000 for the whole bank (19,690)
+     - 24,000 for the whole bank (19,661)
    * - large-page array
      - ``atc_bank``
      - ``LARGE_ENTRIES`` fully associative entries of 128 KB to 1 GB, in flops
@@ -59,7 +59,7 @@ Units and sizes
    * - spine
      - ``atc_top``
      - west input, hash, request broadcast, context pipeline, result return, east output, slot scheduling
-     - 16,000 for the whole top (37,980)
+     - 16,000 for the whole top (39,906)
    * - invalidation front end
      - ``atc_top``
      - 32-entry queue in two ``fakeregfile_32x46`` SRAMs side by side (92-bit entries), pass loader, completion
@@ -205,9 +205,9 @@ Reset clears every valid bit (cache and large-page array), the LRU bits, the que
 Scan and clock gating
 ---------------------
 
-The chains run in the order that the interface specification, section Scan chains, gives. Each bank chain ends on a lockup latch at its ``scan_out`` pin, because neighbouring banks sit on different clock branches. That latch also covers the crossing into the next segment, so the crossing from bank 3 into the top's segment needs no latch of its own.
+The chains run in the order that the interface specification, section Scan chains, gives. Each bank chain ends on a lockup latch at its ``scan_out`` pin, because neighbouring banks sit on different clock branches. That latch also covers the crossing into the next segment, so the crossing from bank 3 into the top's segment needs no latch of its own. Each chain also enters through a lockup latch at the top, ahead of bank 2, so that every bank takes ``scan_in`` from a latch that opens on the falling edge, as its budget assumes (section Budgets). Inside each bank and in the top's segments, a chain keeps the flops of each clock gate together, so that most shifts stay inside one gate's tree.
 
-The top's segment is placed last for timing. Ending a chain on a lockup latch would fail the top's ``scan_out`` budget in ``func``, because the latch opens at 471.5 ps and 471.5 ps plus the 500 ps output budget plus 30 ps of uncertainty is 1,001.5 ps, more than the 943 ps cycle. From a rising-edge flop, the path has 413 ps for clock-to-output and wire. As built, each top segment ends on a register-port flop 11.8 to 16.3 um from its ``scan_out`` pin (run r16).
+The top's segment is placed last for timing. Ending a chain on a lockup latch would fail the top's ``scan_out`` budget in ``func``, because the latch opens at 471.5 ps and 471.5 ps plus the 500 ps output budget plus 30 ps of uncertainty is 1,001.5 ps, more than the 943 ps cycle. From a rising-edge flop, the path has 413 ps for clock-to-output and wire. As built, each top segment ends on a register-port flop 11.5 to 16.2 um from its ``scan_out`` pin (run r25).
 
 ``scan_en`` reaches every scan flop and every clock gate's test enable through a buffer tree, so that all flops at both levels shift and capture on the same edges. Every clock gate is an ICG cell behind a wrapper, with its test enable on ``scan_en``.
 
@@ -221,22 +221,22 @@ Bank
    :alt: the routed bank, four SRAMs along the north edge and the logic in the centre column and the port strip
    :width: 100%
 
-The routed bank (run r16), north up. The four SRAMs stand along the north edge, and the ports lie along the south edge.
+The routed bank (run r25), north up. The four SRAMs stand along the north edge, and the ports lie along the south edge.
 
 The bank's outline follows from its area at the specification's 53% utilization and 1.6:1 aspect ratio. The floorplan stage sums the synthesized netlist, counts each plain flop as its scan twin, adds the eight lockup latches, and allows 3% for the placement's repairs::
 
    A_sram  = 4 x 16.72 um x 84.0 um                          =  5,617.9 um2
-   A_cells = synthesized cells                                =  2,359.3 um2
+   A_cells = synthesized cells                                =  2,356.2 um2
    A_scan  = scan flops and lockup latches, added             =    236.9 um2
    A_core  = (A_sram + 1.03 x (A_cells + A_scan)) / 0.53     = 15,645 um2
    H_die   = 372 rows x 0.27 um                               =  100.440 um
    W_die   = A_core / 99.360 um + 2 x 0.54 um, on 0.432 um    =  158.544 um
 
-The row count is the one of the form 8q + 4 nearest the height sqrt(A_core / 1.6) plus the two core margins, because only such a bank keeps its rows, rails and M4 tracks in place when it is mirrored about x. The die is 158.544 by 100.440 um (1.58:1), 15,924 um2, within the specification's 15,400 to 16,300 um2, and the core is 157.464 by 99.360 um (floorplan stage, run r16). Routed, the clock tree, 920 hold buffers, the taps and the repairs add 193 um2 to the allowance, and the bank fills 54.2% of its core (``make metrics``, run r16).
+The row count is the one of the form 8q + 4 nearest the height sqrt(A_core / 1.6) plus the two core margins, because only such a bank keeps its rows, rails and M4 tracks in place when it is mirrored about x. The die is 158.544 by 100.440 um (1.58:1), 15,924 um2, within the specification's 15,400 to 16,300 um2, and the core is 157.464 by 99.360 um (floorplan stage, run r25). Routed, with the clock tree, 795 hold buffers, the port buffers, the taps and the repairs, the bank fills 54.28% of its core (``make metrics``, run r25).
 
 The SRAMs' 84 um height leaves 15.3 um of rows between the core's south edge and the SRAMs for the port registers and for every wire that crosses the bank from west to east, on M2 and M4 only. The plan put each pair's way compares and sweep comparators in its channel, but each compare cone also reads the four sweep ranges and the lookup key, which every way and the large-page array share. Fenced into the channels, the cones made 910 nets cross under way 1 and 800 under way 2, against 626 tracks. The compares therefore stay in the centre column, and soft blockages keep logic out of the channels and out of the bands under the SRAMs, which leaves 436 and 448 nets there (run r04).
 
-.. list-table:: Bank floorplan, west to east (run r16)
+.. list-table:: Bank floorplan, west to east (run r25)
    :header-rows: 1
 
    * - Content
@@ -273,16 +273,16 @@ Top
    :alt: the routed top level, four banks around the spine, with the top's wires on M6 and M7 over the banks
    :width: 100%
 
-The routed top level (run r16), north up. The four banks sit around the spine, and the top's wires run over the banks on M6 (blue) and M7 (pink).
+The routed top level (run r25), north up. The four banks sit around the spine, and the top's wires run over the banks on M6 (blue) and M7 (pink).
 
 The top's outline is set by the banks, the spine and the plain channels::
 
    W_top = 2 x 11.664 um + 2 x 158.544 um + 9.936 um   = 350.352 um
    H_top = 2 x 4.320 um  + 2 x 100.440 um + 29.160 um  = 238.680 um   (1.47:1)
 
-The die is 83,622 um2 (run r16), within the specification's 85,000 um2. Bank origins stand on 0.432 um in x and 4.32 um in y, so that the rows and tracks of the mirrored banks fall on the top's own, and the channels asked for come out slightly narrower.
+The die is 83,622 um2 (run r25), within the specification's 85,000 um2. Bank origins stand on 0.432 um in x and 4.32 um in y, so that the rows and tracks of the mirrored banks fall on the top's own, and the channels asked for come out slightly narrower.
 
-.. list-table:: Channels as built (``make metrics``, run r16)
+.. list-table:: Channels as built (``make metrics``, run r25)
    :header-rows: 1
 
    * - Channel
@@ -306,9 +306,9 @@ The die is 83,622 um2 (run r16), within the specification's 85,000 um2. Bank ori
      - 29.16 um
      - the top's logic and its east-west wiring
 
-Every plain channel is within the specification's 12 um. The west and east strips were widened from 4.32 um to bring the die from 1.41:1 back near 1.5:1 (run r12). The spine's height is set by wiring and not by area. At 22 um the first global routes overflowed by 95,600 tracks, and at 29.16 um by 21,983, which the router's iterations cleared (run r09). The top's 5,333.5 um2 of cells fill only 28% of the 19,086 um2 of core outside the macros (sign-off, run r16).
+Every plain channel is within the specification's 12 um. The west and east strips were widened from 4.32 um to bring the die from 1.41:1 back near 1.5:1 (run r12). The spine's height is set by wiring and not by area. At 22 um the first global routes overflowed by 95,600 tracks, and at 29.16 um by 21,983, which the router's iterations cleared (run r09). The top's 5,477.2 um2 of cells fill only 29% of the 19,086 um2 of core outside the macros (sign-off, run r25).
 
-.. list-table:: Macros of the top (run r16)
+.. list-table:: Macros of the top (run r25)
    :header-rows: 1
 
    * - Instance
@@ -340,7 +340,7 @@ Clock
 
 The clock pin is at the middle of the south edge, on M7. The H-tree runs north between banks 2 and 3 to the spine, splits west and east along a row between two M8 straps, and drops north and south to each bank's clock pin. Every stage of the tree is one master (``BUFx24_ASAP7_75t_L``), and the tree's wires run on M6 and M7 with double width and spacing.
 
-.. list-table:: H-tree as placed (run r16)
+.. list-table:: H-tree as placed (the incremental build that preceded run r24; the cells and arms are placed by script and the same in run r25, the arrivals not measured again)
    :header-rows: 1
 
    * - Point
@@ -362,9 +362,9 @@ The clock pin is at the middle of the south edge, on M7. The H-tree runs north b
      - (90.924, 134.070) and (259.404, 134.070)
      - 218.3 um
 
-The arms run in the gap between M8 straps nearest the spine's middle, because the via stacks under each strap block M6 (run r10). The top's own registers hang off a root for the clock gates and a root for the other registers at each branch point, and delay buffers on these roots and two at each tap bring both levels' registers to the latency of the deepest gated tree. A last stage after the ECO swaps cells of the earliest taps to their slower threshold twin, which took the spread from 11.5 to 5.8 ps (run r12).
+The arms run in the gap between M8 straps nearest the spine's middle, because the via stacks under each strap block M6 (run r10). The top's own registers hang off a root for the clock gates and a root for the other registers at each branch point, and delay buffers on these roots and two at each tap bring both levels' registers to the latency of the deepest gated tree. The tree's cells stand as mirror images about the core's middle, and its nets are routed first and alone, so each arm is one M6 segment and one M7 drop, the two of equal length (run r21). A last stage after the ECO may swap tap cells to their slower threshold twin, judged at SS and FF together. In run r25 the taps came out 5.5 ps apart at SS and 3.8 ps at FF, the east taps the later ones, and no swap was possible; the cause of the east arm's lag is not found.
 
-.. list-table:: Clock budgets, as built at SS (flat timing, run r16)
+.. list-table:: Clock budgets, as built at SS (flat timing, run r25)
    :header-rows: 1
 
    * - Figure
@@ -373,33 +373,33 @@ The arms run in the gap between M8 straps nearest the spine's middle, because th
      - Specification's limit
    * - pin to tap
      - 250 ps
-     - 238.5 to 244.3 ps
+     - 250.3 to 255.7 ps
      -
-   * - tap to the latest bank register
-     - 300 ps
-     - 206.6 ps
+   * - tap to the banks' mean register arrival
+     - 300 ps to the latest
+     - not measured on this layout (133.3 ps in each bank in the incremental build that preceded run r24)
      -
    * - insertion, pin to any register
      - 550 ps
-     - 450.9 ps
+     - 437.9 ps
      - 595 ps
    * - tap spread
      - equal wire and stages
-     - 5.8 ps
+     - 5.5 ps
      - 10 ps
    * - skew across both levels
      - balanced trees
-     - 79.5 ps
+     - 72.2 ps
      - 100 ps
 
-The taps sit later than the tree's wire needs, because the delay buffers carry the banks up to the top's gated trees. The banks' registers still see the clock later than the top's, 404.7 ps against 374.4 ps on average at SS, and the skew across both levels runs from a top register at 371.4 ps to a bank register at 450.9 ps (flat timing, run r16). The tap and insertion figures at FF are given in the integration notes, section Clock and reset.
+The taps sit later than the tree's wire needs, because the delay buffers carry the banks up to the top's gated trees. The banks' registers saw the clock 402.7 to 404.2 ps after the pin on average at SS in the incremental build that preceded run r24, and this was not measured again on run r25's layout. The skew across both levels is 72.2 ps, from a register of the top's context pipe to a request register of bank 3, whose insertion of 437.9 ps is the latest, against 79.5 ps in release 1.0 (flat timing, run r25). The tap and insertion figures at FF are given in the integration notes, section Clock and reset.
 
-Paths across a bank boundary launch and capture on different branches below a branch point, and the 5% OCV derate acts on the clock paths that they do not share. The plan counted about 30 ps of hold on such paths (5% of about 300 ps on each side). As built, the derates widen the spread between the latest and the earliest register by 55.3 ps at SS and 30.6 ps at FF (flat timing, run r16). Hold repair covers them, and took 3.56% of the cell area of both levels (bank 2.78%, top 5.19%) against the specification's 8%, while SLVT cells are 3.34% of all cells against its 28% (``make metrics``, run r16).
+Paths across a bank boundary launch and capture on different branches below a branch point, and the 5% OCV derate acts on the clock paths that they do not share. The plan counted about 30 ps of hold on such paths (5% of about 300 ps on each side). As built, the derates widen the spread between the latest and the earliest register by 53.9 ps at SS and 31.6 ps at FF (flat timing, run r25). Hold repair covers them, and took 3.92% of the cell area of both levels (bank 2.44%, top 6.94%, the top's leg buffers of run r22 included) against the specification's 8%, while SLVT cells are 3.84% of all cells against its 28% (``make metrics``, run r25).
 
 Power
 -----
 
-.. list-table:: Power grids (run r16)
+.. list-table:: Power grids (run r25)
    :header-rows: 1
 
    * - Level
@@ -412,11 +412,11 @@ Power
      - its own rails and M5 straps in the spine, and a mesh on M8 and M9 over the whole die, joined to every bank's M5 straps by via stacks through M6 and M7, which carry no straps
      - 2% (14 mV)
 
-The drops of the two levels add, so the specification's 3% per rail is split as above. The millivolts are taken at the typical 0.7 V, where the drop is judged. The plan counted each ``fakeram_256x128`` at 4 mW and each ``fakeregfile_32x46`` at 1 mW, the specification's figures, which put 16 mW of SRAM in each bank (about 23 mA at 0.7 V) and 2 mW in the top. The sign-off power run adds those figures to the SRAMs' Liberty power, so it counts 6.98 to 7.05 mW for each 256x128 and 6.83 mW for each 32x46 (run r16, estimates). Every drop below rests on that power and is an estimate too.
+The drops of the two levels add, so the specification's 3% per rail is split as above. The millivolts are taken at the typical 0.7 V, where the drop is judged. The plan counted each ``fakeram_256x128`` at 4 mW and each ``fakeregfile_32x46`` at 1 mW, the specification's figures, which put 16 mW of SRAM in each bank (about 23 mA at 0.7 V) and 2 mW in the top. The sign-off power run adds those figures to the SRAMs' Liberty power, so it counts 6.98 to 7.05 mW for each 256x128 and 6.83 mW for each 32x46 (run r16, with the same SRAMs and workload in release 1.1, estimates). Every drop below rests on that power and is an estimate too.
 
-As built, each net has an M8 and an M9 strap 1.6 um wide every 5.4 um (run r16). At 10.8 um the drop at the banks' pins was 1.9% of the top's 2% (run r10). The stacks from the M5 straps up to M8 keep to six rows of cuts, so that their M6 pads stay within M6's 640 nm width limit. Each queue SRAM has its own M5 straps, 0.216 um wide on a 0.576 um pitch, across all its supply bars, because with the spine's straps alone the drop there was 4.9% (run r10). The top is fed at VDD and VSS bumps, each on a 50 um grid with the two grids 25 um apart and 16 um pads, and the feed points are the points on each net's M9 straps under its pads.
+As built, each net has an M8 and an M9 strap 1.6 um wide every 5.4 um (run r25). At 10.8 um the drop at the banks' pins was 1.9% of the top's 2% (run r10). The stacks from the M5 straps up to M8 keep to six rows of cuts, so that their M6 pads stay within M6's 640 nm width limit. Each queue SRAM has its own M5 straps, 0.216 um wide on a 0.576 um pitch, across all its supply bars, because with the spine's straps alone the drop there was 4.9% (run r10). The top is fed at VDD and VSS bumps, each on a 50 um grid with the two grids 25 um apart and 16 um pads, and the feed points are the points on each net's M9 straps under its pads.
 
-.. list-table:: Static drop, estimate (sign-off, run r16)
+.. list-table:: Static drop, estimate (sign-off, run r25)
    :header-rows: 1
 
    * - Level
@@ -425,15 +425,15 @@ As built, each net has an M8 and an M9 strap 1.6 um wide every 5.4 um (run r16).
      - Specification's share
    * - ``atc_bank``
      - 0.23%
-     - 0.19%
+     - 0.18%
      - 1%
    * - ``atc_top``
      - 1.12%
-     - 1.72%
+     - 1.73%
      - 2%
    * - both, added
      - 1.35%
-     - 1.92%
+     - 1.91%
      - 3%
 
 The top's worst drop lies at the queue SRAMs, whose estimate carries 5.83 mW of Liberty power each on top of the plan's 1 mW.
@@ -441,7 +441,7 @@ The top's worst drop lies at the queue SRAMs, whose estimate carries 5.83 mW of 
 Budgets
 -------
 
-Every budget counts from the mean clock arrival at the port registers, with minimum delays of zero. A boundary cycle of 943 ps less 30 ps of setup uncertainty leaves 913 ps, which the two sides share.
+Every budget counts from the mean clock arrival at the port registers. A boundary cycle of 943 ps less 30 ps of setup uncertainty leaves 913 ps, which the two sides share. The top's own ports have minimum delays of zero.
 
 The top's port budgets are given in the interface specification, section Ports. Inside the top, every input goes to a register and every output comes from one, with these shares.
 
@@ -461,39 +461,99 @@ The top's port budgets are given in the interface specification, section Ports. 
 
 The partition budgets split each boundary cycle between the top's pipeline and the bank, which registers every port next to its pin. The top's side holds the long wires. The request register (E1) and the sweep registers broadcast across the spine to all four banks, and each bank's output register (E5) drives about 60 um of M4 to the pair-merge register (E6) beside its pair, about 12 fF with the flop's pin. The scan ports see a lockup latch that opens on the falling edge.
 
-.. list-table::
+Each budget is the top's share. An input's maximum delay is the latest time after the bank's mean clock arrival at which the top delivers the bit, and the bank's share is what the 913 ps leave after it. An input's minimum delay is the earliest time at which the top may change the bit, and the bank needs no more than that for hold. An output's maximum delay is the time that the top needs from the pin to its register, and the bank's share is the rest. An output's minimum delay, taken negative, is the earliest time after the mean at which the bank may change the pin. The budgets are kept in one table among the bank's constraints, which the bank's SDC and flat timing both read.
+
+The groups split the valid bits from the data, because the top delivers them at different times. The request data and the sweep data reach the far banks late, 553 and 634 ps after their mean, while the valid and control bits that fan out inside the bank arrive earlier. Each maximum was set to leave each side at least 25 ps in the trial layouts of run r20, where the top's share moved by up to 60 ps from one layout to the next. Each minimum lies at least 10 ps below the top's earliest arrival in those layouts. As built (run r25), the thinnest sides are the bank's on the sweep data, 3.5 ps inside its share, because the lower minimum delay of 5 ps gave its inputs more hold buffers than in the trials, and the top's earliest sweep control bit, 3.0 ps after its minimum delay of 15 ps, where the trials left 10. The request data keep a minimum of zero, because the request register is clocked ahead of the banks and its earliest bit comes 9.8 ps after their mean (run r25). For ``scan_in`` the minimum is the half cycle of 471.5 ps less 71.5 ps for the clock between the latch's branch and the bank, and for ``scan_out`` the bank may change the pin from 100 ps after the mean, which its own latch meets by far.
+
+.. list-table:: Partition budgets in ``func``, and each side's share as built (flat timing, run r25)
    :header-rows: 1
 
-   * - Bank ports
-     - Top's share (the bank's SDC)
-     - Bank's share
-     - Top's side
-   * - inputs (request, sweep, ``clear_all``, ``rst_n``, ``scan_en``)
-     - input delay 450 ps
-     - 913 - 450 = 463 ps, pin to input register
-     - clock to output of the spine register, the broadcast's wire and repeaters
-   * - outputs (result, ``sweep_done``)
-     - output delay 550 ps
-     - 913 - 550 = 363 ps, output register to pin
-     - the wire to the pair-merge register, the merge of two banks and its setup
-   * - ``scan_in``
-     - input delay 650 ps
-     - 263 ps
-     - the half cycle of 471.5 ps before the previous bank's latch opens, and 178.5 ps for the latch and the wire between banks
-   * - ``scan_out``
-     - output delay 250 ps
-     - 663 ps, of which 191.5 ps follow the latch's opening
-     - the wire to the next bank's first scan flop
-   * - every port in ``shift``
-     - 40% of 10 ns, 4,000 ps
-     - 5,970 ps
-     - the tester's share, as at the top's ports
+   * - Group
+     - Ports
+     - Maximum delay
+     - Top's share at SS
+     - Bank's share at SS (at most)
+     - Minimum delay
+     - Top's earliest or need at FF
+     - Bank's need or earliest at FF
+   * - request valid
+     - ``req_valid``, ``req_fill``
+     - input delay 460 ps
+     - 351.5 ps
+     - 374.6 ps (453 ps)
+     - input delay 10 ps
+     - earliest 23.5 ps
+     - needs -39.2 ps
+   * - request data
+     - ``req_vpn``, ``req_pasid``, ``fill_size``, ``fill_ppn``, ``fill_perm``
+     - input delay 635 ps
+     - 552.7 ps
+     - 256.5 ps (278 ps)
+     - input delay 0 ps
+     - earliest 9.8 ps
+     - needs -16.0 ps
+   * - sweep control
+     - ``sweep_load``, ``sweep_start``, ``clear_all``
+     - input delay 560 ps
+     - 486.2 ps
+     - 268.4 ps (353 ps)
+     - input delay 15 ps
+     - earliest 18.0 ps
+     - needs -44.4 ps
+   * - sweep data
+     - ``sweep_index``, ``sweep_base``, ``sweep_size``, ``sweep_pasid``
+     - input delay 700 ps
+     - 633.6 ps
+     - 209.5 ps (213 ps)
+     - input delay 5 ps
+     - earliest 34.2 ps
+     - needs -16.6 ps
+   * - control
+     - ``rst_n``, ``scan_en``
+     - input delay 520 ps
+     - 315.0 ps
+     - 113.7 ps (393 ps)
+     - input delay 35 ps
+     - earliest 78.9 ps
+     - needs 0.3 ps
+   * - scan in
+     - ``scan_in``
+     - input delay 700 ps
+     - 651.4 ps
+     - not timed in flat ``func`` (213 ps)
+     - input delay 400 ps
+     - earliest 465.9 ps
+     - needs 12.2 ps
+   * - result
+     - ``rsp_valid``, ``rsp_hit``, ``rsp_ppn``, ``rsp_perm``
+     - output delay 515 ps
+     - 378.5 ps
+     - 220.0 ps (398 ps)
+     - output delay 0 ps
+     - needs -15.6 ps
+     - earliest 27.6 ps
+   * - sweep done
+     - ``sweep_done``
+     - output delay 640 ps
+     - 494.6 ps
+     - 225.6 ps (273 ps)
+     - output delay 0 ps
+     - needs -70.9 ps
+     - earliest 60.5 ps
+   * - scan out
+     - ``scan_out``
+     - output delay 200 ps
+     - not timed in ``func``
+     - 675.1 ps (713 ps)
+     - output delay -100 ps
+     - needs 10.2 ps
+     - earliest 487.8 ps
 
-As built, the split holds for the outputs and not for the inputs, while the sum holds for both. At SS the worst request path starts at a register clocked 21 ps after the banks' mean clock arrival, and after 138 ps of clock to output and 412 ps of wire and three repeaters it reaches its bank's first buffer 570 ps after that mean. The worst sweep path, from the spine's east end to bank 0, arrives at 671 ps. The bank's input registers use at most 150 ps of their 463 ps in hold buffers and setup, so both paths still meet. On the way out, the worst result leaves its bank 182 ps after the banks' mean clock arrival and ``sweep_done`` 188 ps after it, well inside the bank's 363 ps (flat timing, run r16).
+Flat timing measures each share at the bank's own cells on the port's nets: at the first cells that an input drives, and at the cell that drives an output. Setup is measured at SS and hold at FF. A bank's share of hold is the earliest arrival that its registers can take (for an input) and the top's the earliest that its registers can take (for an output). Both must stay on their side of the minimum delay.
 
-From the ``scan_in`` pin, the top's 500 ps south budget and the wire to bank 2 bring the bit to bank 2 at 622 ps, inside its 650 ps. Between banks, the latch, its buffer and the top's wire and repeaters take 77, 24 and 331 ps after the latch opens (in ``shift``), more than the 178.5 ps that ``func`` leaves. Those paths carry no data while ``scan_en`` is low, so the top's ``func`` constraints take out their setup and ``shift`` times it.
+Every chain enters the banks from a lockup latch that opens on the falling edge, bank 2 from the chain's head latch at the top, so ``scan_in`` changes half a cycle after the edge. The top's ``func`` constraints take out the setup of the scan paths into and between the banks, because they carry no data while ``scan_en`` is low, and ``shift`` times them. Their maximum delays therefore bound only the bank's side in ``func``. In ``shift``, every port keeps the minimum delay of the table, ``scan_in`` counts from the falling edge at 5 ns (minimum 4,900 ps, maximum 5,500 ps), and every other maximum is 40% of the period.
 
-A register next to its pin needs far less than its share, and that spare time covers the OCV that the budgets leave out. The top's sign-off times every boundary path with the banks' timing views, and flat timing across both levels, with extracted parasitics, proves them in ``func`` and ``shift``. Their worst slacks are given in the integration notes, section Partition budgets.
+A register next to its pin needs far less than its share, and that spare time covers the OCV that the budgets leave out. The top's sign-off times every boundary path with the banks' timing views. Only flat timing measures the two shares, because the top's repairs see only their sum. The integration notes, section Partition budgets, give the worst slack across each boundary.
 
 Workload figures
 ----------------
@@ -507,7 +567,7 @@ The testbench's workload run prints three figures as ``FIGURE`` lines.
      - Measured as
      - Bound
      - By design
-     - Measured (sign-off, run r16)
+     - Measured (sign-off, run r25)
    * - ``lookups_per_cycle``
      - lookups accepted per cycle over 10,000 cycles of back-to-back hits spread over all banks, with no fill, while a pass runs on ranges that those lookups do not touch
      - at least 1.0

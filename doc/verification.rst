@@ -232,7 +232,7 @@ These checks of the project's own cover what the sign-off command does not measu
    * - ``make power-sources-check``
      - that the committed bump feed points are those of the power grid as built
 
-``make flat-timing`` times ``atc_top`` with the four banks as real hierarchy, not their timing views. It runs ``scripts/flat_timing.tcl`` in OpenSTA once for each of ``func`` and ``shift`` at SS and FF, with one corner in each session and two sessions at a time. Each session reads both routed netlists, the top's SPEF, and the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``. It stops with FAIL if a file is missing, the link leaves a black box, or a SPEF annotates nothing. The port budgets refer to the register nearest the mean clock arrival of the top's own registers, as in the top's sign-off, and not of both levels. In ``shift`` the scan flops' enables are held at 1 in place of ``scan_en``, because the timer passes no rising edge through a clock gate whose test enable is held at 1. The check reports setup and hold, the clock arrival at each bank's ``clk`` pin and their spread, the insertion delay and the skew over the register clock pins of both levels, and judges the clock figures at SS against the specification's 10 ps, 595 ps and 100 ps. The figures of each session are written to ``build/flat/MODE.CORNER.figures`` and gathered in ``build/flat/summary.txt``. ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_BANK_NETLIST``, ``FLAT_BANK_SPEF`` and ``FLAT_DIR`` point it at other inputs.
+``make flat-timing`` times ``atc_top`` with the four banks as real hierarchy, not their timing views. It runs ``scripts/flat_timing.tcl`` in OpenSTA once for each of ``func`` and ``shift`` at SS and FF, with one corner in each session and two sessions at a time. Each session reads both routed netlists, the top's SPEF, and the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``. It stops with FAIL if a file is missing, the link leaves a black box, or a SPEF annotates nothing. The port budgets refer to the register nearest the mean clock arrival of the top's own registers, as in the top's sign-off, and not of both levels. In ``shift`` the scan flops' enables are held at 1 in place of ``scan_en``, because the timer passes no rising edge through a clock gate whose test enable is held at 1. The check reports setup and hold, the clock arrival at each bank's ``clk`` pin and their spread, the insertion delay and the skew over the register clock pins of both levels, and judges the clock figures at SS against the specification's 10 ps, 595 ps and 100 ps. In ``func`` it also measures every partition budget of the bank's budget table, at the bank's own cells on each port's nets: the top's share and the bank's share at SS, and the top's earliest arrival and the bank's need at FF, for each of the four banks. It fails if either side leaves its part of the budget, and writes each group's and each port's figures to ``build/flat/func.CORNER.budgets.txt``. On the layout of release 1.0 it failed four shares (run r20). The figures of each session are written to ``build/flat/MODE.CORNER.figures`` and gathered in ``build/flat/summary.txt``. ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_BANK_NETLIST``, ``FLAT_BANK_SPEF`` and ``FLAT_DIR`` point it at other inputs.
 
 Not covered
 -----------

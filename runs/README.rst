@@ -188,3 +188,66 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - -
      - 0
      - -
+   * - r20
+     - both
+     - partition budgets measured on each side, ``scan_in`` from the latch, hold ECO on the routed bank (three trial layouts)
+     - +25.6 (bank), +17.9 (top), +12.8 (flat), trial 3
+     - 0
+     - +15.0 (bank), +17.1 (top), +17.4 (flat), trial 3
+     - 0
+     - 0
+     - as r24
+   * - r21
+     - top
+     - H-tree arms routed as mirror images, tap swaps judged at SS and FF
+     - +31.9 (top, trial)
+     - 0
+     - +15.8 (top, trial)
+     - 0
+     - 0
+     - as r24
+   * - r22
+     - top
+     - hold delay on the fill guard's short legs
+     - +37.8 (top, trial)
+     - 0
+     - +7.4 (top, trial)
+     - 0
+     - 0
+     - as r24
+   * - r23
+     - both
+     - flushes in the random runs, all runs in four states, size sweep against two surviving mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r24
+     - both
+     - make signoff, clean checkout of 18305d5: 11 of 13 steps, record failed on wire length
+     - +22.6 (bank), +17.1 (top), +9.3 (flat)
+     - 0
+     - +17.9 (bank), +15.5 (top), +18.1 (flat)
+     - 0
+     - 0
+     - 2,806.7 and 5,477.2
+   * - r25
+     - both
+     - make signoff, clean checkout of af4abb7 (release 1.1): 13 of 13 steps
+     - +22.6 (bank), +17.1 (top), +9.3 (flat)
+     - 0
+     - +17.9 (bank), +15.5 (top), +18.1 (flat)
+     - 0
+     - 0
+     - 2,806.7 and 5,477.2
+   * - r26
+     - both
+     - signoff run --release on the build of r25: SIGNOFF PASS at both levels
+     - as r25
+     - as r25
+     - as r25
+     - 0
+     - 0
+     - as r25
