@@ -293,7 +293,7 @@ The register port is a four-phase handshake. The requester raises ``reg_req`` wi
    * - 0x000
      - ``ID``
      - read
-     - 0x4154_4301
+     - 0x4154_4302 from release 1.2 (0x4154_4301 in releases 1.0 and 1.1)
    * - 0x004
      - ``CONTROL``
      - read, write
@@ -338,8 +338,14 @@ The register port is a four-phase handshake. The requester raises ``reg_req`` wi
      - ``COMPLETIONS``
      - read, write clears
      - completions taken
+   * - 0x034
+     - ``LOOKUP_STALLS``
+     - read, write clears
+     - from release 1.2: edges at which ``lookup_valid`` is sampled high while ``lookup_ready`` is low (reads zero and ignores writes before it)
 
 Counters are 32 bits wide and wrap. Writing a counter clears it, whatever the data, and the write wins over an event in the same cycle. A read returns the counter's value at some edge between the edge at which the request is first sampled and the edge at which ``reg_ack`` rises.
+
+``LOOKUP_STALLS`` counts a lookup that is offered and refused, once for each edge at which it is held. After a reset it counts the edges from X+3 on, so the stall that the reset leaves at X+3, when ``lookup_ready`` is still low, is its first. The edges X to X+2 are not counted.
 
 Where requests meet
 -------------------
