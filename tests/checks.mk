@@ -62,19 +62,23 @@ scan-top: $(CHECK_CELLS)
 	$(call scan_check,scan-top,atc_top,$(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST),atc_bank=$(SCAN_BANK_STITCH) atc_top=$(SCAN_TOP_STITCH),SCAN_TOP)
 
 # Reset from an unknown state, on the RTL and the synthesized netlists
+# RESET_RTL and RESET_BENCH name the ECO's patched copies, when that is checked.
 RESET_BANK_NETLIST ?= $(BUILD)/atc_bank/synth/atc_bank.v
 RESET_TOP_NETLIST ?= $(BUILD)/atc_top/synth/atc_top.v
 
 reset-check: reset-rtl reset-netlist
 
+RESET_RTL ?= $(RTL_ALL)
+RESET_BENCH ?= tests/reset/reset_tb.sv
+
 reset-rtl:
-	$(call check_inputs,reset-rtl,$(RTL_ALL))
-	@$(call check_list,$(CHECKS_DIR)/reset-rtl/files.f,,,$(CHECK_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_MACROS) $(RTL_ALL) tests/reset/reset_tb.sv)
+	$(call check_inputs,reset-rtl,$(RESET_RTL))
+	@$(call check_list,$(CHECKS_DIR)/reset-rtl/files.f,,,$(CHECK_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECK_MACROS) $(RESET_RTL) $(RESET_BENCH))
 	$(call check_run,reset-rtl,$(CHECKS_DIR)/reset-rtl/files.f,reset_tb,$(CHECKS_DIR)/reset-rtl/sim.log,RESET)
 
 reset-netlist: $(CHECK_CELLS)
 	$(call check_inputs,reset-netlist,$(RESET_TOP_NETLIST) $(RESET_BANK_NETLIST))
-	@$(call check_list,$(CHECKS_DIR)/reset-netlist/files.f,,,$(CHECK_CELLS) $(CHECK_MACROS) $(RESET_TOP_NETLIST) $(RESET_BANK_NETLIST) tests/reset/reset_tb.sv)
+	@$(call check_list,$(CHECKS_DIR)/reset-netlist/files.f,,,$(CHECK_CELLS) $(CHECK_MACROS) $(RESET_TOP_NETLIST) $(RESET_BANK_NETLIST) $(RESET_BENCH))
 	$(call check_run,reset-netlist,$(CHECKS_DIR)/reset-netlist/files.f,reset_tb,$(CHECKS_DIR)/reset-netlist/sim.log,RESET)
 
 # Floorplan figures of the placed levels
@@ -95,11 +99,15 @@ metrics:
 # The banks are real hierarchy, not their Liberty model, each with the bank's
 # SPEF. A session reads one corner alone, so that no view mixes corners. Two
 # sessions run at a time, and the summary step reads their figures.
+# Each level's parasitics are the sign-off run's extraction of that corner,
+# so flat timing needs both sign-off runs first. The router's own SPEF read
+# the top's poison path 7.8 ps worse than sign-off (run r27), because it
+# gives signal nets more capacitance and cuts long clock wires finer.
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_TOP_NETLIST ?= $(BUILD)/atc_top/final/atc_top.v
-FLAT_TOP_SPEF ?= $(BUILD)/atc_top/final/atc_top.spef
+FLAT_TOP_SPEF ?= build/signoff/atc_top/parasitics/$$corner.spef
 FLAT_BANK_NETLIST ?= $(BUILD)/atc_bank/final/atc_bank.v
-FLAT_BANK_SPEF ?= $(BUILD)/atc_bank/final/atc_bank.spef
+FLAT_BANK_SPEF ?= build/signoff/atc_bank/parasitics/$$corner.spef
 FLAT_THREADS ?= 2
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
