@@ -5,9 +5,10 @@
 eco_synth_top = $(SYNTH) tools/synth.tcl atc_top $(1) $(THREADS) $(2) $(3) -- atc_bank
 
 # Prove the ECO'd netlist against the patched RTL
-# The layout has stitched the chains, so scan_en is held low and scan_out is
-# dropped from both sides. The patched synthesis gives the hints, because
-# its registers carry the same names as the layout's.
+# The layout has stitched the chains, so scan_en is held low, scan_out is
+# dropped from both sides and the scan head latches are opened in the copy.
+# The patched synthesis gives the hints, because its registers carry the same
+# names as the layout's.
 ECO_EQUIV_SOURCES := $(addprefix $(BUILD)/eco/src/,$(RTL_ALL))
 ECO_EQUIV_NETLIST ?= $(BUILD)/eco/final/atc_top.v
 ECO_EQUIV_STAGES := $(BUILD)/eco/synth/stages
@@ -20,7 +21,7 @@ $(ECO_EQUIV_WORK)/pass: $(call stamp,equiv-atc_top_eco-netlist,$(ECO_EQUIV_NETLI
 	rm -f $@
 	mkdir -p $(BUILD)/equiv
 	tools/equiv/check.sh atc_top $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_STAGES) $(ECO_EQUIV_WORK) $(THREADS) \
-	    --scan $(ECO_EQUIV_SOURCES) --blackbox atc_bank 2>&1 | tee $(ECO_EQUIV_WORK).log
+	    --scan $(EQUIV_TOP_HEADS) $(ECO_EQUIV_SOURCES) --blackbox atc_bank 2>&1 | tee $(ECO_EQUIV_WORK).log
 	touch $@
 
 # Router of the ECO stage

@@ -66,11 +66,14 @@ $(TOP_NETLIST): $(call stamp,synth-top,$(RTL_ALL) $(TOP_SDC) $(SYNTH_INPUTS),$(T
 # Equivalence with the RTL
 # EQUIV_BANK_NETLIST names another netlist of the bank, such as the placed one; with
 # EQUIV_BANK_SCAN=1 its scan outputs are removed and scan_en is held low.
-EQUIV_INPUTS := tools/equiv/check.sh tools/equiv/drop_ports.py
+# EQUIV_TOP_SCAN=1 does the same for the top and also opens its scan head latches.
+EQUIV_INPUTS := tools/equiv/check.sh tools/equiv/drop_ports.py tools/equiv/open_latches.py
 EQUIV_BANK_NETLIST ?= $(BANK_NETLIST)
 EQUIV_BANK_SCAN ?= 0
 EQUIV_TOP_NETLIST ?= $(TOP_NETLIST)
 EQUIV_TOP_SCAN ?= 0
+# The routed top feeds bank 2's scan_in pins through eight lockup latches
+EQUIV_TOP_HEADS := --head-latches scan_head_ 8 atc_bank
 EQUIV_BANK_WORK := $(BUILD)/equiv/atc_bank$(if $(filter 1,$(EQUIV_BANK_SCAN)),_scan)
 EQUIV_TOP_WORK := $(BUILD)/equiv/atc_top$(if $(filter 1,$(EQUIV_TOP_SCAN)),_scan)
 
@@ -92,7 +95,7 @@ $(EQUIV_TOP_WORK)/pass: $(call equiv_netlist,$(EQUIV_TOP_NETLIST),$(TOP_NETLIST)
 	rm -f $@
 	mkdir -p $(BUILD)/equiv
 	tools/equiv/check.sh atc_top $(EQUIV_TOP_NETLIST) $(TOP_SYNTH)/stages $(EQUIV_TOP_WORK) $(THREADS) \
-	    $(if $(filter 1,$(EQUIV_TOP_SCAN)),--scan) $(RTL_ALL) --blackbox atc_bank 2>&1 | tee $(EQUIV_TOP_WORK).log
+	    $(if $(filter 1,$(EQUIV_TOP_SCAN)),--scan $(EQUIV_TOP_HEADS)) $(RTL_ALL) --blackbox atc_bank 2>&1 | tee $(EQUIV_TOP_WORK).log
 	touch $@
 
 # Constraint coverage on the synthesized netlists

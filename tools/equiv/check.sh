@@ -3,7 +3,7 @@
 
 set -eo pipefail
 
-usage="usage: check.sh LEVEL NETLIST STAGES WORK THREADS [--scan] RTL.. [--blackbox MODULE]"
+usage="usage: check.sh LEVEL NETLIST STAGES WORK THREADS [--scan] RTL.. [--blackbox MODULE] [--head-latches PREFIX COUNT BOX]"
 [[ $# -ge 6 ]] || { echo "$usage" >&2; exit 1; }
 level=$1 netlist=$2 stages=$3 work=$4 threads=$5
 shift 5
@@ -12,10 +12,12 @@ shift 5
 scan=0
 sources=()
 boxes=()
+heads=()
 while [[ $# -gt 0 ]]; do
     case $1 in
         --scan) scan=1 ;;
         --blackbox) boxes+=("$2"); shift ;;
+        --head-latches) heads=("$2" "$3" "$4"); shift 3 ;;
         *) sources+=("$1") ;;
     esac
     shift
@@ -65,6 +67,15 @@ if [[ $scan == 1 ]]; then
 else
     cp "$netlist" "$work/in/net.v"
 fi
+
+# Open the scan head latches of the copy
+# A head latch is a lockup latch from scan_in to a partition, open while clk is
+# low, so at each rising edge it passes what the port held, as a wire would. It
+# has no partner in the RTL and would otherwise show its power-up value there.
+if [[ ${#heads[@]} -gt 0 ]]; then
+    [[ $scan == 1 ]] || { echo "equiv: --head-latches wants --scan" >&2; exit 1; }
+    python3 "$(dirname "$0")/open_latches.py" "$work/in/net.v" "$level" "${heads[0]}" "${heads[1]}" clk scan_in "${heads[2]}"
+fi
 cp -r "$stages" "$work/in/stages"
 
 # Let an x of the RTL take any value where the RTL leaves bits open
@@ -90,6 +101,7 @@ fi
     echo "coarse_cells: true"
     echo "clock: ['clk']"
     if [[ $scan == 1 ]]; then
+        # Hold scan_en low, the only mode in which the chains are off
         echo "constants: {scan_en: 0}"
     fi
     echo "hints: ['in/stages']"
