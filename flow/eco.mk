@@ -60,9 +60,11 @@ $(ECO_FINAL)/atc_top.gds: $(ECO_FINAL)/atc_top.def $(call stamp,eco_gds,flow/gds
 	  MACRO_LEFS="$(BANK_ABSTRACT)/atc_bank.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef" \
 	  $(PYTHON_KLAYOUT) flow/gds.py 2>&1 | tee $(ECO_ROUTE)/15_gds.log
 
-$(ECO_FINAL)/atc_top.png: $(ECO_FINAL)/atc_top.def $(call stamp,eco_picture,flow/picture.tcl flow/atc_top_eco/picture.tcl)
-	LEVEL=atc_top BANK_ABSTRACT=$(BANK_ABSTRACT) DEF=$(ECO_FINAL)/atc_top.def NEW_CELLS=$(ECO_FINAL)/new_cells.txt IMAGE=$@ \
+$(ECO_FINAL)/atc_top.png: $(ECO_FINAL)/atc_top.def $(call stamp,eco_picture,flow/picture.tcl flow/atc_top_eco/picture.tcl flow/atc_top_eco/mark_cells.py)
+	LEVEL=atc_top BANK_ABSTRACT=$(BANK_ABSTRACT) DEF=$(ECO_FINAL)/atc_top.def WIDTH=1600 IMAGE=$(ECO_FINAL)/atc_top_cells.png \
 	  $(PICTURE) flow/atc_top_eco/picture.tcl
+	python3 flow/atc_top_eco/mark_cells.py --def $(ECO_FINAL)/atc_top.def --cells $(ECO_FINAL)/new_cells.txt \
+	  --image $(ECO_FINAL)/atc_top_cells.png --out $@
 
 .PHONY: route-eco
 route-eco: $(ECO_FINAL)/atc_top.def $(ECO_FINAL)/atc_top.gds $(ECO_FINAL)/atc_top.png
@@ -82,3 +84,10 @@ eco-frozen-check: route-eco
 	$(call eco_frozen,$$scratch); \
 	if diff -u $(ECO_FROZEN) $$scratch; then echo "eco-frozen-check: PASS"; \
 	else echo "eco-frozen-check: FAIL, $(ECO_FROZEN) differs from the ECO's removed cells"; exit 1; fi
+
+# Picture of the ECO'd top for the documents
+doc/atc_top_eco.png: $(ECO_FINAL)/atc_top.png
+	convert $< -resize 800x -colors 64 -define png:exclude-chunks=date,time PNG8:$@
+
+.PHONY: eco-picture
+eco-picture: doc/atc_top_eco.png

@@ -10,24 +10,16 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF)
 
-# Mark the cells that the ECO added
-set in [open $::env(NEW_CELLS)]
-set marked 0
-foreach name [split [read $in] \n] {
-  if {$name eq "" || [string match #* $name]} {
-    continue
-  }
-  gui::highlight_inst $name 0
-  incr marked
-}
-close $in
-puts "$marked new cells marked"
-
-# Draw the cells and macros without wires
-# Every routing layer is hidden, since the top's wires would cover the
-# marked cells.
+# Draw the die's cells and macros without wires
+# Every routing layer is hidden, since the top's wires would cover the cells
+# that the next step marks. The picture spans the die exactly, so that a
+# place maps to a pixel.
 set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$hidden $::env(IMAGE)
+set die [[ord::get_db_block] getDieArea]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $micron} }]
+save_image -area $area -width $::env(WIDTH) {*}$hidden $::env(IMAGE)
+puts "picture of [join $area { }] um written to $::env(IMAGE)"
