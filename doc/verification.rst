@@ -232,7 +232,42 @@ These checks of the project's own cover what the sign-off command does not measu
    * - ``make power-sources-check``
      - that the committed bump feed points are those of the power grid as built
 
-``make flat-timing`` times ``atc_top`` with the four banks as real hierarchy, not their timing views. It runs ``scripts/flat_timing.tcl`` in OpenSTA once for each of ``func`` and ``shift`` at SS and FF, with one corner in each session and two sessions at a time. Each session reads both routed netlists, the top's SPEF, and the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``. It stops with FAIL if a file is missing, the link leaves a black box, or a SPEF annotates nothing. The port budgets refer to the register nearest the mean clock arrival of the top's own registers, as in the top's sign-off, and not of both levels. In ``shift`` the scan flops' enables are held at 1 in place of ``scan_en``, because the timer passes no rising edge through a clock gate whose test enable is held at 1. The check reports setup and hold, the clock arrival at each bank's ``clk`` pin and their spread, the insertion delay and the skew over the register clock pins of both levels, and judges the clock figures at SS against the specification's 10 ps, 595 ps and 100 ps. In ``func`` it also measures every partition budget of the bank's budget table, at the bank's own cells on each port's nets: the top's share and the bank's share at SS, and the top's earliest arrival and the bank's need at FF, for each of the four banks. It fails if either side leaves its part of the budget, and writes each group's and each port's figures to ``build/flat/func.CORNER.budgets.txt``. On the layout of release 1.0 it failed four shares (run r20). The figures of each session are written to ``build/flat/MODE.CORNER.figures`` and gathered in ``build/flat/summary.txt``. ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_BANK_NETLIST``, ``FLAT_BANK_SPEF`` and ``FLAT_DIR`` point it at other inputs.
+``make flat-timing`` times ``atc_top`` with the four banks as real hierarchy, not their timing views. It runs ``scripts/flat_timing.tcl`` in OpenSTA once for each of ``func`` and ``shift`` at SS and FF, with one corner in each session and two sessions at a time. Each session reads both routed netlists, the top's SPEF, and the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``. The SPEF of each level is the sign-off run's own extraction of the session's corner (``build/signoff/LEVEL/parasitics/CORNER.spef``), so flat timing runs after both sign-off runs. The router's SPEF read the top's worst setup path 7.8 ps worse than sign-off, although every other setting agreed (run r27). It stops with FAIL if a file is missing, the link leaves a black box, or a SPEF annotates nothing. The port budgets refer to the register nearest the mean clock arrival of the top's own registers, as in the top's sign-off, and not of both levels. In ``shift`` the scan flops' enables are held at 1 in place of ``scan_en``, because the timer passes no rising edge through a clock gate whose test enable is held at 1. The check reports setup and hold, the clock arrival at each bank's ``clk`` pin and their spread, the insertion delay and the skew over the register clock pins of both levels, and judges the clock figures at SS against the specification's 10 ps, 595 ps and 100 ps. In ``func`` it also measures every partition budget of the bank's budget table, at the bank's own cells on each port's nets: the top's share and the bank's share at SS, and the top's earliest arrival and the bank's need at FF, for each of the four banks. It fails if either side leaves its part of the budget, and writes each group's and each port's figures to ``build/flat/func.CORNER.budgets.txt``. On the layout of release 1.0 it failed four shares (run r20). The figures of each session are written to ``build/flat/MODE.CORNER.figures`` and gathered in ``build/flat/summary.txt``. ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_BANK_NETLIST``, ``FLAT_BANK_SPEF`` and ``FLAT_DIR`` point it at other inputs.
+
+Release 1.2 testbench
+---------------------
+
+Release 1.2's RTL and testbench are release 1.1's with the patches in ``eco/``, which ``make eco-sources`` applies to a copy under ``build/eco/src``. The sign-off configuration of the ECO'd top runs the patched bench on the patched RTL, on its synthesis and on the ECO'd netlist. The patch changes the bench as follows.
+
+* The model holds ``ID`` (0x4154_4302) and a tenth counter, ``LOOKUP_STALLS``. The bench notes a stall at every edge at which it drives ``lookup_valid`` high and samples ``lookup_ready`` low, from X+3 after each reset, and checks every read of 0x034 as it checks the other counters, with no margin: a read must hold every stall up to E-1 and none after ``reg_ack``, and stalls at E and E+1 may go either way, as the specification's window allows. 0x034 left the registers run's list of unmapped addresses, and 0x044 took its place.
+* The random runs read ``LOOKUP_STALLS`` every 160 cycles and clear it every 800, and fail unless they read it non-zero and clear it at least once.
+* The registers run ends with a directed stall test. Under a lookup offered in every cycle, each written fill must stall exactly two lookups in a row and a fill without permission none. With 48 misses held, the miss table keeps ``lookup_ready`` low, and the counter is cleared twice in a cycle with a stall and read three times after each clear while the stalls go on. Hits to bank 0 alone during a pass give 257 stalls in forced sweep slots, read during the pass and exactly after it. After a reset a lookup is offered from R+1 on, and the counter must read 1 at X+4, since only the stall at X+3 counts. A one-cycle reset under a full miss table must discard the stall at edge R. Last, a single stall is placed at E-3 to E+3 around a write and around a read.
+* The reset run reads the counter after each of its three resets, and the pages and stream runs read every register at their end, so the counter is also read at 103,011 and 5,317.
+* A random run now lasts 16,000 cycles and starts no flush within 2,500 cycles of its start or of the last flush, because refilling the cache after a flush takes about 1,000 cycles. Each run prints its hit share and fails under 60%.
+
+.. list-table:: Hit shares of the random runs
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1 (4,000 cycles)
+     - Release 1.2 (16,000 cycles)
+     - Flushes, 1.1 and 1.2
+   * - ``test=random,seed=1``
+     - 0.38 (320 of 851)
+     - 0.70 (4,833 of 6,886)
+     - 8 and 5
+   * - ``test=random,seed=2``
+     - 0.25 (186 of 737)
+     - 0.64 (3,327 of 5,201)
+     - 14 and 5
+   * - ``test=random,seed=3``
+     - 0.25 (179 of 715)
+     - 0.65 (3,801 of 5,864)
+     - 12 and 5
+
+Without flushes the same runs hit in 0.74, 0.70 and 0.68 of their lookups at 4,000 cycles. The twelve runs of the patched bench take 17.5 s together in Verilator. The sign-off command's mutants are all caught (30 of 30, and 20 of 20 in control logic). Only one of its mutants fell in the new logic, so 22 mutants of the new RTL were also tried by hand in a scratch copy. Five survived the first bench (a counter reset taken from the pin, and read bits 10, 12 and 16 held at 0), and the tests above that kill them were added. All 22 now fail a run.
+
+The counter's wrap is not simulated, since it takes 2^32 stalls. The model's compare is checked for a 32-bit wrap at 2^32-1, 2^32 and 2^32+1 at the start of the registers run, and the counter's bits 0 to 16 are seen by the read at 103,011. Bits 17 to 31 and the carry into them are not checked by any run. The random runs now flush 15 times in all instead of 34, each into a warm cache, and the 60% floor of the hit share lies 4 to 5 points under seeds 2 and 3.
 
 Not covered
 -----------
@@ -242,7 +277,7 @@ The following are not checked:
 * Which of two duplicate ways answers, which cannot be seen at the ports.
 * The range boundary in every pass position for sizes of 8 KB to 256 KB. A range that small fixes VA[17:16] of the entries just inside it, and these bits choose the bank, so one range cannot have such entries in every bank.
 * The round-robin pointer of the large entries after a flush, which the specification leaves open, so each bank's order is checked once from reset.
-* Counter wrap at 32 bits, and the exact cycle at which a counter write beats an event.
+* Counter wrap at 32 bits, bits 17 to 31 of ``LOOKUP_STALLS``, and the exact cycle at which a counter write beats an event.
 * ``STATUS`` bits outside its named fields, and ``CONTROL`` bits other than ``FLUSH``.
 * Result and completion fields in cycles without ``result_valid`` or ``cpl_valid``, which the specification leaves open.
 * Scan, which is covered by the gate-level scan run.
