@@ -168,6 +168,13 @@ The block has eight chains. Chain k runs from ``scan_in[k]`` through a lockup la
 
 ``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 or 2,382 flops, 403 or 404 in each bank and 765 or 766 in the top's segment, 19,021 in all, and five lockup latches (run r25).
 
+Changes by ECO
+--------------
+
+Release 1.2 adds the ``LOOKUP_STALLS`` counter and a new ``ID`` to release 1.1's routed top as a functional ECO. Release 1.1's RTL, scripts and databases stay as they are, and ``make`` still rebuilds them. The RTL and test changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy under ``build/eco/src``. The ECO stage starts from release 1.1's routed top, brings in the logic that the patched synthesis gives for the new and changed registers, places the new cells in free sites with every release 1.1 cell locked, and routes only the nets that it touched. The banks are not changed.
+
+Release 1.1 holds no spare cells, so the ECO places new cells and changes every layer. A change to metal and vias alone would need spare cells placed in release 1.1's layout before routing, spread over the top near the logic that may change, with their inputs tied and kept from optimisation. For a change of this size that means at least 33 spare scan flops, a spare clock gate, and about 450 spare gates of the common kinds (NAND, NOR, inverter, AND-OR, OR-AND, XOR and buffers) near the register port, the lookup input and along the path between them, since the patched synthesis gives 440 gates in the cones of the new and changed registers (run r29). A read multiplexer with a spare word and a spare counter already in the RTL would need far fewer. The spares take free sites that the fill now uses, and each needs its own power and tap connection, so they would cost no die area at the top's present density. With spares in place the ECO would rewire their inputs and outputs, and ``[frozen]`` could then also keep the base layers.
+
 Hand-off views
 --------------
 

@@ -29,3 +29,18 @@ atc_top,setup_slack_ns,0.014176
 atc_top,synth_cells,28624
 atc_top,timed_endpoints,26886
 atc_top,wire_length_um,483150
+atc_top_eco,bench_invalidation_cycles,1074
+atc_top_eco,bench_latency_cycles,8
+atc_top_eco,bench_lookups_per_cycle,1
+atc_top_eco,cell_area_um2,5512.63
+atc_top_eco,core_area_um2,82987
+atc_top_eco,die_area_um2,83622
+atc_top_eco,excepted_endpoints,48
+atc_top_eco,exceptions,4
+atc_top_eco,hold_slack_ns,0.014711
+atc_top_eco,period_ns,0.943
+atc_top_eco,power_mw,154.967
+atc_top_eco,setup_slack_ns,0.015988
+atc_top_eco,synth_cells,28728
+atc_top_eco,timed_endpoints,27020
+atc_top_eco,wire_length_um,490537
