@@ -251,3 +251,30 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - 0
      - 0
      - as r25
+   * - r27
+     - both
+     - flat timing against the top's sign-off on release 1.1: the router's SPEF was the cause, flat timing moved to sign-off's extraction, sweep control budget 8.0 against 15 ps at FF
+     - +17.1 (flat, sign-off's extraction), +9.3 (flat, router's)
+     - 0
+     - +15.5 (flat, FF)
+     - -
+     - -
+     - as r25
+   * - r28
+     - top
+     - H-tree east taps read on release 1.1: 3.7 fF more coupling on the east arm, no change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as r25
+   * - r29
+     - top
+     - lookup-stall ECO on release 1.1's routed top: SIGNOFF PASS, 543 cells added, 237 removed, 0 moved
+     - +16.0 (ECO'd top), +16.0 (flat)
+     - 0
+     - +14.7 (ECO'd top), +14.7 (flat)
+     - 0
+     - 0
+     - 5,512.6
