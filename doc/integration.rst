@@ -3,7 +3,7 @@ Integration notes
 
 The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7 (run r25), with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz (943 ps). These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
 
-The block you take is release 1.1 (commit af4abb7), built from a clean checkout and signed off by ``make signoff`` in run r25, with the release bars of ``signoff run --release`` passed at both levels in run r26. Every figure below names the run that produced it.
+The block you take is release 1.2 (commit 85fde8a): release 1.1's bank and release 1.1's routed top with the ECO that adds ``LOOKUP_STALLS`` (see Changes by ECO). It was built from a clean checkout and signed off by ``make signoff`` in run r30, with the release bars of ``signoff run --release`` passed in run r31. Every figure below names the run that produced it. Figures of run r25 are of release 1.1, whose bank release 1.2 keeps, and whose top the ECO changed only at the register port, the lookup input and the four ``sweep_start`` legs.
 
 Host link
 ---------
@@ -27,7 +27,7 @@ Connect ``clk`` to the south clock pin, at the middle of the edge on M7. The blo
 
 Balance the chip's clock to the block's registers, not to its pin. The port budgets count from the mean clock arrival at the block's registers, so your registers at the block's ports should see each edge that long after it reaches ``clk``. In a clock tree tool, give ``clk`` the mean as its insertion delay. The block's Liberty views carry its clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, so a timer that reads them accounts for the block's tree. The tap arrivals and the insertion to the latest register are internal to the block and are not the reference.
 
-.. list-table:: Budget reference at the top (sign-off, run r25)
+.. list-table:: Budget reference at the top (sign-off of the ECO'd top, run r30)
    :header-rows: 1
 
    * - Figure
@@ -35,15 +35,15 @@ Balance the chip's clock to the block's registers, not to its pin. The port budg
      - TT
      - FF
    * - mean clock arrival at the block's registers, from ``clk``
-     - 385.0 ps
-     - 295.0 ps
-     - 244.7 ps
-   * - largest distance of a port register from that mean (499 port registers, at most 47.15 ps in sign-off)
-     - 32.3 ps
-     - 22.8 ps
-     - 21.5 ps
+     - 391.4 ps
+     - 300.7 ps
+     - 249.8 ps
+   * - largest distance of a port register from that mean (500 port registers, at most 47.15 ps in sign-off)
+     - 32.5 ps
+     - 23.0 ps
+     - 21.6 ps
 
-.. list-table:: Clock across both levels (flat timing, run r25)
+.. list-table:: Clock across both levels (flat timing of the ECO'd top on sign-off's extraction, run r30)
    :header-rows: 1
 
    * - Figure
@@ -51,39 +51,39 @@ Balance the chip's clock to the block's registers, not to its pin. The port budg
      - FF
      - Specification's limit
    * - tap of ``u_bank0`` (north-west)
-     - 250.41 ps
-     - 163.45 ps
+     - 276.92 ps
+     - 184.98 ps
      -
    * - tap of ``u_bank1`` (north-east)
-     - 255.71 ps
-     - 167.09 ps
+     - 283.19 ps
+     - 189.92 ps
      -
    * - tap of ``u_bank2`` (south-west)
-     - 250.25 ps
-     - 163.30 ps
+     - 276.74 ps
+     - 184.83 ps
      -
    * - tap of ``u_bank3`` (south-east)
-     - 255.74 ps
-     - 167.08 ps
+     - 283.19 ps
+     - 189.88 ps
      -
    * - tap spread
-     - 5.49 ps
-     - 3.79 ps
+     - 6.45 ps
+     - 5.09 ps
      - 10 ps, judged at SS
    * - insertion, ``clk`` to the latest register
-     - 437.94 ps
-     - 285.35 ps
+     - 463.34 ps
+     - 304.58 ps
      - 595 ps
    * - skew across both levels
-     - 72.23 ps
-     - 60.13 ps
+     - 74.06 ps
+     - 61.24 ps
      - 100 ps
    * - skew with the derates (latest late against earliest early arrival)
-     - 126.10 ps
-     - 91.68 ps
+     - 130.02 ps
+     - 93.12 ps
      - not judged
 
-A tap is measured at the first clock buffer inside the bank. Both arms of the H-tree are routed alike (run r21), yet the east taps come about 5 ps after the west ones at SS and 3.7 ps at FF; no threshold swap was possible, and the cause is not found (run r25). At SS the skew's earliest end is a register of the top's context pipe and its latest a request register of bank 3.
+A tap is measured at the first clock buffer inside the bank. Both arms of the H-tree are routed alike (run r21), yet the east taps come about 6 ps after the west ones at SS and 5 ps at FF. The east arm carries 3.7 fF more coupling, because the router placed other nets on the track beside it for 152 um against 100 um on the west arm (run r28). The figures here are on sign-off's extraction, which reads the tree's long wires slower than the router's did in run r25 (250.4 to 255.7 ps at SS), and the ECO's routing beside the trunk moved all four taps about 7 ps later. At SS the skew's earliest end is a register of the top's context pipe and its latest a request register of bank 3.
 
 ``rst_n`` is active low and must be synchronous to ``clk``, both in assertion and release, because it is only registered inside the block. Drive it from a register on ``clk``. A reset of one cycle is enough. The readies rise at most four cycles after ``rst_n`` is sampled high, as the interface specification, section Clock and reset, gives.
 
@@ -166,7 +166,7 @@ Scan
 
 The block has eight chains. Chain k runs from ``scan_in[k]`` through a lockup latch, banks 2, 0, 1 and 3 and then the top's own segment, to ``scan_out[k]``. The latch at the chain's head is open while ``clk`` is low, so ``scan_in`` must be steady around the rising edge of ``clk`` only, as for any input. Each bank's segment ends on a lockup latch, and the top's segment ends on a rising-edge flop of the register port near the south pins. If you chain ``scan_out`` into a block on another clock branch, put a lockup latch at that joint.
 
-``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 or 2,382 flops, 403 or 404 in each bank and 765 or 766 in the top's segment, 19,021 in all, and five lockup latches (run r25).
+``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 to 2,409 flops, 403 or 404 in each bank and 765 to 797 in the top's segment, 19,054 in all, and five lockup latches (run r30). The ECO added the stall flag to chain 0 and counter 9's 32 flops to chain 4.
 
 Changes by ECO
 --------------
@@ -190,36 +190,36 @@ Hand-off views
      - ``atc_bank``
    * - layout
      - ``LEVEL.gds``
-     - ``make route-top``, ``make route-bank``
-     - run r25
-     - run r25
+     - ``make route-eco``, ``make route-bank``
+     - run r30 (the ECO'd top)
+     - run r30
    * - netlist of the routed layout
      - ``LEVEL.v``
-     - ``make route-top``, ``make route-bank``
-     - run r25
-     - run r25
+     - ``make route-eco``, ``make route-bank``
+     - run r30 (the ECO'd top)
+     - run r30
    * - parasitics of the routed layout
      - ``LEVEL.spef``
-     - ``make route-top``, ``make route-bank``
-     - run r25
-     - run r25
+     - ``make route-eco``, ``make route-bank``
+     - run r30 (the ECO'd top)
+     - run r30
    * - abstract
      - ``LEVEL.lef``
-     - ``make abstract-top``, ``make abstract-bank``
-     - run r25
-     - run r25
+     - ``make abstract-eco``, ``make abstract-bank``
+     - run r30 (the ECO'd top)
+     - run r30
    * - timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written with one corner loaded
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - ``make abstract-top``, ``make abstract-bank``
-     - run r25
-     - run r25
+     - ``make abstract-eco``, ``make abstract-bank``
+     - run r30 (the ECO'd top)
+     - run r30
    * - constraints of ``func`` and ``shift`` at SS and FF
      - ``LEVEL.func.slow.sdc``, ``LEVEL.func.fast.sdc``, ``LEVEL.shift.slow.sdc``, ``LEVEL.shift.fast.sdc``
      - ``make handoff``
-     - run r25
-     - run r25
+     - run r30 (the ECO'd top)
+     - run r30
 
-Run r25 rebuilt both levels and their views from a clean checkout of release 1.1 (commit af4abb7) and signed them off. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
+Run r30 rebuilt both levels of release 1.1 and the ECO'd top, and their views, from a clean checkout of release 1.2 (commit 85fde8a) and signed them off. ``make handoff`` puts the ECO'd top's views in ``build/handoff/atc_top``, and ``make handoff-top`` writes release 1.1's top there in their place. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
 
 Partition budgets
 -----------------
@@ -297,27 +297,27 @@ Paths into and between the banks' scan ports carry no data while ``scan_en`` is 
 Status
 ------
 
-``make signoff`` passed all 13 of its steps in run r25, from a clean checkout of release 1.1 (commit af4abb7), and ``signoff run --release`` passed at both levels on that build (run r26).
+``make signoff`` passed all 17 of its steps in run r30, from a clean checkout of release 1.2 (commit 85fde8a), and ``signoff run --release`` passed for the bank, release 1.1's top and the ECO'd top on that build (run r31).
 
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Figure
-     - ``atc_bank`` (run r25)
-     - ``atc_top`` (run r25)
-     - Flat, both levels (run r25)
+     - ``atc_bank`` (run r30)
+     - ``atc_top``, ECO'd (run r30)
+     - Flat, both levels (run r30)
    * - verdict
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS
+     - SIGNOFF PASS, frozen table and goals included
      - PASS in ``func`` and ``shift`` at SS and FF, with every partition budget held on both sides
    * - setup, ``func`` at SS
      - +22.6 ps
-     - +17.1 ps
-     - +9.3 ps
+     - +16.0 ps
+     - +16.0 ps
    * - hold, FF
      - +17.9 ps
-     - +15.5 ps
-     - +18.1 ps
+     - +14.7 ps
+     - +14.7 ps
    * - layout windows that the DRC deck ran on
      - 36 of 176
      - 173 of 864

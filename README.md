@@ -4,68 +4,76 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 ![routed top level](doc/atc_top_routed.png)
 
-The routed top level: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r25's layout.
+The routed top level: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r25's layout, release 1.1's top, which the ECO of release 1.2 leaves in place.
 
-Release 1.1 is commit af4abb7. Its figures come from run r25, a `make signoff` from a clean checkout of that commit, in which all 13 steps passed and both levels gave SIGNOFF PASS, and `signoff run --release` passed at both levels on that build (run r26). An earlier clean build of commit 18305d5 (run r24) failed only the record check, on wire length, because the record had come from a build with a stale bank synthesis. Release 1.0 is commit 4f15bcc (run r16), and rebuilds from that commit as the section Using it says.
+Release 1.2 is commit RELEASE_COMMIT. It adds a lookup-stall counter and a new `ID` to release 1.1's routed top by a functional ECO, and leaves the bank as release 1.1 has it. Its figures come from run r30, a `make signoff` from a clean checkout of that commit, in which every step passed and the bank, release 1.1's top and the ECO'd top gave SIGNOFF PASS, and `signoff run --release` passed on each of the three on that build (run r31). Release 1.1 is commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
 
-## Changes since release 1.0
+## Changes in release 1.2
 
-* Partition budgets hold on each side. Each bank port group has a minimum and a maximum delay taken from the top's arrivals as built, kept in one table that the bank's constraints and flat timing both read, and flat timing measures the top's and the bank's share of every group at SS and FF. Every share that flat timing times is inside its budget (16 at SS, 18 at FF), where release 1.0's request and sweep inputs arrived 120 and 220 ps after the bank's 450 ps budget (runs r20 and r25).
-* `scan_in` counts from the lockup latch that feeds it, and each chain enters bank 2 through a head latch at the top, so the bank's `scan_in` hold buffers are gone. The bank's chains keep each clock gate's flops together.
-* A hold ECO on the routed bank raises the bank's hold at FF from +10.0 to +17.9 ps at sign-off, and its hand-off SDC now reads +16.81 ps (runs r20 and r25).
-* The H-tree's arms are routed as mirror images, so the taps are 5.5 ps apart at SS and 3.8 ps at FF, against 5.8 and 7.7 ps, with no threshold swap. The east taps still come about 5 ps after the west ones at SS; the cause is not found (runs r21 and r25).
-* The fill guard's worst path, `input_page_q[0]` to `write_ppn[19]`, lost its eight hold buffers, which now sit on the short legs: +270.9 ps at sign-off, against +28.5 ps (run r22).
-* The random runs issue flushes, every testbench run passes in both simulators, and the queue run sweeps every invalidation size (run r23).
+* `LOOKUP_STALLS` at 0x034 counts every edge at which `lookup_valid` is sampled high while `lookup_ready` is low, with the rules of the other counters, and `ID` reads 0x4154_4302. Nothing else changes at the ports or registers.
+* The change is a functional ECO on release 1.1's routed top. Release 1.1's RTL, scripts and databases stay as they are, and `make` still rebuilds them. The RTL and test changes are patches in `eco/`, which make applies to a copy under `build/eco/src`. The ECO stage copies the patched synthesis's cones of the new and changed registers into the routed top, removes the cells that then drive nothing, places the new cells with every release 1.1 cell locked, clocks the new counter through its own clock gate, stitches the 33 new flops into chains 0 and 4, and reroutes only the nets that it touched (run r29).
+* Flat timing now reads each level's sign-off extraction. The router's SPEF had read the poison path 7.8 ps worse than sign-off (run r27). On sign-off's extraction release 1.1's top reached bank 2's `sweep_start` 8.0 ps after the reference at FF, under the 15 ps minimum of its budget, so the ECO adds two buffers to each bank's `sweep_start` leg, which gives 29.1 ps.
+* The random runs space their flushes and hit in 64 to 70% of their lookups, against 25 to 38%, and the testbench checks the new counter and `ID` on every read.
+
+| What the ECO changed (run r29) | Release 1.1's top | ECO'd top |
+|---|---|---|
+| Cells placed | 39,739 | 40,045 (543 added, 237 removed, 0 moved) |
+| Nets rerouted | - | 1,285 (sign-off's count, wires that the router moved included) |
+| Setup, `func` at SS (sign-off) | +17.1 ps | +16.0 ps, the same release path |
+| Hold at FF (sign-off) | +15.5 ps | +14.7 ps, the same release path |
+| Worst setup through the new logic | - | +66.0 ps (`reg_rdata[11]` to its port) |
+| Cell area | 5,477.2 um2 | 5,512.6 um2 |
+| Wire length | 483,154 um | 490,537 um |
+| Scan chains (flops) | 2,377 to 2,382 | 2,377 to 2,409 (chain 0 +1, chain 4 +32) |
+
+The picture marks in red the cells that the ECO added: the register block's read multiplexer and counter at the south edge, the stall flag at the west edge, and the buffers ahead of each bank's `sweep_start`.
+
+![ECO'd top with the new cells marked](doc/atc_top_eco.png)
 
 ## Targets
 
-Every figure below is from run r25 at commit af4abb7 unless its row names another. Routed figures are extracted. The SRAMs have a typical-only timing view, so every slack through them is an estimate. The sign-off power run takes each SRAM's power from its Liberty view and adds the specification's figure, so the power and the IR drop are estimates too.
+Every figure below is from run r30 at commit RELEASE_COMMIT unless its row names another. The top's figures are the ECO'd top's. Routed figures are extracted. The SRAMs have a typical-only timing view, so every slack through them is an estimate. The sign-off power run takes each SRAM's power from its Liberty view and adds the specification's figure, so the power and the IR drop are estimates too.
 
-| Target (the specification's) | Bound | Measured | Run, commit |
+| Target (the specification's) | Bound | Measured | Run |
 |---|---|---|---|
-| Lookup latency, west to east | at most 9 cycles | 8 | r25 (testbench `test=workload` in the sign-off bench), af4abb7 |
-| Lookups per cycle, spread over banks, during a pass | at least 1.0 | 1.0 | r25, af4abb7 |
-| Invalidation to completion under one-bank load | at most 1,100 cycles | 1,074 | r25, af4abb7 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks (the lock check had no locked copy to compare beside the clone) | r25, af4abb7 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the lock check had no locked copy to compare beside the clone) | r25, af4abb7 |
-| Bank setup and hold at 943 ps | met at SS and FF | +22.6 ps and +17.9 ps (sign-off) | r25, af4abb7 |
-| Top setup and hold at 943 ps | met at SS and FF | +17.1 ps and +15.5 ps (sign-off, banks by their views) | r25, af4abb7 |
-| Flat timing across both levels, func and shift | setup and hold met at SS and FF | setup +9.3 ps (func, SS), hold +18.1 ps (FF), every partition budget held on both sides | r25, af4abb7 |
-| H-tree tap spread, insertion, skew across both levels | 10 ps, 595 ps, 100 ps | 5.5 ps, 437.9 ps, 72.2 ps (flat timing, SS) | r25, af4abb7 |
-| Bank die area (outline goal) | 15,400 to 16,300 um2 | 15,924 um2 | r25, af4abb7 |
-| Bank outline and utilization | about 1.6:1, 53% | 158.544 x 100.440 um (1.58:1), 54.28% of the core in cells and taps | r25, af4abb7 |
-| Top die area (outline goal) | at most 85,000 um2 | 83,622 um2 | r25, af4abb7 |
-| Top outline, channels | about 1.5:1, channels at most 12 um | 350.352 x 238.680 um (1.47:1), channels 11.66, 9.94 and 4.32 um | r25, af4abb7 |
-| Cells, whole design, as placed | about 112,000 | 107,893 (4 x 18,767 + 32,825); 118,779 routed | r25, af4abb7 |
-| Hold buffers | under 8% of cell area | 3.92% (bank 2.44%, top 6.94%) | r25, af4abb7 |
-| SLVT share of cells | at most 28% | 3.84% (bank 0.95%, top 9.58%) | r25, af4abb7 |
-| Static IR drop, bank's share | at most 1% | 0.23% VDD, 0.18% VSS | r25, af4abb7 |
-| Static IR drop, top's share | at most 2% | 1.12% VDD, 1.73% VSS | r25, af4abb7 |
-
-Release 1.1 makes these figures worse than release 1.0, each for the cause given (run r25 unless named):
-
-* The bank's setup at sign-off is +22.6 ps, against +56.0 ps. The worst path was the `scan_in` path, which carries no function. It is now the sweep data input `sweep_pasid[19]` into its port register, whose budget carries the top's real arrival and leaves the bank 213 ps (runs r20 and r25).
-* The top's setup at sign-off is +17.1 ps, against +28.5 ps, and flat setup +9.3 ps, against +18.2 ps. Both worst paths are the same: the invalidation front end's `poison_base[10]` into the fill guard's `poison_level_q[29][0]`, across the spine. Why flat timing reads it 7.8 ps worse than the top's sign-off was not studied.
-* The top's hold at sign-off is +15.5 ps, against +15.8 ps, on a one-gate path inside the fill guard's miss table (`g_entry[13].vpn_q[37]` to `lookup_group_q[13][3]`).
-* The top's hold buffers take 6.94% of its cell area, against 5.2%, with the fill guard's leg buffers of run r22, and 3.92% of both levels, within 8%.
-
-The skew across both levels is 72.2 ps, against 79.5 ps, and the insertion 437.9 ps, against 450.9 ps.
+| Lookup latency, west to east | at most 9 cycles | 8 | r30 (testbench `test=workload` in the sign-off bench) |
+| Lookups per cycle, spread over banks, during a pass | at least 1.0 | 1.0 | r30 |
+| Invalidation to completion under one-bank load | at most 1,100 cycles | 1,074 | r30 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS | r30 |
+| Sign-off, ECO'd top (`signoff/atc_top_eco.toml`, frozen table and goals included) | SIGNOFF PASS | SIGNOFF PASS | r30 |
+| Sign-off, release 1.1's top (the ECO's start) | SIGNOFF PASS | SIGNOFF PASS, record check within 2% | r30 |
+| ECO goals: cells moved, added, removed | 0, at most 569, at most 306 | 0, 543, 237 | r30 |
+| Bank setup and hold at 943 ps | met at SS and FF | +22.6 ps and +17.9 ps (sign-off) | r30 |
+| Top setup and hold at 943 ps | met at SS and FF | +16.0 ps and +14.7 ps (sign-off, banks by their views) | r30 |
+| Flat timing across both levels, func and shift | setup and hold met at SS and FF | setup +16.0 ps (func, SS), hold +14.7 ps (FF), every partition budget held on both sides | r30 |
+| H-tree tap spread, insertion, skew across both levels | 10 ps, 595 ps, 100 ps | 6.5 ps, 463.3 ps, 74.1 ps (flat timing, SS) | r30 |
+| Bank die area (outline goal) | 15,400 to 16,300 um2 | 15,924 um2 | r30 |
+| Bank outline and utilization | about 1.6:1, 53% | 158.544 x 100.440 um (1.58:1), 54.28% of the core in cells and taps | r30 |
+| Top die area (outline goal) | at most 85,000 um2 | 83,622 um2 | r30 |
+| Top outline, channels | about 1.5:1, channels at most 12 um | 350.352 x 238.680 um (1.47:1), channels 11.66, 9.94 and 4.32 um | r30 |
+| Cells, whole design, as placed | about 112,000 | 108,199 (4 x 18,767 + 33,131) | r30 |
+| Static IR drop, bank's share | at most 1% | 0.23% VDD, 0.18% VSS | r30 |
+| Static IR drop, top's share | at most 2% | 1.73% (worst rail) | r30 |
 
 ## What is signed off
 
-Both levels of release 1.1 give SIGNOFF PASS in the sign-off command (`signoff`, version 1.6d), which is the project's sign-off and a tool that the project needs. Flat timing across both levels meets setup and hold in `func` and `shift` at SS and FF, with every partition budget held on both sides, and the project's own scan, reset, floorplan, feed-point and hand-off checks pass on the routed layouts. The release bars (`signoff run --release`) passed at both levels as run r26. Nothing is pending in signoff/pending.
+The bank and the ECO'd top of release 1.2 give SIGNOFF PASS in the sign-off command (`signoff`, version 1.6d), which is the project's sign-off and a tool that the project needs. The ECO's configuration includes the locked limits of the top unchanged, a frozen table that keeps the ports, pins, pin order, outline and placement of release 1.1's routed top (the 237 removed cells excepted, each named), and its own goals. Flat timing across the bank and the ECO'd top meets setup and hold in `func` and `shift` at SS and FF, with every partition budget held on both sides. The project's own scan, reset, floorplan, feed-point, equivalence and hand-off checks pass on the routed layouts. The release bars (`signoff run --release`) passed on all three configurations as run r31. Nothing is pending in signoff/pending.
 
-These rest on estimates or samples, and are not signed off beyond them:
+`make signoff` also signs off release 1.1's top, although release 1.2 hands off the ECO'd one. That run is the ECO's start, and its record check shows that `make` rebuilt release 1.1 unchanged from its locked RTL and scripts. It costs about half an hour.
+
+These rest on estimates or samples, or are weaknesses, and are not signed off beyond them:
 
 * The SRAMs have typical-only timing views, so every slack through an SRAM pin is an estimate, and their power, and so the IR drop, comes from their Liberty views plus the specification's figures.
-* The sign-off command's DRC reads a sample of each layout's windows: its report gives 36 of the bank's 176 and 173 of the top's 864.
-* The design holds 107,893 cells as placed, 4% under the specification's about 112,000.
-* The top's flow does not see the partition budgets, so the top's share is measured by flat timing and not closed by the flow. It moved by up to 60 ps between trial layouts (run r20).
-* The crossing from `scan_in` into the head latches is listed to the sign-off command as scheme `other`, with its reason, and is not verified by it. The functional equivalence checks hold `scan_in` and bank 2's `scan_in` at 0.
-* The thinnest margins are flat setup, +9.3 ps on the poison path above, the bank's side of the sweep data budget, 3.5 ps inside its share, and the top's earliest sweep control bit, 3.0 ps after its minimum delay (run r25).
-* The H-tree's east taps come about 5 ps after the west ones at SS (250.3 and 250.4 ps west, 255.7 ps east) with arms of equal wire; no threshold swap was possible, and the cause is not found (run r25).
+* The sign-off command's DRC reads a sample of each layout's windows, and the rest of each layout has not been through the deck.
+* The design holds 108,199 cells as placed, 3% under the specification's about 112,000.
+* The top's flow does not see the partition budgets, so the top's share is measured by flat timing and not closed by the flow. The ECO had to mend the sweep control share, which release 1.1 misses on sign-off's extraction (run r27).
+* Flat timing now reads sign-off's extraction, which reads data faster and the H-tree's long wires slower than the router's. Which extraction is nearer the silicon is not known (run r27).
+* The crossing from `scan_in` into the head latches is listed to the sign-off command as scheme `other`, with its reason, and is not verified by it. The sign-off command's equivalence holds `scan_in` and bank 2's `scan_in` at 0, and the project's equivalence check takes the head latches as wires once their structure is confirmed.
+* The thinnest margins are the top's hold, +14.7 ps at FF, and setup, +16.0 ps on the poison path, both release 1.1 paths that lost about 1 ps when the ECO's routing moved wires beside them, and the bank's side of the sweep data budget, 2.4 ps inside its share (run r29).
+* The H-tree's east taps come about 6 ps after the west ones at SS with arms of equal wire, because the router placed other nets beside the east arm for 152 um against 100 um on the west (run r28). The ECO freezes the tree. The next release that rebuilds the top should keep the tracks beside both arms free alike.
+* `LOOKUP_STALLS` bits 17 to 31 and its wrap are not simulated. The model's compare is checked for a 32-bit wrap.
 
-RTL freeze is declared at commit 11d9e55. The RTL has not changed since, because the tests added for releases 1.0 and 1.1 found no fault.
+RTL freeze is declared at commit 11d9e55. `rtl/` has not changed since, and release 1.2's RTL change stands in `eco/lookup_stalls.patch`.
 
 The tools that synthesize, place and route, simulate and check equivalence are named, with their versions, in tools/README.rst.
 
@@ -80,9 +88,12 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 | `make place` | floorplan, power grid, scan and placement of both levels |
 | `make route-bank`, `make route-top` | a level's clock tree, routing, ECO and GDS |
 | `make abstract-bank`, `make abstract-top` | a level's LEF and one Liberty view per corner |
-| `make handoff` | each level's GDS, LEF, Liberty, netlist and SPEF, copied to `build/handoff`, and its SDC for each mode and corner with the port reference written as values, each read back by the timer and checked (`HANDOFF_RUN=rNN` names the routed run in the files) |
-| `make signoff` | both levels from a clean build to GDS, both sign-off runs, and the checks below, with a table of results |
-| `make signoff-bank`, `make signoff-top` | one level's layout and its sign-off run |
+| `make handoff` | the bank's and the ECO'd top's GDS, LEF, Liberty, netlist and SPEF, copied to `build/handoff`, and its SDC for each mode and corner with the port reference written as values, each read back by the timer and checked (`HANDOFF_RUN=rNN` names the routed run in the files) |
+| `make eco-sources` | release 1.1's RTL, model and tests with the patches in `eco/`, under `build/eco/src` |
+| `make route-eco` | the patched synthesis and the ECO on release 1.1's routed top, to GDS, with a picture of the new cells |
+| `make equiv-eco` | the ECO'd netlist proved against the patched RTL |
+| `make signoff` | both levels and the ECO from a clean build to GDS, the three sign-off runs, and the checks below, with a table of results |
+| `make signoff-bank`, `make signoff-top`, `make signoff-eco` | one level's layout and its sign-off run |
 | `make checks` | scan shift and capture, reset, and floorplan metrics |
 | `make flat-timing` | setup, hold and the clock across both levels, at SS and FF in both modes |
 | `make worst-paths` | the ten worst setup and hold paths of each level and of the flat design, by class |
@@ -94,16 +105,17 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 
 `build/` holds every result. Make it a link to a roomy folder before the first build. Stages rerun only when the content of their inputs changes.
 
-To rebuild release 1.1 and hand it off, check out commit af4abb7, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r25`. It builds both levels from synthesis to GDS (at the default 8 threads, which the byte-identical rebuild needs), writes their views, runs both sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top`. The integration notes say what each view is for and how to clock and feed the block. Release 1.0 rebuilds the same way from commit 4f15bcc with `HANDOFF_RUN=r16`.
+To rebuild release 1.2 and hand it off, check out commit RELEASE_COMMIT, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r30`. It builds both levels of release 1.1 from synthesis to GDS (at the default 8 threads, which the byte-identical rebuild needs), applies the ECO to the routed top, writes the views, runs the three sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top` (the ECO'd top). The integration notes say what each view is for and how to clock and feed the block. Release 1.1 rebuilds the same way from commit af4abb7 with `HANDOFF_RUN=r25`, and release 1.0 from commit 4f15bcc with `HANDOFF_RUN=r16`.
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
-| rtl/ | the RTL: `common/` wrappers, `bank/` the partition, `top/` the spine |
+| rtl/ | release 1.1's RTL: `common/` wrappers, `bank/` the partition, `top/` the spine |
+| eco/ | release 1.2's changes to the RTL, the testbench and the reset check, as patches |
 | tb/, model/ | the testbench, the reference model and the Murphi models |
 | constraints/ | SDC by level and mode |
-| flow/ | the layout stages of each level |
+| flow/ | the layout stages of each level, and the ECO stage in `flow/atc_top_eco` |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, the specification's locked limits, and the pending list |
 | doc/ | specification, interface, integration notes, design review, verification plan |
