@@ -6,7 +6,7 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 The routed top level: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r25's layout, release 1.1's top, which the ECO of release 1.2 leaves in place.
 
-Release 1.2 is commit RELEASE_COMMIT. It adds a lookup-stall counter and a new `ID` to release 1.1's routed top by a functional ECO, and leaves the bank as release 1.1 has it. Its figures come from run r30, a `make signoff` from a clean checkout of that commit, in which every step passed and the bank, release 1.1's top and the ECO'd top gave SIGNOFF PASS, and `signoff run --release` passed on each of the three on that build (run r31). Release 1.1 is commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
+Release 1.2 is commit 85fde8a. It adds a lookup-stall counter and a new `ID` to release 1.1's routed top by a functional ECO, and leaves the bank as release 1.1 has it. Its figures come from run r30, a `make signoff` from a clean checkout of that commit, in which every step passed and the bank, release 1.1's top and the ECO'd top gave SIGNOFF PASS, and `signoff run --release` passed on each of the three on that build (run r31). Release 1.1 is commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
 
 ## Changes in release 1.2
 
@@ -32,7 +32,7 @@ The picture marks in red the cells that the ECO added: the register block's read
 
 ## Targets
 
-Every figure below is from run r30 at commit RELEASE_COMMIT unless its row names another. The top's figures are the ECO'd top's. Routed figures are extracted. The SRAMs have a typical-only timing view, so every slack through them is an estimate. The sign-off power run takes each SRAM's power from its Liberty view and adds the specification's figure, so the power and the IR drop are estimates too.
+Every figure below is from run r30 at commit 85fde8a unless its row names another. The top's figures are the ECO'd top's. Routed figures are extracted. The SRAMs have a typical-only timing view, so every slack through them is an estimate. The sign-off power run takes each SRAM's power from its Liberty view and adds the specification's figure, so the power and the IR drop are estimates too.
 
 | Target (the specification's) | Bound | Measured | Run |
 |---|---|---|---|
@@ -105,7 +105,7 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 
 `build/` holds every result. Make it a link to a roomy folder before the first build. Stages rerun only when the content of their inputs changes.
 
-To rebuild release 1.2 and hand it off, check out commit RELEASE_COMMIT, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r30`. It builds both levels of release 1.1 from synthesis to GDS (at the default 8 threads, which the byte-identical rebuild needs), applies the ECO to the routed top, writes the views, runs the three sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top` (the ECO'd top). The integration notes say what each view is for and how to clock and feed the block. Release 1.1 rebuilds the same way from commit af4abb7 with `HANDOFF_RUN=r25`, and release 1.0 from commit 4f15bcc with `HANDOFF_RUN=r16`.
+To rebuild release 1.2 and hand it off, check out commit 85fde8a, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r30`. It builds both levels of release 1.1 from synthesis to GDS (at the default 8 threads, which the byte-identical rebuild needs), applies the ECO to the routed top, writes the views, runs the three sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top` (the ECO'd top). The integration notes say what each view is for and how to clock and feed the block. Release 1.1 rebuilds the same way from commit af4abb7 with `HANDOFF_RUN=r25`, and release 1.0 from commit 4f15bcc with `HANDOFF_RUN=r16`.
 
 ## Where things are
 
