@@ -36,6 +36,7 @@ ECO_PNR := $(PNR_EXE) -threads $(ECO_THREADS)
 ECO_CHANGED := $(BUILD)/eco/diff/changed_ends.txt
 
 $(ECO_CHANGED): $(BUILD)/eco/synth/atc_top.v $(call stamp,eco_changed_ends,$(TOP_NETLIST) $(BANK_NETLIST) tools/eco/changed_ends.sh tools/eco/cut_registers.py,$(TOOL_VERSIONS))
+	mkdir -p $(dir $@)
 	tools/eco/changed_ends.sh $(TOP_NETLIST) $(BUILD)/eco/synth/atc_top.v $(BANK_NETLIST) $(dir $@) $(THREADS) 2>&1 | tee $(dir $@)changed_ends.log
 
 # Compare the ECO'd layout with the patched synthesis
