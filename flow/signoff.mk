@@ -5,6 +5,7 @@
 SIGNOFF_OUT := build/signoff
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
 SIGNOFF_LOCK := $(SIGNOFF_STEPS)/signoff.lock
+SIGNOFF_RELEASE ?=
 
 ROUTED_BANK := $(BANK_FINAL)/atc_bank
 ROUTED_TOP := $(TOP_FINAL)/atc_top
@@ -35,12 +36,14 @@ verdict=$$(awk 'NF { line = $$0 } END { print line }' $(3) || true); \
 endef
 
 # Run one level's sign-off
-# Runs wait on a lock, so that two never share the cores.
+# Runs wait on a lock, so that two never share the cores. SIGNOFF_RELEASE=--release
+# judges the release bars as well, so that a release's make signoff is also
+# its release run.
 # $(call signoff_level,RESULTS,NAME,LEVEL)
 define signoff_level
 @echo "== $(2): signoff run signoff/$(3).toml"
 @mkdir -p $(SIGNOFF_STEPS); status=0; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(3).toml --out $(SIGNOFF_OUT)/$(3) -j $(SIGNOFF_CORES) 2>&1 \
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(3).toml --out $(SIGNOFF_OUT)/$(3) -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) 2>&1 \
 	    | tee $(SIGNOFF_STEPS)/$(2).log || status=$$?; \
 	$(call signoff_verdict,$(1),$(2),$(SIGNOFF_STEPS)/$(2).log)
 endef
