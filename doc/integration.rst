@@ -3,7 +3,7 @@ Integration notes
 
 The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7 (run r25), with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz (943 ps). These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
 
-The block you take is release 1.2 (commit 85fde8a): release 1.1's bank and release 1.1's routed top with the ECO that adds ``LOOKUP_STALLS`` (see Changes by ECO). It was built from a clean checkout and signed off by ``make signoff`` in run r30, with the release bars of ``signoff run --release`` passed in run r31. Every figure below names the run that produced it. Figures of run r25 are of release 1.1, whose bank release 1.2 keeps, and whose top the ECO changed only at the register port, the lookup input and the four ``sweep_start`` legs.
+The block you take is release 1.2 (commit 6d60d00): release 1.1's bank and release 1.1's routed top with the ECO that adds ``LOOKUP_STALLS`` (see Changes by ECO). It was built from a clean checkout and signed off by ``make signoff`` in run r31, with the release bars of ``signoff run --release`` judged in the same sign-off runs. Every figure below names the run that produced it. Figures of run r25 are of release 1.1, whose bank release 1.2 keeps, and whose top the ECO changed only at the register port, the lookup input and the four ``sweep_start`` legs.
 
 Host link
 ---------
@@ -27,7 +27,7 @@ Connect ``clk`` to the south clock pin, at the middle of the edge on M7. The blo
 
 Balance the chip's clock to the block's registers, not to its pin. The port budgets count from the mean clock arrival at the block's registers, so your registers at the block's ports should see each edge that long after it reaches ``clk``. In a clock tree tool, give ``clk`` the mean as its insertion delay. The block's Liberty views carry its clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, so a timer that reads them accounts for the block's tree. The tap arrivals and the insertion to the latest register are internal to the block and are not the reference.
 
-.. list-table:: Budget reference at the top (sign-off of the ECO'd top, run r30)
+.. list-table:: Budget reference at the top (sign-off of the ECO'd top, run r31)
    :header-rows: 1
 
    * - Figure
@@ -43,7 +43,7 @@ Balance the chip's clock to the block's registers, not to its pin. The port budg
      - 23.0 ps
      - 21.6 ps
 
-.. list-table:: Clock across both levels (flat timing of the ECO'd top on sign-off's extraction, run r30)
+.. list-table:: Clock across both levels (flat timing of the ECO'd top on sign-off's extraction, run r31)
    :header-rows: 1
 
    * - Figure
@@ -166,7 +166,7 @@ Scan
 
 The block has eight chains. Chain k runs from ``scan_in[k]`` through a lockup latch, banks 2, 0, 1 and 3 and then the top's own segment, to ``scan_out[k]``. The latch at the chain's head is open while ``clk`` is low, so ``scan_in`` must be steady around the rising edge of ``clk`` only, as for any input. Each bank's segment ends on a lockup latch, and the top's segment ends on a rising-edge flop of the register port near the south pins. If you chain ``scan_out`` into a block on another clock branch, put a lockup latch at that joint.
 
-``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 to 2,409 flops, 403 or 404 in each bank and 765 to 797 in the top's segment, 19,054 in all, and five lockup latches (run r30). The ECO added the stall flag to chain 0 and counter 9's 32 flops to chain 4.
+``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 to 2,409 flops, 403 or 404 in each bank and 765 to 797 in the top's segment, 19,054 in all, and five lockup latches (run r31). The ECO added the stall flag to chain 0 and counter 9's 32 flops to chain 4.
 
 Changes by ECO
 --------------
@@ -191,35 +191,35 @@ Hand-off views
    * - layout
      - ``LEVEL.gds``
      - ``make route-eco``, ``make route-bank``
-     - run r30 (the ECO'd top)
-     - run r30
+     - run r31 (the ECO'd top)
+     - run r31
    * - netlist of the routed layout
      - ``LEVEL.v``
      - ``make route-eco``, ``make route-bank``
-     - run r30 (the ECO'd top)
-     - run r30
+     - run r31 (the ECO'd top)
+     - run r31
    * - parasitics of the routed layout
      - ``LEVEL.spef``
      - ``make route-eco``, ``make route-bank``
-     - run r30 (the ECO'd top)
-     - run r30
+     - run r31 (the ECO'd top)
+     - run r31
    * - abstract
      - ``LEVEL.lef``
      - ``make abstract-eco``, ``make abstract-bank``
-     - run r30 (the ECO'd top)
-     - run r30
+     - run r31 (the ECO'd top)
+     - run r31
    * - timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written with one corner loaded
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``make abstract-eco``, ``make abstract-bank``
-     - run r30 (the ECO'd top)
-     - run r30
+     - run r31 (the ECO'd top)
+     - run r31
    * - constraints of ``func`` and ``shift`` at SS and FF
      - ``LEVEL.func.slow.sdc``, ``LEVEL.func.fast.sdc``, ``LEVEL.shift.slow.sdc``, ``LEVEL.shift.fast.sdc``
      - ``make handoff``
-     - run r30 (the ECO'd top)
-     - run r30
+     - run r31 (the ECO'd top)
+     - run r31
 
-Run r30 rebuilt both levels of release 1.1 and the ECO'd top, and their views, from a clean checkout of release 1.2 (commit 85fde8a) and signed them off. ``make handoff`` puts the ECO'd top's views in ``build/handoff/atc_top``, and ``make handoff-top`` writes release 1.1's top there in their place. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
+Run r31 rebuilt both levels of release 1.1 and the ECO'd top, and their views, from a clean checkout of release 1.2 (commit 6d60d00) and signed them off. ``make handoff`` puts the ECO'd top's views in ``build/handoff/atc_top``, and ``make handoff-top`` writes release 1.1's top there in their place. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
 
 Partition budgets
 -----------------
@@ -297,15 +297,15 @@ Paths into and between the banks' scan ports carry no data while ``scan_en`` is 
 Status
 ------
 
-``make signoff`` passed all 17 of its steps in run r30, from a clean checkout of release 1.2 (commit 85fde8a), and ``signoff run --release`` passed for the bank, release 1.1's top and the ECO'd top on that build (run r31).
+``make signoff SIGNOFF_RELEASE=--release`` passed all 17 of its steps in run r31, from a clean checkout of release 1.2 (commit 6d60d00), so the bank, release 1.1's top and the ECO'd top each gave SIGNOFF PASS with the release bars.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Figure
-     - ``atc_bank`` (run r30)
-     - ``atc_top``, ECO'd (run r30)
-     - Flat, both levels (run r30)
+     - ``atc_bank`` (run r31)
+     - ``atc_top``, ECO'd (run r31)
+     - Flat, both levels (run r31)
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS, frozen table and goals included

@@ -278,3 +278,12 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - 0
      - 0
      - 5,512.6
+   * - r30
+     - both
+     - make signoff, clean checkout of 85fde8a: stopped at route-eco, the changed-register list's log folder was missing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as r25

@@ -6,7 +6,7 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 The routed top level: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r25's layout, release 1.1's top, which the ECO of release 1.2 leaves in place.
 
-Release 1.2 is commit 85fde8a. It adds a lookup-stall counter and a new `ID` to release 1.1's routed top by a functional ECO, and leaves the bank as release 1.1 has it. Its figures come from run r30, a `make signoff` from a clean checkout of that commit, in which every step passed and the bank, release 1.1's top and the ECO'd top gave SIGNOFF PASS, and `signoff run --release` passed on each of the three on that build (run r31). Release 1.1 is commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
+Release 1.2 is commit 6d60d00. It adds a lookup-stall counter and a new `ID` to release 1.1's routed top by a functional ECO, and leaves the bank as release 1.1 has it. Its figures come from run r31, a `make signoff SIGNOFF_RELEASE=--release` from a clean checkout of that commit, in which every step passed and the bank, release 1.1's top and the ECO'd top gave SIGNOFF PASS with the release bars (`signoff run --release`) judged in the same runs. The clean build of the commit before it (run r30) stopped at the ECO stage on a missing log folder. Release 1.1 is commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
 
 ## Changes in release 1.2
 
@@ -32,32 +32,32 @@ The picture marks in red the cells that the ECO added: the register block's read
 
 ## Targets
 
-Every figure below is from run r30 at commit 85fde8a unless its row names another. The top's figures are the ECO'd top's. Routed figures are extracted. The SRAMs have a typical-only timing view, so every slack through them is an estimate. The sign-off power run takes each SRAM's power from its Liberty view and adds the specification's figure, so the power and the IR drop are estimates too.
+Every figure below is from run r31 at commit 6d60d00 unless its row names another. The top's figures are the ECO'd top's. Routed figures are extracted. The SRAMs have a typical-only timing view, so every slack through them is an estimate. The sign-off power run takes each SRAM's power from its Liberty view and adds the specification's figure, so the power and the IR drop are estimates too.
 
 | Target (the specification's) | Bound | Measured | Run |
 |---|---|---|---|
-| Lookup latency, west to east | at most 9 cycles | 8 | r30 (testbench `test=workload` in the sign-off bench) |
-| Lookups per cycle, spread over banks, during a pass | at least 1.0 | 1.0 | r30 |
-| Invalidation to completion under one-bank load | at most 1,100 cycles | 1,074 | r30 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS | r30 |
-| Sign-off, ECO'd top (`signoff/atc_top_eco.toml`, frozen table and goals included) | SIGNOFF PASS | SIGNOFF PASS | r30 |
-| Sign-off, release 1.1's top (the ECO's start) | SIGNOFF PASS | SIGNOFF PASS, record check within 2% | r30 |
-| ECO goals: cells moved, added, removed | 0, at most 569, at most 306 | 0, 543, 237 | r30 |
-| Bank setup and hold at 943 ps | met at SS and FF | +22.6 ps and +17.9 ps (sign-off) | r30 |
-| Top setup and hold at 943 ps | met at SS and FF | +16.0 ps and +14.7 ps (sign-off, banks by their views) | r30 |
-| Flat timing across both levels, func and shift | setup and hold met at SS and FF | setup +16.0 ps (func, SS), hold +14.7 ps (FF), every partition budget held on both sides | r30 |
-| H-tree tap spread, insertion, skew across both levels | 10 ps, 595 ps, 100 ps | 6.5 ps, 463.3 ps, 74.1 ps (flat timing, SS) | r30 |
-| Bank die area (outline goal) | 15,400 to 16,300 um2 | 15,924 um2 | r30 |
-| Bank outline and utilization | about 1.6:1, 53% | 158.544 x 100.440 um (1.58:1), 54.28% of the core in cells and taps | r30 |
-| Top die area (outline goal) | at most 85,000 um2 | 83,622 um2 | r30 |
-| Top outline, channels | about 1.5:1, channels at most 12 um | 350.352 x 238.680 um (1.47:1), channels 11.66, 9.94 and 4.32 um | r30 |
-| Cells, whole design, as placed | about 112,000 | 108,199 (4 x 18,767 + 33,131) | r30 |
-| Static IR drop, bank's share | at most 1% | 0.23% VDD, 0.18% VSS | r30 |
-| Static IR drop, top's share | at most 2% | 1.73% (worst rail) | r30 |
+| Lookup latency, west to east | at most 9 cycles | 8 | r31 (testbench `test=workload` in the sign-off bench) |
+| Lookups per cycle, spread over banks, during a pass | at least 1.0 | 1.0 | r31 |
+| Invalidation to completion under one-bank load | at most 1,100 cycles | 1,074 | r31 |
+| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS | r31 |
+| Sign-off, ECO'd top (`signoff/atc_top_eco.toml`, frozen table and goals included) | SIGNOFF PASS | SIGNOFF PASS | r31 |
+| Sign-off, release 1.1's top (the ECO's start) | SIGNOFF PASS | SIGNOFF PASS, record check within 2% | r31 |
+| ECO goals: cells moved, added, removed | 0, at most 569, at most 306 | 0, 543, 237 | r31 |
+| Bank setup and hold at 943 ps | met at SS and FF | +22.6 ps and +17.9 ps (sign-off) | r31 |
+| Top setup and hold at 943 ps | met at SS and FF | +16.0 ps and +14.7 ps (sign-off, banks by their views) | r31 |
+| Flat timing across both levels, func and shift | setup and hold met at SS and FF | setup +16.0 ps (func, SS), hold +14.7 ps (FF), every partition budget held on both sides | r31 |
+| H-tree tap spread, insertion, skew across both levels | 10 ps, 595 ps, 100 ps | 6.5 ps, 463.3 ps, 74.1 ps (flat timing, SS) | r31 |
+| Bank die area (outline goal) | 15,400 to 16,300 um2 | 15,924 um2 | r31 |
+| Bank outline and utilization | about 1.6:1, 53% | 158.544 x 100.440 um (1.58:1), 54.28% of the core in cells and taps | r31 |
+| Top die area (outline goal) | at most 85,000 um2 | 83,622 um2 | r31 |
+| Top outline, channels | about 1.5:1, channels at most 12 um | 350.352 x 238.680 um (1.47:1), channels 11.66, 9.94 and 4.32 um | r31 |
+| Cells, whole design, as placed | about 112,000 | 108,199 (4 x 18,767 + 33,131) | r31 |
+| Static IR drop, bank's share | at most 1% | 0.23% VDD, 0.18% VSS | r31 |
+| Static IR drop, top's share | at most 2% | 1.73% (worst rail) | r31 |
 
 ## What is signed off
 
-The bank and the ECO'd top of release 1.2 give SIGNOFF PASS in the sign-off command (`signoff`, version 1.6d), which is the project's sign-off and a tool that the project needs. The ECO's configuration includes the locked limits of the top unchanged, a frozen table that keeps the ports, pins, pin order, outline and placement of release 1.1's routed top (the 237 removed cells excepted, each named), and its own goals. Flat timing across the bank and the ECO'd top meets setup and hold in `func` and `shift` at SS and FF, with every partition budget held on both sides. The project's own scan, reset, floorplan, feed-point, equivalence and hand-off checks pass on the routed layouts. The release bars (`signoff run --release`) passed on all three configurations as run r31. Nothing is pending in signoff/pending.
+The bank and the ECO'd top of release 1.2 give SIGNOFF PASS in the sign-off command (`signoff`, version 1.6d), which is the project's sign-off and a tool that the project needs. The ECO's configuration includes the locked limits of the top unchanged, a frozen table that keeps the ports, pins, pin order, outline and placement of release 1.1's routed top (the 237 removed cells excepted, each named), and its own goals. Flat timing across the bank and the ECO'd top meets setup and hold in `func` and `shift` at SS and FF, with every partition budget held on both sides. The project's own scan, reset, floorplan, feed-point, equivalence and hand-off checks pass on the routed layouts. The release bars (`signoff run --release`) were judged in the same three sign-off runs of run r31. Nothing is pending in signoff/pending.
 
 `make signoff` also signs off release 1.1's top, although release 1.2 hands off the ECO'd one. That run is the ECO's start, and its record check shows that `make` rebuilt release 1.1 unchanged from its locked RTL and scripts. It costs about half an hour.
 
@@ -105,7 +105,7 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 
 `build/` holds every result. Make it a link to a roomy folder before the first build. Stages rerun only when the content of their inputs changes.
 
-To rebuild release 1.2 and hand it off, check out commit 85fde8a, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r30`. It builds both levels of release 1.1 from synthesis to GDS (at the default 8 threads, which the byte-identical rebuild needs), applies the ECO to the routed top, writes the views, runs the three sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top` (the ECO'd top). The integration notes say what each view is for and how to clock and feed the block. Release 1.1 rebuilds the same way from commit af4abb7 with `HANDOFF_RUN=r25`, and release 1.0 from commit 4f15bcc with `HANDOFF_RUN=r16`.
+To rebuild release 1.2 and hand it off, check out commit 6d60d00, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r31 SIGNOFF_RELEASE=--release`. It builds both levels of release 1.1 from synthesis to GDS (at the default 8 threads, which the byte-identical rebuild needs), applies the ECO to the routed top, writes the views, runs the three sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top` (the ECO'd top). The integration notes say what each view is for and how to clock and feed the block. Release 1.1 rebuilds the same way from commit af4abb7 with `HANDOFF_RUN=r25`, and release 1.0 from commit 4f15bcc with `HANDOFF_RUN=r16`.
 
 ## Where things are
 
