@@ -297,7 +297,7 @@ Paths into and between the banks' scan ports carry no data while ``scan_en`` is 
 Status
 ------
 
-``make signoff SIGNOFF_RELEASE=--release`` passed all 17 of its steps in run r31, from a clean checkout of release 1.2 (commit 6d60d00), so the bank, release 1.1's top and the ECO'd top each gave SIGNOFF PASS with the release bars.
+``make signoff SIGNOFF_RELEASE=--release`` passed all 16 of its steps in run r31, from a clean checkout of release 1.2 (commit 6d60d00), so the bank, release 1.1's top and the ECO'd top each gave SIGNOFF PASS with the release bars.
 
 .. list-table:: Sign-off figures
    :header-rows: 1

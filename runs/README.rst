@@ -287,3 +287,12 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - -
      - -
      - as r25
+   * - r31
+     - both
+     - make signoff with the release bars, clean checkout of 6d60d00 (release 1.2): 16 of 16 steps, SIGNOFF PASS for the bank, release 1.1's top and the ECO'd top
+     - +22.6 (bank), +17.1 (release 1.1's top), +16.0 (ECO'd top), +16.0 (flat)
+     - 0
+     - +17.9 (bank), +15.5 (release 1.1's top), +14.7 (ECO'd top), +14.7 (flat)
+     - 0
+     - 0
+     - 2,806.7 and 5,512.6

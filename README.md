@@ -51,7 +51,9 @@ Every figure below is from run r31 at commit 6d60d00 unless its row names anothe
 | Bank outline and utilization | about 1.6:1, 53% | 158.544 x 100.440 um (1.58:1), 54.28% of the core in cells and taps | r31 |
 | Top die area (outline goal) | at most 85,000 um2 | 83,622 um2 | r31 |
 | Top outline, channels | about 1.5:1, channels at most 12 um | 350.352 x 238.680 um (1.47:1), channels 11.66, 9.94 and 4.32 um | r31 |
-| Cells, whole design, as placed | about 112,000 | 108,199 (4 x 18,767 + 33,131) | r31 |
+| Cells, whole design, as placed | about 112,000 | 108,199 (4 x 18,767 placed in the bank, and release 1.1's 32,825 in the top with the ECO's 306 more); 119,085 routed (4 x 19,760 + 40,045) | r31 |
+| Hold buffers | under 8% of cell area | 3.91% (bank 2.44%, ECO'd top 6.91%) | r31 |
+| SLVT share of cells | at most 28% | 3.86% (bank 0.95%, ECO'd top 9.60%) | r31 |
 | Static IR drop, bank's share | at most 1% | 0.23% VDD, 0.18% VSS | r31 |
 | Static IR drop, top's share | at most 2% | 1.73% (worst rail) | r31 |
 
