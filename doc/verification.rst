@@ -265,7 +265,7 @@ Release 1.2's RTL and testbench are release 1.1's with the patches in ``eco/``, 
      - 0.65 (3,801 of 5,864)
      - 12 and 5
 
-Without flushes the same runs hit in 0.74, 0.70 and 0.68 of their lookups at 4,000 cycles. The twelve runs of the patched bench take 17.5 s together in Verilator. The sign-off command's mutants are all caught (30 of 30, and 20 of 20 in control logic). Only one of its mutants fell in the new logic, so 22 mutants of the new RTL were also tried by hand in a scratch copy. Five survived the first bench (a counter reset taken from the pin, and read bits 10, 12 and 16 held at 0), and the tests above that kill them were added. All 22 now fail a run.
+Without flushes the same runs hit in 0.74, 0.70 and 0.68 of their lookups at 4,000 cycles. The twelve runs of the patched bench take 17.5 s together in Verilator. The sign-off command's mutants are all caught (30 of 30, and 20 of 20 in control logic). Only one of its mutants fell in the new logic, so 22 more mutants of the new RTL were planted in a scratch copy. Five survived the first bench (a counter reset taken from the pin, and read bits 10, 12 and 16 held at 0), and the tests above that kill them were added. All 22 now fail a run.
 
 The counter's wrap is not simulated, since it takes 2^32 stalls. The model's compare is checked for a 32-bit wrap at 2^32-1, 2^32 and 2^32+1 at the start of the registers run, and the counter's bits 0 to 16 are seen by the read at 103,011. Bits 17 to 31 and the carry into them are not checked by any run. The random runs now flush 15 times in all instead of 34, each into a warm cache, and the 60% floor of the hit share lies 4 to 5 points under seeds 2 and 3.
 
