@@ -116,5 +116,3 @@ $(BUILD)/atc_top/synth/sdc-check.pass: $(TOP_NETLIST) $(BANK_NETLIST) $(call sta
 	constraints/check.sh atc_top $(TOP_NETLIST) $(BANK_NETLIST) 2>&1 | tee $(TOP_SYNTH)/sdc-check.log
 	touch $@
 
-# Functional ECO of the top
--include tools/eco.mk
