@@ -32,14 +32,12 @@ help:
 	@echo "make signoff              every level from a clean build to GDS and sign-off"
 	@echo "make signoff-bank         the bank's layout and its sign-off run"
 	@echo "make signoff-top          the top's layout and its sign-off run"
-	@echo "make eco-sources          the RTL, model and testbench with the patches in eco/"
 	@echo "make power-sources        the top's bump feed points, from its power grid"
 	@echo "make power-sources-check  the committed feed points against the power grid"
 
 include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
--include flow/eco.mk
 -include flow/handoff.mk
 -include flow/signoff.mk
 -include tb/bench.mk

@@ -83,8 +83,8 @@ BANK_FLOW_REPORTS := $(BANK_ROUTE)/atc_bank_final.rpt
 TOP_HANDOFF_MACRO_LIBS := $(BANK_ABSTRACT)/atc_bank_$$corner.lib $(HANDOFF_LIBS)/fakeregfile_32x46.lib
 TOP_FLOW_REPORTS := $(TOP_ROUTE)/atc_top_final.rpt $(TOP_ROUTE)/atc_top_final_boundary.rpt
 
-.PHONY: handoff handoff-bank handoff-top handoff-eco handoff-check-cases
-handoff: handoff-bank handoff-eco
+.PHONY: handoff handoff-bank handoff-top handoff-check-cases
+handoff: handoff-bank handoff-top
 
 handoff-bank: route-bank abstract-bank
 	$(call handoff_views,atc_bank,$(BANK_FINAL),$(BANK_ABSTRACT))
@@ -99,29 +99,6 @@ handoff-top: route-top abstract-top
 	$(call handoff_sdc,atc_top,func,$(TOP_FINAL),$(TOP_HANDOFF_WORK),BANK_ABSTRACT=$(BANK_ABSTRACT))
 	$(call handoff_sdc,atc_top,shift,$(TOP_FINAL),$(TOP_HANDOFF_WORK),BANK_ABSTRACT=$(BANK_ABSTRACT))
 	$(call handoff_check,atc_top,$(TOP_HANDOFF_MACRO_LIBS),$(TOP_FLOW_REPORTS),$(TOP_HANDOFF_WORK))
-
-# The ECO'd top's views
-# Release 1.2's top is the ECO'd one, so its views take the top's place in
-# the hand-off. make handoff-top still writes release 1.1's there.
-ECO_ABSTRACT := $(ECO_DIR)/abstract
-ECO_HANDOFF_WORK := $(ECO_DIR)/handoff
-ECO_FLOW_REPORTS := $(ECO_ROUTE)/atc_top_eco.rpt $(ECO_ROUTE)/atc_top_eco_boundary.rpt
-ECO_VIEWS := $(ECO_ABSTRACT)/atc_top.lef $(foreach view,$(BANK_VIEW_NAMES),$(ECO_ABSTRACT)/atc_top_$(view).lib)
-
-$(ECO_ABSTRACT)/atc_top_%.lib: $(ECO_FINAL)/atc_top.def $(BANK_VIEWS) $(call stamp,eco_abstract,$(TOP_FLOW_SDC) $(TOP_SETTINGS) flow/atc_top/abstract.tcl)
-	$(call run_stage,RESULTS=$(ECO_ABSTRACT) ROUTED=$(ECO_FINAL) CORNER=$(view_corner_$*) VIEW=$* SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT),flow/atc_top/abstract.tcl,$(ECO_ABSTRACT)/$*.log)
-
-$(ECO_ABSTRACT)/atc_top.lef: $(ECO_ABSTRACT)/atc_top_slow.lib
-
-.PHONY: abstract-eco
-abstract-eco: $(ECO_VIEWS)
-
-handoff-eco: route-eco abstract-eco
-	$(call handoff_views,atc_top,$(ECO_FINAL),$(ECO_ABSTRACT))
-	@rm -f $(HANDOFF)/atc_top/*.sdc
-	$(call handoff_sdc,atc_top,func,$(ECO_FINAL),$(ECO_HANDOFF_WORK),BANK_ABSTRACT=$(BANK_ABSTRACT))
-	$(call handoff_sdc,atc_top,shift,$(ECO_FINAL),$(ECO_HANDOFF_WORK),BANK_ABSTRACT=$(BANK_ABSTRACT))
-	$(call handoff_check,atc_top,$(TOP_HANDOFF_MACRO_LIBS),$(ECO_FLOW_REPORTS),$(ECO_HANDOFF_WORK))
 
 # Broken hand-off constraints
 # Each case edits the bank's functional constraints at the slow corner, and

@@ -69,18 +69,14 @@ define signoff_table
 endef
 
 # Every level from a clean build
-# Release 1.1's top is rebuilt and signed off as the ECO's start, so that its
-# record check shows the frozen base unchanged. The scan, reset, floorplan and
-# flat timing checks are pointed at the routed bank and the ECO'd top, which
-# is the release's top. Sub-make steps run under make -n too, as recursive
-# lines do.
-ECO_FINAL_TOP = $(ECO_FINAL)/atc_top
-ECO_STITCH_REPORT = $(ECO_FINAL)/scan_stitch.log
-SIGNOFF_STEP_NAMES := route-bank abstract-bank route-top abstract-top power-sources-check route-eco \
-	signoff-bank signoff-top signoff-eco scan-bank scan-eco reset-eco metrics flat-timing equiv-eco handoff
+# Flat timing reads both sign-off runs' extraction, so it runs after them.
+# The equivalence step proves the routed netlists, scan held off, against the
+# RTL. Sub-make steps run under make -n too, as recursive lines do.
+SIGNOFF_STEP_NAMES := route-bank abstract-bank route-top abstract-top power-sources-check \
+	signoff-bank signoff-top scan-bank scan-top reset-check metrics flat-timing equiv handoff
 SUBMAKE = $(MAKE) --no-print-directory
 
-.PHONY: signoff signoff-bank signoff-top signoff-eco
+.PHONY: signoff signoff-bank signoff-top equiv-routed
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS); rm -f $(SIGNOFF_STEPS)/$@.tsv
 
@@ -89,50 +85,34 @@ signoff:
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,route-top,$(SUBMAKE) route-top)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,abstract-top,$(SUBMAKE) abstract-top)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,power-sources-check,$(SUBMAKE) power-sources-check)
-	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,route-eco,$(SUBMAKE) route-eco)
 
 	$(call signoff_level,$(SIGNOFF_STEPS)/$@.tsv,signoff-bank,atc_bank)
 	$(call signoff_level,$(SIGNOFF_STEPS)/$@.tsv,signoff-top,atc_top)
-	$(call signoff_level,$(SIGNOFF_STEPS)/$@.tsv,signoff-eco,atc_top_eco)
 
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,scan-bank,$(SUBMAKE) scan-bank SCAN_BANK_NETLIST=$(ROUTED_BANK).v)
-	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,scan-eco,$(SUBMAKE) scan-eco)
-	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,reset-eco,$(SUBMAKE) reset-eco)
-	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,metrics,$(SUBMAKE) metrics METRICS_BANK_DEF=$(ROUTED_BANK).def METRICS_TOP_DEF=$(ECO_FINAL_TOP).def)
-	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,flat-timing,$(SUBMAKE) flat-timing-eco)
-	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,equiv-eco,$(SUBMAKE) equiv-eco)
+	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,scan-top,$(SUBMAKE) scan-top SCAN_BANK_NETLIST=$(ROUTED_BANK).v SCAN_TOP_NETLIST=$(ROUTED_TOP).v)
+	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,reset-check,$(SUBMAKE) reset-check RESET_BANK_NETLIST=$(ROUTED_BANK).v RESET_TOP_NETLIST=$(ROUTED_TOP).v)
+	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,metrics,$(SUBMAKE) metrics METRICS_BANK_DEF=$(ROUTED_BANK).def METRICS_TOP_DEF=$(ROUTED_TOP).def)
+	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,flat-timing,$(SUBMAKE) flat-timing)
+	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,equiv,$(SUBMAKE) equiv-routed)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,handoff,$(SUBMAKE) handoff)
 
 	$(call signoff_table,$(SIGNOFF_STEPS)/$@.tsv,$(SIGNOFF_STEP_NAMES))
 
-# Checks of the ECO'd top
-# Each writes a folder of its own, beside those of release 1.1's checks.
-.PHONY: scan-eco reset-eco flat-timing-eco
-scan-eco: route-eco
-	$(SUBMAKE) scan-top CHECKS_DIR=$(ECO_DIR)/checks SCAN_BANK_NETLIST=$(ROUTED_BANK).v \
-		SCAN_TOP_NETLIST=$(ECO_FINAL_TOP).v SCAN_TOP_STITCH=$(ECO_STITCH_REPORT)
-
-reset-eco: route-eco
-	$(SUBMAKE) reset-check CHECKS_DIR=$(ECO_DIR)/checks RESET_RTL="$(ECO_RTL)" RESET_BENCH=$(ECO_SRC)/tests/reset/reset_tb.sv \
-		RESET_BANK_NETLIST=$(ROUTED_BANK).v RESET_TOP_NETLIST=$(ECO_FINAL_TOP).v
-
-flat-timing-eco: route-eco
-	$(SUBMAKE) flat-timing FLAT_DIR=$(ECO_DIR)/flat FLAT_TOP_NETLIST=$(ECO_FINAL_TOP).v FLAT_TOP_SPEF='$(SIGNOFF_OUT)/atc_top_eco/parasitics/$$$$corner.spef'
+# The routed netlists against the RTL, scan held off
+equiv-routed: route-bank route-top
+	$(SUBMAKE) equiv-bank EQUIV_BANK_NETLIST=$(ROUTED_BANK).v EQUIV_BANK_SCAN=1
+	$(SUBMAKE) equiv-top EQUIV_TOP_NETLIST=$(ROUTED_TOP).v EQUIV_TOP_SCAN=1
 
 signoff-bank: route-bank
 	@mkdir -p $(SIGNOFF_STEPS); rm -f $(SIGNOFF_STEPS)/$@.tsv
 	$(call signoff_level,$(SIGNOFF_STEPS)/$@.tsv,$@,atc_bank)
 	$(call signoff_table,$(SIGNOFF_STEPS)/$@.tsv,$@)
 
-# The top's runs read the bank's report, which signoff-bank writes.
+# The top's run reads the bank's report, which signoff-bank writes.
 signoff-top: route-top
 	@mkdir -p $(SIGNOFF_STEPS); rm -f $(SIGNOFF_STEPS)/$@.tsv
 	$(call signoff_level,$(SIGNOFF_STEPS)/$@.tsv,$@,atc_top)
-	$(call signoff_table,$(SIGNOFF_STEPS)/$@.tsv,$@)
-
-signoff-eco: route-eco
-	@mkdir -p $(SIGNOFF_STEPS); rm -f $(SIGNOFF_STEPS)/$@.tsv
-	$(call signoff_level,$(SIGNOFF_STEPS)/$@.tsv,$@,atc_top_eco)
 	$(call signoff_table,$(SIGNOFF_STEPS)/$@.tsv,$@)
 
 # IR-drop feed points of the top

@@ -22,14 +22,28 @@ package atc_reference;
   localparam int COUNT_EARLY = 3;
   localparam int COUNT_LATE = 8;
 
+  // LOOKUP_STALLS counts each stall at its own edge, with no margin. A read returns its value at an edge
+  // from E to reg_ack, and a write clears it at such an edge and wins over a stall there, so a stall at
+  // E-1 or earlier is in the read and is cleared by the write, and one after reg_ack is neither. The
+  // value at an edge may or may not hold that edge's own stall, so stalls from E to reg_ack go either way.
+  // Every other counter takes the margins above.
+  localparam int STALL_EARLY = 0;
+  localparam int STALL_LATE = 1;
+
+  // ID from release 1.2
+  localparam bit [31:0] ID_VALUE = 32'h4154_4302;
+
+  // Counters are 32 bits wide and wrap
+  localparam int COUNTER_BITS = 32;
+
   // Edges from the first sampling of reg_req to the rise of reg_ack
   localparam int ACK_DELAY = 1;
   localparam int FLUSH_ACK_DELAY = 5;
 
   typedef enum int {
-    C_LOOKUPS, C_HITS, C_MISSES, C_WRITTEN, C_POISONED, C_UNMATCHED, C_FAILED, C_INVALS, C_CPLS
+    C_LOOKUPS, C_HITS, C_MISSES, C_WRITTEN, C_POISONED, C_UNMATCHED, C_FAILED, C_INVALS, C_CPLS, C_STALLS
   } counter_e;
-  localparam int COUNTERS = 9;
+  localparam int COUNTERS = 10;
 
   // Outcomes of a fill that meets the sweep of its set or large-page entry
   localparam int RACE_REMOVED = 1;
@@ -107,6 +121,45 @@ package atc_reference;
 
   function automatic int ack_delay(bit write, bit [11:0] addr, bit [31:0] data);
     return is_flush(write, addr, data) ? FLUSH_ACK_DELAY : ACK_DELAY;
+  endfunction
+
+  // Margins of a counter's events against the edges of a request
+  function automatic int count_early(int c);
+    return c == C_STALLS ? STALL_EARLY : COUNT_EARLY;
+  endfunction
+
+  function automatic int count_late(int c);
+    return c == C_STALLS ? STALL_LATE : COUNT_LATE;
+  endfunction
+
+  // A counter read of value lies within low to high counted events, taken modulo 2^32
+  function automatic bit counter_in_range(bit [31:0] value, longint low, longint high);
+    longint span;
+    bit [COUNTER_BITS-1:0] above;
+    if (high < low) return 0;
+    span = high - low;
+    if (span >= (longint'(1) << COUNTER_BITS)) return 1;
+    above = value - low[COUNTER_BITS-1:0];
+    return longint'(above) <= span;
+  endfunction
+
+  // The compare wraps as the counters do; returns the number of failed cases
+  function automatic int counter_wrap_selftest();
+    longint top;
+    int bad;
+    top = longint'(1) << COUNTER_BITS;
+    bad = 0;
+    if (!counter_in_range(32'd5, 5, 5)) bad++;
+    if (counter_in_range(32'd6, 5, 5)) bad++;
+    if (!counter_in_range(32'hffff_ffff, top - 1, top + 1)) bad++;
+    if (!counter_in_range(32'h0000_0000, top - 1, top + 1)) bad++;
+    if (!counter_in_range(32'h0000_0001, top - 1, top + 1)) bad++;
+    if (counter_in_range(32'h0000_0002, top - 1, top + 1)) bad++;
+    if (counter_in_range(32'hffff_fffe, top - 1, top + 1)) bad++;
+    if (!counter_in_range(32'd3, top + 3, top + 3)) bad++;
+    if (counter_in_range(32'd3, 3 - 1 + top, 3 - 1 + top)) bad++;
+    if (counter_in_range(32'd0, 1, 0)) bad++;
+    return bad;
   endfunction
 
   // Fill against sweep, by edges: the fill writes at write_edge, and the set is read (or the large
@@ -287,6 +340,11 @@ package atc_reference;
 
     function void count_event(int c, longint when, bit sure);
       counter_events.push_back('{counter: c, when: when, sure: sure});
+    endfunction
+
+    // lookup_valid sampled high with lookup_ready low at edge when (from X+3 after a reset)
+    function void lookup_stalled(longint when);
+      count_event(C_STALLS, when, 1);
     endfunction
 
     function int in_use_at(longint when);
@@ -777,8 +835,8 @@ package atc_reference;
         if (counter_events[i].counter == c) begin
           longint e;
           e = counter_events[i].when;
-          if (counter_events[i].sure && e - COUNT_EARLY > clear_hi[c] && e + COUNT_LATE <= start) low++;
-          if (e + COUNT_LATE > clear_lo[c] && e - COUNT_EARLY <= ack) high++;
+          if (counter_events[i].sure && e - count_early(c) > clear_hi[c] && e + count_late(c) <= start) low++;
+          if (e + count_late(c) > clear_lo[c] && e - count_early(c) <= ack) high++;
         end
     endfunction
 

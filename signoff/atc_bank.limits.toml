@@ -3,8 +3,9 @@ kind = "block"
 kit = "asap7"
 cells = 48000
 
+# The specification's 3% per rail is shared: 0.5% in the bank, 2.5% at the top
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M5"

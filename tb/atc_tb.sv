@@ -12,7 +12,8 @@ module atc_tb;
   localparam bit [11:0] REG_CONTROL = 12'h004;
   localparam bit [11:0] REG_STATUS = 12'h008;
   localparam bit [11:0] REG_LOOKUPS = 12'h010;
-  localparam bit [31:0] ID_VALUE = 32'h4154_4301;
+  localparam bit [11:0] REG_LOOKUP_STALLS = 12'h034;
+  localparam bit [11:0] REG_LAST = REG_LOOKUP_STALLS;
   localparam int RESET_CYCLES = 12;
   localparam int ACK_TIMEOUT = 64;
 
@@ -364,6 +365,19 @@ module atc_tb;
   bit           fill_ready_before = 1'b0;
   longint       fill_ready_rise = -1;
 
+  // Lookups offered and refused, as LOOKUP_STALLS counts them (from X+3 after each reset)
+  longint       stall_edges = 0;
+  longint       stall_log[$];
+  longint       refused_in_reset = 0;
+  longint       refused_at_reset = 0;
+  int           stall_reads = 0;
+  int           stall_reads_nonzero = 0;
+  int           stall_clears = 0;
+
+  // Results presented, for the hit share
+  longint       results_seen = 0;
+  longint       results_hit = 0;
+
   // The second bank's traffic, by the edge at which its input register loads it
   direct_request_t direct_requests[longint];
   direct_range_t   direct_ranges[longint];
@@ -507,6 +521,8 @@ module atc_tb;
     lookup_t l;
     if (result_valid) begin
       l = model.check_result(now, result_hit, result_id, result_addr, result_pasid, result_page, result_perm);
+      results_seen++;
+      if (result_hit) results_hit++;
       if (l.seq >= 0) begin
         lookup_log[l.seq].done = 1;
         lookup_log[l.seq].presented = now;
@@ -587,7 +603,7 @@ module atc_tb;
   function automatic int counter_of(bit [11:0] addr);
     int word;
     word = int'(addr[11:2]);
-    if (word >= 4 && word <= 12) return word - 4;
+    if (word >= 4 && word <= 13) return word - 4;
     return -1;
   endfunction
 
@@ -618,8 +634,12 @@ module atc_tb;
     c = counter_of(addr);
     if (c >= 0) begin
       model.counter_bounds(c, reg_start, reg_ack_edge, low, high);
-      if (longint'(value) < low || longint'(value) > high)
+      if (!counter_in_range(value, low, high))
         fail($sformatf("counter at %03h reads %0d, expected %0d to %0d", addr, value, low, high));
+      if (c == C_STALLS) begin
+        stall_reads++;
+        if (value != 0) stall_reads_nonzero++;
+      end
       return;
     end
     case (addr[11:2])
@@ -633,6 +653,7 @@ module atc_tb;
   function automatic void apply_write(bit [11:0] addr, bit [31:0] data);
     int c;
     c = counter_of(addr);
+    if (c == C_STALLS) stall_clears++;
     if (c >= 0) model.counter_cleared(c, reg_start, reg_ack_edge);
     else if (is_flush(1, addr, data)) model.flush(reg_start, reg_ack_edge);
   endfunction
@@ -733,6 +754,29 @@ module atc_tb;
       lookup_pasid = 20'(rng.next());
       lookup_id = 12'(rng.next());
     end
+  endfunction
+
+  // A lookup offered at the next edge with lookup_ready low there is a stall, counted from X+3 after a
+  // reset. One at edge R is discarded with the reset, and R+1 to X+2 are not counted.
+  function automatic void note_stall();
+    if (!lookup_valid || lookup_ready) return;
+    if (release_edge == NEVER || now + 1 < release_edge + 3) begin
+      refused_in_reset++;
+      if (now + 1 == reset_edge) refused_at_reset++;
+      return;
+    end
+    model.lookup_stalled(now + 1);
+    stall_edges++;
+    stall_log.push_back(now + 1);
+    while (stall_log.size() > 4096) void'(stall_log.pop_front());
+  endfunction
+
+  // Stalls that the bench saw at edges from lo to hi
+  function automatic int stalls_between(longint lo, longint hi);
+    int n;
+    n = 0;
+    foreach (stall_log[i]) if (stall_log[i] >= lo && stall_log[i] <= hi) n++;
+    return n;
   endfunction
 
   function automatic void drive_inval();
@@ -969,6 +1013,7 @@ module atc_tb;
     fill_check_edge = -1;
     if (reg_busy) reg_dropped = 1;
     reg_state = 4;
+    stall_log.delete();
     flush_open = 0;
     reg_start = 0;
     reset_junk = hold_in_reset ? 2 : 0;
@@ -1003,6 +1048,7 @@ module atc_tb;
     drive_reset();
     if (rst_n && !rst_drive) start_reset();
     drive_lookup();
+    note_stall();
     drive_inval();
     drive_fill();
     drive_completion();
@@ -1178,7 +1224,7 @@ module atc_tb;
 
   task automatic read_all_registers();
     bit [31:0] value;
-    for (int a = 0; a <= 12'h030; a += 4) reg_read(12'(a), value);
+    for (int a = 0; a <= REG_LAST; a += 4) reg_read(12'(a), value);
   endtask
 
   task automatic flush_cache();
@@ -1221,6 +1267,8 @@ module atc_tb;
                    acks_on_time, ACK_DELAY, flush_acks_on_time, FLUSH_ACK_DELAY));
     note($sformatf("%0d flushes, in flight: lookups in %0d, fills in %0d, invalidations in %0d, all three in %0d",
                    flushes, flushes_with[0], flushes_with[1], flushes_with[2], flushes_with_all));
+    note($sformatf("%0d lookup stalls counted, %0d lookups refused before X+3; LOOKUP_STALLS read %0d times (%0d not zero), cleared %0d times",
+                   stall_edges, refused_in_reset, stall_reads, stall_reads_nonzero, stall_clears));
     $display("FIGURE latency_cycles %0d", max_latency);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -11,6 +11,7 @@ module atc_lookup_input (
   input  logic [11:0] lookup_id,
 
   output logic        west_valid,
+  output logic        west_stall,
   output logic [56:0] west_addr,
   output logic [19:0] west_pasid,
   output logic [11:0] west_id,
@@ -29,6 +30,15 @@ module atc_lookup_input (
       west_valid <= 1'b0;
     end else begin
       west_valid <= lookup_valid & lookup_ready;
+    end
+  end
+
+  // Note each lookup that is offered and refused
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_stall <= 1'b0;
+    end else begin
+      west_stall <= lookup_valid & ~lookup_ready;
     end
   end
 

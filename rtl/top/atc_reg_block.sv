@@ -17,6 +17,7 @@ module atc_reg_block (
   output logic [31:0] reg_rdata,
 
   input  logic        lookup_event,
+  input  logic        stall_event,
   input  logic        hit_event,
   input  logic        miss_event,
   input  logic        written_event,
@@ -34,9 +35,9 @@ module atc_reg_block (
   output logic        clear_all
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4154_4301;
-  localparam int COUNTERS = 9;
-  // Counters occupy words 4 to 12 (0x010 to 0x030)
+  localparam logic [31:0] ID_VALUE = 32'h4154_4302;
+  localparam int COUNTERS = 10;
+  // Counters occupy words 4 to 13 (0x010 to 0x034)
   localparam logic [9:0] FIRST_COUNTER = 10'd4;
   // The bank registers clear_all, then clears its valid bits one cycle later
   localparam logic [1:0] FLUSH_CYCLES = 2'd3;
@@ -159,6 +160,7 @@ module atc_reg_block (
 
   // Count the events
   assign counter_event = {
+    stall_event,
     completion_event,
     inval_event,
     failed_event,

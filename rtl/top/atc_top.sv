@@ -55,6 +55,7 @@ module atc_top (
   logic             rst_hold_n;
 
   logic             west_valid;
+  logic             west_stall;
   logic [56:0]      west_addr;
   logic [19:0]      west_pasid;
   logic [11:0]      west_id;
@@ -143,6 +144,7 @@ module atc_top (
     .lookup_pasid (lookup_pasid),
     .lookup_id    (lookup_id),
     .west_valid   (west_valid),
+    .west_stall   (west_stall),
     .west_addr    (west_addr),
     .west_pasid   (west_pasid),
     .west_id      (west_id),
@@ -448,6 +450,7 @@ module atc_top (
     .reg_wdata          (reg_wdata),
     .reg_rdata          (reg_rdata),
     .lookup_event       (west_valid),
+    .stall_event        (west_stall),
     .hit_event          (result_valid & result_hit),
     .miss_event         (result_valid & ~result_hit),
     .written_event      (written_event),

@@ -192,7 +192,7 @@ module reset_tb;
       data = reg_rdata;
       @(negedge clk);
     end while (seen !== 1'b1 && edge_count < TIMEOUT);
-    if (seen !== 1'b1 || data !== 32'h4154_4301) begin
+    if (seen !== 1'b1 || data !== 32'h4154_4302) begin
       report($sformatf("ID read gave %h with reg_ack %b", data, seen));
     end
     reg_req = 1'b0;

@@ -1,76 +1,0 @@
-# Top level after the lookup-stall ECO: sign-off configuration
-include = ["signoff/atc_top_eco.limits.toml", "signoff/atc_top.power.toml", "signoff/atc_top_eco.frozen.toml"]
-name = "atc_top_eco"
-design = "designs/atc_top_eco.json"
-patience = 4
-
-[files]
-synth = "build/eco/synth/atc_top.v"
-def = "build/eco/final/atc_top.def"
-gds = "build/eco/final/atc_top.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/atc_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/atc_top.shift.sdc"]
-
-[[macro]]
-name = "atc_bank"
-lef = "build/atc_bank/abstract/atc_bank.lef"
-gds = "build/atc_bank/final/atc_bank.gds"
-lib = { slow = "build/atc_bank/abstract/atc_bank_slow.lib", fast = "build/atc_bank/abstract/atc_bank_fast.lib", typical = "build/atc_bank/abstract/atc_bank_typical.lib" }
-report = "build/signoff/atc_bank/report.json"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["tb/macros/fakeregfile_32x46.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_in = 0, "u_bank2/scan_in" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are inserted after synthesis by the layout flow; scan_in carries no data while scan_en is low, so it is held in the functional comparison, and so is bank 2's scan_in, which the layout feeds from the head latches in place of the port"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[*]"]
-reason = "registers sit at word addresses, so the two byte-address bits are ignored, and the only writable bit is CONTROL's FLUSH (reg_wdata[0]); counters clear on any write"
-
-# The functional constraints take the setup of scan_in out, so its head latches count as a crossing there
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["scan_head_*"]
-modes = ["func"]
-reason = "scan_in is a test input that carries no data while scan_en is low, so the func constraints take its setup out; in shift it is timed against clk into the head latch, which opens on the falling edge"
-
-[[allow]]
-what = "latch"
-names = ["scan_head_*"]
-reason = "each scan chain enters the first bank through a lockup latch, so that every bank takes scan_in half a cycle after the edge, as its budget assumes"
-
-# ECO goals
-# The patched synthesis gives 474 new cells: 440 gates in the cones of the
-# changed and new registers and 34 new flops and clock gate. The bound allows
-# 20% more for clock leaf buffers, scan and budget buffers and repair.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 569
-
-# Release 1.1's routed netlist has 304 cells in the cones of reg_rdata's
-# next-state pins, the only ends whose function changed, and the two chains
-# that take new flops have one scan buffer each ahead of the rewired inputs.
-[[goal]]
-figure = "cells_removed"
-max = 306
