@@ -1,7 +1,7 @@
 # Bank partition, flow constraints
 
 # Clock
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

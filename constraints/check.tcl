@@ -23,7 +23,7 @@ link_design $level
 # The model takes the clock alone. Before the clock tree, a driving cell on the clock port
 # would count the whole unbuffered clock net into every arc of the model.
 if {[info exists env(CHECK_MODEL)]} {
-    create_clock -name clk -period 943 [get_ports clk]
+    create_clock -name clk -period 833 [get_ports clk]
     write_timing_model -library_name ${level}_ss -cell_name $level $env(CHECK_MODEL)
     exit 0
 }

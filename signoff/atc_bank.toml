@@ -3,6 +3,11 @@ include = "signoff/atc_bank.limits.toml"
 design = "designs/atc_bank.json"
 patience = 3
 
+# Release 2.0's speed grade: 1.2 GHz
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [files]
 synth = "build/atc_bank/synth/atc_bank.v"
 def = "build/atc_bank/final/atc_bank.def"
@@ -20,35 +25,35 @@ sdc = ["constraints/atc_bank.shift.sdc"]
 [[timing.port]]
 name = ["req_valid", "req_fill"]
 modes = ["func"]
-input_ns = [0.010, 0.460]
+input_ns = [0.010, 0.395]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
 [[timing.port]]
 name = ["req_vpn*", "req_pasid*", "fill_size*", "fill_ppn*", "fill_perm*"]
 modes = ["func"]
-input_ns = [0.0, 0.635]
+input_ns = [0.0, 0.545]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
 [[timing.port]]
 name = ["sweep_load", "sweep_start", "clear_all"]
 modes = ["func"]
-input_ns = [0.015, 0.560]
+input_ns = [0.015, 0.490]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
 [[timing.port]]
 name = ["sweep_index*", "sweep_base*", "sweep_size*", "sweep_pasid*"]
 modes = ["func"]
-input_ns = [0.005, 0.700]
+input_ns = [0.020, 0.585]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
 [[timing.port]]
 name = ["rst_n", "scan_en"]
 modes = ["func"]
-input_ns = [0.035, 0.520]
+input_ns = [0.035, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
@@ -56,7 +61,7 @@ load_ff = 12.0
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.400, 0.700]
+input_ns = [0.345, 0.700]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
@@ -77,21 +82,21 @@ load_ff = 12.0
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.100, 0.200]
+output_ns = [-0.100, 0.150]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
 [[timing.port]]
 name = ["rsp_valid", "rsp_hit", "rsp_ppn*", "rsp_perm*"]
 modes = ["func"]
-output_ns = [0.0, 0.515]
+output_ns = [0.0, 0.460]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 
 [[timing.port]]
 name = ["sweep_done"]
 modes = ["func"]
-output_ns = [0.0, 0.640]
+output_ns = [0.0, 0.540]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 12.0
 

@@ -3,6 +3,11 @@ include = ["signoff/atc_top.limits.toml", "signoff/atc_top.power.toml"]
 design = "designs/atc_top.json"
 patience = 4
 
+# Release 2.0's speed grade: 1.2 GHz
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [files]
 synth = "build/atc_top/synth/atc_top.v"
 def = "build/atc_top/final/atc_top.def"
