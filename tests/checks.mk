@@ -163,3 +163,23 @@ worst-paths:
 	WORST_STEP=summary WORST_DIR=$(WORST_DIR) WORST_SESSIONS="$(WORST_SESSIONS)" \
 	    $(TIMER) -no_init -no_splash -exit scripts/worst_paths.tcl || status=1; \
 	if [ $$status = 0 ]; then echo "worst-paths: PASS, lists in $(WORST_DIR)"; else echo "worst-paths: FAIL"; exit 1; fi
+
+# H-tree arm balance
+# The two arms are mirror images, so their extracted capacitance should
+# match. Run r28 gave about 1.4 ps of tap delay at SS per fF of difference;
+# the bound of 2.0 fF keeps the arms' part of the tap spread under 3 ps, a
+# third of the specification's 10 ps. The check reads sign-off's extraction
+# of the routed top at both corners, and the router's own SPEF.
+ARM_BOUND_FF := 2.0
+ARM_SPEF ?= build/signoff/atc_top/parasitics/SS.spef build/signoff/atc_top/parasitics/FF.spef $(BUILD)/atc_top/final/atc_top.spef
+
+.PHONY: arm-check arm-check-cases
+arm-check:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/arm_check.py $(ARM_BOUND_FF) $(CHECKS_DIR)/arm-check.txt $(ARM_SPEF)
+
+# The check must fail on arms that differ by more than the bound: a copy of
+# the router's SPEF with 2.5 fF more on the east arm, and one without it.
+arm-check-cases: $(BUILD)/atc_top/final/atc_top.spef
+	@mkdir -p $(CHECKS_DIR)/arm-cases
+	python3 scripts/arm_cases.py $(BUILD)/atc_top/final/atc_top.spef $(CHECKS_DIR)/arm-cases $(ARM_BOUND_FF)

@@ -258,6 +258,78 @@ proc route_htree_alone {signal_layers drc_report} {
   puts "H-tree routed alone: [llength $tree] nets, [llength $held] held back"
 }
 
+# Keep the tracks beside both arms free
+# In run r28 the router ran other nets on the next M6 track beside the east
+# arm for 152 um against 100 um beside the west one, which gave the east arm
+# 3.7 fF more coupling and its taps about 5 ps more delay at SS. The tree's
+# rule of double spacing is not kept on M6 and M7, so for the route of the
+# other nets each straight M6 and M7 run of both arms gets an obstruction
+# on either side, from half a pitch beyond its edge over two pitches: the
+# two nearest tracks on each side stay empty, alike on both arms. The
+# obstructions go once the route is done, so no later stage sees them.
+set arm_nets {clknet_htree_arm_west clknet_htree_arm_east}
+set arm_track_gap 0.048
+set arm_track_band 0.128
+
+proc hold_arm_tracks {} {
+  global arm_nets arm_track_gap arm_track_band htree_layers
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set gap [expr {round($arm_track_gap * $units)}]
+  set band [expr {round($arm_track_band * $units)}]
+  lassign [split $htree_layers -] lowest highest
+  set layers {}
+  set tech [[ord::get_db] getTech]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [[$tech findLayer $lowest] getRoutingLevel] &&
+        [$layer getRoutingLevel] <= [[$tech findLayer $highest] getRoutingLevel]} {
+      lappend layers [$layer getName]
+    }
+  }
+  set held {}
+  foreach name $arm_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "arm net $name has no wire to keep the tracks beside"
+    }
+    set runs 0
+    set shape [odb::dbShape]
+    set itr [odb::dbWireShapeItr]
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      if {[lsearch -exact $layers [$layer getName]] < 0} continue
+      set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+      # Only runs longer than a micron; stubs at vias need no guard
+      if {max($x1 - $x0, $y1 - $y0) < $units} continue
+      if {$x1 - $x0 > $y1 - $y0} {
+        set boxes [list [list $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $band}]] \
+                        [list $x0 [expr {$y0 - $gap - $band}] $x1 [expr {$y0 - $gap}]]]
+      } else {
+        set boxes [list [list [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $band}] $y1] \
+                        [list [expr {$x0 - $gap - $band}] $y0 [expr {$x0 - $gap}] $y1]]
+      }
+      foreach box $boxes {
+        lappend held [odb::dbObstruction_create $block $layer {*}$box]
+      }
+      incr runs
+    }
+    if {$runs == 0} {
+      error "arm net $name has no run on $htree_layers"
+    }
+    puts "arm $name: tracks held beside $runs runs"
+  }
+  return $held
+}
+
+proc free_arm_tracks {held} {
+  foreach obstruction $held {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "arm tracks freed: [llength $held] obstructions"
+}
+
 # Route in detail round the H-tree
 # As route_in_detail, but the tree's wires, routed alone before, are FIXED
 # for the route and ROUTED again after it. As ROUTED wires the router moved
@@ -271,10 +343,12 @@ proc route_in_detail_round_htree {signal_layers drc_report} {
   foreach net $tree {
     $net setWireType FIXED
   }
+  set held [hold_arm_tracks]
   set failed [catch {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
       -output_drc $drc_report -verbose 1
   } message]
+  free_arm_tracks $held
   foreach net $tree {
     $net setWireType ROUTED
   }
