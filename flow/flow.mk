@@ -187,7 +187,10 @@ $(TOP_EARLY).pass: $(TOP_NETLIST) $(call stamp,early-top,$(TOP_NETLIST) $(TOP_SD
 # The tree builder's options come from the router's hook.
 TOP_CTS := $(BUILD)/atc_top/cts
 HTREE_HOOK ?= $(wildcard tools/hooks/htree.tcl)
-TOP_CLOCK_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/clock.tcl $(HTREE_HOOK)
+# The repairs behind the tree hold the top's side of the partition budgets,
+# from the budget table and the bank's mean clock arrivals.
+TOP_CLOCK_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/clock.tcl $(HTREE_HOOK) constraints/atc_bank.budgets.tcl \
+	$(BANK_ABSTRACT)/atc_bank_slow.clock.tcl $(BANK_ABSTRACT)/atc_bank_fast.clock.tcl
 TOP_CTS_ENV = RESULTS=$(TOP_CTS) PLACED=$(TOP_PLACE)/7_repair_timing.odb SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK) HTREE_HOOK=$(HTREE_HOOK)
 
 $(TOP_CTS)/8_htree.odb: $(TOP_PLACE)/7_repair_timing.odb $(BANK_VIEWS) $(call stamp,top_htree,$(TOP_CLOCK_INPUTS) flow/scan.tcl flow/atc_top/htree.tcl)

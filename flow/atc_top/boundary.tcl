@@ -47,3 +47,121 @@ proc report_boundary_paths {file} {
   puts [read $in]
   close $in
 }
+
+# Hold the top's side of the partition budgets
+# The bank's sign-off holds its side of each budget against its SDC, but the
+# top's repairs see only the whole path into a bank's view, so a share can
+# come out short on the top's side while the path meets (release 1.2 had to
+# mend the sweep control minimum by hand). Each bank pin of a budget group
+# therefore gets an exception that moves its check to the budget, where the
+# budget is tighter than the pin's own check, before each repair:
+#   an input's latest arrival at most the reference plus its maximum (SS),
+#   its earliest at least the reference plus its minimum (FF);
+#   an output is met by the top as if the bank drove it at the reference
+#   plus the cycle less its maximum (SS), and at the reference less its
+#   minimum (FF).
+# The reference is the bank's mean clock arrival, as flat timing measures
+# the shares: the arrival at the bank's clock pin plus the mean arrival at
+# its registers behind it, which the bank's views give per corner. The scan
+# groups are left out, since the functional mode takes out their setup and
+# their hold has hundreds of ps in hand. The exceptions stay in this session
+# only; the sign-off and hand-off constraints have none of them.
+set budget_setup_margin 10
+set budget_hold_margin 10
+set budget_skip {scan_in scan_out}
+
+# Latest late or earliest early data arrival at a pin at a scene; empty where
+# the pin is not timed, such as scan_en under case analysis
+proc data_arrival {pin scene late} {
+  sta::redirect_string_begin
+  set failed [catch {report_arrival -scene $scene -digits 3 [get_pins $pin]} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  set values {}
+  foreach {match early latest} [regexp -all -inline {\(\S+ [\^v]\) [rf] ([-0-9.]+):([-0-9.]+)} $text] {
+    lappend values [expr {$late ? $latest : $early}]
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  expr {$late ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}
+}
+
+# Required time of the worst path to a pin at a scene, setup or hold; empty
+# where the pin has no such check
+proc check_required {pin scene kind} {
+  sta::redirect_string_begin
+  set failed [catch {report_checks -to [get_pins $pin] -scene $scene -path_delay $kind -format end -digits 3} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  if {![regexp -line "^[string map {[ \\[ ] \\]} $pin] \\S+\\s+(\[-0-9.\]+)\\s+(\[-0-9.\]+)" $text -> required actual]} {
+    return ""
+  }
+  return $required
+}
+
+proc hold_budget_shares {} {
+  global bank_master budget_setup_margin budget_hold_margin budget_skip flow_dir
+  source [file join [file dirname $flow_dir] constraints atc_bank.budgets.tcl]
+  foreach view {slow fast} {
+    source $::env(BANK_ABSTRACT)/atc_bank_$view.clock.tcl
+  }
+  set period [get_property [get_clocks clk] period]
+
+  # Measure every pin first, since each exception makes the timer start again
+  set exceptions {}
+  set counts [dict create max 0 min 0 pins 0 untimed 0]
+  foreach bank [get_cells -filter "ref_name == $bank_master" *] {
+    set name [get_full_name $bank]
+    set ref_slow [expr {[rising_arrival $name/clk slow] + $bank_clock_mean(slow)}]
+    set ref_fast [expr {[rising_arrival $name/clk fast] + $bank_clock_mean(fast)}]
+    dict for {group budget} $bank_budgets {
+      if {$group in $budget_skip} continue
+      lassign $budget direction patterns earliest latest
+      foreach pin [get_pins [lmap pattern $patterns {string cat $name/ $pattern}]] {
+        set pin [get_full_name $pin]
+        dict incr counts pins
+        if {$direction eq "input"} {
+          set late [check_required $pin slow max]
+          set early [check_required $pin fast min]
+          if {$late eq "" || $early eq ""} {
+            dict incr counts untimed
+            continue
+          }
+          set setup_shift [expr {$ref_slow + $latest - $budget_setup_margin - $late}]
+          set hold_shift [expr {$ref_fast + $earliest + $budget_hold_margin - $early}]
+          set through -to
+        } else {
+          set late [data_arrival $pin slow 1]
+          set early [data_arrival $pin fast 0]
+          if {$late eq "" || $early eq ""} {
+            dict incr counts untimed
+            continue
+          }
+          set setup_shift [expr {$late - ($ref_slow + $boundary_cycle - $latest + $budget_setup_margin)}]
+          set hold_shift [expr {$early - ($ref_fast - $earliest - $budget_hold_margin)}]
+          set through -through
+        }
+        if {$setup_shift < 0} {
+          lappend exceptions [list set_max_delay [expr {$period + $setup_shift}] $through $pin]
+          dict incr counts max
+        }
+        if {$hold_shift > 0} {
+          lappend exceptions [list set_min_delay $hold_shift $through $pin]
+          dict incr counts min
+        }
+      }
+    }
+  }
+
+  # Then set them
+  foreach exception $exceptions {
+    lassign $exception command value through pin
+    $command $value $through [get_pins $pin]
+  }
+  puts "budget shares: [dict get $counts pins] bank pins, [dict get $counts max] held to their maximum and [dict get $counts min] to their minimum, [dict get $counts untimed] untimed"
+}

@@ -587,6 +587,9 @@ proc report_htree {file} {
 }
 report_htree $results/atc_top_htree_balanced.rpt
 
+# Hold the top's side of the partition budgets in the repairs below
+hold_budget_shares
+
 # Repair setup
 # Setup is repaired with scan_en held low, as the func mode holds it.
 set_case_analysis 0 [get_ports $scan_enable]

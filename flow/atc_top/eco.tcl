@@ -25,6 +25,9 @@ foreach scene [dict keys $timing_corners] {
 remove_fillers
 set before [net_pins]
 
+# Hold the top's side of the partition budgets in the repairs below
+hold_budget_shares
+
 # Repair setup on the extracted wires
 # Paths that the router's wires left short of a few ps are mended here, in
 # the functional mode. With the H-tree routed alone first (run r20), the

@@ -32,6 +32,9 @@ unset_case_analysis [get_ports $scan_enable]
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# Hold the top's side of the partition budgets in the repairs below
+hold_budget_shares
+
 # Repair timing on the routes
 # Setup is repaired in the functional mode and hold with scan_en free, as
 # after the clock tree.
