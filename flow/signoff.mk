@@ -69,11 +69,12 @@ define signoff_table
 endef
 
 # Every level from a clean build
-# Flat timing reads both sign-off runs' extraction, so it runs after them.
+# Flat timing and the arm check read the sign-off runs' extraction, so they
+# run after them.
 # The equivalence step proves the routed netlists, scan held off, against the
 # RTL. Sub-make steps run under make -n too, as recursive lines do.
 SIGNOFF_STEP_NAMES := route-bank abstract-bank route-top abstract-top power-sources-check \
-	signoff-bank signoff-top scan-bank scan-top reset-check metrics flat-timing equiv handoff
+	signoff-bank signoff-top scan-bank scan-top reset-check metrics arm-check flat-timing equiv handoff
 SUBMAKE = $(MAKE) --no-print-directory
 
 .PHONY: signoff signoff-bank signoff-top equiv-routed
@@ -93,6 +94,7 @@ signoff:
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,scan-top,$(SUBMAKE) scan-top SCAN_BANK_NETLIST=$(ROUTED_BANK).v SCAN_TOP_NETLIST=$(ROUTED_TOP).v)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,reset-check,$(SUBMAKE) reset-check RESET_BANK_NETLIST=$(ROUTED_BANK).v RESET_TOP_NETLIST=$(ROUTED_TOP).v)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,metrics,$(SUBMAKE) metrics METRICS_BANK_DEF=$(ROUTED_BANK).def METRICS_TOP_DEF=$(ROUTED_TOP).def)
+	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,arm-check,$(SUBMAKE) arm-check arm-check-cases)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,flat-timing,$(SUBMAKE) flat-timing)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,equiv,$(SUBMAKE) equiv-routed)
 	$(call signoff_step,$(SIGNOFF_STEPS)/$@.tsv,handoff,$(SUBMAKE) handoff)
