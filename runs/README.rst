@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something. Its record is the file of the same name. Timing is at SS with 5% OCV and 30 ps setup uncertainty, and with an ideal clock before the clock tree.
 
-RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layout runs r09 and r10 called for no change of the RTL, since every failing path was mended in the floorplan, the clock tree or the flow. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 moved release 1.2's patch into ``rtl/`` at commit 1fbba3e, where its RTL freeze starts. The layout runs r09 and r10 called for no change of the RTL, since every failing path was mended in the floorplan, the clock tree or the flow. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +296,21 @@ RTL freeze is declared at commit 11d9e55, the last change to ``rtl/``. The layou
      - 0
      - 0
      - 2,806.7 and 5,512.6
+   * - r32
+     - both
+     - baseline at 833 ps, release 1.2's flow: routed, sign-off timing of each level, flat timing, worst paths; every timing target met, no change needed
+     - +5.9 (bank), +5.8 (top), +5.8 (flat)
+     - 0
+     - +17.0 (bank), +10.7 (top), +10.7 (flat)
+     - 0
+     - 0
+     - 2,883.1 and 5,888.0 (with taps)
+   * - r33
+     - both
+     - closure run: arm tracks held, the top's flow holds its budget shares; whole sign-off of both levels with ``--record`` (SIGNOFF PASS), flat timing and the project's checks; the release candidate
+     - +5.9 (bank), +4.7 (top), +4.7 (flat)
+     - 0
+     - +17.0 (bank), +11.2 (top), +10.8 (flat)
+     - 0
+     - 0
+     - 2,883.1 and 5,888.8 (with taps)
