@@ -3,6 +3,8 @@ Design review
 
 The design's plan was reviewed before any design work by readers who had only the requirements and the plan, and a second time later. Each finding came with a failing case worked through the plan. Rows R1 to R10 come from the first review and rows S1 to S6 from the second. Rows L1 and L2 were found in layout. A serious finding gives a wrong result, loses work or stops progress, and a moderate one misses a target or costs performance.
 
+Release 2.0 (the 1.2 GHz speed grade) changes no architecture: no register moves, no clock tree is added and the floorplan, outlines and pipeline stay as they are (runs r32 and r33). Its changes are the clock period, the partition budgets derived again for it, and two layout-flow changes: obstructions beside the H-tree's arms while the other nets route, and exceptions in the top's flow sessions that hold the top's side of each partition budget. So no new review was held for it, and no row was added.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 32 24

@@ -1,9 +1,16 @@
 Integration notes
 =================
 
-The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7 (run r25), with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.06 GHz (943 ps). These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
+The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7, with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.2 GHz (833 ps) from release 2.0 on; releases 1.0 to 1.2 ran at 1.06 GHz (943 ps). These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
 
-The block you take is release 1.2 (commit 6d60d00): release 1.1's bank and release 1.1's routed top with the ECO that adds ``LOOKUP_STALLS`` (see Changes by ECO). It was built from a clean checkout and signed off by ``make signoff`` in run r31, with the release bars of ``signoff run --release`` judged in the same sign-off runs. Every figure below names the run that produced it. Figures of run r25 are of release 1.1, whose bank release 1.2 keeps, and whose top the ECO changed only at the register port, the lookup input and the four ``sweep_start`` legs.
+The block you take is release 2.0: release 1.2's function, cycle for cycle, with the same outline, pins and port budgets in ps, rebuilt from RTL at both levels and closed at 833 ps. It drops into the same chip floorplan as release 1.2. It was built from a clean checkout and signed off by ``make signoff SIGNOFF_RELEASE=--release`` in runs r33 and r34 (the runs table names the commit). Every figure below names the run that produced it. Figures of runs r16 and r25 are of earlier releases and are given where release 2.0 did not measure them again.
+
+Clocking release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Clock ``clk`` at 833 ps in functional mode and at 10 ns (100 MHz) in scan shift. The block's setup was closed at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty, and hold at SS and FF with 8 ps: give the chip's clock no more jitter and skew at the block's pin than that. The port budgets did not shrink with the clock: your logic keeps 380 ps at the west inputs, 470 ps at the east inputs, 420 ps at the outputs and 500 ps at the register port, counted from the mean clock arrival at the block's registers, as at 943 ps; it is the block's side of each port that has 110 ps less. The block has one clock domain; the register port runs on ``clk`` too, so a register bus on a slower clock needs your own crossing.
+
+Feed it as release 1.2: the same bumps and power pins. Power rises with the clock, so the static drop is judged again at 833 ps (section Power).
 
 Host link
 ---------
@@ -166,14 +173,12 @@ Scan
 
 The block has eight chains. Chain k runs from ``scan_in[k]`` through a lockup latch, banks 2, 0, 1 and 3 and then the top's own segment, to ``scan_out[k]``. The latch at the chain's head is open while ``clk`` is low, so ``scan_in`` must be steady around the rising edge of ``clk`` only, as for any input. Each bank's segment ends on a lockup latch, and the top's segment ends on a rising-edge flop of the register port near the south pins. If you chain ``scan_out`` into a block on another clock branch, put a lockup latch at that joint.
 
-``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,377 to 2,409 flops, 403 or 404 in each bank and 765 to 797 in the top's segment, 19,054 in all, and five lockup latches (run r31). The ECO added the stall flag to chain 0 and counter 9's 32 flops to chain 4.
+``scan_en``, ``scan_in`` and ``scan_out`` are not registered in the block, and ``scan_en`` also drives the test enable of every clock gate. Drive ``scan_en`` from the tester or your test controller, hold it low in functional mode, and shift at 100 MHz. Each chain holds 2,381 to 2,386 flops, 19,054 in all, and five lockup latches (``make scan-top`` on the routed layout of run r33). Release 1.2's ECO had added its 33 flops to chains 0 and 4; release 2.0 stitches them by location with the rest.
 
-Changes by ECO
---------------
+Release 1.2's change
+--------------------
 
-Release 1.2 adds the ``LOOKUP_STALLS`` counter and a new ``ID`` to release 1.1's routed top as a functional ECO. Release 1.1's RTL, scripts and databases stay as they are, and ``make`` still rebuilds them. The RTL and test changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy under ``build/eco/src``. The ECO stage starts from release 1.1's routed top, brings in the logic that the patched synthesis gives for the new and changed registers, places the new cells in free sites with every release 1.1 cell locked, and routes only the nets that it touched. The banks are not changed.
-
-Release 1.1 holds no spare cells, so the ECO places new cells and changes every layer. A change to metal and vias alone would need spare cells placed in release 1.1's layout before routing, spread over the top near the logic that may change, with their inputs tied and kept from optimisation. For a change of this size that means at least 33 spare scan flops, a spare clock gate, and about 450 spare gates of the common kinds (NAND, NOR, inverter, AND-OR, OR-AND, XOR and buffers) near the register port, the lookup input and along the path between them, since the patched synthesis gives 440 gates in the cones of the new and changed registers (run r29). A read multiplexer with a spare word and a spare counter already in the RTL would need far fewer. The spares take free sites that the fill now uses, and each needs its own power and tap connection, so they would cost no die area at the top's present density. With spares in place the ECO would rewire their inputs and outputs, and ``[frozen]`` could then also keep the base layers.
+Release 1.2 added the ``LOOKUP_STALLS`` counter and ``ID`` 0x4154_4302 to release 1.1's routed top by a functional ECO (run r29). Release 2.0 has that change in its RTL and builds both levels from it, so no ECO is applied; the ports, registers and cycle behaviour are release 1.2's. The ECO's stage and patches stand in release 1.2's commit (6d60d00), which still rebuilds that release.
 
 Hand-off views
 --------------

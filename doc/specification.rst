@@ -1,9 +1,40 @@
 Specification
 =============
 
-The address translation cache (ATC) translates the virtual addresses of a PCIe accelerator into physical pages. It sits beside the accelerator's host link. Lookups enter on the west edge, one per cycle, and each result leaves on the east edge eight cycles later as a hit with its page and permissions, or as a miss. The host link answers misses with fills, sends size-encoded invalidation ranges, and takes one completion for each invalidation pass. The design is built in ASAP7 at 1.06 GHz (943 ps) as one hardened partition, the bank, placed four times around a horizontal spine in the top level. It holds 18 SRAM macros, and 118,779 cells after routing (``make metrics``, run r25).
+The address translation cache (ATC) translates the virtual addresses of a PCIe accelerator into physical pages. It sits beside the accelerator's host link. Lookups enter on the west edge, one per cycle, and each result leaves on the east edge eight cycles later as a hit with its page and permissions, or as a miss. The host link answers misses with fills, sends size-encoded invalidation ranges, and takes one completion for each invalidation pass. The design is built in ASAP7 as one hardened partition, the bank, placed four times around a horizontal spine in the top level. It holds 18 SRAM macros, and 122,204 cells after routing in release 2.0 (``make metrics``, run r33).
 
 What is seen at the ports and registers is given in the interface specification, and is not repeated here.
+
+Speed grade
+-----------
+
+Release 2.0 runs at 1.2 GHz (833 ps), the same function as release 1.2 cycle for cycle. Releases 1.0 to 1.2 ran at 1.06 GHz (943 ps). These are the project's own targets for release 2.0; the locked limits keep 943 ps as a longest bound on the period, which 833 ps meets, and both sign-off configurations hold the goal ``period_ns`` at most 0.833.
+
+.. list-table:: Release 2.0's targets
+   :header-rows: 1
+
+   * - Target
+     - Bound
+   * - ``clk`` in ``func``
+     - 833 ps; ``shift`` stays at 10 ns
+   * - setup
+     - at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty, at both levels' sign-off and in flat timing, in ``func`` and ``shift``
+   * - hold
+     - at SS and FF, 8 ps uncertainty, likewise
+   * - top's ports
+     - west 380 ps in; east 470 ps in and 420 ps out; register port 500 ps in and out (unchanged in ps, since the neighbours' delays do not shrink with this block's clock)
+   * - partition budgets
+     - derived for an 803 ps boundary cycle (section Budgets), held on both sides in flat timing
+   * - latency, throughput, invalidation
+     - at most 9 cycles (8 under the bench), one lookup per cycle, a pass within 1,100 cycles
+   * - clock across both levels
+     - tap spread 10 ps, insertion 595 ps, skew 100 ps; the H-tree's arms within 2.0 fF of each other (section Clock)
+   * - hold buffers, SLVT
+     - under 8% of cell area; at most 28% of cells, an SLVT cell no larger than the cell that it replaces
+   * - static IR drop
+     - 3% per rail, shared 0.5% in the bank and 2.5% at the top
+   * - outlines
+     - both as in release 1.2, with their die-area goals; the speed comes from thresholds, placement, clocking and the flow, not from area
 
 Levels and names
 ----------------
@@ -23,7 +54,7 @@ Levels and names
      - ``clk``
    * - reset, active low, synchronous to ``clk``
      - ``rst_n``
-   * - functional mode (``scan_en`` low, 0.943 ns)
+   * - functional mode (``scan_en`` low, 0.833 ns from release 2.0, 0.943 ns before)
      - ``func``
    * - scan shift mode (``scan_en`` high, 10 ns)
      - ``shift``
@@ -207,7 +238,7 @@ Scan and clock gating
 
 The chains run in the order that the interface specification, section Scan chains, gives. Each bank chain ends on a lockup latch at its ``scan_out`` pin, because neighbouring banks sit on different clock branches. That latch also covers the crossing into the next segment, so the crossing from bank 3 into the top's segment needs no latch of its own. Each chain also enters through a lockup latch at the top, ahead of bank 2, so that every bank takes ``scan_in`` from a latch that opens on the falling edge, as its budget assumes (section Budgets). Inside each bank and in the top's segments, a chain keeps the flops of each clock gate together, so that most shifts stay inside one gate's tree.
 
-The top's segment is placed last for timing. Ending a chain on a lockup latch would fail the top's ``scan_out`` budget in ``func``, because the latch opens at 471.5 ps and 471.5 ps plus the 500 ps output budget plus 30 ps of uncertainty is 1,001.5 ps, more than the 943 ps cycle. From a rising-edge flop, the path has 413 ps for clock-to-output and wire. As built, each top segment ends on a register-port flop 11.5 to 16.2 um from its ``scan_out`` pin (run r25).
+The top's segment is placed last for timing. Ending a chain on a lockup latch would fail the top's ``scan_out`` budget in ``func``, because the latch opens at 416.5 ps and 416.5 ps plus the 500 ps output budget plus 30 ps of uncertainty is 946.5 ps, more than the 833 ps cycle (1,001.5 ps against 943 ps before release 2.0). From a rising-edge flop, the path has 303 ps for clock-to-output and wire. As built, each top segment ends on a register-port flop 11.5 to 16.2 um from its ``scan_out`` pin (run r25).
 
 ``scan_en`` reaches every scan flop and every clock gate's test enable through a buffer tree, so that all flops at both levels shift and capture on the same edges. Every clock gate is an ICG cell behind a wrapper, with its test enable on ``scan_en``.
 
@@ -362,9 +393,11 @@ The clock pin is at the middle of the south edge, on M7. The H-tree runs north b
      - (90.924, 134.070) and (259.404, 134.070)
      - 218.3 um
 
-The arms run in the gap between M8 straps nearest the spine's middle, because the via stacks under each strap block M6 (run r10). The top's own registers hang off a root for the clock gates and a root for the other registers at each branch point, and delay buffers on these roots and two at each tap bring both levels' registers to the latency of the deepest gated tree. The tree's cells stand as mirror images about the core's middle, and its nets are routed first and alone, so each arm is one M6 segment and one M7 drop, the two of equal length (run r21). A last stage after the ECO may swap tap cells to their slower threshold twin, judged at SS and FF together. In run r25 the taps came out 5.5 ps apart at SS and 3.8 ps at FF, the east taps the later ones, and no swap was possible; the cause of the east arm's lag is not found.
+The arms run in the gap between M8 straps nearest the spine's middle, because the via stacks under each strap block M6 (run r10). The top's own registers hang off a root for the clock gates and a root for the other registers at each branch point, and delay buffers on these roots and two at each tap bring both levels' registers to the latency of the deepest gated tree. The tree's cells stand as mirror images about the core's middle, and its nets are routed first and alone, so each arm is one M6 segment and one M7 drop, the two of equal length (run r21). A last stage after the ECO may swap tap cells to their slower threshold twin, judged at SS and FF together. In run r25 the taps came out 5.5 ps apart at SS and 3.8 ps at FF, the east taps the later ones, and no swap was possible; run r28 later traced the east arm's lag to other nets that the router ran on the track beside it.
 
-.. list-table:: Clock budgets, as built at SS (flat timing, run r25)
+From release 2.0 on, while the other nets route round the tree, obstructions on M6 and M7 keep the two nearest tracks on either side of every straight run of both arms free, so that both arms have the same neighbours. The arm check (``make arm-check``) bounds the difference of the two arms' extracted capacitance at 2.0 fF. Run r28 measured about 1.4 ps of tap delay at SS for each fF of difference, so 2.0 fF costs at most 2.8 ps of the specification's 10 ps tap spread, less than a third, and leaves the rest to the cells, the tap buffers and the banks' own inputs. Release 1.2's arms differed by 3.39 fF on sign-off's extraction, which fails the check; release 2.0's figures are in the table below.
+
+.. list-table:: Clock budgets, as built at SS (flat timing, run r33, release 2.0)
    :header-rows: 1
 
    * - Figure
@@ -373,33 +406,33 @@ The arms run in the gap between M8 straps nearest the spine's middle, because th
      - Specification's limit
    * - pin to tap
      - 250 ps
-     - 250.3 to 255.7 ps
+     - 287.8 to 289.4 ps
      -
    * - tap to the banks' mean register arrival
      - 300 ps to the latest
-     - not measured on this layout (133.3 ps in each bank in the incremental build that preceded run r24)
+     - 130.6 ps, the mean in each bank (the bank's view, run r33)
      -
    * - insertion, pin to any register
      - 550 ps
-     - 437.9 ps
+     - 467.1 ps
      - 595 ps
    * - tap spread
      - equal wire and stages
-     - 5.5 ps
+     - 1.6 ps
      - 10 ps
    * - skew across both levels
      - balanced trees
-     - 72.2 ps
+     - 77.9 ps
      - 100 ps
 
-The taps sit later than the tree's wire needs, because the delay buffers carry the banks up to the top's gated trees. The banks' registers saw the clock 402.7 to 404.2 ps after the pin on average at SS in the incremental build that preceded run r24, and this was not measured again on run r25's layout. The skew across both levels is 72.2 ps, from a register of the top's context pipe to a request register of bank 3, whose insertion of 437.9 ps is the latest, against 79.5 ps in release 1.0 (flat timing, run r25). The tap and insertion figures at FF are given in the integration notes, section Clock and reset.
+The taps sit later than the tree's wire needs, because the delay buffers carry the banks up to the top's gated trees. In release 2.0 the banks' registers see the clock about 419 ps after the pin on average at SS (tap plus the bank's mean of 130.6 ps), and the skew across both levels is 77.9 ps against 72.2 ps in release 1.1 (flat timing, runs r33 and r25). The arms carry 16.889 and 17.290 fF on sign-off's extraction, 0.401 fF apart (``make arm-check``, run r33). The tap and insertion figures at FF are given in the integration notes, section Clock and reset.
 
-Paths across a bank boundary launch and capture on different branches below a branch point, and the 5% OCV derate acts on the clock paths that they do not share. The plan counted about 30 ps of hold on such paths (5% of about 300 ps on each side). As built, the derates widen the spread between the latest and the earliest register by 53.9 ps at SS and 31.6 ps at FF (flat timing, run r25). Hold repair covers them, and took 3.92% of the cell area of both levels (bank 2.44%, top 6.94%, the top's leg buffers of run r22 included) against the specification's 8%, while SLVT cells are 3.84% of all cells against its 28% (``make metrics``, run r25).
+Paths across a bank boundary launch and capture on different branches below a branch point, and the 5% OCV derate acts on the clock paths that they do not share. The plan counted about 30 ps of hold on such paths (5% of about 300 ps on each side). As built, the derates widen the spread between the latest and the earliest register by 53.9 ps at SS and 31.6 ps at FF (flat timing, run r25). Hold repair covers them. In release 2.0 it took 4.23% of the cell area of both levels (bank 1.80%, top 9.02%, the top's leg buffers of run r22 and the buffers that hold the top's budget minimums included) against the specification's 8%, while SLVT cells are 6.22% of all cells (bank 2.89%, top 12.45%) against its 28% (``make metrics``, run r33).
 
 Power
 -----
 
-.. list-table:: Power grids (run r25)
+.. list-table:: Power grids (as in run r25; unchanged in release 2.0)
    :header-rows: 1
 
    * - Level
@@ -407,16 +440,16 @@ Power
      - Static drop budget
    * - ``atc_bank``
      - M1 and M2 rails, and M5 straps 0.12 um wide on a 2.88 um pitch that also cross the SRAMs' M4 supply bars. The supply ends on M5, which holds the bank's pins.
-     - 1% (7 mV)
+     - 0.5% (3.5 mV) from release 2.0, 1% before
    * - ``atc_top``
      - its own rails and M5 straps in the spine, and a mesh on M8 and M9 over the whole die, joined to every bank's M5 straps by via stacks through M6 and M7, which carry no straps
-     - 2% (14 mV)
+     - 2.5% (17.5 mV) from release 2.0, 2% before
 
-The drops of the two levels add, so the specification's 3% per rail is split as above. The millivolts are taken at the typical 0.7 V, where the drop is judged. The plan counted each ``fakeram_256x128`` at 4 mW and each ``fakeregfile_32x46`` at 1 mW, the specification's figures, which put 16 mW of SRAM in each bank (about 23 mA at 0.7 V) and 2 mW in the top. The sign-off power run adds those figures to the SRAMs' Liberty power, so it counts 6.98 to 7.05 mW for each 256x128 and 6.83 mW for each 32x46 (run r16, with the same SRAMs and workload in release 1.1, estimates). Every drop below rests on that power and is an estimate too.
+The drops of the two levels add, so the specification's 3% per rail is split as above; the locked limits of release 2.0 give the bank 0.5% and the top 2.5%. The millivolts are taken at the typical 0.7 V, where the drop is judged. The plan counted each ``fakeram_256x128`` at 4 mW and each ``fakeregfile_32x46`` at 1 mW, the specification's figures, which put 16 mW of SRAM in each bank (about 23 mA at 0.7 V) and 2 mW in the top. The sign-off power run adds those figures to the SRAMs' Liberty power, so it counts 6.98 to 7.05 mW for each 256x128 and 6.83 mW for each 32x46 (run r16, with the same SRAMs and workload in release 1.1, estimates). Every drop below rests on that power and is an estimate too.
 
 As built, each net has an M8 and an M9 strap 1.6 um wide every 5.4 um (run r25). At 10.8 um the drop at the banks' pins was 1.9% of the top's 2% (run r10). The stacks from the M5 straps up to M8 keep to six rows of cuts, so that their M6 pads stay within M6's 640 nm width limit. Each queue SRAM has its own M5 straps, 0.216 um wide on a 0.576 um pitch, across all its supply bars, because with the spine's straps alone the drop there was 4.9% (run r10). The top is fed at VDD and VSS bumps, each on a 50 um grid with the two grids 25 um apart and 16 um pads, and the feed points are the points on each net's M9 straps under its pads.
 
-.. list-table:: Static drop, estimate (sign-off, run r25)
+.. list-table:: Static drop at 833 ps, estimate (sign-off, run r33; run r25 at 943 ps in brackets)
    :header-rows: 1
 
    * - Level
@@ -424,16 +457,16 @@ As built, each net has an M8 and an M9 strap 1.6 um wide every 5.4 um (run r25).
      - VSS
      - Specification's share
    * - ``atc_bank``
-     - 0.23%
-     - 0.18%
-     - 1%
+     - 0.27% (0.23%)
+     - 0.23% (0.18%)
+     - 0.5%
    * - ``atc_top``
-     - 1.12%
-     - 1.73%
-     - 2%
+     - 1.24% (1.12%)
+     - 1.92% (1.73%)
+     - 2.5%
    * - both, added
-     - 1.35%
-     - 1.91%
+     - 1.51%
+     - 2.15%
      - 3%
 
 The top's worst drop lies at the queue SRAMs, whose estimate carries 5.83 mW of Liberty power each on top of the plan's 1 mW.
@@ -441,7 +474,7 @@ The top's worst drop lies at the queue SRAMs, whose estimate carries 5.83 mW of 
 Budgets
 -------
 
-Every budget counts from the mean clock arrival at the port registers. A boundary cycle of 943 ps less 30 ps of setup uncertainty leaves 913 ps, which the two sides share. The top's own ports have minimum delays of zero.
+Every budget counts from the mean clock arrival at the port registers. A boundary cycle of 833 ps less 30 ps of setup uncertainty leaves 803 ps, which the two sides share (913 ps at release 1.2's 943 ps). The top's own ports have minimum delays of zero.
 
 The top's port budgets are given in the interface specification, section Ports. Inside the top, every input goes to a register and every output comes from one, with these shares.
 
@@ -451,21 +484,23 @@ The top's port budgets are given in the interface specification, section Ports. 
    * - Ports
      - Share inside the top
    * - west inputs
-     - 913 - 380 = 533 ps, pin to register
+     - 803 - 380 = 423 ps, pin to register
    * - ``lookup_ready`` and east outputs
-     - 913 - 420 = 493 ps, register to pin
+     - 803 - 420 = 383 ps, register to pin
    * - east inputs
-     - 913 - 470 = 443 ps, pin to register
+     - 803 - 470 = 333 ps, pin to register
    * - register port, ``rst_n`` and ``scan_out``
-     - 913 - 500 = 413 ps
+     - 803 - 500 = 303 ps
 
 The partition budgets split each boundary cycle between the top's pipeline and the bank, which registers every port next to its pin. The top's side holds the long wires. The request register (E1) and the sweep registers broadcast across the spine to all four banks, and each bank's output register (E5) drives about 60 um of M4 to the pair-merge register (E6) beside its pair, about 12 fF with the flop's pin. The scan ports see a lockup latch that opens on the falling edge.
 
-Each budget is the top's share. An input's maximum delay is the latest time after the bank's mean clock arrival at which the top delivers the bit, and the bank's share is what the 913 ps leave after it. An input's minimum delay is the earliest time at which the top may change the bit, and the bank needs no more than that for hold. An output's maximum delay is the time that the top needs from the pin to its register, and the bank's share is the rest. An output's minimum delay, taken negative, is the earliest time after the mean at which the bank may change the pin. The budgets are kept in one table among the bank's constraints, which the bank's SDC and flat timing both read.
+Each budget is the top's share. An input's maximum delay is the latest time after the bank's mean clock arrival at which the top delivers the bit, and the bank's share is what the 803 ps leave after it. An input's minimum delay is the earliest time at which the top may change the bit, and the bank needs no more than that for hold. An output's maximum delay is the time that the top needs from the pin to its register, and the bank's share is the rest. An output's minimum delay, taken negative, is the earliest time after the mean at which the bank may change the pin. The budgets are kept in one table among the bank's constraints, which the bank's SDC and flat timing both read.
 
-The groups split the valid bits from the data, because the top delivers them at different times. The request data and the sweep data reach the far banks late, 553 and 634 ps after their mean, while the valid and control bits that fan out inside the bank arrive earlier. Each maximum was set to leave each side at least 25 ps in the trial layouts of run r20, where the top's share moved by up to 60 ps from one layout to the next. Each minimum lies at least 10 ps below the top's earliest arrival in those layouts. As built (run r25), the thinnest sides are the bank's on the sweep data, 3.5 ps inside its share, because the lower minimum delay of 5 ps gave its inputs more hold buffers than in the trials, and the top's earliest sweep control bit, 3.0 ps after its minimum delay of 15 ps, where the trials left 10. The request data keep a minimum of zero, because the request register is clocked ahead of the banks and its earliest bit comes 9.8 ps after their mean (run r25). For ``scan_in`` the minimum is the half cycle of 471.5 ps less 71.5 ps for the clock between the latch's branch and the bank, and for ``scan_out`` the bank may change the pin from 100 ps after the mean, which its own latch meets by far.
+The groups split the valid bits from the data, because the top delivers them at different times. For release 2.0 the budgets were derived again for the 803 ps boundary cycle from the shares that flat timing measured at 943 ps on sign-off's extraction (run r31), since a share is an absolute time and does not shrink with the clock; the cut between the two sides moved to where each has room. The request data (top 541.5 ps and bank 254.5 ps at 943 ps) and the sweep data (592.5 and 210.6 ps) had no room at all in 803 ps, so each side had to close inside its own share. The sweep data's minimum rose from 5 to 20 ps, still 10 ps under the top's earliest arrival at FF in run r31, so that the bank needs fewer input hold buffers, which had taken most of its share: the bank's sweep data share fell to 141 ps (run r32). Each other maximum leaves both sides at least 30 ps over run r31's shares, and each minimum lies at least 10 ps under the top's earliest arrival there. The request data keep a minimum of zero, because the request register is clocked ahead of the banks. For ``scan_in`` the minimum is the half cycle of 416.5 ps less 71.5 ps for the clock between the latch's branch and the bank, and for ``scan_out`` the bank may change the pin from 100 ps after the mean, which its own latch meets by far; ``scan_out``'s maximum of 150 ps leaves the bank 653 ps from the falling-edge latch (674 ps at 943 ps in run r31, less the earlier falling edge).
 
-.. list-table:: Partition budgets in ``func``, and each side's share as built (flat timing, run r25)
+From release 2.0 on, the top's flow holds its side of every budget itself: before each repair after the clock tree, it measures each bank pin against its group's budget, counted from the bank's mean clock arrival (which the bank's views carry per corner) as flat timing counts it, and sets a maximum or minimum delay exception with 10 ps of margin where the budget is tighter than the pin's own check. The repairs then close the top's share, and flat timing confirms it.
+
+.. list-table:: Partition budgets in ``func`` at 833 ps, and each side's share as built (flat timing, run r33)
    :header-rows: 1
 
    * - Group
@@ -478,82 +513,82 @@ The groups split the valid bits from the data, because the top delivers them at 
      - Bank's need or earliest at FF
    * - request valid
      - ``req_valid``, ``req_fill``
-     - input delay 460 ps
-     - 351.5 ps
-     - 374.6 ps (453 ps)
+     - input delay 395 ps
+     - 327.9 ps
+     - 352.0 ps (408 ps)
      - input delay 10 ps
-     - earliest 23.5 ps
-     - needs -39.2 ps
+     - earliest 73.1 ps
+     - needs -42.4 ps
    * - request data
      - ``req_vpn``, ``req_pasid``, ``fill_size``, ``fill_ppn``, ``fill_perm``
-     - input delay 635 ps
-     - 552.7 ps
-     - 256.5 ps (278 ps)
+     - input delay 545 ps
+     - 475.8 ps
+     - 215.1 ps (258 ps)
      - input delay 0 ps
-     - earliest 9.8 ps
-     - needs -16.0 ps
+     - earliest 54.9 ps
+     - needs -11.7 ps
    * - sweep control
      - ``sweep_load``, ``sweep_start``, ``clear_all``
-     - input delay 560 ps
-     - 486.2 ps
-     - 268.4 ps (353 ps)
+     - input delay 490 ps
+     - 415.0 ps
+     - 268.2 ps (313 ps)
      - input delay 15 ps
-     - earliest 18.0 ps
-     - needs -44.4 ps
+     - earliest 90.8 ps
+     - needs -33.1 ps
    * - sweep data
      - ``sweep_index``, ``sweep_base``, ``sweep_size``, ``sweep_pasid``
-     - input delay 700 ps
-     - 633.6 ps
-     - 209.5 ps (213 ps)
-     - input delay 5 ps
-     - earliest 34.2 ps
-     - needs -16.6 ps
+     - input delay 585 ps
+     - 532.1 ps
+     - 141.2 ps (218 ps)
+     - input delay 20 ps
+     - earliest 75.9 ps
+     - needs 0.4 ps
    * - control
      - ``rst_n``, ``scan_en``
-     - input delay 520 ps
-     - 315.0 ps
-     - 113.7 ps (393 ps)
+     - input delay 450 ps
+     - 384.1 ps
+     - 110.5 ps (353 ps)
      - input delay 35 ps
-     - earliest 78.9 ps
-     - needs 0.3 ps
+     - earliest 113.2 ps
+     - needs 15.7 ps
    * - scan in
      - ``scan_in``
      - input delay 700 ps
-     - 651.4 ps
-     - not timed in flat ``func`` (213 ps)
-     - input delay 400 ps
-     - earliest 465.9 ps
-     - needs 12.2 ps
+     - 606.3 ps
+     - not timed in flat ``func`` (103 ps)
+     - input delay 345 ps
+     - earliest 417.0 ps
+     - needs 3.9 ps
    * - result
      - ``rsp_valid``, ``rsp_hit``, ``rsp_ppn``, ``rsp_perm``
-     - output delay 515 ps
-     - 378.5 ps
-     - 220.0 ps (398 ps)
+     - output delay 460 ps
+     - 331.0 ps
+     - 243.2 ps (343 ps)
      - output delay 0 ps
-     - needs -15.6 ps
-     - earliest 27.6 ps
+     - needs -35.2 ps
+     - earliest 28.3 ps
    * - sweep done
      - ``sweep_done``
-     - output delay 640 ps
-     - 494.6 ps
-     - 225.6 ps (273 ps)
+     - output delay 540 ps
+     - 430.2 ps
+     - 218.4 ps (263 ps)
      - output delay 0 ps
-     - needs -70.9 ps
-     - earliest 60.5 ps
+     - needs -91.3 ps
+     - earliest 56.2 ps
    * - scan out
      - ``scan_out``
-     - output delay 200 ps
+     - output delay 150 ps
      - not timed in ``func``
-     - 675.1 ps (713 ps)
+     - 628.0 ps (653 ps)
      - output delay -100 ps
-     - needs 10.2 ps
-     - earliest 487.8 ps
+     - needs 5.3 ps
+     - earliest 444.0 ps
 
 Flat timing measures each share at the bank's own cells on the port's nets: at the first cells that an input drives, and at the cell that drives an output. Setup is measured at SS and hold at FF. A bank's share of hold is the earliest arrival that its registers can take (for an input) and the top's the earliest that its registers can take (for an output). Both must stay on their side of the minimum delay.
 
 Every chain enters the banks from a lockup latch that opens on the falling edge, bank 2 from the chain's head latch at the top, so ``scan_in`` changes half a cycle after the edge. The top's ``func`` constraints take out the setup of the scan paths into and between the banks, because they carry no data while ``scan_en`` is low, and ``shift`` times them. Their maximum delays therefore bound only the bank's side in ``func``. In ``shift``, every port keeps the minimum delay of the table, ``scan_in`` counts from the falling edge at 5 ns (minimum 4,900 ps, maximum 5,500 ps), and every other maximum is 40% of the period.
 
-A register next to its pin needs far less than its share, and that spare time covers the OCV that the budgets leave out. The top's sign-off times every boundary path with the banks' timing views. Only flat timing measures the two shares, because the top's repairs see only their sum. The integration notes, section Partition budgets, give the worst slack across each boundary.
+A register next to its pin needs far less than its share, and that spare time covers the OCV that the budgets leave out. The top's sign-off times every boundary path with the banks' timing views. Flat timing measures the two shares, and the top's flow holds its own side before each repair (section Budgets, above). The integration notes, section Partition budgets, give the worst slack across each boundary.
 
 Workload figures
 ----------------

@@ -231,13 +231,21 @@ These checks of the project's own cover what the sign-off command does not measu
      - setup and hold across both levels, and the clock's tap arrivals, insertion and skew
    * - ``make power-sources-check``
      - that the committed bump feed points are those of the power grid as built
+   * - ``make arm-check``
+     - that the H-tree's two arms differ by at most 2.0 fF of extracted capacitance, on sign-off's extraction at SS and FF and on the router's SPEF
+   * - ``make equiv-routed``
+     - that both routed netlists, with ``scan_en`` held low and ``scan_out`` dropped, equal the RTL (eqcheck)
+
+``make arm-check`` reads the total capacitance of ``clknet_htree_arm_west`` and ``clknet_htree_arm_east`` from the ``*D_NET`` lines of each SPEF and fails where they differ by more than 2.0 fF, where a net or a unit line is missing, or where a line does not parse. The specification, section Clock, derives the bound from the tap spread. It failed on release 1.2's routed top, whose arms differed by 3.39 fF on sign-off's extraction and 3.68 fF on the router's (the top of run r31, read in this release's work). ``make arm-check-cases`` runs it on two copies of the routed top's SPEF, one with the east arm 4.5 fF above the west arm and one without the east arm's line, and passes only if the check fails on both and passes on the SPEF as routed.
 
 ``make flat-timing`` times ``atc_top`` with the four banks as real hierarchy, not their timing views. It runs ``scripts/flat_timing.tcl`` in OpenSTA once for each of ``func`` and ``shift`` at SS and FF, with one corner in each session and two sessions at a time. Each session reads both routed netlists, the top's SPEF, and the bank's SPEF once for each of ``u_bank0`` to ``u_bank3``. The SPEF of each level is the sign-off run's own extraction of the session's corner (``build/signoff/LEVEL/parasitics/CORNER.spef``), so flat timing runs after both sign-off runs. The router's SPEF read the top's worst setup path 7.8 ps worse than sign-off, although every other setting agreed (run r27). It stops with FAIL if a file is missing, the link leaves a black box, or a SPEF annotates nothing. The port budgets refer to the register nearest the mean clock arrival of the top's own registers, as in the top's sign-off, and not of both levels. In ``shift`` the scan flops' enables are held at 1 in place of ``scan_en``, because the timer passes no rising edge through a clock gate whose test enable is held at 1. The check reports setup and hold, the clock arrival at each bank's ``clk`` pin and their spread, the insertion delay and the skew over the register clock pins of both levels, and judges the clock figures at SS against the specification's 10 ps, 595 ps and 100 ps. In ``func`` it also measures every partition budget of the bank's budget table, at the bank's own cells on each port's nets: the top's share and the bank's share at SS, and the top's earliest arrival and the bank's need at FF, for each of the four banks. It fails if either side leaves its part of the budget, and writes each group's and each port's figures to ``build/flat/func.CORNER.budgets.txt``. On the layout of release 1.0 it failed four shares (run r20). The figures of each session are written to ``build/flat/MODE.CORNER.figures`` and gathered in ``build/flat/summary.txt``. ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_BANK_NETLIST``, ``FLAT_BANK_SPEF`` and ``FLAT_DIR`` point it at other inputs.
 
-Release 1.2 testbench
----------------------
+The locked testbench
+--------------------
 
-Release 1.2's RTL and testbench are release 1.1's with the patches in ``eco/``, which ``make eco-sources`` applies to a copy under ``build/eco/src``. The sign-off configuration of the ECO'd top runs the patched bench on the patched RTL, on its synthesis and on the ECO'd netlist. The patch changes the bench as follows.
+From release 2.0 on, the testbench and the reference model are locked: ``tb/atc_bench_pkg.sv``, ``tb/atc_tb.sv``, ``tb/atc_tests.svh``, ``tb/macros/*.sv`` and ``model/atc_reference.sv`` equal the copies that the sign-off command's lock check compares against, and every sign-off run checks that. They are release 1.2's bench and model: release 1.2 kept its changes as a patch to release 1.1's bench, and release 2.0 applied that patch in place, together with release 1.2's RTL change. ``tb/bench.mk``, the list of runs and the bench's period, is not locked. The bench's own period default stays 0.943 ns, and every run gets ``+period_ns=0.833`` from the design files, so all runs clock at 833 ps. No sign-off configuration names an extra bench: coverage and the mutants are judged on the locked bench alone, as a release requires.
+
+Release 1.2 changed the bench as follows.
 
 * The model holds ``ID`` (0x4154_4302) and a tenth counter, ``LOOKUP_STALLS``. The bench notes a stall at every edge at which it drives ``lookup_valid`` high and samples ``lookup_ready`` low, from X+3 after each reset, and checks every read of 0x034 as it checks the other counters, with no margin: a read must hold every stall up to E-1 and none after ``reg_ack``, and stalls at E and E+1 may go either way, as the specification's window allows. 0x034 left the registers run's list of unmapped addresses, and 0x044 took its place.
 * The random runs read ``LOOKUP_STALLS`` every 160 cycles and clear it every 800, and fail unless they read it non-zero and clear it at least once.
@@ -265,7 +273,7 @@ Release 1.2's RTL and testbench are release 1.1's with the patches in ``eco/``, 
      - 0.65 (3,801 of 5,864)
      - 12 and 5
 
-Without flushes the same runs hit in 0.74, 0.70 and 0.68 of their lookups at 4,000 cycles. The twelve runs of the patched bench take 17.5 s together in Verilator. The sign-off command's mutants are all caught (30 of 30, and 20 of 20 in control logic). Only one of its mutants fell in the new logic, so 22 more mutants of the new RTL were planted in a scratch copy. Five survived the first bench (a counter reset taken from the pin, and read bits 10, 12 and 16 held at 0), and the tests above that kill them were added. All 22 now fail a run.
+Without flushes the same runs hit in 0.74, 0.70 and 0.68 of their lookups at 4,000 cycles. The twelve runs of the bench took 17.5 s together in Verilator in release 1.2. In release 1.2 only one of the sign-off command's mutants fell in the new logic, so 22 more mutants of the new RTL were planted in a scratch copy. Five survived the first bench (a counter reset taken from the pin, and read bits 10, 12 and 16 held at 0), and the tests above that kill them were added. All 22 failed a run. Those scratch mutants are not part of release 2.0's checks.
 
 The counter's wrap is not simulated, since it takes 2^32 stalls. The model's compare is checked for a 32-bit wrap at 2^32-1, 2^32 and 2^32+1 at the start of the registers run, and the counter's bits 0 to 16 are seen by the read at 103,011. Bits 17 to 31 and the carry into them are not checked by any run. The random runs now flush 15 times in all instead of 34, each into a warm cache, and the 60% floor of the hit share lies 4 to 5 points under seeds 2 and 3.
 

@@ -1,81 +1,75 @@
 # Address translation cache
 
-This repository holds the address translation cache (ATC) of a PCIe accelerator, from RTL to layout, in ASAP7 at 1.06 GHz (943 ps). Lookups of 57-bit virtual addresses enter on the west edge, one a cycle, and return a hit with its physical page and permissions, or a miss, on the east edge eight cycles later. The host link answers misses with fills and sends size-encoded invalidation ranges, which a sweep engine removes from every bank in one pass. Four copies of one hardened bank partition (`atc_bank`, four ways of 256 sets in four 256x128 SRAMs plus six large-page entries) sit around a spine in the top (`atc_top`), which also holds the invalidation queue in two 32x46 SRAMs, the fill guard and a register port.
+This repository holds the address translation cache (ATC) of a PCIe accelerator, from RTL to layout, in ASAP7 at 1.2 GHz (833 ps). Lookups of 57-bit virtual addresses enter on the west edge, one a cycle, and return a hit with its physical page and permissions, or a miss, on the east edge eight cycles later. The host link answers misses with fills and sends size-encoded invalidation ranges, which a sweep engine removes from every bank in one pass. Four copies of one hardened bank partition (`atc_bank`, four ways of 256 sets in four 256x128 SRAMs plus six large-page entries) sit around a spine in the top (`atc_top`), which also holds the invalidation queue in two 32x46 SRAMs, the fill guard and a register port.
 
 ![routed top level](doc/atc_top_routed.png)
 
-The routed top level: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r25's layout, release 1.1's top, which the ECO of release 1.2 leaves in place.
+The routed top level of release 2.0: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r33's layout.
 
-Release 1.2 is commit 6d60d00. It adds a lookup-stall counter and a new `ID` to release 1.1's routed top by a functional ECO, and leaves the bank as release 1.1 has it. Its figures come from run r31, a `make signoff SIGNOFF_RELEASE=--release` from a clean checkout of that commit, in which every step passed and the bank, release 1.1's top and the ECO'd top gave SIGNOFF PASS with the release bars (`signoff run --release`) judged in the same runs. The clean build of the commit before it (run r30) stopped at the ECO stage on a missing log folder. Release 1.1 is commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
-
-## Changes in release 1.2
-
-* `LOOKUP_STALLS` at 0x034 counts every edge at which `lookup_valid` is sampled high while `lookup_ready` is low, with the rules of the other counters, and `ID` reads 0x4154_4302. Nothing else changes at the ports or registers.
-* The change is a functional ECO on release 1.1's routed top. Release 1.1's RTL, scripts and databases stay as they are, and `make` still rebuilds them. The RTL and test changes are patches in `eco/`, which make applies to a copy under `build/eco/src`. The ECO stage copies the patched synthesis's cones of the new and changed registers into the routed top, removes the cells that then drive nothing, places the new cells with every release 1.1 cell locked, clocks the new counter through its own clock gate, stitches the 33 new flops into chains 0 and 4, and reroutes only the nets that it touched (run r29).
-* Flat timing now reads each level's sign-off extraction. The router's SPEF had read the poison path 7.8 ps worse than sign-off (run r27). On sign-off's extraction release 1.1's top reached bank 2's `sweep_start` 8.0 ps after the reference at FF, under the 15 ps minimum of its budget, so the ECO adds two buffers to each bank's `sweep_start` leg, which gives 29.1 ps.
-* The random runs space their flushes and hit in 64 to 70% of their lookups, against 25 to 38%, and the testbench checks the new counter and `ID` on every read.
-
-| What the ECO changed (run r29) | Release 1.1's top | ECO'd top |
-|---|---|---|
-| Cells placed | 39,739 | 40,045 (543 added, 237 removed, 0 moved) |
-| Nets rerouted | - | 1,285 (sign-off's count, wires that the router moved included) |
-| Setup, `func` at SS (sign-off) | +17.1 ps | +16.0 ps, the same release path |
-| Hold at FF (sign-off) | +15.5 ps | +14.7 ps, the same release path |
-| Worst setup through the new logic | - | +66.0 ps (`reg_rdata[11]` to its port) |
-| Cell area | 5,477.2 um2 | 5,512.6 um2 |
-| Wire length | 483,154 um | 490,537 um |
-| Scan chains (flops) | 2,377 to 2,382 | 2,377 to 2,409 (chain 0 +1, chain 4 +32) |
-
-The picture marks in red the cells that the ECO added: the register block's read multiplexer and counter at the south edge, the stall flag at the west edge, and the buffers ahead of each bank's `sweep_start`.
-
-![ECO'd top with the new cells marked](doc/atc_top_eco.png)
+Release 2.0 is the 1.2 GHz speed grade: release 1.2's function, cycle for cycle, rebuilt from RTL at both levels and closed at 833 ps. Its figures come from run r33, the release candidate: both levels built at 8 threads, each through a whole sign-off run (SIGNOFF PASS for both), flat timing and the project's checks. The release run, a `make signoff SIGNOFF_RELEASE=--release` from a clean checkout of the release commit, is recorded in runs/ and the runs table. Release 1.2 is commit 6d60d00 (run r31), release 1.1 commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
 
 ## Targets
 
-Every figure below is from run r31 at commit 6d60d00 unless its row names another. The top's figures are the ECO'd top's. Routed figures are extracted. The SRAMs have a typical-only timing view, so every slack through them is an estimate. The sign-off power run takes each SRAM's power from its Liberty view and adds the specification's figure, so the power and the IR drop are estimates too.
+Every figure below is from run r33 unless its row names another. Routed figures are extracted. The SRAMs have a typical-only timing view, so every slack through them is an estimate. The sign-off power run takes each SRAM's power from its Liberty view and adds the specification's figure, so the power and the IR drop are estimates too.
 
-| Target (the specification's) | Bound | Measured | Run |
-|---|---|---|---|
-| Lookup latency, west to east | at most 9 cycles | 8 | r31 (testbench `test=workload` in the sign-off bench) |
-| Lookups per cycle, spread over banks, during a pass | at least 1.0 | 1.0 | r31 |
-| Invalidation to completion under one-bank load | at most 1,100 cycles | 1,074 | r31 |
-| Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS | r31 |
-| Sign-off, ECO'd top (`signoff/atc_top_eco.toml`, frozen table and goals included) | SIGNOFF PASS | SIGNOFF PASS | r31 |
-| Sign-off, release 1.1's top (the ECO's start) | SIGNOFF PASS | SIGNOFF PASS, record check within 2% | r31 |
-| ECO goals: cells moved, added, removed | 0, at most 569, at most 306 | 0, 543, 237 | r31 |
-| Bank setup and hold at 943 ps | met at SS and FF | +22.6 ps and +17.9 ps (sign-off) | r31 |
-| Top setup and hold at 943 ps | met at SS and FF | +16.0 ps and +14.7 ps (sign-off, banks by their views) | r31 |
-| Flat timing across both levels, func and shift | setup and hold met at SS and FF | setup +16.0 ps (func, SS), hold +14.7 ps (FF), every partition budget held on both sides | r31 |
-| H-tree tap spread, insertion, skew across both levels | 10 ps, 595 ps, 100 ps | 6.5 ps, 463.3 ps, 74.1 ps (flat timing, SS) | r31 |
-| Bank die area (outline goal) | 15,400 to 16,300 um2 | 15,924 um2 | r31 |
-| Bank outline and utilization | about 1.6:1, 53% | 158.544 x 100.440 um (1.58:1), 54.28% of the core in cells and taps | r31 |
-| Top die area (outline goal) | at most 85,000 um2 | 83,622 um2 | r31 |
-| Top outline, channels | about 1.5:1, channels at most 12 um | 350.352 x 238.680 um (1.47:1), channels 11.66, 9.94 and 4.32 um | r31 |
-| Cells, whole design, as placed | about 112,000 | 108,199 (4 x 18,767 placed in the bank, and release 1.1's 32,825 in the top with the ECO's 306 more); 119,085 routed (4 x 19,760 + 40,045) | r31 |
-| Hold buffers | under 8% of cell area | 3.91% (bank 2.44%, ECO'd top 6.91%) | r31 |
-| SLVT share of cells | at most 28% | 3.86% (bank 0.95%, ECO'd top 9.60%) | r31 |
-| Static IR drop, bank's share | at most 1% | 0.23% VDD, 0.18% VSS | r31 |
-| Static IR drop, top's share | at most 2% | 1.73% (worst rail) | r31 |
+| Target (the specification's, release 2.0's clock) | Bound | Bank | Top | Flat, both levels |
+|---|---|---|---|---|
+| Sign-off at 833 ps | SIGNOFF PASS, goal `period_ns` at most 0.833 | SIGNOFF PASS (27 checks), goal met | SIGNOFF PASS (28 checks), goal met | - |
+| Setup, `func` at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | met | +5.9 ps | +4.7 ps | +4.7 ps |
+| Hold at SS and FF (8 ps uncertainty) | met | +17.0 ps (FF) | +11.2 ps (FF) | +10.8 ps (FF, `shift`) |
+| Setup and hold in `shift` (10 ns) | met | +831.0 ps, +17.0 ps | +768.3 ps, +11.2 ps | +761.0 ps, +10.8 ps |
+| Partition budgets, both sides | every share held | - | the flow holds the top's side | all held; tightest the bank's sweep data, 141.2 of 218 ps, and the top's request data, 475.8 of 545 ps |
+| H-tree tap spread, insertion, skew | 10 ps, 595 ps, 100 ps | - | - | 1.58 ps, 467.14 ps, 77.87 ps (SS) |
+| H-tree arms, extracted capacitance | within 2.0 fF | - | 16.889 and 17.290 fF, 0.401 fF apart (sign-off's extraction) | - |
+| Hold buffers | under 8% of cell area | 1.80% | 9.02% | 4.23% (both levels) |
+| SLVT share of cells | at most 28% | 2.89% | 12.45% | 6.22% (both levels) |
+| Static IR drop | 0.5% in the bank, 2.5% at the top | 0.27% (VDD), 0.23% (VSS) | 1.24% (VDD), 1.92% (VSS) | - |
+| Power at 833 ps (sign-off's estimate, workload run) | - | 34.73 mW | 166.9 mW (banks included) | - |
+| Lookup latency, west to east | at most 9 cycles | - | 8 | - |
+| Lookups per cycle during a pass | at least 1.0 | - | 1.0 | - |
+| Invalidation to completion under one-bank load | at most 1,100 cycles | - | 1,074 | - |
+| Die area (outline goal) | bank 15,400 to 16,300 um2; top at most 85,000 um2 | 15,924 um2 | 83,622 um2 | - |
+| Outline, utilization, channels | bank about 1.6:1 at 53%; top about 1.5:1, channels at most 12 um | 158.544 x 100.440 um (1.58:1), 54.33% of the core in cells and taps | 350.352 x 238.680 um (1.47:1), channels 11.66, 9.94 and 4.32 um | - |
+| Cells, whole design | about 112,000 | 122,204 routed (4 x 19,894 in the banks and 42,628 in the top); 99,690 synthesized (4 x 17,661 and 29,046) | | |
+
+## Changes from release 1.2
+
+* The clock runs at 833 ps in `func`, in the SDC of both levels, the design files, the constraint check and the bench's period; `shift` stays at 10 ns. The top's port delays stay at the specification's figures in ps.
+* Release 1.2's lookup-stall counter and `ID` 0x4154_4302 are in `rtl/`, and the testbench and model equal the locked copies. The ECO configuration, its patches, stage and make targets are retired; both levels are built from RTL.
+* The partition budgets are derived again for an 803 ps boundary cycle (833 ps less 30 ps of setup uncertainty), from the shares that run r31 measured. The sweep data's minimum rose from 5 to 20 ps, so that the bank needs fewer input hold buffers.
+* The top's flow holds its side of every partition budget: before each repair it sets an exception on each bank pin where the budget is tighter than the pin's own check, counted from the bank's mean clock arrival, which the bank's views now carry.
+* While the other nets route, obstructions keep the two tracks on either side of both H-tree arms free, so both arms see the same neighbours, and `make arm-check` compares the arms' extracted capacitance.
+* The thresholds, placement and clock structure are release 1.2's. At 833 ps the flow's repairs close both levels with more SLVT cells and hold buffers (run r32, the baseline, met every timing target before any change).
+
+| Figure | Release 1.2 (943 ps, run r31) | Release 2.0 (833 ps, run r33) |
+|---|---|---|
+| Setup, bank / top / flat, `func` at SS | +22.6 / +16.0 / +16.0 ps | +5.9 ps / +4.7 ps / +4.7 ps |
+| Hold, bank / top / flat | +17.9 / +14.7 / +14.7 ps | +17.0 ps (FF) / +11.2 ps (FF) / +10.8 ps (FF, `shift`) |
+| Tap spread at SS, insertion, skew | 6.45, 463.34, 74.06 ps | 1.58 ps, 467.14 ps, 77.87 ps (SS) |
+| H-tree arms, sign-off's extraction | 22.99 and 26.38 fF (3.39 fF apart) | 16.889 and 17.290 fF, 0.401 fF apart (sign-off's extraction) |
+| Hold buffers, both levels (bank, top) | 3.91% (2.44%, 6.91%) | 4.23% (1.80%, 9.02%) |
+| SLVT cells, both levels (bank, top) | 3.86% (0.95%, 9.60%) | 6.22% (2.89%, 12.45%) |
+| Static IR drop, bank / top (worst rail) | 0.23% / 1.73% | 0.27% / 1.92% |
+| Cells routed, bank and top | 19,760 and 40,045 | 19,894 and 42,628 |
+| Cell area, bank and top | 2,806.7 and 5,512.6 um2 | 2,815.4 and 5,716.2 um2 (sign-off) |
 
 ## What is signed off
 
-The bank and the ECO'd top of release 1.2 give SIGNOFF PASS in the sign-off command (`signoff`, version 1.6d), which is the project's sign-off and a tool that the project needs. The ECO's configuration includes the locked limits of the top unchanged, a frozen table that keeps the ports, pins, pin order, outline and placement of release 1.1's routed top (the 237 removed cells excepted, each named), and its own goals. Flat timing across the bank and the ECO'd top meets setup and hold in `func` and `shift` at SS and FF, with every partition budget held on both sides. The project's own scan, reset, floorplan, feed-point, equivalence and hand-off checks pass on the routed layouts. The release bars (`signoff run --release`) were judged in the same three sign-off runs of run r31. Nothing is pending in signoff/pending.
-
-`make signoff` also signs off release 1.1's top, although release 1.2 hands off the ECO'd one. That run is the ECO's start, and its record check shows that `make` rebuilt release 1.1 unchanged from its locked RTL and scripts. It costs about half an hour.
+Both levels of release 2.0 give SIGNOFF PASS at 833 ps in the sign-off command (`signoff`, version 1.6d), which is the project's sign-off and a tool that the project needs, with the goal `period_ns` at most 0.833 (run r33). The configurations include the locked limits unchanged. Flat timing across both levels meets setup and hold in `func` and `shift` at SS and FF, with every partition budget held on both sides. The project's own scan, reset, floorplan, arm, feed-point, equivalence and hand-off checks pass on the routed layouts. Coverage and the mutants pass on the locked bench alone. Nothing is pending in signoff/pending.
 
 These rest on estimates or samples, or are weaknesses, and are not signed off beyond them:
 
 * The SRAMs have typical-only timing views, so every slack through an SRAM pin is an estimate, and their power, and so the IR drop, comes from their Liberty views plus the specification's figures.
 * The sign-off command's DRC reads a sample of each layout's windows, and the rest of each layout has not been through the deck.
-* The design holds 108,199 cells as placed, 3% under the specification's about 112,000.
-* The top's flow does not see the partition budgets, so the top's share is measured by flat timing and not closed by the flow. The ECO had to mend the sweep control share, which release 1.1 misses on sign-off's extraction (run r27).
-* Flat timing now reads sign-off's extraction, which reads data faster and the H-tree's long wires slower than the router's. Which extraction is nearer the silicon is not known (run r27).
+* The design holds 99,690 cells as synthesized and 122,204 as routed; the specification's about 112,000 lies between.
+* The margins are thin: setup +4.7 ps at the top and +5.9 ps in the bank, on paths that the repairs closed to the last few ps. The top's worst setup path is the fill guard's size decode, which launches on the east register root and captures behind the fill guard's clock gate on the centre gates root, 46 ps later in run r32, with three hold buffers on it; the clock structure was not changed for release 2.0.
+* The top's hold buffers take 9.02% of the top's cell area, over the specification's 8% if the top were judged alone; the specification's figure is for both levels together.
+* The top flow's budget exceptions are measured against the bank's views and the router's extraction, with 10 ps of margin; flat timing on sign-off's extraction is the check that the shares hold.
+* Which extraction (the router's or sign-off's) is nearer the silicon is not known (run r27).
 * The crossing from `scan_in` into the head latches is listed to the sign-off command as scheme `other`, with its reason, and is not verified by it. The sign-off command's equivalence holds `scan_in` and bank 2's `scan_in` at 0, and the project's equivalence check takes the head latches as wires once their structure is confirmed.
-* The thinnest margins are the top's hold, +14.7 ps at FF, and setup, +16.0 ps on the poison path, both release 1.1 paths that lost about 1 ps when the ECO's routing moved wires beside them, and the bank's side of the sweep data budget, 2.4 ps inside its share (run r29).
-* The H-tree's east taps come about 6 ps after the west ones at SS with arms of equal wire, because the router placed other nets beside the east arm for 152 um against 100 um on the west (run r28). The ECO freezes the tree. The next release that rebuilds the top should keep the tracks beside both arms free alike.
 * `LOOKUP_STALLS` bits 17 to 31 and its wrap are not simulated. The model's compare is checked for a 32-bit wrap.
 
-RTL freeze is declared at commit 11d9e55. `rtl/` has not changed since, and release 1.2's RTL change stands in `eco/lookup_stalls.patch`.
+RTL freeze for release 2.0 starts at commit 1fbba3e, which moved release 1.2's change into `rtl/`. `rtl/` has not changed since.
 
 The tools that synthesize, place and route, simulate and check equivalence are named, with their versions, in tools/README.rst.
 
@@ -89,15 +83,14 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 | `make synth` | synthesis of both levels |
 | `make place` | floorplan, power grid, scan and placement of both levels |
 | `make route-bank`, `make route-top` | a level's clock tree, routing, ECO and GDS |
-| `make abstract-bank`, `make abstract-top` | a level's LEF and one Liberty view per corner |
-| `make handoff` | the bank's and the ECO'd top's GDS, LEF, Liberty, netlist and SPEF, copied to `build/handoff`, and its SDC for each mode and corner with the port reference written as values, each read back by the timer and checked (`HANDOFF_RUN=rNN` names the routed run in the files) |
-| `make eco-sources` | release 1.1's RTL, model and tests with the patches in `eco/`, under `build/eco/src` |
-| `make route-eco` | the patched synthesis and the ECO on release 1.1's routed top, to GDS, with a picture of the new cells |
-| `make equiv-eco` | the ECO'd netlist proved against the patched RTL |
-| `make signoff` | both levels and the ECO from a clean build to GDS, the three sign-off runs, and the checks below, with a table of results |
-| `make signoff-bank`, `make signoff-top`, `make signoff-eco` | one level's layout and its sign-off run |
+| `make abstract-bank`, `make abstract-top` | a level's LEF and one Liberty view per corner (the bank's with its mean clock arrival per corner) |
+| `make handoff` | both levels' GDS, LEF, Liberty, netlist and SPEF, copied to `build/handoff`, and their SDC for each mode and corner with the port reference written as values, each read back by the timer and checked (`HANDOFF_RUN=rNN` names the routed run in the files) |
+| `make signoff` | both levels from a clean build to GDS, both sign-off runs, and the checks below, with a table of results |
+| `make signoff-bank`, `make signoff-top` | one level's layout and its sign-off run |
 | `make checks` | scan shift and capture, reset, and floorplan metrics |
-| `make flat-timing` | setup, hold and the clock across both levels, at SS and FF in both modes |
+| `make flat-timing` | setup, hold, the partition budgets and the clock across both levels, at SS and FF in both modes |
+| `make arm-check`, `make arm-check-cases` | the H-tree arms' extracted capacitance, and the check on broken inputs, which must fail |
+| `make equiv-routed` | both routed netlists proved against the RTL |
 | `make worst-paths` | the ten worst setup and hold paths of each level and of the flat design, by class |
 | `make handoff-check-cases` | the hand-off check on broken constraints, which must fail |
 | `make power-sources` | the top's bump feed points for the IR-drop check, from its power grid |
@@ -105,19 +98,20 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 | `make model` | the Murphi models of the ordering rules (needs `rumur`; outside CI) |
 | `bash .ci/run` | what CI runs, ending with a line `N passed, N failed` |
 
-`build/` holds every result. Make it a link to a roomy folder before the first build. Stages rerun only when the content of their inputs changes.
+`build/` holds every result. Make it a link to a roomy folder before the first build. Stages rerun only when the content of their inputs changes. Keep `THREADS` at its default of 8 for a rebuild that repeats a release, since the router repeats its results exactly only at one thread count.
 
-To rebuild release 1.2 and hand it off, check out commit 6d60d00, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r31 SIGNOFF_RELEASE=--release`. It builds both levels of release 1.1 from synthesis to GDS (at the default 8 threads, which the byte-identical rebuild needs), applies the ECO to the routed top, writes the views, runs the three sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top` (the ECO'd top). The integration notes say what each view is for and how to clock and feed the block. Release 1.1 rebuilds the same way from commit af4abb7 with `HANDOFF_RUN=r25`, and release 1.0 from commit 4f15bcc with `HANDOFF_RUN=r16`.
+To rebuild release 2.0 and hand it off, clone the repository into a folder that has the locked files in `../shared/lock` beside it (the lock check then compares them; without them it reads N/A), check out the release commit, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=rNN SIGNOFF_RELEASE=--release`, with the number of the release run. It builds both levels from synthesis to GDS, writes the views, runs both sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top`. The integration notes say what each view is for and how to clock and feed the block.
+
+Earlier releases rebuild from their own commits in a checkout with no `../shared/lock` beside it, since today's lock holds release 2.0's limits and bench; their lock check then reads N/A. Release 1.2: commit 6d60d00, `make signoff HANDOFF_RUN=r31 SIGNOFF_RELEASE=--release` (it rebuilds release 1.1's levels and applies the ECO). Release 1.1: commit af4abb7, `make signoff HANDOFF_RUN=r25`. Release 1.0: commit 4f15bcc, `make signoff HANDOFF_RUN=r16`.
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
-| rtl/ | release 1.1's RTL: `common/` wrappers, `bank/` the partition, `top/` the spine |
-| eco/ | release 1.2's changes to the RTL, the testbench and the reset check, as patches |
-| tb/, model/ | the testbench, the reference model and the Murphi models |
-| constraints/ | SDC by level and mode |
-| flow/ | the layout stages of each level, and the ECO stage in `flow/atc_top_eco` |
+| rtl/ | the RTL: `common/` wrappers, `bank/` the partition, `top/` the spine |
+| tb/, model/ | the testbench, the reference model (both locked) and the Murphi models |
+| constraints/ | SDC by level and mode, and the partition budget table |
+| flow/ | the layout stages of each level |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, the specification's locked limits, and the pending list |
 | doc/ | specification, interface, integration notes, design review, verification plan |
