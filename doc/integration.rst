@@ -34,7 +34,7 @@ Connect ``clk`` to the south clock pin, at the middle of the edge on M7. The blo
 
 Balance the chip's clock to the block's registers, not to its pin. The port budgets count from the mean clock arrival at the block's registers, so your registers at the block's ports should see each edge that long after it reaches ``clk``. In a clock tree tool, give ``clk`` the mean as its insertion delay. The block's Liberty views carry its clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, so a timer that reads them accounts for the block's tree. The tap arrivals and the insertion to the latest register are internal to the block and are not the reference.
 
-.. list-table:: Budget reference at the top (sign-off of the ECO'd top, run r31)
+.. list-table:: Budget reference at the top (sign-off of the top, run r33)
    :header-rows: 1
 
    * - Figure
@@ -42,15 +42,15 @@ Balance the chip's clock to the block's registers, not to its pin. The port budg
      - TT
      - FF
    * - mean clock arrival at the block's registers, from ``clk``
-     - 391.4 ps
-     - 300.7 ps
-     - 249.8 ps
-   * - largest distance of a port register from that mean (500 port registers, at most 47.15 ps in sign-off)
-     - 32.5 ps
-     - 23.0 ps
-     - 21.6 ps
+     - 392.3 ps
+     - 301.0 ps
+     - 249.7 ps
+   * - largest distance of a port register from that mean (500 port registers, at most 41.65 ps in sign-off at 833 ps)
+     - 25.6 ps
+     - 19.8 ps
+     - 19.6 ps
 
-.. list-table:: Clock across both levels (flat timing of the ECO'd top on sign-off's extraction, run r31)
+.. list-table:: Clock across both levels (flat timing on sign-off's extraction, run r33)
    :header-rows: 1
 
    * - Figure
@@ -58,39 +58,39 @@ Balance the chip's clock to the block's registers, not to its pin. The port budg
      - FF
      - Specification's limit
    * - tap of ``u_bank0`` (north-west)
-     - 276.92 ps
-     - 184.98 ps
+     - 288.38 ps
+     - 192.49 ps
      -
    * - tap of ``u_bank1`` (north-east)
-     - 283.19 ps
-     - 189.92 ps
+     - 289.38 ps
+     - 193.15 ps
      -
    * - tap of ``u_bank2`` (south-west)
-     - 276.74 ps
-     - 184.83 ps
+     - 287.81 ps
+     - 192.13 ps
      -
    * - tap of ``u_bank3`` (south-east)
-     - 283.19 ps
-     - 189.88 ps
+     - 288.71 ps
+     - 192.75 ps
      -
    * - tap spread
-     - 6.45 ps
-     - 5.09 ps
+     - 1.58 ps
+     - 1.03 ps
      - 10 ps, judged at SS
    * - insertion, ``clk`` to the latest register
-     - 463.34 ps
-     - 304.58 ps
+     - 467.14 ps
+     - 301.75 ps
      - 595 ps
    * - skew across both levels
-     - 74.06 ps
-     - 61.24 ps
+     - 77.87 ps
+     - 60.71 ps
      - 100 ps
    * - skew with the derates (latest late against earliest early arrival)
-     - 130.02 ps
-     - 93.12 ps
+     - 132.22 ps
+     - 92.52 ps
      - not judged
 
-A tap is measured at the first clock buffer inside the bank. Both arms of the H-tree are routed alike (run r21), yet the east taps come about 6 ps after the west ones at SS and 5 ps at FF. The east arm carries 3.7 fF more coupling, because the router placed other nets on the track beside it for 152 um against 100 um on the west arm (run r28). The figures here are on sign-off's extraction, which reads the tree's long wires slower than the router's did in run r25 (250.4 to 255.7 ps at SS), and the ECO's routing beside the trunk moved all four taps about 7 ps later. At SS the skew's earliest end is a register of the top's context pipe and its latest a request register of bank 3.
+A tap is measured at the first clock buffer inside the bank. In release 1.2 the east taps came about 6 ps after the west ones at SS, because the router placed other nets on the track beside the east arm for 152 um against 100 um on the west arm (run r28). From release 2.0 on, obstructions keep the two nearest tracks beside both arms free while the other nets route, and the arms' extracted capacitance is checked to lie within 2.0 fF of each other: 16.889 and 17.290 fF in run r33, with the taps 1.58 ps apart at SS. The figures here are on sign-off's extraction. At SS the skew's latest end is a register of the fill guard and its earliest a register of the fill guard's entry table.
 
 ``rst_n`` is active low and must be synchronous to ``clk``, both in assertion and release, because it is only registered inside the block. Drive it from a register on ``clk``. A reset of one cycle is enough. The readies rise at most four cycles after ``rst_n`` is sampled high, as the interface specification, section Clock and reset, gives.
 
@@ -119,9 +119,9 @@ The block takes VDD and VSS on a mesh of M8 and M9 straps over the whole die. It
 
 The drop was judged with VDD and VSS bumps each on a 50 um grid, the VSS grid offset by 25 um in x and y from the VDD grid, the first VDD bump at (25, 25) um from the die's lower left corner, and 16 um square pads. Each bump feeds every M9 strap of its own net under its pad, on the pad's centre row. That gives 35 VDD bumps with 105 feed points and 24 VSS bumps with 72 (``make power-sources``, run r25). The points are committed in ``signoff/atc_top.power.toml``, which ``scripts/bump_sources.tcl`` writes from the power grid, and ``make signoff`` checks that the committed table still matches the grid. If your bump map differs, change the map at the top of ``scripts/bump_sources.tcl``, run ``make power-sources``, and run the sign-off again.
 
-The static drop of the two levels adds, so the specification's 3% per rail is split into 1% for a bank and 2% for the top. A bank's drop is taken from ideal supplies at its M5 pins, and the top's from the bump feed points down to its cells and the banks' pins.
+The static drop of the two levels adds, so the specification's 3% per rail is split into 0.5% for a bank and 2.5% for the top from release 2.0 on (1% and 2% before). A bank's drop is taken from ideal supplies at its M5 pins, and the top's from the bump feed points down to its cells and the banks' pins.
 
-.. list-table:: Static drop at TT, 0.7 V, on the workload, an estimate (sign-off, run r25)
+.. list-table:: Static drop at TT, 0.7 V, on the workload at 833 ps, an estimate (sign-off, run r33)
    :header-rows: 1
 
    * - Level
@@ -130,18 +130,18 @@ The static drop of the two levels adds, so the specification's 3% per rail is sp
      - Specification's share
      - Worst point
    * - ``atc_bank``
-     - 0.23% (1.62 mV)
-     - 0.18% (1.25 mV)
-     - 1%
-     - way 1's SRAM clock buffer (VDD)
+     - 0.27% (1.91 mV)
+     - 0.23% (1.64 mV)
+     - 0.5%
+     - way 2's SRAM clock feed buffer
    * - ``atc_top``
-     - 1.12% (7.85 mV)
-     - 1.73% (12.08 mV)
-     - 2%
+     - 1.24% (8.69 mV)
+     - 1.92% (13.4 mV)
+     - 2.5%
      - the two queue SRAMs at the spine's east end
    * - both levels, added
-     - 1.35%
-     - 1.90%
+     - 1.51%
+     - 2.15%
      - 3%
      -
 
@@ -166,7 +166,7 @@ The sign-off power run takes each SRAM's power from its Liberty view on the work
      - 5.83 mW
      - 6.83 mW
 
-With these figures a bank draws 32.61 mW, and the whole block 154.9 mW (run r25, estimates).
+With these figures a bank draws 34.73 mW at 833 ps, and the whole block 166.9 mW (run r33, estimates), against 32.61 mW and 154.9 mW at 943 ps (run r25).
 
 Scan
 ----
@@ -195,45 +195,45 @@ Hand-off views
      - ``atc_bank``
    * - layout
      - ``LEVEL.gds``
-     - ``make route-eco``, ``make route-bank``
-     - run r31 (the ECO'd top)
-     - run r31
+     - ``make route-top``, ``make route-bank``
+     - run r34
+     - run r34
    * - netlist of the routed layout
      - ``LEVEL.v``
-     - ``make route-eco``, ``make route-bank``
-     - run r31 (the ECO'd top)
-     - run r31
+     - ``make route-top``, ``make route-bank``
+     - run r34
+     - run r34
    * - parasitics of the routed layout
      - ``LEVEL.spef``
-     - ``make route-eco``, ``make route-bank``
-     - run r31 (the ECO'd top)
-     - run r31
+     - ``make route-top``, ``make route-bank``
+     - run r34
+     - run r34
    * - abstract
      - ``LEVEL.lef``
-     - ``make abstract-eco``, ``make abstract-bank``
-     - run r31 (the ECO'd top)
-     - run r31
+     - ``make abstract-top``, ``make abstract-bank``
+     - run r34
+     - run r34
    * - timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written with one corner loaded
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - ``make abstract-eco``, ``make abstract-bank``
-     - run r31 (the ECO'd top)
-     - run r31
+     - ``make abstract-top``, ``make abstract-bank``
+     - run r34
+     - run r34
    * - constraints of ``func`` and ``shift`` at SS and FF
      - ``LEVEL.func.slow.sdc``, ``LEVEL.func.fast.sdc``, ``LEVEL.shift.slow.sdc``, ``LEVEL.shift.fast.sdc``
      - ``make handoff``
-     - run r31 (the ECO'd top)
-     - run r31
+     - run r34
+     - run r34
 
-Run r31 rebuilt both levels of release 1.1 and the ECO'd top, and their views, from a clean checkout of release 1.2 (commit 6d60d00) and signed them off. ``make handoff`` puts the ECO'd top's views in ``build/handoff/atc_top``, and ``make handoff-top`` writes release 1.1's top there in their place. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
+Run r34 rebuilt both levels and their views from a clean checkout of release 2.0 and signed them off. The bank's views come with ``atc_bank_slow.clock.tcl``, ``atc_bank_typical.clock.tcl`` and ``atc_bank_fast.clock.tcl``, the mean clock arrival at its registers per corner, which the top's flow reads to hold its side of the budgets. The project's own SDC files refer their port delays to the register nearest the mean clock arrival, through the sign-off command's helper. ``make handoff`` writes each mode's constraints with that reference given as values, one file a corner because the reference's arrival differs between corners, so the hand-off SDC reads in any timer without the helper. Each file names the routed run and commit that it was written from.
 
 Partition budgets
 -----------------
 
-If you rebuild the top from the bank's views, the bank was signed off with the budgets below, in the bank's own sign-off configuration and SDC. Each budget is the top's share of the 913 ps of a boundary cycle (943 ps less 30 ps of setup uncertainty), counted from the mean clock arrival at the bank's registers, as a minimum and a maximum delay. Your top must deliver each input group no earlier than its minimum and no later than its maximum, and capture each output group within its maximum. The bank changes an output no earlier than the negative of the minimum. The budgets are kept in one table among the bank's constraints, and the specification, section Budgets, gives their derivation and each side's share as built.
+If you rebuild the top from the bank's views, the bank was signed off with the budgets below, in the bank's own sign-off configuration and SDC. Each budget is the top's share of the 803 ps of a boundary cycle (833 ps less 30 ps of setup uncertainty; 913 ps at 943 ps before release 2.0), counted from the mean clock arrival at the bank's registers, as a minimum and a maximum delay. Your top must deliver each input group no earlier than its minimum and no later than its maximum, and capture each output group within its maximum. The bank changes an output no earlier than the negative of the minimum. The budgets are kept in one table among the bank's constraints, and the specification, section Budgets, gives their derivation and each side's share as built.
 
-The top's sign-off times the boundary with the bank's timing views, which see only the sum of the two shares. Flat timing times it with both levels' netlists and parasitics, and also measures each side's share against the budget, so it is the check that the split holds.
+The top's sign-off times the boundary with the bank's timing views, which see only the sum of the two shares. From release 2.0 on, the top's flow holds its own side of each budget before its repairs. Flat timing times the boundary with both levels' netlists and parasitics, and also measures each side's share against the budget, so it is the check that the split holds.
 
-.. list-table:: Bank budgets in ``func``, and the worst slack across the boundary (flat timing, run r25)
+.. list-table:: Bank budgets in ``func``, and the worst slack across the boundary at 833 ps (flat timing, run r33)
    :header-rows: 1
 
    * - Group
@@ -244,59 +244,59 @@ The top's sign-off times the boundary with the bank's timing views, which see on
      - Hold, ``func`` at FF
    * - request valid
      - ``req_valid``, ``req_fill``
-     - input delay 10 to 460 ps
+     - input delay 10 to 395 ps
      - the request register of ``u_request_bus`` (E1)
-     - +210.83 ps
-     - +191.46 ps
-     - +62.70 ps
+     - +123.06 ps
+     - +115.66 ps
+   * - request data
      - ``req_vpn``, ``req_pasid``, ``fill_size``, ``fill_ppn``, ``fill_perm``
-     - input delay 0 to 635 ps
+     - input delay 0 to 545 ps
      - the request register of ``u_request_bus`` (E1), broadcast across the spine
-     - +128.17 ps
-     - +52.69 ps
+     - +137.55 ps
+     - +83.72 ps
    * - sweep control
      - ``sweep_load``, ``sweep_start``, ``clear_all``
-     - input delay 15 to 560 ps
+     - input delay 15 to 490 ps
      - the sweep registers of ``u_inval_frontend`` at the spine's east end, and ``u_reg_block``
-     - +241.84 ps
-     - +158.43 ps
-     - +70.57 ps
+     - +119.83 ps
+     - +124.30 ps
+   * - sweep data
      - ``sweep_index``, ``sweep_base``, ``sweep_size``, ``sweep_pasid``
-     - input delay 5 to 700 ps
+     - input delay 20 to 585 ps
      - the sweep registers of ``u_inval_frontend``, broadcast across the spine
-     - +118.61 ps
-     - +46.78 ps
+     - +157.97 ps
+     - +85.14 ps
    * - control
      - ``rst_n``, ``scan_en``
-     - input delay 35 to 520 ps
+     - input delay 35 to 450 ps
      - the second reset stage in ``u_reset``, and the ``scan_en`` pin (held low in ``func``)
-     - +440.38 ps
-     - +484.27 ps
-     - +78.60 ps
+     - +322.55 ps
+     - +99.43 ps
+   * - scan in
      - ``scan_in``
-     - input delay 400 to 700 ps
+     - input delay 345 to 700 ps
      - the lockup latch of the bank before, or the chain's head latch for bank 2
      - not timed in ``func``
-     - +469.45 ps
+     - +424.09 ps
    * - result
      - ``rsp_valid``, ``rsp_hit``, ``rsp_ppn``, ``rsp_perm``
-     - output delay 0 to 515 ps
+     - output delay 0 to 460 ps
      - the pair-merge registers of ``u_result_return`` (E6)
-     - +384.32 ps
-     - +358.93 ps
-     - +52.78 ps
+     - +282.26 ps
+     - +74.83 ps
+   * - sweep done
      - ``sweep_done``
-     - output delay 0 to 640 ps
+     - output delay 0 to 540 ps
      - the completion logic of ``u_inval_frontend``
-     - +249.37 ps
-     - +133.06 ps
+     - +157.15 ps
+     - +147.53 ps
    * - scan out
      - ``scan_out``
-     - output delay -100 to 200 ps
+     - output delay -100 to 150 ps
      - the next bank's first scan flop, or the top's segment after bank 3
      - not timed in ``func``
-     - +463.14 ps
-     - +493.64 ps
+     - +451.17 ps
+
 Paths into and between the banks' scan ports carry no data while ``scan_en`` is low, so the top's ``func`` constraints take out their setup and ``shift`` times it. Hold was timed in ``func`` at FF, which covers ``shift`` as well, since the hold check is the same in both modes. In ``shift`` every port keeps the minimum delay of the table, ``scan_in`` counts from the falling edge at 5 ns, and every other maximum is 40% of the 10 ns period.
 
 Status

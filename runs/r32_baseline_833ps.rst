@@ -72,6 +72,26 @@ The H-tree arms came out with 16.85 and 17.03 fF on sign-off's extraction (``scr
 
 ``make metrics`` on the routed DEFs: hold buffers 3.96% of the cell area of both levels (bank 1.80%, top 8.21%), SLVT 6.11% of cells (bank 2.89%, top 12.11%). The top's hold buffers grew from 4,903 at 943 ps (run r29) to 5,809. Routed cells: 19,894 in each bank and 42,801 in the top, 122,377 in all.
 
+Worst paths by class
+--------------------
+
+``make worst-paths`` on the same layouts and extractions, worst slack in ps by class (the summary's lines for ``func``):
+
+.. code-block:: text
+
+   level  mode   corner side        sram  boundary  register      scan    lockup     other
+   bank   func   SS     setup       42.3      66.8         -     157.0       5.9      36.5
+   bank   func   SS     hold       106.2      23.7         -      49.4     322.6      57.5
+   top    func   SS     setup      232.7     103.4      30.9      34.6         -       5.8
+   top    func   SS     hold        83.1      96.1      56.3      58.2     469.6      10.7
+   flat   func   SS     setup       53.3     107.2      30.9      34.6         -       5.8
+   flat   func   SS     hold        83.1      93.1      56.3      49.5     471.4      10.7
+   bank   func   FF     hold        23.4      19.6         -      17.0     329.0      21.7
+   top    func   FF     hold        21.8      51.7      23.9      19.3     420.5      12.1
+   flat   func   FF     hold        21.8      50.6      23.9      17.0     421.3      12.1
+
+The bank's worst setup class at its own sign-off is the lockup class (``scan_in`` into the first flop of a chain, 5.9 ps), which its ``scan_in`` budget of 700 ps sets and which flat ``func`` does not time. The SRAM read paths, estimates on typical-only views, keep 42.3 ps in the bank and the register port's class 30.9 ps at the top. Hold inside the bank read the same in flat timing as at the bank's own sign-off (17.0 ps at FF), where runs r14 and r27 had seen it 4 to 6 ps worse, so the level margins stay as they are: hold margins of 15 ps in the repairs of both levels, and of 12 ps in the bank's ECO and 21 ps in the top's.
+
 What it decided
 ---------------
 
