@@ -54,9 +54,11 @@ result [expr {abs($offset) < 1.0 && [$clock_box yMin] == [$die yMin]}] [format "
 
 # Scan chains
 # Each chain is traced back from its scan_out port through the top's segment,
-# the banks in reverse order and on to its scan_in port, across any buffer or
-# inverter that the repairs put into it.
+# the banks in reverse order and its head latch on to its scan_in port, across
+# any buffer or inverter that the repairs put into it, clock-inverter cells
+# (CKINVDC) that the repairs use as inverters included.
 # The net that a walk through buffers ends on is kept in ::reached.
+set repeater_pattern {^(BUF|INV|HB|CKINV)}
 proc driver {net} {
   while {$net ne "NULL"} {
     set ::reached $net
@@ -66,7 +68,7 @@ proc driver {net} {
         set source $iterm
       }
     }
-    if {$source eq "" || ![regexp {^(BUF|INV|HB)} [[[$source getInst] getMaster] getName]]} {
+    if {$source eq "" || ![regexp $::repeater_pattern [[[$source getInst] getMaster] getName]]} {
       return $source
     }
     set net [[[$source getInst] findITerm A] getNet]
@@ -119,6 +121,16 @@ for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chai
     set source [driver $net]
   }
   if {$order eq "ok"} {
+    # Each chain enters bank 2 through a head latch (scan_head_N, a DLL cell)
+    # that opens on the falling edge.
+    if {$source ne "" && [string match scan_head_* [[$source getInst] getName]] &&
+        [string match DLL* [[[$source getInst] getMaster] getName]]} {
+      set source [driver [[[$source getInst] findITerm D] getNet]]
+    } else {
+      set order "has no head latch before [lindex $scan_banks 0]"
+    }
+  }
+  if {$order eq "ok"} {
     set start_ok [expr {$source eq "" && [lsearch -exact [port_names $::reached] "scan_in\[$chain\]"] >= 0}]
     if {!$start_ok} {
       set order "does not start at scan_in\[$chain\]"
@@ -145,8 +157,9 @@ if {[llength $lengths]} {
 }
 
 # Scan enable tree
-# The port drives one buffer, and buffers alone lead to every scan flop's and
-# clock gate's SE and to each bank's scan_en.
+# The port drives one buffer or inverter, and buffers and inverters alone lead
+# to every scan flop's and clock gate's SE and to each bank's scan_en, each
+# through an even number of inverters.
 set enable_net [[$block findBTerm $scan_enable] getNet]
 set port_loads {}
 foreach iterm [$enable_net getITerms] {
@@ -155,13 +168,13 @@ foreach iterm [$enable_net getITerms] {
   }
 }
 set first_load [expr {[llength $port_loads] ? [[[[lindex $port_loads 0] getInst] getMaster] getName] : ""}]
-result [expr {[llength $port_loads] == 1 && [string match BUF* $first_load]}] \
-  "$scan_enable drives [llength $port_loads] pins, one buffer planned"
+result [expr {[llength $port_loads] == 1 && [regexp $repeater_pattern $first_load]}] \
+  "$scan_enable drives [llength $port_loads] pins, one buffer or inverter planned"
 set reached [dict create]
 set strays {}
-set nets [list $enable_net]
+set nets [list [list $enable_net 0]]
 while {[llength $nets]} {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net inverted
   set nets [lrange $nets 1 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -170,13 +183,15 @@ while {[llength $nets]} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {([string match SDFH* $master] || [string match ICG* $master]) && [[$iterm getMTerm] getName] eq "SE"} {
+      lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } elseif {!$inverted && ([string match SDFH* $master] || [string match ICG* $master]) && [[$iterm getMTerm] getName] eq "SE"} {
       dict set reached [$inst getName] 1
-    } elseif {$master eq $bank_master && [[$iterm getMTerm] getName] eq $scan_enable} {
+    } elseif {!$inverted && $master eq $bank_master && [[$iterm getMTerm] getName] eq $scan_enable} {
       dict set reached [$inst getName] 1
     } else {
-      lappend strays "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend strays "[$inst getName]/[[$iterm getMTerm] getName][expr {$inverted ? " (inverted)" : ""}]"
     }
   }
 }
@@ -192,7 +207,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {$missed == 0 && [llength $strays] == 0}] \
-  "$scan_enable reaches [expr {$wanted - $missed}] of $wanted scan flops, clock gates and banks through buffers, [llength $strays] other loads [lrange $strays 0 4]"
+  "$scan_enable reaches [expr {$wanted - $missed}] of $wanted scan flops, clock gates and banks through buffers and inverter pairs, [llength $strays] other loads [lrange $strays 0 4]"
 
 if {$failures} {
   puts "top floorplan check: $failures failed"
