@@ -302,27 +302,27 @@ Paths into and between the banks' scan ports carry no data while ``scan_en`` is 
 Status
 ------
 
-``make signoff SIGNOFF_RELEASE=--release`` passed all 16 of its steps in run r31, from a clean checkout of release 1.2 (commit 6d60d00), so the bank, release 1.1's top and the ECO'd top each gave SIGNOFF PASS with the release bars.
+``make signoff SIGNOFF_RELEASE=--release`` ran from a clean checkout of release 2.0 (commit 36191ee) in run r34 and passed 14 of its 15 steps. Both levels gave SIGNOFF PASS at 833 ps with the release bars, the lock check and the record check; flat timing, scan, reset, the arm check, equivalence and the metrics passed. The hand-off check failed on one file: the top's ``func`` constraints for SS, with the port reference written as a value, give the register port's outputs -2.90 ps (``reg_rdata[9]``) and -2.46 ps (``scan_out[5]``) of setup, because a value gets none of the clock reconvergence credit (about 7 ps) that the flow's and sign-off's reference pin gets. If you time the top with that file, expect those outputs 2.9 ps late at SS; the item stands in signoff/pending. Run r34's layouts are byte for byte those of run r33.
 
-.. list-table:: Sign-off figures
+.. list-table:: Sign-off figures at 833 ps
    :header-rows: 1
 
    * - Figure
-     - ``atc_bank`` (run r31)
-     - ``atc_top``, ECO'd (run r31)
-     - Flat, both levels (run r31)
+     - ``atc_bank`` (run r34)
+     - ``atc_top`` (run r34)
+     - Flat, both levels (run r34)
    * - verdict
-     - SIGNOFF PASS
-     - SIGNOFF PASS, frozen table and goals included
+     - SIGNOFF PASS (29 checks)
+     - SIGNOFF PASS (30 checks)
      - PASS in ``func`` and ``shift`` at SS and FF, with every partition budget held on both sides
    * - setup, ``func`` at SS
-     - +22.6 ps
-     - +16.0 ps
-     - +16.0 ps
+     - +5.9 ps
+     - +4.7 ps
+     - +4.7 ps
    * - hold, FF
-     - +17.9 ps
-     - +14.7 ps
-     - +14.7 ps
+     - +17.0 ps
+     - +11.2 ps
+     - +10.8 ps
    * - layout windows that the DRC deck ran on
      - 36 of 176
      - 173 of 864

@@ -314,3 +314,12 @@ RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 m
      - 0
      - 0
      - 2,883.1 and 5,888.8 (with taps)
+   * - r34
+     - both
+     - make signoff with the release bars, clean checkout of 36191ee (release 2.0): 14 of 15 steps, SIGNOFF PASS for both levels at 833 ps with the lock and record checks; the hand-off check failed on the top's func SDC at SS (-2.90 ps, listed in signoff/pending)
+     - +5.9 (bank), +4.7 (top), +4.7 (flat)
+     - 0
+     - +17.0 (bank), +11.2 (top), +10.8 (flat)
+     - 0
+     - 0
+     - 2,815.4 and 5,716.2 (sign-off)

@@ -6,15 +6,15 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 The routed top level of release 2.0: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r33's layout.
 
-Release 2.0 is the 1.2 GHz speed grade: release 1.2's function, cycle for cycle, rebuilt from RTL at both levels and closed at 833 ps. Its figures come from run r33, the release candidate: both levels built at 8 threads, each through a whole sign-off run (SIGNOFF PASS for both), flat timing and the project's checks. The release run, a `make signoff SIGNOFF_RELEASE=--release` from a clean checkout of the release commit, is recorded in runs/ and the runs table. Release 1.2 is commit 6d60d00 (run r31), release 1.1 commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
+Release 2.0 is the 1.2 GHz speed grade: release 1.2's function, cycle for cycle, rebuilt from RTL at both levels and closed at 833 ps. It is commit 36191ee. Run r34, a `make signoff SIGNOFF_RELEASE=--release` from a clean checkout of it with the locked files beside it, passed 14 of its 15 steps: both levels gave SIGNOFF PASS at 833 ps with the release bars, the lock check and the record check, and flat timing, scan, reset, arm, equivalence and metrics passed; the hand-off check failed on the top's functional constraints at SS (see What is signed off). Its layouts are byte for byte those of run r33, the release candidate, whose figures the tables give. Release 1.2 is commit 6d60d00 (run r31), release 1.1 commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
 
 ## Targets
 
-Every figure below is from run r33 unless its row names another. Routed figures are extracted. The SRAMs have a typical-only timing view, so every slack through them is an estimate. The sign-off power run takes each SRAM's power from its Liberty view and adds the specification's figure, so the power and the IR drop are estimates too.
+Every figure below is from run r33 unless its row names another; run r34 rebuilt the same layouts and passed the same checks. Routed figures are extracted. The SRAMs have a typical-only timing view, so every slack through them is an estimate. The sign-off power run takes each SRAM's power from its Liberty view and adds the specification's figure, so the power and the IR drop are estimates too.
 
 | Target (the specification's, release 2.0's clock) | Bound | Bank | Top | Flat, both levels |
 |---|---|---|---|---|
-| Sign-off at 833 ps | SIGNOFF PASS, goal `period_ns` at most 0.833 | SIGNOFF PASS (27 checks), goal met | SIGNOFF PASS (28 checks), goal met | - |
+| Sign-off at 833 ps | SIGNOFF PASS, goal `period_ns` at most 0.833 | SIGNOFF PASS (29 checks in run r34, lock and record included), goal met | SIGNOFF PASS (30 checks in run r34), goal met | - |
 | Setup, `func` at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | met | +5.9 ps | +4.7 ps | +4.7 ps |
 | Hold at SS and FF (8 ps uncertainty) | met | +17.0 ps (FF) | +11.2 ps (FF) | +10.8 ps (FF, `shift`) |
 | Setup and hold in `shift` (10 ns) | met | +831.0 ps, +17.0 ps | +768.3 ps, +11.2 ps | +761.0 ps, +10.8 ps |
@@ -39,6 +39,7 @@ Every figure below is from run r33 unless its row names another. Routed figures 
 * The partition budgets are derived again for an 803 ps boundary cycle (833 ps less 30 ps of setup uncertainty), from the shares that run r31 measured. The sweep data's minimum rose from 5 to 20 ps, so that the bank needs fewer input hold buffers.
 * The top's flow holds its side of every partition budget: before each repair it sets an exception on each bank pin where the budget is tighter than the pin's own check, counted from the bank's mean clock arrival, which the bank's views now carry.
 * While the other nets route, obstructions keep the two tracks on either side of both H-tree arms free, so both arms see the same neighbours, and `make arm-check` compares the arms' extracted capacitance.
+* The top's floorplan check traces the scan chains through their head latches and through the clock-inverter cells that the repairs use, and follows `scan_en` through inverter pairs. It had failed on every top since the head latches went in, unnoticed because no step ran it; CI now runs it on the placed top.
 * The thresholds, placement and clock structure are release 1.2's. At 833 ps the flow's repairs close both levels with more SLVT cells and hold buffers (run r32, the baseline, met every timing target before any change).
 
 | Figure | Release 1.2 (943 ps, run r31) | Release 2.0 (833 ps, run r33) |
@@ -55,7 +56,9 @@ Every figure below is from run r33 unless its row names another. Routed figures 
 
 ## What is signed off
 
-Both levels of release 2.0 give SIGNOFF PASS at 833 ps in the sign-off command (`signoff`, version 1.6d), which is the project's sign-off and a tool that the project needs, with the goal `period_ns` at most 0.833 (run r33). The configurations include the locked limits unchanged. Flat timing across both levels meets setup and hold in `func` and `shift` at SS and FF, with every partition budget held on both sides. The project's own scan, reset, floorplan, arm, feed-point, equivalence and hand-off checks pass on the routed layouts. Coverage and the mutants pass on the locked bench alone. Nothing is pending in signoff/pending.
+Both levels of release 2.0 give SIGNOFF PASS at 833 ps in the sign-off command (`signoff`, version 1.6d), which is the project's sign-off and a tool that the project needs, with the goal `period_ns` at most 0.833 (run r33). The configurations include the locked limits unchanged. Flat timing across both levels meets setup and hold in `func` and `shift` at SS and FF, with every partition budget held on both sides. The project's own scan, reset, floorplan, arm, feed-point and equivalence checks pass on the routed layouts, and coverage and the mutants pass on the locked bench alone.
+
+The project's hand-off check fails on one file, and that miss stands in signoff/pending: the top's `func` constraints for SS, which `make handoff` writes with the port reference as a value so that any timer can read them, give the register port's outputs -2.90 ps (`reg_rdata[9]`) and -2.46 ps (`scan_out[5]`) of setup on the handed-off netlist and SPEF (run r34). The flow (+4.2 ps) and sign-off time the same ports against a reference register's clock pin, which shares clock path with the launching register and so gets a reconvergence credit of about 7 ps that a value cannot get. An integrator who times the top with the hand-off SDC sees those outputs 2.9 ps late at SS. The fix, a setup margin of at least 8 ps on the top's output paths in its flow, has not been run.
 
 These rest on estimates or samples, or are weaknesses, and are not signed off beyond them:
 
@@ -100,7 +103,7 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 
 `build/` holds every result. Make it a link to a roomy folder before the first build. Stages rerun only when the content of their inputs changes. Keep `THREADS` at its default of 8 for a rebuild that repeats a release, since the router repeats its results exactly only at one thread count.
 
-To rebuild release 2.0 and hand it off, clone the repository into a folder that has the locked files in `../shared/lock` beside it (the lock check then compares them; without them it reads N/A), check out the release commit, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=rNN SIGNOFF_RELEASE=--release`, with the number of the release run. It builds both levels from synthesis to GDS, writes the views, runs both sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top`. The integration notes say what each view is for and how to clock and feed the block.
+To rebuild release 2.0 (commit 36191ee) and hand it off, clone the repository into a folder that has the locked files in `../shared/lock` beside it (the lock check then compares them; without them it reads N/A), check out the release commit, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r34 SIGNOFF_RELEASE=--release`. It builds both levels from synthesis to GDS (the top twice, since the floorplan stage's stamp names the top's netlist, which the same make writes; run r34), writes the views, runs both sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top`; its check fails on the top's `func` file for SS, as above. The integration notes say what each view is for and how to clock and feed the block.
 
 Earlier releases rebuild from their own commits in a checkout with no `../shared/lock` beside it, since today's lock holds release 2.0's limits and bench; their lock check then reads N/A. Release 1.2: commit 6d60d00, `make signoff HANDOFF_RUN=r31 SIGNOFF_RELEASE=--release` (it rebuilds release 1.1's levels and applies the ECO). Release 1.1: commit af4abb7, `make signoff HANDOFF_RUN=r25`. Release 1.0: commit 4f15bcc, `make signoff HANDOFF_RUN=r16`.
 
