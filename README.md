@@ -6,7 +6,7 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 The routed top level of release 2.0: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r33's layout.
 
-Release 2.0 is the 1.2 GHz speed grade: release 1.2's function, cycle for cycle, rebuilt from RTL at both levels and closed at 833 ps. It is commit 36191ee. Run r34, a `make signoff SIGNOFF_RELEASE=--release` from a clean checkout of it with the locked files beside it, passed 14 of its 15 steps: both levels gave SIGNOFF PASS at 833 ps with the release bars, the lock check and the record check, and flat timing, scan, reset, arm, equivalence and metrics passed; the hand-off check failed on the top's functional constraints at SS (see What is signed off). Its layouts are byte for byte those of run r33, the release candidate, whose figures the tables give. Release 1.2 is commit 6d60d00 (run r31), release 1.1 commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
+Release 2.0 is the 1.2 GHz speed grade: release 1.2's function, cycle for cycle, rebuilt from RTL at both levels and closed at 833 ps. It is commit 36191ee; the commits after it change records, documents, the pending list and the top's floorplan check (d9fd9ee, which CI runs and no build stage reads), so main builds the same layouts. Run r34, a `make signoff SIGNOFF_RELEASE=--release` from a clean checkout of it with the locked files beside it, passed 14 of its 15 steps: both levels gave SIGNOFF PASS at 833 ps with the release bars, the lock check and the record check, and flat timing, scan, reset, arm, equivalence and metrics passed; the hand-off check failed on the top's functional constraints at SS (see What is signed off). Its layouts are byte for byte those of run r33, the release candidate, whose figures the tables give. Release 1.2 is commit 6d60d00 (run r31), release 1.1 commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
 
 ## Targets
 
