@@ -1,7 +1,7 @@
 Interface
 =========
 
-The address translation cache (ATC) takes one lookup a cycle on its west edge and returns a hit or a miss on its east edge eight cycles later. The host link on the east edge answers each miss with a fill, sends invalidation ranges, and takes one completion for each invalidation pass. A request/acknowledge register port on the south edge reads the counters and starts a flush. Everything runs on one clock, ``clk``, at 1.06 GHz (943 ps).
+The address translation cache (ATC) takes one lookup a cycle on its west edge and returns a hit or a miss on its east edge eight cycles later. The host link on the east edge answers each miss with a fill, sends invalidation ranges, and takes one completion for each invalidation pass. A request/acknowledge register port on the south edge reads the counters and starts a flush. Everything runs on one clock, ``clk``, at 1.2 GHz (833 ps) from release 2.0 on (1.06 GHz, 943 ps, in releases 1.0 to 1.2).
 
 This document gives what is seen at the ports and registers, and is complete enough to verify the design from. Cycle numbers count rising edges of ``clk``. A transfer on a valid/ready interface takes place at a rising edge at which both valid and ready are high. Every output comes from a register, except ``scan_out``.
 
