@@ -34,6 +34,7 @@ help:
 	@echo "make signoff-top          the top's layout and its sign-off run"
 	@echo "make arm-check            the H-tree arms' extracted capacitance, within 2.0 fF"
 	@echo "make equiv-routed         both routed netlists proved against the RTL"
+	@echo "make power-breakdown      each level's sign-off power by group and instance class"
 	@echo "make power-sources        the top's bump feed points, from its power grid"
 	@echo "make power-sources-check  the committed feed points against the power grid"
 

@@ -323,3 +323,12 @@ RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 m
      - 0
      - 0
      - 2,815.4 and 5,716.2 (sign-off)
+   * - r35
+     - both
+     - power by level, group and instance class, read from run r34's sign-off power run: 166.9 mW, the SRAMs and register files 79.8% (estimates), the valid and LRU flops with their clock 3.81 mW a bank
+     - +5.9 (bank), +4.7 (top), +4.7 (flat)
+     - 0
+     - +17.0 (bank), +11.2 (top), +10.8 (flat)
+     - as r34
+     - as r34
+     - as r34

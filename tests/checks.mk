@@ -183,3 +183,25 @@ arm-check:
 arm-check-cases: $(BUILD)/atc_top/final/atc_top.spef
 	@mkdir -p $(CHECKS_DIR)/arm-cases
 	python3 scripts/arm_cases.py $(BUILD)/atc_top/final/atc_top.spef $(CHECKS_DIR)/arm-cases $(ARM_BOUND_FF)
+
+# Power by group and instance class
+# Each level's tables are read from its sign-off power run and checked
+# against its report. The bank's also give the clock share of u_state's valid
+# and LRU flops and of the SRAMs, and the top's that of the register files.
+POWER_DIR ?= $(BUILD)/power_breakdown
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_FOCUS_atc_bank := --focus '^u_state\.(valid|lru)_q\[' --focus '^g_way\[[0-9]+\]\.u_sram\.u_macro$$'
+POWER_FOCUS_atc_top := --focus '^u_inval_frontend\.u_queue_(high|low)\.u_macro$$'
+
+# $(call power_breakdown,LEVEL)
+define power_breakdown
+@echo "power-breakdown: $(1), tables in $(POWER_DIR)/$(1).txt"
+python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/$(1)/power/instances.tsv --config signoff/$(1).toml \
+	--netlist $(POWER_SIGNOFF)/$(1)/layout/final.v $(POWER_FOCUS_$(1)) | tee $(POWER_DIR)/$(1).txt
+endef
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	$(call power_breakdown,atc_bank)
+	$(call power_breakdown,atc_top)

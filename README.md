@@ -95,6 +95,7 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 | `make arm-check`, `make arm-check-cases` | the H-tree arms' extracted capacitance, and the check on broken inputs, which must fail |
 | `make equiv-routed` | both routed netlists proved against the RTL |
 | `make worst-paths` | the ten worst setup and hold paths of each level and of the flat design, by class |
+| `make power-breakdown` | each level's sign-off power by group and instance class, checked against its report, with the clock share of the bank's valid and LRU flops, the SRAMs and the register files |
 | `make handoff-check-cases` | the hand-off check on broken constraints, which must fail |
 | `make power-sources` | the top's bump feed points for the IR-drop check, from its power grid |
 | `make early` | the sign-off command's early checks of both levels |
