@@ -1,9 +1,11 @@
 Design review
 =============
 
-The design's plan was reviewed before any design work by readers who had only the requirements and the plan, and a second time later. Each finding came with a failing case worked through the plan. Rows R1 to R10 come from the first review and rows S1 to S6 from the second. Rows L1 and L2 were found in layout. A serious finding gives a wrong result, loses work or stops progress, and a moderate one misses a target or costs performance.
+The design's plan was reviewed before any design work by readers who had only the requirements and the plan, and a second time later. Each finding came with a failing case worked through the plan. Rows R1 to R10 come from the first review, rows S1 to S6 from the second and rows P1 to P5 from the review of release 2.1. Rows L1 and L2 were found in layout. A serious finding gives a wrong result, loses work or stops progress, and a moderate one misses a target or costs performance.
 
 Release 2.0 (the 1.2 GHz speed grade) changes no architecture: no register moves, no clock tree is added and the floorplan, outlines and pipeline stay as they are (runs r32 and r33). Its changes are the clock period, the partition budgets derived again for it, and two layout-flow changes: obstructions beside the H-tree's arms while the other nets route, and exceptions in the top's flow sessions that hold the top's side of each partition budget. So no new review was held for it, and no row was added.
+
+Release 2.1 adds clock gates to the banks' state flops, the SRAMs and the register files, and balances the top's clock roots on the fill guard's paths. Its plan was reviewed once more in the same way, and rows P1 to P5 come from that review.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +106,28 @@ Release 2.0 (the 1.2 GHz speed grade) changes no architecture: no register moves
      - serious
      - The spine is 29.16 um high. The first routes then overflowed by 21,983 tracks and 3.5% of the die was over that mark. The west and east strips are widened to 11.664 um, so that the die stays near 1.5:1 (350.352 by 238.680 um, 1.47:1).
      - runs r09 and r10 (global and detailed route of the top without overflow or violations, ``make metrics``)
+   * - P1
+     - The bank's power bound of 3.6 mW assumed 1.64 mW saved in each bank, while the block's bound of 140 mW assumed 3.0 mW. With every bank at 3.6 mW, the top at 12.8 mW and the macros' savings as planned, the block draws 141.2 mW and misses. The plan's breakdown also left 2.2 mW of SRAM leakage and other pins unnamed.
+     - moderate
+     - The derivation counts the gated flops' clock buffers (3.81 mW a bank in all), names the SRAMs' 2.3 mW, and states that the block's bound needs each bank at about 3.35 mW or less.
+     - sign-off's power run at both levels (``logic_power_mw`` and ``power_mw`` goals), ``make power-breakdown``
+   * - P2
+     - Hanging the fill guard's launching and capturing registers on one root removes the 46 ps by which the gated capture registers were early, so paths from the east root into them need more hold buffers, not fewer. The 8% figure rested on no split of the hold buffers by launch and capture root.
+     - moderate
+     - The hold buffers are sorted by launch and capture root first, and the roots on the fill guard's paths are balanced at the cause that the sort shows. The top's own hold-buffer share is a checked figure.
+     - ``make metrics`` (hold buffers of each level), flat timing (skew, hold)
+   * - P3
+     - Sign-off's reconvergence credit also acts on input paths, and the hand-off SDC loses it there too. An east input at +3 ps in sign-off reads -4 ps on the hand-off files, where the flow held no margin on inputs.
+     - moderate
+     - The top's flow holds its outputs with 8 ps of setup margin, and the hand-off check times every port of both levels on the hand-off SDCs, inputs and outputs, setup and hold, and must pass on every file.
+     - ``make handoff`` (the hand-off check)
+   * - P4
+     - A group enable taken from the wrong pipeline stage, or read as a replacement only, would lose a fill into a free way, a hit's LRU update or a sweep clear, and equivalence between the netlists and the RTL cannot see it, since both carry the same gates. A lost hit update on a full set evicts the newest entry at the next fill, and the next lookup misses where release 2.0 hits.
+     - serious
+     - Each enable is made of exactly the registered terms that write its group (the E3 fill register for every small fill, the registered hit and its set, the sweep's clear register, the registered ``clear_all`` and the reset register). A gate check compares the gated state and macros with shadow copies clocked on every edge, under every test of the testbench.
+     - ``make gate-check``, ``make bench``, mutants
+   * - P5
+     - The plan's E4 figure was the 943 ps one (640 ps for compare and setup; 563 ps at 833 ps), and the SRAM gate's enable, which includes the victim decode, has to meet setup at a clock two stages ahead of the SRAM pin, a path of the family that missed by 66 ps in run r02.
+     - moderate
+     - E4 is restated at 833 ps. The bank's clock-tree stage reports each SRAM gate's enable slack and the SRAM pin's arrival against the mean. A fallback enable without the victim decode is named.
+     - bank clock-tree report, bank sign-off (timing)

@@ -144,7 +144,7 @@ A lookup is accepted at edge E0 and the host link captures its result at E8. Tha
      - top, east end
      - result joined with its context, east output register
 
-The E4 stage was planned as the bank's critical path. The SRAM read data is taken as valid 240 ps after the edge (218 ps from the typical-only SRAM view plus a 10% derate), which leaves about 640 ps for the compare, the way select and the setup of the register. This figure is an estimate until the SRAM has a slow-corner view.
+The E4 stage was planned as the bank's critical path. The SRAM read data is taken as valid 240 ps after the edge (218 ps from the typical-only SRAM view plus a 10% derate), which leaves about 563 ps at 833 ps (about 673 ps at release 1.2's 943 ps) for the compare, the way select and the setup of the register, less the 30 ps of uncertainty. This figure is an estimate until the SRAM has a slow-corner view.
 
 The ID and the page offset never enter a bank. They travel in the context pipeline, so a lookup crosses to the banks in 66 bits (``req_valid``, ``req_vpn``, ``req_pasid``) and not 90.
 
@@ -241,6 +241,49 @@ The chains run in the order that the interface specification, section Scan chain
 The top's segment is placed last for timing. Ending a chain on a lockup latch would fail the top's ``scan_out`` budget in ``func``, because the latch opens at 416.5 ps and 416.5 ps plus the 500 ps output budget plus 30 ps of uncertainty is 946.5 ps, more than the 833 ps cycle (1,001.5 ps against 943 ps before release 2.0). From a rising-edge flop, the path has 303 ps for clock-to-output and wire. As built, each top segment ends on a register-port flop 11.5 to 16.2 um from its ``scan_out`` pin (run r25).
 
 ``scan_en`` reaches every scan flop and every clock gate's test enable through a buffer tree, so that all flops at both levels shift and capture on the same edges. Every clock gate is an ICG cell behind a wrapper, with its test enable on ``scan_en``.
+
+Clock gates for power
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 on, the valid and replacement flops, the register files and the SRAMs are clocked only in the cycles that write or read them. Every added gate is an ``atc_clock_gate`` with ``scan_en`` on its test enable, so every flop and macro is clocked in shift exactly as in release 2.0. Each gated flop or macro holds its value when its enable is low, so the change is invisible at every port, cycle for cycle.
+
+.. list-table:: Clock gates added in release 2.1
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Clocks
+     - Enable
+   * - valid group, in each bank's ``u_state``
+     - 16 a bank
+     - the 64 valid flops of 16 consecutive sets (sets 16g to 16g+15)
+     - the bank's reset register, the registered ``clear_all``, the sweep's clear register when it clears any way of a set in the group, or the E3 fill register when a small fill to a set in the group writes its victim way (a free way or a replacement)
+   * - replacement group, in each bank's ``u_state``
+     - 16 a bank
+     - the 48 pseudo-LRU flops of the same 16 sets
+     - the bank's reset register, the E3 fill register for a small fill to a set in the group, or the registered hit and its set, which drive the update of a set in the group
+   * - SRAM, in ``atc_sram_256x128``
+     - 4 a bank
+     - one way's ``fakeram_256x128``
+     - the SRAM's own enable (``ce_in``)
+   * - register file write, in ``atc_regfile_32x46``
+     - 2
+     - ``wclk`` of one queue register file
+     - the write enable
+   * - register file read, in ``atc_regfile_32x46``
+     - 2
+     - ``rclk`` of one queue register file
+     - the read enable
+
+Each group enable is made of exactly the registered terms that write the group's flops, so the gate is open in every cycle in which a flop of the group can change. A group is found by comparing the set's upper four bits with the group number, so each enable is a 4-bit compare and an OR of up to four terms, and has most of the cycle even though the gate is clocked ahead of the flops. A hit writes only replacement bits and a sweep clear only valid bits, so the two kinds of flop get separate gates. The group size of 16 sets is chosen by area: 32 gates take 8.4 um2 of cells and their decode about 5 um2, and the four SRAM gates with their buffers about 2 um2, inside the 27 um2 that the bank's utilization window leaves in release 2.0 (54.33% of the core against the window's 54.5%). Groups of 8 sets would take 64 gates (16.8 um2 of gates alone), and groups of 32 sets clock twice as many idle flops on every write.
+
+The SRAM gate is clocked ahead of the SRAM. Its enable, which includes the fill's victim write decoded from the registered set state, must meet the gate's setup at the gate's clock pin, not the SRAM's setup at ``ce_in``. The register-file gates take their enables from the input register and the queue's pop, as ``wen_in`` and ``ren_in`` do. Both macros hold their read word while not enabled (their models in the testbench's macro folder), so an idle cycle without a clock edge gives the same output as one with an edge and the enable low. The clock-tree stage reports each SRAM gate's enable slack and its SRAM pin's arrival against the registers' mean. If the victim decode misses the gate's setup, the gate's enable can be widened to any small fill at E4, which covers every write without the decode, while ``ce_in`` still selects the way.
+
+Equivalence between the synthesized and routed netlists and the RTL does not show that a gate never skips an edge that mattered. The gate check of the verification plan runs the testbench's tests with a shadow copy of the valid and replacement state and of each macro clocked on every edge, and compares them with the gated ones in every cycle.
+
+Both levels' clock-tree stages take every macro clock off the tree builder, so that the macros are not put on a tree of their own. From release 2.1 on they take the gate's clock pin off instead, place the gate next to its macro pin with a buffer between gate and pin, and after the tree feed the gate from the branch that brings the macro pin's arrival nearest the registers' mean (bank) or the target (top), as before for the pin itself. The synthesized netlist carries the same gates, so equivalence holds at both levels.
+
+A sweep that reads only the valid ways of its set would save SRAM clock power only where the cache is sparse, and needs a second read of the valid bits on the sweep's own index: a 256-to-1 selection of four bits, about 1,020 two-input multiplexer equivalents (some 70 to 90 um2 placed), three times the bank's spare area. It is not built.
 
 Floorplan
 ---------
@@ -429,6 +472,10 @@ The taps sit later than the tree's wire needs, because the delay buffers carry t
 
 Paths across a bank boundary launch and capture on different branches below a branch point, and the 5% OCV derate acts on the clock paths that they do not share. The plan counted about 30 ps of hold on such paths (5% of about 300 ps on each side). As built, the derates widen the spread between the latest and the earliest register by 53.9 ps at SS and 31.6 ps at FF (flat timing, run r25). Hold repair covers them. In release 2.0 it took 4.23% of the cell area of both levels (bank 1.80%, top 9.02%, the top's leg buffers of run r22 and the buffers that hold the top's budget minimums included) against the specification's 8%, while SLVT cells are 6.22% of all cells (bank 2.89%, top 12.45%) against its 28% (``make metrics``, run r33).
 
+In release 2.0 the top's worst setup path launched on the east register root and was captured behind the fill guard's gate on the centre gates root, 46 ps earlier, and about 1,547 of the top's 6,361 hold buffers ended in the fill guard, 9.02% of the top's own cell area. From release 2.1 on, the top's hold buffers are sorted by the roots that launch and capture their paths, and the roots on the fill guard's paths are balanced at their cause, within the specification's 100 ps skew, so that the top's hold buffers stay under 8% of its own cell area as well as of both levels'. The top's hold-buffer share is a checked figure of ``make metrics``.
+
+The top's flow holds every output port with 8 ps of setup beyond sign-off's bar. The hand-off SDC gives the clock reference as a value, which gets no clock reconvergence credit, and the credit that sign-off gives the same paths was about 7 ps in release 2.0 (run r34). Inputs lose the same credit. The hand-off check times every port of both levels, inputs and outputs, setup and hold, on the hand-off SDCs and must pass on every file.
+
 Power
 -----
 
@@ -470,6 +517,35 @@ As built, each net has an M8 and an M9 strap 1.6 um wide every 5.4 um (run r25).
      - 3%
 
 The top's worst drop lies at the queue SRAMs, whose estimate carries 5.83 mW of Liberty power each on top of the plan's 1 mW.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is judged by sign-off's power run at TT on the testbench's workload test, at 833 ps. The macros' share rests on their typical-only Liberty views, which charge 1.345 pJ on each edge of an SRAM's clock pin whatever ``ce_in``, and is an estimate. In release 2.0 the whole block drew 166.9 mW, of which 66.0 mW are the fixed macro figures, 51.7 mW the SRAMs' clock pins, 2.3 mW the SRAMs' leakage and other pins, 13.2 mW the register files' clock pins, 21.0 mW the banks' logic (4 x 5.24 mW) and 12.8 mW the top's logic (run r35). The 1,792 valid and replacement flops of each bank were clocked on every edge and drew 2.60 mW of the bank's 5.24 mW, and the clock buffers that drive them about 1.2 mW more, 3.81 mW in all.
+
+Release 2.1's targets follow from the gates above. The logic's own power (``logic_power_mw``, that is ``power_mw`` less ``macro_power_mw``) is a goal at each level and does not depend on the macros' views.
+
+.. list-table:: Release 2.1's power targets (workload, TT, 833 ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Target
+     - Derivation
+   * - bank ``logic_power_mw``
+     - 5.24 mW
+     - at most 3.6 mW
+     - about 3.0 mW of the gated flops' and their buffers' 3.81 mW is expected back, the gates' own power and the flops' data-pin and leakage power staying, which gives about 2.2 mW; the bound leaves 1.4 mW for the estimate, for a bank judged alone
+   * - top ``logic_power_mw``
+     - 12.83 mW
+     - at most 12.8 mW
+     - four register-file gates and their buffers paid for by fewer hold buffers
+   * - top ``power_mw`` (whole block)
+     - 166.9 mW
+     - at most 140 mW
+     - 166.9 less 4 x 3.0 mW in the banks' logic, 13.1 mW of register-file clock (enables high in 0.4% of cycles) and 6.2 mW of SRAM clock (``ce_in`` high in 88% of cycles), about 135.6 mW, with 4.4 mW for the estimates
+
+The two logic bounds are not independent. With the top at 12.8 mW and the macros' savings as above, the block's 140 mW holds only while each bank stays at about 3.35 mW or less, so the block's bound is the tighter one for the banks. The macros' saving is given apart from the logic's, as an estimate on their views: a compiled SRAM that gates its own internal clock by ``ce_in`` would show little of it. The standard cells' saving holds on any macro.
 
 Budgets
 -------
