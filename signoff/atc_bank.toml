@@ -8,6 +8,15 @@ patience = 3
 figure = "period_ns"
 max = 0.833
 
+# Release 2.1's power recovery, on the workload at TT
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 3.6
+
+[[goal]]
+figure = "power_mw"
+
 [files]
 synth = "build/atc_bank/synth/atc_bank.v"
 def = "build/atc_bank/final/atc_bank.def"

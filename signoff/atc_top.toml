@@ -8,6 +8,16 @@ patience = 4
 figure = "period_ns"
 max = 0.833
 
+# Release 2.1's power recovery, on the workload at TT
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 12.8
+
+[[goal]]
+figure = "power_mw"
+max = 140
+
 [files]
 synth = "build/atc_top/synth/atc_top.v"
 def = "build/atc_top/final/atc_top.def"
