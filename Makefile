@@ -16,6 +16,20 @@ define stamp
 $(shell mkdir -p $(BUILD)/stamps && new=$$(mktemp $(BUILD)/stamps/$(1).XXXXXX) && { sha256sum $(sort $(2)) 2>/dev/null; echo '$(subst ','"'"',$(3))'; } | sha256sum > $$new && { if cmp -s $$new $(BUILD)/stamps/$(1); then rm -f $$new; else mv $$new $(BUILD)/stamps/$(1); fi; } && echo $(BUILD)/stamps/$(1))
 endef
 
+# Sum the files that the build writes
+# A stamp is taken while make reads the makefiles, before any recipe runs. A
+# file that the same make writes would give the next make another stamp and
+# run the stage again, so a stage reads such a file through a sum. The sum is
+# taken after the file is made, and its date moves only when the content
+# changes. Under make -n the rule runs as well and sums the files as they stand.
+# $(BUILD)/stamps/NAME.sum: FILES declares a sum.
+$(BUILD)/stamps/%.sum: FORCE
+	+@mkdir -p $(@D); new=$$(mktemp $@.XXXXXX); \
+	{ sha256sum $(sort $(filter-out FORCE,$^)) 2>/dev/null || true; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
+
+.PHONY: FORCE
+
 RTL_BANK := rtl/common/atc_clock_gate.sv rtl/common/atc_sram_256x128.sv $(sort $(wildcard rtl/bank/*.sv))
 RTL_TOP := rtl/common/atc_regfile_32x46.sv $(sort $(wildcard rtl/top/*.sv))
 RTL_ALL := $(RTL_BANK) $(RTL_TOP)

@@ -22,7 +22,11 @@ define run_stage
 $(1) $(PNR) -exit $(2) 2>&1 | tee $(3)
 endef
 
-$(BANK_PLACE)/1_floorplan.odb: $(BANK_NETLIST) $(call stamp,bank_floorplan,$(BANK_NETLIST) $(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/floorplan.tcl)
+# Sum the netlist, which the same make writes
+BANK_NETLIST_SUM := $(BUILD)/stamps/bank_netlist.sum
+$(BANK_NETLIST_SUM): $(BANK_NETLIST)
+
+$(BANK_PLACE)/1_floorplan.odb: $(BANK_NETLIST_SUM) $(call stamp,bank_floorplan,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/floorplan.tcl)
 	$(call run_stage,$(BANK_ENV),flow/atc_bank/floorplan.tcl,$(BANK_PLACE)/1_floorplan.log)
 
 $(BANK_PLACE)/2_power.odb: $(BANK_PLACE)/1_floorplan.odb $(call stamp,bank_power,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/power.tcl)
@@ -118,7 +122,10 @@ TOP_SETTINGS := $(FLOW_COMMON) flow/atc_top/settings.tcl
 REPAIR_HOOK ?= $(wildcard tools/hooks/repair.tcl)
 TOP_ENV = RESULTS=$(TOP_PLACE) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) REPAIR_HOOK=$(REPAIR_HOOK)
 
-$(TOP_PLACE)/1_floorplan.odb: $(TOP_NETLIST) $(BANK_VIEWS) $(call stamp,top_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) $(REPAIR_HOOK) flow/atc_top/floorplan.tcl)
+TOP_NETLIST_SUM := $(BUILD)/stamps/top_netlist.sum
+$(TOP_NETLIST_SUM): $(TOP_NETLIST)
+
+$(TOP_PLACE)/1_floorplan.odb: $(TOP_NETLIST_SUM) $(BANK_VIEWS) $(call stamp,top_floorplan,$(TOP_SDC) $(TOP_SETTINGS) $(REPAIR_HOOK) flow/atc_top/floorplan.tcl)
 	$(call run_stage,$(TOP_ENV),flow/atc_top/floorplan.tcl,$(TOP_PLACE)/1_floorplan.log)
 
 $(TOP_PLACE)/2_power.odb: $(TOP_PLACE)/1_floorplan.odb $(call stamp,top_power,$(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/power.tcl)
@@ -173,12 +180,16 @@ early: early-bank early-top
 early-bank: $(BANK_EARLY).pass
 early-top: $(TOP_EARLY).pass
 
-$(BANK_EARLY).pass: $(BANK_PLACE)/7_repair_timing.odb $(call stamp,early-bank,$(BANK_PLACE)/atc_bank.def $(BANK_SDC) $(wildcard signoff/atc_bank*.toml designs/atc_bank*.json))
+BANK_PLACED_SUM := $(BUILD)/stamps/bank_placed.sum
+$(BANK_PLACED_SUM): $(BANK_PLACE)/atc_bank.def
+$(BANK_PLACE)/atc_bank.def: $(BANK_PLACE)/7_repair_timing.odb
+
+$(BANK_EARLY).pass: $(BANK_PLACED_SUM) $(call stamp,early-bank,$(BANK_SDC) $(wildcard signoff/atc_bank*.toml designs/atc_bank*.json))
 	rm -f $@
 	signoff run signoff/atc_bank.toml --early $(BANK_PLACE)/atc_bank.def --out $(BANK_EARLY) -j $(SIGNOFF_CORES) 2>&1 | tee $(BANK_EARLY).log
 	touch $@
 
-$(TOP_EARLY).pass: $(TOP_NETLIST) $(call stamp,early-top,$(TOP_NETLIST) $(TOP_SDC) $(wildcard signoff/atc_top*.toml designs/atc_top*.json $(BANK_ABSTRACT)/atc_bank_*.lib))
+$(TOP_EARLY).pass: $(TOP_NETLIST_SUM) $(call stamp,early-top,$(TOP_SDC) $(wildcard signoff/atc_top*.toml designs/atc_top*.json $(BANK_ABSTRACT)/atc_bank_*.lib))
 	rm -f $@
 	signoff run signoff/atc_top.toml --early $(TOP_NETLIST) --out $(TOP_EARLY) -j $(SIGNOFF_CORES) 2>&1 | tee $(TOP_EARLY).log
 	touch $@
@@ -189,14 +200,18 @@ TOP_CTS := $(BUILD)/atc_top/cts
 HTREE_HOOK ?= $(wildcard tools/hooks/htree.tcl)
 # The repairs behind the tree hold the top's side of the partition budgets,
 # from the budget table and the bank's mean clock arrivals.
-TOP_CLOCK_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/clock.tcl $(HTREE_HOOK) constraints/atc_bank.budgets.tcl \
-	$(BANK_ABSTRACT)/atc_bank_slow.clock.tcl $(BANK_ABSTRACT)/atc_bank_fast.clock.tcl
+# The arrivals come with the bank's views, which the same make may write.
+TOP_CLOCK_INPUTS := $(TOP_SDC) $(TOP_SETTINGS) flow/atc_top/clock.tcl $(HTREE_HOOK) constraints/atc_bank.budgets.tcl
+BANK_CLOCKS := $(BANK_ABSTRACT)/atc_bank_slow.clock.tcl $(BANK_ABSTRACT)/atc_bank_fast.clock.tcl
+BANK_CLOCKS_SUM := $(BUILD)/stamps/bank_clocks.sum
+$(BANK_CLOCKS_SUM): $(BANK_CLOCKS)
+$(BANK_CLOCKS): $(BANK_ABSTRACT)/atc_bank_%.clock.tcl: $(BANK_ABSTRACT)/atc_bank_%.lib
 TOP_CTS_ENV = RESULTS=$(TOP_CTS) PLACED=$(TOP_PLACE)/7_repair_timing.odb SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK) HTREE_HOOK=$(HTREE_HOOK)
 
-$(TOP_CTS)/8_htree.odb: $(TOP_PLACE)/7_repair_timing.odb $(BANK_VIEWS) $(call stamp,top_htree,$(TOP_CLOCK_INPUTS) flow/scan.tcl flow/atc_top/htree.tcl)
+$(TOP_CTS)/8_htree.odb: $(TOP_PLACE)/7_repair_timing.odb $(BANK_VIEWS) $(BANK_CLOCKS_SUM) $(call stamp,top_htree,$(TOP_CLOCK_INPUTS) flow/scan.tcl flow/atc_top/htree.tcl)
 	$(call run_stage,$(TOP_CTS_ENV),flow/atc_top/htree.tcl,$(TOP_CTS)/8_htree.log)
 
-$(TOP_CTS)/9_clock_tree.odb: $(TOP_CTS)/8_htree.odb $(call stamp,top_clock_tree,$(TOP_CLOCK_INPUTS) $(CLOCK_TREE_HOOK) flow/scan.tcl flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/atc_top/clock_tree.tcl)
+$(TOP_CTS)/9_clock_tree.odb: $(TOP_CTS)/8_htree.odb $(BANK_CLOCKS_SUM) $(call stamp,top_clock_tree,$(TOP_CLOCK_INPUTS) $(CLOCK_TREE_HOOK) flow/scan.tcl flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/atc_top/clock_tree.tcl)
 	$(call run_stage,$(TOP_CTS_ENV),flow/atc_top/clock_tree.tcl,$(TOP_CTS)/9_clock_tree.log)
 
 .PHONY: cts-top
@@ -206,7 +221,7 @@ cts-top: $(TOP_CTS)/9_clock_tree.odb
 TOP_ROUTE := $(BUILD)/atc_top/route
 TOP_ROUTE_ENV = RESULTS=$(TOP_ROUTE) CLOCKED=$(TOP_CTS)/9_clock_tree.odb SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) HTREE_HOOK=$(HTREE_HOOK)
 
-$(TOP_ROUTE)/10_global_route.odb: $(TOP_CTS)/9_clock_tree.odb $(call stamp,top_global_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/atc_top/global_route.tcl)
+$(TOP_ROUTE)/10_global_route.odb: $(TOP_CTS)/9_clock_tree.odb $(BANK_CLOCKS_SUM) $(call stamp,top_global_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/atc_top/global_route.tcl)
 	$(call run_stage,$(TOP_ROUTE_ENV),flow/atc_top/global_route.tcl,$(TOP_ROUTE)/10_global_route.log)
 
 .PHONY: groute-top
@@ -216,15 +231,15 @@ groute-top: $(TOP_ROUTE)/10_global_route.odb
 TOP_FINAL := $(BUILD)/atc_top/final
 TOP_FINAL_ENV = RESULTS=$(TOP_ROUTE) ROUTED=$(TOP_ROUTE)/10_global_route.odb FINAL=$(TOP_FINAL) SDC=$(TOP_FLOW_SDC) BANK_ABSTRACT=$(BANK_ABSTRACT) HTREE_HOOK=$(HTREE_HOOK)
 
-$(TOP_ROUTE)/11_detailed_route.odb: $(TOP_ROUTE)/10_global_route.odb $(call stamp,top_detailed_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/detailed_route.tcl)
+$(TOP_ROUTE)/11_detailed_route.odb: $(TOP_ROUTE)/10_global_route.odb $(BANK_CLOCKS_SUM) $(call stamp,top_detailed_route,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/detailed_route.tcl)
 	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/detailed_route.tcl,$(TOP_ROUTE)/11_detailed_route.log)
 
 # The ECO repairs hold on the extracted wires. The tap balance then writes
 # the final database, netlist and SPEF beside the DEF.
-$(TOP_ROUTE)/12_eco.odb: $(TOP_ROUTE)/11_detailed_route.odb $(call stamp,top_eco,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/atc_top/eco.tcl)
+$(TOP_ROUTE)/12_eco.odb: $(TOP_ROUTE)/11_detailed_route.odb $(BANK_CLOCKS_SUM) $(call stamp,top_eco,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/atc_top/eco.tcl)
 	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/eco.tcl,$(TOP_ROUTE)/12_eco.log)
 
-$(TOP_FINAL)/atc_top.def: $(TOP_ROUTE)/12_eco.odb $(call stamp,top_taps,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/taps.tcl)
+$(TOP_FINAL)/atc_top.def: $(TOP_ROUTE)/12_eco.odb $(BANK_CLOCKS_SUM) $(call stamp,top_taps,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/taps.tcl)
 	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/taps.tcl,$(TOP_ROUTE)/13_taps.log)
 
 $(TOP_FINAL)/atc_top.gds: $(TOP_FINAL)/atc_top.def $(BANK_FINAL)/atc_bank.gds $(call stamp,top_gds,flow/gds.py)

@@ -6,7 +6,7 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 The routed top level of release 2.0: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r33's layout.
 
-Release 2.0 is the 1.2 GHz speed grade: release 1.2's function, cycle for cycle, rebuilt from RTL at both levels and closed at 833 ps. It is commit 36191ee; the commits after it change records, documents, the pending list and the top's floorplan check (d9fd9ee, which CI runs and no build stage reads), so main builds the same layouts. Run r34, a `make signoff SIGNOFF_RELEASE=--release` from a clean checkout of it with the locked files beside it, passed 14 of its 15 steps: both levels gave SIGNOFF PASS at 833 ps with the release bars, the lock check and the record check, and flat timing, scan, reset, arm, equivalence and metrics passed; the hand-off check failed on the top's functional constraints at SS (see What is signed off). Its layouts are byte for byte those of run r33, the release candidate, whose figures the tables give. Release 1.2 is commit 6d60d00 (run r31), release 1.1 commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
+Release 2.0 is the 1.2 GHz speed grade: release 1.2's function, cycle for cycle, rebuilt from RTL at both levels and closed at 833 ps. It is commit 36191ee; the commits after it change records, documents, the pending list, the top's floorplan check (d9fd9ee, which CI runs and no build stage reads) and when make reruns a stage, so main builds the same layouts. Run r34, a `make signoff SIGNOFF_RELEASE=--release` from a clean checkout of it with the locked files beside it, passed 14 of its 15 steps: both levels gave SIGNOFF PASS at 833 ps with the release bars, the lock check and the record check, and flat timing, scan, reset, arm, equivalence and metrics passed; the hand-off check failed on the top's functional constraints at SS (see What is signed off). Its layouts are byte for byte those of run r33, the release candidate, whose figures the tables give. Release 1.2 is commit 6d60d00 (run r31), release 1.1 commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
 
 ## Targets
 
@@ -103,7 +103,7 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 
 `build/` holds every result. Make it a link to a roomy folder before the first build. Stages rerun only when the content of their inputs changes. Keep `THREADS` at its default of 8 for a rebuild that repeats a release, since the router repeats its results exactly only at one thread count.
 
-To rebuild release 2.0 (commit 36191ee) and hand it off, clone the repository into a folder that has the locked files in `../shared/lock` beside it (the lock check then compares them; without them it reads N/A), check out the release commit, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r34 SIGNOFF_RELEASE=--release`. It builds both levels from synthesis to GDS (the top twice, since the floorplan stage's stamp names the top's netlist, which the same make writes; run r34), writes the views, runs both sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top`; its check fails on the top's `func` file for SS, as above. The integration notes say what each view is for and how to clock and feed the block.
+To rebuild release 2.0 (commit 36191ee) and hand it off, clone the repository into a folder that has the locked files in `../shared/lock` beside it (the lock check then compares them; without them it reads N/A), check out the release commit, link `build/` to an empty folder, and run `make signoff HANDOFF_RUN=r34 SIGNOFF_RELEASE=--release`. It builds both levels from synthesis to GDS, writes the views, runs both sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top`; its check fails on the top's `func` file for SS, as above. At the release commit both levels are built twice, because each floorplan stage's stamp names its level's netlist, which the same make writes (run r34). Main sums the netlists after they are written and builds each level once. The integration notes say what each view is for and how to clock and feed the block.
 
 Earlier releases rebuild from their own commits in a checkout with no `../shared/lock` beside it, since today's lock holds release 2.0's limits and bench; their lock check then reads N/A. Release 1.2: commit 6d60d00, `make signoff HANDOFF_RUN=r31 SIGNOFF_RELEASE=--release` (it rebuilds release 1.1's levels and applies the ECO). Release 1.1: commit af4abb7, `make signoff HANDOFF_RUN=r25`. Release 1.0: commit 4f15bcc, `make signoff HANDOFF_RUN=r16`.
 
