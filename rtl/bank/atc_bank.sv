@@ -139,6 +139,7 @@ module atc_bank #(
   // Valid and replacement state
   atc_bank_state u_state (
     .clk             (clk),
+    .scan_en         (scan_en),
     .reset           (reset),
     .clear           (clear_all_q),
     .set             (sram_address),
@@ -165,12 +166,13 @@ module atc_bank #(
     assign sram_enable[w] = lookup || sweep_read || sram_write[w];
 
     atc_sram_256x128 u_sram (
-      .clk        (clk),
-      .enable     (sram_enable[w]),
-      .write      (sram_write[w]),
-      .address    (sram_address),
-      .write_data (write_word),
-      .read_data  (read_word[w])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (sram_enable[w]),
+      .write       (sram_write[w]),
+      .address     (sram_address),
+      .write_data  (write_word),
+      .read_data   (read_word[w])
     );
 
     assign way_base[w] = read_word[w][44:0];

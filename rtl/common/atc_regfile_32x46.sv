@@ -2,6 +2,7 @@
 
 module atc_regfile_32x46 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [4:0]  write_address,
   input  logic [45:0] write_data,
@@ -9,6 +10,24 @@ module atc_regfile_32x46 (
   input  logic [4:0]  read_address,
   output logic [45:0] read_data
 );
+
+  logic write_clk;
+  logic read_clk;
+
+  // Clock each port only when it is enabled
+  atc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  atc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
 
   fakeregfile_32x46 u_macro (
     .rdata_out (read_data),
@@ -18,8 +37,8 @@ module atc_regfile_32x46 (
     .waddr_in  (write_address),
     .wen_in    (write_enable),
     .wmask_in  ({46{1'b1}}),
-    .rclk      (clk),
-    .wclk      (clk)
+    .rclk      (read_clk),
+    .wclk      (write_clk)
   );
 
 endmodule

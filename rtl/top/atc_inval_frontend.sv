@@ -161,6 +161,7 @@ module atc_inval_frontend (
   // Queue the entry in both register files
   atc_regfile_32x46 u_queue_low (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (input_valid_q),
     .write_address (write_pointer_q),
     .write_data    ({input_s_q, input_addr_q}),
@@ -171,6 +172,7 @@ module atc_inval_frontend (
 
   atc_regfile_32x46 u_queue_high (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (input_valid_q),
     .write_address (write_pointer_q),
     .write_data    ({20'd0, input_local_q, input_itag_q, input_pasid_q}),
