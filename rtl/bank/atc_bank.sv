@@ -70,6 +70,7 @@ module atc_bank #(
 
   logic [7:0]        sram_address;
   logic [3:0]        sram_enable;
+  logic              sram_clock_enable;
   logic [3:0]        sram_write;
   logic [127:0]      write_word;
   // Bits 127:114 of every word are spare, written as zero and never read.
@@ -161,18 +162,24 @@ module atc_bank #(
   assign sram_address = (req_valid_q || fill_small_q) ? req_vpn_q[13:6] : sweep_set;
   assign write_word = {14'd0, fill_perm_q, fill_ppn_q, req_pasid_q, fill_size_q[2:0], req_vpn_q};
 
+  // Clock the SRAMs in any cycle that may enable one
+  // The way's own enable waits for the victim decode, which is too late for
+  // a gate clocked ahead of the SRAM.
+  assign sram_clock_enable = lookup || sweep_read || fill_small_q;
+
   for (genvar w = 0; w < 4; w++) begin : g_way
     assign sram_write[w] = fill_small_q && victim == 2'(w);
     assign sram_enable[w] = lookup || sweep_read || sram_write[w];
 
     atc_sram_256x128 u_sram (
-      .clk         (clk),
-      .test_enable (scan_en),
-      .enable      (sram_enable[w]),
-      .write       (sram_write[w]),
-      .address     (sram_address),
-      .write_data  (write_word),
-      .read_data   (read_word[w])
+      .clk          (clk),
+      .test_enable  (scan_en),
+      .clock_enable (sram_clock_enable),
+      .enable       (sram_enable[w]),
+      .write        (sram_write[w]),
+      .address      (sram_address),
+      .write_data   (write_word),
+      .read_data    (read_word[w])
     );
 
     assign way_base[w] = read_word[w][44:0];

@@ -21,8 +21,8 @@ module atc_bank_state (
   output logic [3:0] set_valid_q
 );
 
-  logic [15:0][3:0]  valid_q [16];
-  logic [15:0][2:0]  lru_q [16];
+  logic [255:0][3:0] valid_q;
+  logic [255:0][2:0] lru_q;
   logic [15:0]       valid_enable;
   logic [15:0]       lru_enable;
   logic [15:0]       valid_clk;
@@ -34,8 +34,8 @@ module atc_bank_state (
   // A fill's own update lands at the edge of its SRAM write, and the top sends the bank
   // nothing in the cycle after a fill, so every read already sees earlier fills.
   always_ff @(posedge clk) begin
-    set_valid_q <= valid_q[set[7:4]][set[3:0]];
-    set_lru_q <= lru_q[set[7:4]][set[3:0]];
+    set_valid_q <= valid_q[set];
+    set_lru_q <= lru_q[set];
   end
 
   // Hold the fill while its victim is chosen
@@ -88,43 +88,41 @@ module atc_bank_state (
       .test_enable (scan_en),
       .gated_clk   (lru_clk[g])
     );
+  end
 
+  for (genvar s = 0; s < 256; s++) begin : g_set
     // Update valid bits
     // A sweep clear wins over a fill of the same way in the same cycle.
-    always_ff @(posedge valid_clk[g]) begin
-      for (int i = 0; i < 16; i++) begin
-        for (int w = 0; w < 4; w++) begin
-          if (reset || clear) begin
-            valid_q[g][i][w] <= 1'b0;
-          end else if (sweep_clear[w] && sweep_clear_set == 8'(16 * g + i)) begin
-            valid_q[g][i][w] <= 1'b0;
-          end else if (fill_q && fill_set_q == 8'(16 * g + i) && victim == 2'(w)) begin
-            valid_q[g][i][w] <= 1'b1;
-          end
+    always_ff @(posedge valid_clk[s / 16]) begin
+      for (int w = 0; w < 4; w++) begin
+        if (reset || clear) begin
+          valid_q[s][w] <= 1'b0;
+        end else if (sweep_clear[w] && sweep_clear_set == 8'(s)) begin
+          valid_q[s][w] <= 1'b0;
+        end else if (fill_q && fill_set_q == 8'(s) && victim == 2'(w)) begin
+          valid_q[s][w] <= 1'b1;
         end
       end
     end
 
     // Point the tree away from the way just used
     // Bit 0 chooses the pair (1 for ways 2 and 3), bits 1 and 2 the way in each pair.
-    always_ff @(posedge lru_clk[g]) begin
-      for (int i = 0; i < 16; i++) begin
-        if (reset) begin
-          lru_q[g][i] <= 3'b000;
-        end else if (fill_q && fill_set_q == 8'(16 * g + i)) begin
-          lru_q[g][i][0] <= ~victim[1];
-          if (victim[1]) begin
-            lru_q[g][i][2] <= ~victim[0];
-          end else begin
-            lru_q[g][i][1] <= ~victim[0];
-          end
-        end else if (hit && hit_set == 8'(16 * g + i)) begin
-          lru_q[g][i][0] <= ~hit_way[1];
-          if (hit_way[1]) begin
-            lru_q[g][i][2] <= ~hit_way[0];
-          end else begin
-            lru_q[g][i][1] <= ~hit_way[0];
-          end
+    always_ff @(posedge lru_clk[s / 16]) begin
+      if (reset) begin
+        lru_q[s] <= 3'b000;
+      end else if (fill_q && fill_set_q == 8'(s)) begin
+        lru_q[s][0] <= ~victim[1];
+        if (victim[1]) begin
+          lru_q[s][2] <= ~victim[0];
+        end else begin
+          lru_q[s][1] <= ~victim[0];
+        end
+      end else if (hit && hit_set == 8'(s)) begin
+        lru_q[s][0] <= ~hit_way[1];
+        if (hit_way[1]) begin
+          lru_q[s][2] <= ~hit_way[0];
+        end else begin
+          lru_q[s][1] <= ~hit_way[0];
         end
       end
     end

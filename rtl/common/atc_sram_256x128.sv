@@ -3,6 +3,7 @@
 module atc_sram_256x128 (
   input  logic         clk,
   input  logic         test_enable,
+  input  logic         clock_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -12,10 +13,10 @@ module atc_sram_256x128 (
 
   logic macro_clk;
 
-  // Clock the macro only when it is enabled
+  // Clock the macro only in cycles that may enable it
   atc_clock_gate u_gate (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (clock_enable),
     .test_enable (test_enable),
     .gated_clk   (macro_clk)
   );
