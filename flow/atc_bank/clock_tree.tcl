@@ -101,16 +101,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Take the SRAM clock pins off the clock
+# Take the SRAM gates off the clock
 # The tree builder would else put the SRAMs on a macro tree of their own,
-# which clocks them well ahead of the flops.
+# which clocks them well ahead of the flops. Each SRAM is clocked through
+# its own gate, so the gate's clock pin leaves the tree, and the gate drives
+# the SRAM through a buffer at the pin once the tree is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set iterm [$inst findITerm $sram_clock_pin]
-    lappend sram_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
   }
+  set pin_iterm [$inst findITerm $sram_clock_pin]
+  set gate [[[$pin_iterm getNet] getFirstOutput] getInst]
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+    error "[$inst getName]/$sram_clock_pin is not driven by a clock gate"
+  }
+  set gate_iterm [$gate findITerm CLK]
+  lappend sram_clocks $pin_iterm $gate_iterm [$gate_iterm getNet]
+  $gate_iterm disconnect
 }
 
 # Build the register tree
@@ -132,33 +140,44 @@ estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
 puts [format "mean clock arrival at the registers %.1f ps (slow)" $register_mean]
 
-# Hang each SRAM on the register tree
+
+# Hang each SRAM gate on the register tree
 # Every ungated leaf lies far from the SRAM clock pins, and the pin takes
 # 25 fF, so a leaf net that drove it clocked the SRAM about 100 ps after the
-# flops, and a long wire hung on the tree slowed a whole branch. Each SRAM
-# gets a pair of buffers instead, one at its pin and one beside a driver of
-# the tree that carries the wire between them. The pair is fed from the
-# branch that brings the SRAM's arrival closest to the registers' mean.
+# flops, and a long wire hung on the tree slowed a whole branch. Each gate
+# stands at its SRAM pin behind a buffer that carries the wire from a driver
+# of the tree, and drives the pin through a second buffer. The feed comes
+# from the branch that brings the SRAM's arrival closest to the registers'
+# mean.
 set sram_buffer_master [$db findMaster $sram_clock_buffer]
-foreach {iterm root} $sram_clocks {
-  set sram [$iterm getInst]
+set sram_gates {}
+foreach {pin_iterm gate_iterm root} $sram_clocks {
+  set sram [$pin_iterm getInst]
+  set gate [$gate_iterm getInst]
+  lappend sram_gates $gate
   regsub -all {[^A-Za-z0-9]+} [$sram getName] _ name
+  set gated_net [$pin_iterm getNet]
   set pin_buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_$name]
   set feed_buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_${name}_feed]
   set pin_net [odb::dbNet_create $block clknet_$name]
   set feed_net [odb::dbNet_create $block clknet_${name}_feed]
   $pin_net setSigType CLOCK
   $feed_net setSigType CLOCK
-  [$feed_buffer findITerm Y] connect $feed_net
-  [$pin_buffer findITerm A] connect $feed_net
+  $pin_iterm disconnect
+  [$pin_buffer findITerm A] connect $gated_net
   [$pin_buffer findITerm Y] connect $pin_net
-  $iterm connect $pin_net
+  $pin_iterm connect $pin_net
+  [$feed_buffer findITerm Y] connect $feed_net
+  $gate_iterm connect $feed_net
 
-  lassign [pin_centre $iterm] x y
+  lassign [pin_centre $pin_iterm] x y
   lassign [centre $sram] sram_x
   set step [dbu [expr {$sram_halo + 1.0}]]
+  set gate_step [expr {$step + [$sram_buffer_master getWidth]}]
   $pin_buffer setLocation [expr {$x < $sram_x ? $x - $step : $x + $step}] $y
+  $gate setLocation [expr {$x < $sram_x ? $x - $gate_step - [[$gate getMaster] getWidth] : $x + $gate_step}] $y
   $pin_buffer setPlacementStatus PLACED
+  $gate setPlacementStatus PLACED
   $feed_buffer setPlacementStatus PLACED
 
   set pin [$sram getName]/$sram_clock_pin
@@ -178,6 +197,49 @@ foreach {iterm root} $sram_clocks {
   $feed_buffer setLocation {*}[[[$best getFirstOutput] getInst] getLocation]
   [$feed_buffer findITerm A] connect $best
   puts [format "%s fed from %s, %.1f ps from the mean" [$sram getName] [$best getName] $best_gap]
+}
+# Clock the chain heads later
+# scan_in leaves the bank the least room of its inputs, and its budget
+# counts from the registers' mean, while after routing the heads' trees
+# came out about 37 ps ahead of it. A delay buffer at each head's clock pin
+# gives that path the time back.
+set delay_master [$db findMaster $head_delay_buffer]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $head_delay_buffer -net [[[$inst findITerm CLK] getNet] getName] \
+          -load_pins [get_pins [$inst getName]/CLK] -location [list [um $x] [um $y]] \
+          -buffer_name head_delay_$name -net_name head_clock_$name
+        puts "[$inst getName] heads the chain from [$bterm getName]"
+      }
+    }
+  }
+}
+
+# Buffer each SRAM gate's enable at the gate
+# The enable comes from the centre column, and its wire reached the gate
+# with a slew of about 330 ps, which raised the gate's setup to 110 ps.
+foreach gate $sram_gates {
+  regsub -all {[^A-Za-z0-9]+} [$gate getName] _ name
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell $sram_enable_buffer -net [[[$gate findITerm ENA] getNet] getName] \
+    -load_pins [get_pins [$gate getName]/ENA] -location [list [um $x] [um $y]] \
+    -buffer_name enable_buffer_$name -net_name enable_net_$name
 }
 detailed_placement
 estimate_parasitics -placement
@@ -213,3 +275,12 @@ report_placement $results/atc_bank_clock_tree.rpt
 unset_case_analysis [get_ports $scan_enable]
 report_tree_and_hold $results/atc_bank_clock_tree.rpt
 report_hold_buffers $results/atc_bank_clock_tree.rpt
+
+# Report the SRAM gates' enables
+# Each gate is clocked ahead of its SRAM, so its enable has less of the
+# cycle than ce_in at the macro.
+set_case_analysis 0 [get_ports $scan_enable]
+foreach gate $sram_gates {
+  report_checks -to [get_pins [$gate getName]/ENA] -format end
+}
+unset_case_analysis [get_ports $scan_enable]

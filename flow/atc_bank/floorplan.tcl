@@ -32,12 +32,18 @@ foreach inst [$block getInsts] {
 puts [format "SRAM area %.1f um2, cell area %.1f um2, scan adds %.1f um2" $sram_area $cell_area $scan_area]
 
 # Size the outline
+# The outline was sized at RTL freeze from the area at 53% and 1.6:1, and
+# stays fixed since, so later netlists are only measured against it.
 set core_area [expr {($sram_area + ($cell_area + $scan_area) * (1 + $place_growth)) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect)}]
 set die_rows [expr {8 * round(($core_height + 2 * $core_margin) / $row_height / 8.0 - 0.5) + 4}]
 set die_height [expr {$die_rows * $row_height}]
+set die_width [snap [expr {$core_area / ($die_height - 2 * $core_margin) + 2 * $core_margin}] $grid_x]
+puts [format "outline at %.0f%%: %.3f x %.3f um; fixed outline %.3f x %.3f um" \
+  [expr {100 * $utilization}] $die_width $die_height {*}$bank_outline]
+lassign $bank_outline die_width die_height
+set die_rows [expr {round($die_height / $row_height)}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-set die_width [snap [expr {$core_area / $core_height + 2 * $core_margin}] $grid_x]
 set core_width [expr {$die_width - 2 * $core_margin}]
 puts [format "die %.3f x %.3f um (%d rows), core %.3f x %.3f um, planned utilization %.1f%%" \
   $die_width $die_height $die_rows $core_width $core_height \

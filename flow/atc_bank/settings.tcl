@@ -12,6 +12,7 @@ set utilization 0.53
 set aspect 1.6
 set place_growth 0.03
 set core_margin 0.54
+set bank_outline {158.544 100.440}
 set channel_width 22.0
 set sram_halo 1.08
 
@@ -60,6 +61,8 @@ set place_density 0.62
 # kit's default of 51 ohm/um, which is nearly three times M5's.
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_enable_buffer BUFx4f_ASAP7_75t_R
+set head_delay_buffer BUFx2_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_skew 30
 set port_buffer BUFx2_ASAP7_75t_R
