@@ -2,6 +2,7 @@
 
 module atc_bank_state (
   input  logic       clk,
+  input  logic       scan_en,
   input  logic       reset,
   input  logic       clear,
 
@@ -22,6 +23,10 @@ module atc_bank_state (
 
   logic [255:0][3:0] valid_q;
   logic [255:0][2:0] lru_q;
+  logic [15:0]       valid_enable;
+  logic [15:0]       lru_enable;
+  logic [15:0]       valid_clk;
+  logic [15:0]       lru_clk;
   logic [2:0]        set_lru_q;
   logic [7:0]        fill_set_q;
 
@@ -63,10 +68,32 @@ module atc_bank_state (
     end
   end
 
-  // Update valid bits
-  // A sweep clear wins over a fill of the same way in the same cycle.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 256; s++) begin
+  // Gate the state by groups of 16 sets
+  // Each gate opens in every cycle that writes a flop of its group, so a
+  // closed gate only skips edges at which the group would have held.
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    assign valid_enable[g] = reset || clear || (|sweep_clear && sweep_clear_set[7:4] == 4'(g)) || (fill_q && fill_set_q[7:4] == 4'(g));
+    assign lru_enable[g] = reset || (fill_q && fill_set_q[7:4] == 4'(g)) || (hit && hit_set[7:4] == 4'(g));
+
+    atc_clock_gate u_valid_gate (
+      .clk         (clk),
+      .enable      (valid_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk[g])
+    );
+
+    atc_clock_gate u_lru_gate (
+      .clk         (clk),
+      .enable      (lru_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (lru_clk[g])
+    );
+  end
+
+  for (genvar s = 0; s < 256; s++) begin : g_set
+    // Update valid bits
+    // A sweep clear wins over a fill of the same way in the same cycle.
+    always_ff @(posedge valid_clk[s / 16]) begin
       for (int w = 0; w < 4; w++) begin
         if (reset || clear) begin
           valid_q[s][w] <= 1'b0;
@@ -77,12 +104,10 @@ module atc_bank_state (
         end
       end
     end
-  end
 
-  // Point the tree away from the way just used
-  // Bit 0 chooses the pair (1 for ways 2 and 3), bits 1 and 2 the way in each pair.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 256; s++) begin
+    // Point the tree away from the way just used
+    // Bit 0 chooses the pair (1 for ways 2 and 3), bits 1 and 2 the way in each pair.
+    always_ff @(posedge lru_clk[s / 16]) begin
       if (reset) begin
         lru_q[s] <= 3'b000;
       end else if (fill_q && fill_set_q == 8'(s)) begin
