@@ -236,7 +236,7 @@ Reset clears every valid bit (cache and large-page array), the LRU bits, the que
 Scan and clock gating
 ---------------------
 
-The chains run in the order that the interface specification, section Scan chains, gives. Each bank chain ends on a lockup latch at its ``scan_out`` pin, because neighbouring banks sit on different clock branches. That latch also covers the crossing into the next segment, so the crossing from bank 3 into the top's segment needs no latch of its own. Each chain also enters through a lockup latch at the top, ahead of bank 2, so that every bank takes ``scan_in`` from a latch that opens on the falling edge, as its budget assumes (section Budgets). Inside each bank and in the top's segments, a chain keeps the flops of each clock gate together, so that most shifts stay inside one gate's tree.
+The chains run in the order that the interface specification, section Scan chains, gives. Each bank chain ends on a lockup latch at its ``scan_out`` pin, because neighbouring banks sit on different clock branches. That latch also covers the crossing into the next segment, so the crossing from bank 3 into the top's segment needs no latch of its own. Each chain also enters through a lockup latch at the top, ahead of bank 2, so that every bank takes ``scan_in`` from a latch that opens on the falling edge, as its budget assumes (section Budgets). Inside each bank and in the top's segments, a chain keeps the flops of each clock gate together, so that most shifts stay inside one gate's tree. From release 2.1 on, each bank chain's head flop is clocked through a delay buffer, because ``scan_in``'s budget counts from the registers' mean and the heads' trees came out 37 ps ahead of it once the state's gated trees had raised the mean (run r36).
 
 The top's segment is placed last for timing. Ending a chain on a lockup latch would fail the top's ``scan_out`` budget in ``func``, because the latch opens at 416.5 ps and 416.5 ps plus the 500 ps output budget plus 30 ps of uncertainty is 946.5 ps, more than the 833 ps cycle (1,001.5 ps against 943 ps before release 2.0). From a rising-edge flop, the path has 303 ps for clock-to-output and wire. As built, each top segment ends on a register-port flop 11.5 to 16.2 um from its ``scan_out`` pin (run r25).
 
@@ -265,7 +265,7 @@ From release 2.1 on, the valid and replacement flops, the register files and the
    * - SRAM, in ``atc_sram_256x128``
      - 4 a bank
      - one way's ``fakeram_256x128``
-     - the SRAM's own enable (``ce_in``)
+     - any lookup, sweep read or small fill of the bank (one enable for its four SRAMs), while ``ce_in`` still selects the way
    * - register file write, in ``atc_regfile_32x46``
      - 2
      - ``wclk`` of one queue register file
@@ -275,9 +275,9 @@ From release 2.1 on, the valid and replacement flops, the register files and the
      - ``rclk`` of one queue register file
      - the read enable
 
-Each group enable is made of exactly the registered terms that write the group's flops, so the gate is open in every cycle in which a flop of the group can change. A group is found by comparing the set's upper four bits with the group number, so each enable is a 4-bit compare and an OR of up to four terms, and has most of the cycle even though the gate is clocked ahead of the flops. A hit writes only replacement bits and a sweep clear only valid bits, so the two kinds of flop get separate gates. The group size of 16 sets is chosen by area: 32 gates take 8.4 um2 of cells and their decode about 5 um2, and the four SRAM gates with their buffers about 2 um2, inside the 27 um2 that the bank's utilization window leaves in release 2.0 (54.33% of the core against the window's 54.5%). Groups of 8 sets would take 64 gates (16.8 um2 of gates alone), and groups of 32 sets clock twice as many idle flops on every write.
+Each group enable is made of exactly the registered terms that write the group's flops, so the gate is open in every cycle in which a flop of the group can change. A group is found by comparing the set's upper four bits with the group number, so each enable is a 4-bit compare and an OR of up to four terms, and has most of the cycle even though the gate is clocked ahead of the flops. A hit writes only replacement bits and a sweep clear only valid bits, so the two kinds of flop get separate gates. The group size of 16 sets is chosen by area: 32 gates take 8.4 um2 of cells and their decode about 5 um2, and the four SRAM gates with their buffers about 2 um2, inside the 27 um2 that the bank's utilization window leaves in release 2.0 (54.33% of the core against the window's 54.5%). The bank's outline stays at release 2.0's 158.544 by 100.440 um; the floorplan stage still reports the outline that 53% would give, but no longer follows it. Groups of 8 sets would take 64 gates (16.8 um2 of gates alone), and groups of 32 sets clock twice as many idle flops on every write.
 
-The SRAM gate is clocked ahead of the SRAM. Its enable, which includes the fill's victim write decoded from the registered set state, must meet the gate's setup at the gate's clock pin, not the SRAM's setup at ``ce_in``. The register-file gates take their enables from the input register and the queue's pop, as ``wen_in`` and ``ren_in`` do. Both macros hold their read word while not enabled (their models in the testbench's macro folder), so an idle cycle without a clock edge gives the same output as one with an edge and the enable low. The clock-tree stage reports each SRAM gate's enable slack and its SRAM pin's arrival against the registers' mean. If the victim decode misses the gate's setup, the gate's enable can be widened to any small fill at E4, which covers every write without the decode, while ``ce_in`` still selects the way.
+The SRAM gate is clocked ahead of the SRAM, and its enable must meet the gate's setup at the gate's clock pin, not the SRAM's setup at ``ce_in``. The way's own enable waits for the victim decode from the registered set state, and with it synthesis grew the bank by 41 um2 and the gate's enable missed setup by 31.7 ps after routing (run r36). The gate therefore opens on any lookup, sweep read or small fill, which covers every access of every way, and the way's ``ce_in`` still decides whether the SRAM reads or writes. A fill thus clocks the three other SRAMs with ``ce_in`` low, and fills are rare. The enable is buffered at each gate, since from the centre column its wire reached the gate with a slew of about 330 ps. The register-file gates take their enables from the input register and the queue's pop, as ``wen_in`` and ``ren_in`` do. Both macros hold their read word while not enabled (their models in the testbench's macro folder), so an idle cycle without a clock edge gives the same output as one with an edge and the enable low. The clock-tree stage reports each SRAM gate's enable slack and its SRAM pin's arrival against the registers' mean.
 
 Equivalence between the synthesized and routed netlists and the RTL does not show that a gate never skips an edge that mattered. The gate check of the verification plan runs the testbench's tests with a shadow copy of the valid and replacement state and of each macro clocked on every edge, and compares them with the gated ones in every cycle.
 
