@@ -122,16 +122,24 @@ foreach scene [dict keys $timing_corners] {
 }
 puts "bank clock latency from the views (min max): $bank_latency"
 
-# Take the SRAM clock pins off the tree
-# The tree builder would else put the SRAMs on a macro tree of their own.
+# Take the register files' gates off the tree
+# The tree builder would else put the register files on a macro tree of
+# their own. Each clock pin is driven by its own gate, so the gate's clock
+# pin leaves the tree, and the gate drives the pin through a buffer once
+# the tree is built.
 set regfile_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $regfile_master} {
-    foreach pin $regfile_clock_pins {
-      set iterm [$inst findITerm $pin]
-      dict lappend regfile_clocks $inst $iterm
-      $iterm disconnect
+  if {[[$inst getMaster] getName] ne $regfile_master} {
+    continue
+  }
+  foreach pin $regfile_clock_pins {
+    set pin_iterm [$inst findITerm $pin]
+    set gate [[[$pin_iterm getNet] getFirstOutput] getInst]
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+      error "[$inst getName]/$pin is not driven by a clock gate"
     }
+    dict lappend regfile_clocks $inst [list $pin_iterm $gate]
+    [$gate findITerm CLK] disconnect
   }
 }
 
@@ -459,7 +467,7 @@ dict for {root net} $register_roots {
 set regfile_buffer_master [$db findMaster $regfile_clock_buffer]
 set regfile_pins {}
 dict for {regfile iterms} $regfile_clocks {
-  lassign [pin_centre [lindex $iterms 0]] x y
+  lassign [pin_centre [lindex $iterms 0 0]] x y
   set nearest ""
   set nearest_distance 0
   foreach leaf $leaves {
@@ -475,12 +483,31 @@ dict for {regfile iterms} $regfile_clocks {
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-    lappend regfile_pins "[$regfile getName]/[[$iterm getMTerm] getName]"
-  }
-  $buffer setLocation [expr {$x - [$regfile_buffer_master getWidth] - [dbu $regfile_halo]}] $y
+  set gate_width [[[lindex $iterms 0 1] getMaster] getWidth]
+  $buffer setLocation [expr {$x - 2 * [$regfile_buffer_master getWidth] - $gate_width - [dbu $regfile_halo]}] $y
   $buffer setPlacementStatus PLACED
+
+  # Put both gates beside their pins, each behind its own pin buffer
+  foreach pair $iterms {
+    lassign $pair pin_iterm gate
+    set pin_name [[$pin_iterm getMTerm] getName]
+    set gated_net [$pin_iterm getNet]
+    set pin_buffer [odb::dbInst_create $block $regfile_buffer_master clkbuf_${name}_$pin_name]
+    set pin_net [odb::dbNet_create $block clknet_${name}_$pin_name]
+    $pin_net setSigType CLOCK
+    $pin_iterm disconnect
+    [$pin_buffer findITerm A] connect $gated_net
+    [$pin_buffer findITerm Y] connect $pin_net
+    $pin_iterm connect $pin_net
+    [$gate findITerm CLK] connect $net
+    lassign [pin_centre $pin_iterm] pin_x pin_y
+    set step [expr {[$regfile_buffer_master getWidth] + [dbu $regfile_halo]}]
+    $pin_buffer setLocation [expr {$pin_x - $step}] $pin_y
+    $gate setLocation [expr {$pin_x - $step - [[$gate getMaster] getWidth]}] $pin_y
+    $pin_buffer setPlacementStatus PLACED
+    $gate setPlacementStatus PLACED
+    lappend regfile_pins "[$regfile getName]/$pin_name"
+  }
 
   # Feed it from the level that clocks it nearest the target
   # The candidates are the nets of the clock's own sense on the way from the
@@ -624,3 +651,12 @@ report_boundary_paths $results/atc_top_clock_tree_boundary.rpt
 unset_case_analysis [get_ports $scan_enable]
 report_tree_and_hold $results/atc_top_clock_tree.rpt
 report_hold_buffers $results/atc_top_clock_tree.rpt
+
+# Report the register files' gate enables
+set_case_analysis 0 [get_ports $scan_enable]
+dict for {regfile pairs} $regfile_clocks {
+  foreach pair $pairs {
+    report_checks -to [get_pins [[lindex $pair 1] getName]/ENA] -format end
+  }
+}
+unset_case_analysis [get_ports $scan_enable]
