@@ -332,3 +332,12 @@ RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 m
      - as r34
      - as r34
      - as r34
+   * - r36
+     - bank
+     - routing of the bank with release 2.1's clock gates, three builds: the SRAM gates on the way's enable missed setup by 31.7 ps and grew synthesis by 41 um2, a shared enable buffered at the gate met it, and delay buffers at the chain heads mended scan_in (-10.6 ps)
+     - +11.6
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 2,813.1
