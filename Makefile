@@ -24,6 +24,7 @@ RTL_ALL := $(RTL_BANK) $(RTL_TOP)
 all: help
 help:
 	@echo "make bench                testbench on the RTL"
+	@echo "make gate-check           testbench with the clock gates checked against ungated shadows"
 	@echo "make synth                synthesis of both levels"
 	@echo "make place                both levels through placement"
 	@echo "make ci                   what CI runs"

@@ -201,6 +201,7 @@ From the project root:
 * ``make bench`` builds the bench under ``build/bench`` and runs every entry of ``BENCH_RUNS``. It prints each run's verdict and figures and a line ``N passed, N failed``, and fails if any run fails.
 * ``make bench-one TEST=races`` runs one entry, with its progress on the terminal. The log of each run is kept in ``build/bench``.
 * ``make bench-sim`` runs the same entries in the four-state simulator (see ``tools/`` and Four-state runs below).
+* ``make gate-check`` runs the same entries with the clock gates checked against ungated copies (see Clock gates below).
 
 The runs take about 16 s together in Verilator, of which the pages run takes 9 s. Each run stops with ``BENCH FAIL`` after 20 errors or 100,000 cycles (250,000 for the pages run, which needs about 170,000).
 
@@ -210,6 +211,213 @@ Four-state runs
 ``make bench-sim`` runs every entry of ``BENCH_RUNS`` in the four-state simulator, in which every register and memory starts unknown. All twelve runs pass, the random runs with their flushes included, in about 15 s together. Each run prints the same progress lines, counts and figures as in Verilator, and every output has the same value in every cycle from edge 2 on. At edge 1, before the reset has acted, the result data, ``result_hit``, ``cpl_itag_vector`` and ``cpl_local`` are unknown, which Clock and reset in the Interface specification allows. Inside the miss table, the registered compare of a lookup with an entry that has not yet been written stays unknown until the next lookup loads it again. The design uses it only in a cycle with a recorded miss, after such a load, and no unknown value reached an output in any run.
 
 The runner writes its file list anew for every run, so a run with other ``BENCH_SOURCES`` simulates those files.
+
+Clock gates
+-----------
+
+Release 2.1 clocks the valid and pseudo-LRU flops of each bank through 32 clock gates, one for the valid bits and one for the LRU bits of each group of 16 sets. It also gates each SRAM macro's clock by the SRAM enable, and each register file's write and read clocks by their port enables. A gate may only skip edges at which its flops or its macro would have held their value, so that every port behaves as in release 2.0 cycle for cycle. ``make gate-check`` checks this in simulation. It builds the testbench again under ``build/gate_check``, with the checkers of ``tests/gates`` bound into the design and the bench's own files unchanged, and runs every entry of ``BENCH_RUNS``.
+
+Each checker keeps an ungated copy of what it watches. The copy is clocked at every rising edge of the instance's ``clk``, takes the instance's own inputs, and is compared with the gated original at every falling edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 32 28
+
+   * - Checker
+     - Bound into
+     - Ungated copy
+     - Compared
+   * - ``atc_bank_state_check``
+     - ``atc_bank_state``, in the four banks and the bench's second bank
+     - the 1,024 valid and 768 LRU bits, with the registered set state, ``fill_q`` and the victim
+     - every valid and LRU bit from the first edge with ``reset`` high, and ``fill_q``, ``set_valid_q`` and ``victim`` from the edge after it
+   * - ``atc_sram_check``
+     - each of the 20 ``atc_sram_256x128``
+     - a ``fakeram_256x128`` with the wrapper's enable, write, address and data
+     - the read word, while the last word read had been written
+   * - ``atc_regfile_check``
+     - both ``atc_regfile_32x46``
+     - a ``fakeregfile_32x46`` with both ports on ``clk``
+     - the read word, while the last entry read had been written
+
+The copy of the bank state follows release 2.0's rules. Reset clears the valid and LRU bits, and a flush clears the valid bits. A fill sets the valid bit of its victim, and a sweep clear of the same bit in the same cycle wins. A fill points its set's tree away from the victim, and a hit points it away from the hit way unless a fill updates the same set in that cycle. The victim is chosen from the copy's own registered set state, not from the design's.
+
+The macros are never cleared, so a word that has not been written since the start of the run is unknown in the four-state simulator, and the two copies need not agree on it in Verilator either. A read of such a word is not compared, and the compares resume at the next read of a written word. Sweeps read every set, most of them empty, so an SRAM is compared in far fewer cycles than the bank state.
+
+At the first mismatch of an instance its checker prints an ``ERROR gate-check:`` line with the instance, the set, way (or LRU bit) and group, the cycle and both values, and it counts every cycle that differs. A cycle is numbered by the rising edges of the instance's ``clk``, which for every instance inside ``atc_top`` gives the bench's edge numbers. After the bench's verdict each run prints a line for each checker and then ``gate-check: PASS`` or ``gate-check: FAIL``. The line gives the instances, the instances that compared at least once, the cycles compared summed over the instances, the gated edges and the mismatches. A gated edge is a rising edge of ``clk`` at which one gate was closed, counted for each gate after the instance's compares began. A checker that compared nothing fails the run, so that a lost bind cannot pass. A run passes only when the bench's last line is ``BENCH PASS`` and the checkers pass, and the target fails if any run fails.
+
+You can point the check at other RTL with ``GATE_RTL``, which replaces the list of design files, and keep that build apart with ``GATE_DIR``. ``GATE_RUNS`` selects some of the runs::
+
+   make gate-check GATE_DIR=build/gate_check_copy GATE_RTL="$(find /tmp/copy/rtl -name '*.sv')"
+
+The build takes about 9 minutes and the twelve runs about 30 s together. On the RTL of release 2.1 every run passes with no mismatch.
+
+.. list-table:: Cycles compared on release 2.1, summed over instances
+   :header-rows: 1
+
+   * - Run
+     - Bank state (instances)
+     - SRAMs (instances)
+     - Register files
+     - Gated edges of the bank state
+     - Mismatches
+   * - ``test=workload``
+     - 56,452 (4)
+     - 15,988 (4)
+     - 26,596
+     - 1,793,417
+     - 0
+   * - ``test=reset``
+     - 6,808 (4)
+     - 721 (3)
+     - 3,136
+     - 212,774
+     - 0
+   * - ``test=races``
+     - 47,825 (5)
+     - 10,990 (15)
+     - 23,332
+     - 1,526,464
+     - 0
+   * - ``test=queue``
+     - 269,192 (4)
+     - 278,644 (16)
+     - 133,730
+     - 8,604,272
+     - 0
+   * - ``test=misstable``
+     - 225,904 (4)
+     - 41,572 (10)
+     - 110,526
+     - 7,219,439
+     - 0
+   * - ``test=registers``
+     - 23,132 (4)
+     - 16,043 (9)
+     - 11,152
+     - 735,609
+     - 0
+   * - ``test=pages``
+     - 729,976 (4)
+     - 1,682,021 (16)
+     - 357,248
+     - 23,297,541
+     - 0
+   * - ``test=upgrade``
+     - 28,004 (4)
+     - 8,980 (10)
+     - 13,852
+     - 893,541
+     - 0
+   * - ``test=stream``
+     - 66,872 (4)
+     - 78,491 (16)
+     - 32,314
+     - 2,129,668
+     - 0
+   * - ``test=random,seed=1``
+     - 66,224 (4)
+     - 40,716 (16)
+     - 33,048
+     - 2,110,490
+     - 0
+   * - ``test=random,seed=2``
+     - 75,588 (4)
+     - 39,118 (16)
+     - 37,730
+     - 2,411,508
+     - 0
+   * - ``test=random,seed=3``
+     - 67,424 (4)
+     - 34,136 (16)
+     - 33,486
+     - 2,150,375
+     - 0
+
+The bench's second bank is clocked only in the races run, so the bank state is compared in five instances there and in four elsewhere. Both register files compared in every run.
+
+The check was run on two copies of the RTL outside the repository, each with one gate enable broken in every group. In the first, the LRU gates lost their hit term, so a hit to a group that no fill opened left its tree as it was. In the second, the valid gates lost their flush term, so a flush cleared only the groups that a sweep clear or a fill opened in that cycle. The table gives each run's outcome for the bench and for the checkers. The checkers only read the design, and ``make bench`` on the first copy gave the bench's outcomes of the table.
+
+.. list-table:: Runs that failed on a broken gate enable
+   :header-rows: 1
+
+   * - Run
+     - LRU hit term: bench
+     - LRU hit term: checkers
+     - Flush term: bench
+     - Flush term: checkers
+   * - ``test=workload``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``test=reset``
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``test=races``
+     - pass
+     - fail, 190 cycles
+     - fail
+     - fail, 19,988 cycles
+   * - ``test=queue``
+     - pass
+     - fail, 126,383 cycles
+     - pass
+     - fail, 189,872 cycles
+   * - ``test=misstable``
+     - pass
+     - fail, 223,265 cycles
+     - pass
+     - fail, 208,404 cycles
+   * - ``test=registers``
+     - pass
+     - fail, 15,359 cycles
+     - fail
+     - fail, 532 cycles
+   * - ``test=pages``
+     - fail
+     - fail, 37,942 cycles
+     - fail
+     - fail, 175,923 cycles
+   * - ``test=upgrade``
+     - pass
+     - fail, 6,716 cycles
+     - pass
+     - pass
+   * - ``test=stream``
+     - pass
+     - fail, 6,271 cycles
+     - pass
+     - pass
+   * - ``test=random,seed=1``
+     - pass
+     - fail, 64,441 cycles
+     - fail
+     - fail, 208 cycles
+   * - ``test=random,seed=2``
+     - pass
+     - fail, 73,379 cycles
+     - fail
+     - fail, 244 cycles
+   * - ``test=random,seed=3``
+     - pass
+     - fail, 65,586 cycles
+     - fail
+     - fail, 372 cycles
+
+The checkers failed 10 of the 12 runs on the first copy, and the bench failed only the pages run, whose pseudo-LRU test replaced the wrong way (``bank 0 after the fifth fill: 256 lookups wrong``). The first random run, for example, reported::
+
+   ERROR gate-check: atc_tb.dut.u_bank1.u_state.u_gate_check: LRU bit 1 of set 173 (group 10) differs at cycle 185 (154.105 ns): gated 0, ungated 1
+
+No hit of the workload and reset runs changed a tree in a closed group. On the second copy the checkers failed the 8 runs that flush, and the bench failed 6 of them. In five of these a lookup hit a translation that a flush had removed, and in the pages run stale valid bits chose the wrong victims. A run that the bench stops after 20 errors compares fewer cycles. A third copy gated each SRAM's clock by its write enable and each register file's read clock by the write enable. The bench failed all 12 runs, and so did the checkers. The SRAM checker found mismatches in every run, and the register-file checker in the 10 runs that read the queue before the bench stopped them.
+
+Not every part of the gates is covered:
+
+* The bench holds ``scan_en`` low, so no gate is seen with its test enable high.
+* An SRAM read of a word that was never written is not compared. Such a word is never valid, so its value cannot reach a result.
+* The checks run in Verilator alone, on the RTL, with the clock gate cell's zero-delay model. Glitches and the timing of the enables are left to timing analysis, and the netlists to the equivalence check.
 
 Layout checks
 -------------
@@ -289,3 +497,4 @@ The following are not checked:
 * ``STATUS`` bits outside its named fields, and ``CONTROL`` bits other than ``FLUSH``.
 * Result and completion fields in cycles without ``result_valid`` or ``cpl_valid``, which the specification leaves open.
 * Scan, which is covered by the gate-level scan run.
+* The clock gates with ``scan_en`` high, and SRAM reads of words never written (see Clock gates).

@@ -183,3 +183,41 @@ arm-check:
 arm-check-cases: $(BUILD)/atc_top/final/atc_top.spef
 	@mkdir -p $(CHECKS_DIR)/arm-cases
 	python3 scripts/arm_cases.py $(BUILD)/atc_top/final/atc_top.spef $(CHECKS_DIR)/arm-cases $(ARM_BOUND_FF)
+
+# Clock gates against ungated shadows
+# The bench is built again with the checkers of tests/gates bound into the
+# design, and every run must pass both the bench and the checkers. GATE_RTL
+# names other RTL files, such as a copy with a broken gate enable.
+GATE_DIR ?= $(BUILD)/gate_check
+GATE_RTL ?= $(RTL_ALL)
+GATE_RUNS ?= $(BENCH_RUNS)
+GATE_FILES := tests/gates/gate_check_pkg.sv tests/gates/bank_state_check.sv tests/gates/sram_check.sv \
+	tests/gates/regfile_check.sv tests/gates/gate_check_summary.sv tests/gates/gate_check_binds.sv
+
+.PHONY: gate-check gate-check-build
+gate-check-build: $(GATE_DIR)/obj/V$(BENCH_TOP)
+
+$(GATE_DIR)/obj/V$(BENCH_TOP): $(call stamp,gate-check-$(notdir $(GATE_DIR)),$(GATE_RTL) $(BENCH_FILES) tb/atc_tests.svh $(BENCH_MACROS) $(GATE_FILES) tb/bench.mk,$(GATE_RTL) $(VERILATOR_FLAGS))
+	@mkdir -p $(GATE_DIR)
+	@echo "gate-check: building the bench with the checkers, log in $(GATE_DIR)/build.log"
+	@verilator $(VERILATOR_FLAGS) -Mdir $(GATE_DIR)/obj $(BENCH_CELLS) $(BENCH_MACROS) $(GATE_RTL) $(BENCH_FILES) $(GATE_FILES) \
+		> $(GATE_DIR)/build.log 2>&1 || { tail -40 $(GATE_DIR)/build.log; echo "gate-check: FAIL, the build failed"; exit 1; }
+
+# Judge the bench by its own last line, leaving out the checkers' summary
+gate-check: $(GATE_DIR)/obj/V$(BENCH_TOP)
+	@passed=0; failed=0; \
+	for run in $(GATE_RUNS); do \
+		args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		log=$(GATE_DIR)/$$(echo "$$run" | tr '=,' '__').log; \
+		echo "gate-check: $$run, log in $$log"; \
+		$(GATE_DIR)/obj/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+		grep -E '^(ERROR gate-check|gate-check: atc_)' $$log | sed 's/^/    /' || true; \
+		bench=FAIL; gates=FAIL; \
+		if [ "$$(grep -v -E '^(- |gate-check: |$$)' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then bench=PASS; fi; \
+		if grep -q '^gate-check: PASS' $$log && ! grep -q '^gate-check: FAIL' $$log; then gates=PASS; fi; \
+		if [ $$bench = PASS ] && [ $$gates = PASS ]; then echo "PASS $$run"; passed=$$((passed + 1)); \
+		else echo "FAIL $$run (bench $$bench, gates $$gates)"; grep -E '^gate-check: FAIL|^ERROR' $$log | grep -v 'ERROR gate-check' | head -6 | sed 's/^/    /' || true; \
+			failed=$$((failed + 1)); fi; \
+	done; \
+	echo "gate-check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
