@@ -88,7 +88,7 @@ Every partition budget share held on both sides, and the top's side moved in fro
      - 44.3 ps
      - 75.9 ps
 
-``make metrics``: hold buffers 4.23% of the cell area of both levels (bank 1.80%, top 9.02%, 6,361 buffers against 5,809 in run r32: the minimum exceptions added about 550), SLVT 6.22% of cells (bank 2.89%, top 12.45%). Routed cells: 19,894 in each bank and 42,628 in the top, 122,204 in all. Scan: eight chains of 2,381 to 2,386 flops, 19,054 in all, shift and capture passed; the reset check passed on the RTL and the routed netlists; eqcheck proved both routed netlists equal to the RTL with ``scan_en`` held low.
+``make metrics``: hold buffers 4.23% of the cell area of both levels (bank 1.80%, top 9.02%, 6,361 buffers against 5,809 in run r32: the minimum exceptions added about 550), SLVT 6.22% of cells (bank 2.89%, top 12.45%). Routed cells: 19,894 in each bank and 42,628 in the top, 122,204 in all. Scan: eight chains of 2,381 to 2,386 flops, 19,054 in all, shift and capture passed; the reset check passed on the RTL and the routed netlists; the equivalence check proved both routed netlists equal to the RTL with ``scan_en`` held low.
 
 On the locked bench alone, coverage and the mutants passed at both levels (separate ``--only coverage,mutants`` runs of commit 7897d48's configuration and again inside these sign-off runs).
 
