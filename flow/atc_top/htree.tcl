@@ -120,6 +120,37 @@ set core_y [um [[$block getCoreArea] yMin]]
 set arm_y [expr {$core_y + (floor(($arm_y - $core_y) / $row_height) + 0.5) * $row_height}]
 puts [format "the arms run at y %.3f, between the M8 straps" $arm_y]
 
+# Place each clock gate among its registers
+# The placer leaves a gate beside its enable logic, up to 200 um from the
+# registers it clocks (run r33). Its tree then spans that distance, and the
+# gate joins the root nearest itself and not its registers. Each gate moves
+# to the middle of its registers' bounding box; legalizing follows below.
+set moved_gates 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [centre [$load getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  incr moved_gates
+}
+puts "$moved_gates clock gates placed among their registers"
+
 # Take the sinks off the clock port
 # The banks go to their taps below, and the top's registers, clock gates and
 # SRAMs to the roots of the nearest branch point.
