@@ -259,47 +259,95 @@ proc tree_gates {net} {
 # Even out the gated trees
 # The tree builder balances each gate's tree alone, and some gates drive
 # registers spread over 100 um, so the gated trees were 80 to 270 ps deep.
-# Each gate gets delay buffers ahead of its clock pin up to the slowest one.
+# Each gate gets delay buffers ahead of its clock pin until its registers
+# are as late as the latest gate's of the same root. A weak buffer there
+# adds about 42 ps, and with it alone the gated registers of run r33 ended
+# 79 ps apart at SS, which hold repair paid for between gates. The strong
+# buffer of the roots makes up the rest, and a second pass mends what the
+# steps, which are measured at one gate, leave over.
 set gates {}
+set gate_roots {}
 dict for {root net} $register_roots {
-  lappend gates {*}[tree_gates $net]
-}
-set gate_delays {}
-foreach gate $gates {
-  set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
-  set clock_pin "[$gate getName]/CLK"
-  dict set gate_delays $gate [expr {[mean_arrival $sinks slow] - [rising_arrival $clock_pin slow]}]
-}
-set slowest [tcl::mathfunc::max {*}[dict values $gate_delays]]
-set step ""
-set added 0
-dict for {gate delay} $gate_delays {
-  set gap [expr {$slowest - $delay}]
-  set clock_pin "[$gate getName]/CLK"
-  if {$step eq "" && $gap > 0} {
-    set before [rising_arrival $clock_pin slow]
-    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ name
-    insert_delays [$gate findITerm CLK] 1 delay_${name}_first
-    estimate_parasitics -placement
-    set step [expr {[rising_arrival $clock_pin slow] - $before}]
-    puts [format "a delay buffer adds %.1f ps ahead of a gate" $step]
-    set gap [expr {$gap - $step}]
-    incr added
+  foreach gate [tree_gates $net] {
+    lappend gates $gate
+    dict set gate_roots $gate $root
   }
-  if {$step ne ""} {
-    set count [expr {int(round($gap / $step))}]
-    if {$count > 0} {
-      regsub -all {[^A-Za-z0-9]+} [$gate getName] _ name
-      insert_delays [$gate findITerm CLK] $count delay_$name
-      incr added $count
+}
+proc gate_means {} {
+  global gates
+  set means {}
+  foreach gate $gates {
+    dict set means $gate [mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]] slow]
+  }
+  return $means
+}
+set gate_means [gate_means]
+set depths [lmap gate $gates {expr {[dict get $gate_means $gate] - [rising_arrival [$gate getName]/CLK slow]}}]
+puts [format "%d gated trees %.1f to %.1f ps deep, registers at %.1f to %.1f ps on the slow corner" [llength $gates] \
+  [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
+  [tcl::mathfunc::min {*}[dict values $gate_means]] [tcl::mathfunc::max {*}[dict values $gate_means]]]
+
+# Measure each buffer's step ahead of the earliest gate
+set earliest [lindex [lsort -stride 2 -index 1 -real $gate_means] 0]
+set gate_steps {}
+foreach cell [list $delay_buffer $register_root_buffer] {
+  insert_delays [$earliest findITerm CLK] 1 delay_step $cell
+  estimate_parasitics -placement
+  dict set gate_steps $cell [expr {[mean_arrival [tree_sinks [[$earliest findITerm GCLK] getNet]] slow] - [dict get $gate_means $earliest]}]
+  remove_delay delay_step_0
+  estimate_parasitics -placement
+}
+set weak_step [dict get $gate_steps $delay_buffer]
+set strong_step [dict get $gate_steps $register_root_buffer]
+puts [format "ahead of a gate a weak buffer adds %.1f ps and a strong one %.1f ps" $weak_step $strong_step]
+
+# Add the buffers that land each gate nearest its root's latest
+set added 0
+foreach pass {first second} {
+  set latest {}
+  dict for {gate mean} $gate_means {
+    set root [dict get $gate_roots $gate]
+    if {![dict exists $latest $root] || $mean > [dict get $latest $root]} {
+      dict set latest $root $mean
     }
   }
+  dict for {gate mean} $gate_means {
+    set gap [expr {[dict get $latest [dict get $gate_roots $gate]] - $mean}]
+    set best {0 0}
+    set best_miss [expr {abs($gap)}]
+    for {set weak 0} {$weak * $weak_step <= $gap + $weak_step} {incr weak} {
+      for {set strong 0} {$strong < 4} {incr strong} {
+        set miss [expr {abs($gap - $weak * $weak_step - $strong * $strong_step)}]
+        if {$miss < $best_miss - 0.1} {
+          set best [list $weak $strong]
+          set best_miss $miss
+        }
+      }
+    }
+    lassign $best weak strong
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ name
+    if {$weak} {
+      insert_delays [$gate findITerm CLK] $weak delay_${name}_$pass
+    }
+    if {$strong} {
+      insert_delays [$gate findITerm CLK] $strong delay_${name}_${pass}_strong $register_root_buffer
+    }
+    incr added [expr {$weak + $strong}]
+  }
+  estimate_parasitics -placement
+  set gate_means [gate_means]
 }
-set gate_step [expr {$step eq "" ? 40.0 : $step}]
-puts [format "%d gated trees %.1f to %.1f ps deep, %d delay buffers ahead of the gates" \
-  [llength $gates] [tcl::mathfunc::min {*}[dict values $gate_delays]] $slowest $added]
 detailed_placement
 estimate_parasitics -placement
+set gate_means [gate_means]
+puts [format "%d delay buffers ahead of the gates, gated registers at %.1f to %.1f ps on the slow corner" $added \
+  [tcl::mathfunc::min {*}[dict values $gate_means]] [tcl::mathfunc::max {*}[dict values $gate_means]]]
+dict for {root net} $register_roots {
+  if {[lindex $root 1] eq "gates"} {
+    set means [lmap gate $gates {expr {[dict get $gate_roots $gate] eq $root ? [dict get $gate_means $gate] : [continue]}}]
+    puts [format "%s: gated registers at %.1f to %.1f ps" $root [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  }
+}
 
 # Find the tap arrivals
 set taps [lsort [lmap inst [get_cells -filter "ref_name == $bank_master" *] {get_full_name $inst}]]
@@ -327,14 +375,14 @@ dict for {root net} $register_roots {
 set bank_mean [expr {$tap_mean + [tcl::mathop::+ {*}[dict get $bank_latency slow]] / 2}]
 set target [expr {max($bank_mean, [tcl::mathfunc::max {*}[dict values $root_means]])}]
 puts [format "taps at %.1f ps, registers aimed at %.1f ps on the slow corner" $tap_mean $target]
-dict for {root net} $register_roots {
-  set sinks [dict get $root_sinks $root]
-  set before [dict get $root_means $root]
+proc delay_root {root net sinks now} {
+  global target delay_buffer register_root_buffer root_delays
+  set block [ord::get_db_block]
   set driver [$block findInst htree_[lindex $root 1]_[lindex $root 0]]
-  set now $before
   set count 0
   while {$count < 20} {
-    set name delay_[join $root _]_$count
+    dict incr root_delays $root
+    set name delay_[join $root _]_[dict get $root_delays $root]
     set best ""
     set best_gap [expr {abs($target - $now)}]
     foreach cell [list $delay_buffer $register_root_buffer] {
@@ -355,8 +403,16 @@ dict for {root net} $register_roots {
     set now [mean_arrival $sinks slow]
     incr count
   }
+  list $count $now
+}
+set root_delays {}
+dict for {root net} $register_roots {
+  dict set root_delays $root -1
+  set before [dict get $root_means $root]
+  lassign [delay_root $root $net [dict get $root_sinks $root] $before] count now
   puts [format "%s: %.1f ps before, %d delay buffers, %.1f ps after" $root $before $count $now]
 }
+
 # Delay the taps to the top's registers
 # Where the top's registers stay later than the banks', every tap buffer
 # gets the same delay buffers ahead of it, so that the four taps keep equal
@@ -516,6 +572,50 @@ dict for {regfile iterms} $regfile_clocks {
   }
   [$buffer findITerm A] connect $best
   puts [format "%s fed from %s, %.1f ps from the target" [$regfile getName] [$best getName] $best_gap]
+}
+detailed_placement
+
+# Balance the roots again with the SRAMs on
+# Each SRAM's clock buffer loads the net that feeds it, often the last net of
+# a root's delay chain, and took the east registers 9 ps past the aim in
+# run r33, later than every other root at FF, so that the east inputs took
+# two more hold buffers each. A root that ends up late loses delay buffers
+# from its branch point end, and every root is then delayed to the aim again.
+foreach inst [$block getInsts] {
+  if {[string match delay_* [$inst getName]]} {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+}
+dict for {root net} $register_roots {
+  set sinks [dict get $root_sinks $root]
+  set before [mean_arrival $sinks slow]
+  set now $before
+  set removed 0
+  while {$now > $target} {
+    set first ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match delay_* [[$iterm getInst] getName]]} {
+        set first [$iterm getInst]
+      }
+    }
+    if {$first eq ""} {
+      break
+    }
+    remove_delay [$first getName]
+    estimate_parasitics -placement
+    set now [mean_arrival $sinks slow]
+    incr removed
+  }
+  lassign [delay_root $root $net $sinks $now] added now
+  if {$removed || $added} {
+    puts [format "%s: %.1f ps with the SRAMs on, %d delay buffers taken out and %d added, %.1f ps after" \
+      $root $before $removed $added $now]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match delay_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
 }
 detailed_placement
 
