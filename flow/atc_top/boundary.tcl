@@ -165,3 +165,52 @@ proc hold_budget_shares {} {
   }
   puts "budget shares: [dict get $counts pins] bank pins, [dict get $counts max] held to their maximum and [dict get $counts min] to their minimum, [dict get $counts untimed] untimed"
 }
+
+# Keep a setup margin on the top's outputs
+# The hand-off constraints give the port reference as a value, which shares
+# no clock path with the launching register and so gets none of the
+# reconvergence credit that the flow and sign-off take, about 7 ps on the
+# register port's outputs (run r34). The repairs after the tree therefore
+# close every output this much inside its budget. The margin lives only in
+# the repair sessions: their reports, the views and the sign-off and hand-off
+# constraints keep the plain budgets.
+set output_setup_margin 8
+
+# Read the constraints with each output's latest time moved in by the margin
+# The SDC's own output delays are kept, so that relax_outputs can give them
+# back without reading the SDC again, which would set its loads after the
+# wires.
+proc tighten_outputs {} {
+  set ::output_delays {}
+  rename ::set_output_delay ::plain_set_output_delay
+  proc ::set_output_delay {args} {
+    set delay ""
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      set word [lindex $args $index]
+      if {$word in {-clock -reference_pin}} {
+        incr index
+      } elseif {$delay eq "" && [string is double -strict $word]} {
+        set delay $index
+      }
+    }
+    if {"-max" in $args && $delay ne ""} {
+      lappend ::output_delays $args
+      set args [lreplace $args $delay $delay [expr {[lindex $args $delay] + $::output_setup_margin}]]
+    }
+    plain_set_output_delay {*}$args
+  }
+  set failed [catch read_timing message]
+  rename ::set_output_delay {}
+  rename ::plain_set_output_delay ::set_output_delay
+  if {$failed} {
+    error $message
+  }
+  puts "[llength $::output_delays] output delays held $::output_setup_margin ps inside their budgets"
+}
+
+proc relax_outputs {} {
+  foreach args $::output_delays {
+    set_output_delay {*}$args
+  }
+  puts "[llength $::output_delays] output delays back at their budgets"
+}

@@ -645,8 +645,9 @@ detailed_placement
 
 # Time the ports against the tree
 # The SDC sets its port delays against the mean clock arrival once the tree
-# is marked built, and the kit's RC script resets the clock wires.
-read_timing
+# is marked built, and the kit's RC script resets the clock wires. The
+# outputs keep their setup margin for the repairs below.
+tighten_outputs
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
@@ -716,6 +717,7 @@ save_stage 9_clock_tree
 
 # Report timing, the tree and area
 # Setup is reported in the functional mode and hold with scan_en free.
+relax_outputs
 estimate_parasitics -placement
 report_htree $results/atc_top_htree.rpt
 set_case_analysis 0 [get_ports $scan_enable]

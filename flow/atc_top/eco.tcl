@@ -10,7 +10,7 @@ source $flow_dir/atc_top/hold_legs.tcl
 read_kit_views $macro_lefs $corner_macro_libs
 read_db $results/11_detailed_route.odb
 set ::clock_tree_built 1
-read_timing
+tighten_outputs
 set_routing_layers -signal $signal_layers_top -clock $htree_layers
 apply_htree_hook
 

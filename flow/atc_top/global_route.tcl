@@ -10,7 +10,7 @@ source $flow_dir/atc_top/hold_legs.tcl
 read_kit_views $macro_lefs $corner_macro_libs
 read_db $::env(CLOCKED)
 set ::clock_tree_built 1
-read_timing
+tighten_outputs
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers_top -clock $htree_layers
 apply_htree_hook
@@ -91,6 +91,7 @@ close $report
 
 # Report timing, the boundary paths and area
 # Setup is reported in the functional mode and hold with scan_en free.
+relax_outputs
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports $scan_enable]
 report_placement $results/atc_top_global_route.rpt
