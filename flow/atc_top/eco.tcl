@@ -32,8 +32,11 @@ hold_budget_shares
 # Paths that the router's wires left short of a few ps are mended here, in
 # the functional mode. With the H-tree routed alone first (run r20), the
 # rebuilt top came out with one path of the fill guard 2.0 ps short in the
-# flow (1.5 ps in flat timing), though +29.5 ps at sign-off.
-set eco_setup_repair_margin 5
+# flow (1.5 ps in flat timing), though +29.5 ps at sign-off. The repair aims
+# at 10 ps, because the new route of the nets that the hold repair below
+# changes can take 5 ps from a path that it closed: run r40's poison compare
+# fell from +5.0 to +0.1 ps that way with an aim of 5 ps.
+set eco_setup_repair_margin 10
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $eco_setup_repair_margin
 unset_case_analysis [get_ports $scan_enable]
