@@ -323,3 +323,12 @@ RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 m
      - 0
      - 0
      - 2,815.4 and 5,716.2 (sign-off)
+   * - r40
+     - top
+     - rebuilt from the placement with the clock gates among their registers and an 8 ps output margin in the repairs: hold buffers 7.09% of the top, sign-off's timing group, flat timing and the hand-off check passed
+     - +9.4 (flow), +9.45 (sign-off and flat)
+     - 0
+     - +17.5 (sign-off, FF), +16.96 (flat, FF)
+     - 0
+     - 0
+     - 5,742.9 (with taps)
