@@ -6,7 +6,7 @@ Release 2.0's top carried 6,361 hold buffers, 9.02% of its cell area, and its ha
 Cause
 -----
 
-``scripts/hold_buffer_ends.tcl`` follows each chain of hold buffers on release 2.0's routed top to its last buffer, takes the worst hold path through it at SS and FF, and maps both ends to their clock roots and gates. The fill guard's endpoints held 2,565 of the 6,361 buffers, and the largest pairs of roots were these:
+``scripts/hold_buffer_ends.tcl``, run in the router from the project's root (``$(PNR) -exit scripts/hold_buffer_ends.tcl``, with ``ROUTED`` naming another stage's database), follows each chain of hold buffers on release 2.0's routed top to its last buffer, takes the worst hold path through it at SS and FF, and maps both ends to their clock roots and gates, in ``build/atc_top/hold_buffers``. The fill guard's endpoints held 2,565 of the 6,361 buffers, and the largest pairs of roots were these:
 
 .. code-block:: text
 

@@ -1,5 +1,13 @@
 # Hold buffers by endpoint and clock root
 
+# Default to the routed top of this build
+foreach {name value} {ROUTED build/atc_top/final/atc_top.odb RESULTS build/atc_top/hold_buffers
+    SDC constraints/atc_top.sdc BANK_ABSTRACT build/atc_bank/abstract} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/stage.tcl
 source $flow_dir/atc_top/settings.tcl
