@@ -231,15 +231,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Buffer each SRAM gate's enable at the gate
+# Buffer each SRAM gate's enables at the gate
 # The enable comes from the centre column, and its wire reached the gate
 # with a slew of about 330 ps, which raised the gate's setup to 110 ps.
+# scan_en's wire reached the test enable at 376 ps, over the 320 ps limit.
 foreach gate $sram_gates {
   regsub -all {[^A-Za-z0-9]+} [$gate getName] _ name
   lassign [$gate getLocation] x y
-  insert_buffer -buffer_cell $sram_enable_buffer -net [[[$gate findITerm ENA] getNet] getName] \
-    -load_pins [get_pins [$gate getName]/ENA] -location [list [um $x] [um $y]] \
-    -buffer_name enable_buffer_$name -net_name enable_net_$name
+  foreach pin {ENA SE} {
+    insert_buffer -buffer_cell $sram_enable_buffer -net [[[$gate findITerm $pin] getNet] getName] \
+      -load_pins [get_pins [$gate getName]/$pin] -location [list [um $x] [um $y]] \
+      -buffer_name ${pin}_buffer_$name -net_name ${pin}_net_$name
+  }
 }
 detailed_placement
 estimate_parasitics -placement

@@ -488,8 +488,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM on the register tree
-# One buffer at the SRAM drives both clock pins, fed from the tree of the
+# Hang each SRAM's gates on the register tree
+# One buffer at the SRAM drives both of its gates, fed from the tree of the
 # ungated registers. Leaf inverters are passed by, since their input
 # carries the inverted clock.
 set leaves {}
