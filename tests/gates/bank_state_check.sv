@@ -18,12 +18,14 @@ module atc_bank_state_check
   input logic             fill_q,
   input logic [1:0]       victim,
   input logic [3:0]       set_valid_q,
-  input logic [15:0][3:0] valid_q [16],
-  input logic [15:0][2:0] lru_q [16],
+  input logic [255:0][3:0] valid_q,
+  input logic [255:0][2:0] lru_q,
   input logic [15:0]      valid_enable,
   input logic [15:0]      lru_enable
 );
 
+  logic [15:0][3:0] valid_groups [16];
+  logic [15:0][2:0] lru_groups [16];
   logic [15:0][3:0] shadow_valid [16];
   logic [15:0][2:0] shadow_lru [16];
   logic             shadow_fill_q;
@@ -39,6 +41,14 @@ module atc_bank_state_check
   string  path;
   longint cycle = 0;
   longint compared = 0;
+
+  // View the state by groups of 16 sets
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      valid_groups[g] = valid_q[16 * g +: 16];
+      lru_groups[g] = lru_q[16 * g +: 16];
+    end
+  end
 
   initial begin
     path = $sformatf("%m");
@@ -112,7 +122,7 @@ module atc_bank_state_check
     if (armed) begin
       differs = 1'b0;
       for (int g = 0; g < 16; g++) begin
-        if (!differs && (valid_q[g] !== shadow_valid[g] || lru_q[g] !== shadow_lru[g])) begin
+        if (!differs && (valid_groups[g] !== shadow_valid[g] || lru_groups[g] !== shadow_lru[g])) begin
           differs = 1'b1;
           report_group(g);
         end
@@ -133,15 +143,15 @@ module atc_bank_state_check
   task automatic report_group(int g);
     for (int i = 0; i < 16; i++) begin
       for (int w = 0; w < 4; w++)
-        if (valid_q[g][i][w] !== shadow_valid[g][i][w]) begin
+        if (valid_groups[g][i][w] !== shadow_valid[g][i][w]) begin
           report($sformatf("valid bit of set %0d way %0d (group %0d) differs at cycle %0d (%0.3f ns): gated %b, ungated %b",
-                           16 * g + i, w, g, cycle, $realtime, valid_q[g][i][w], shadow_valid[g][i][w]));
+                           16 * g + i, w, g, cycle, $realtime, valid_groups[g][i][w], shadow_valid[g][i][w]));
           return;
         end
       for (int b = 0; b < 3; b++)
-        if (lru_q[g][i][b] !== shadow_lru[g][i][b]) begin
+        if (lru_groups[g][i][b] !== shadow_lru[g][i][b]) begin
           report($sformatf("LRU bit %0d of set %0d (group %0d) differs at cycle %0d (%0.3f ns): gated %b, ungated %b",
-                           b, 16 * g + i, g, cycle, $realtime, lru_q[g][i][b], shadow_lru[g][i][b]));
+                           b, 16 * g + i, g, cycle, $realtime, lru_groups[g][i][b], shadow_lru[g][i][b]));
           return;
         end
     end
