@@ -215,7 +215,7 @@ The runner writes its file list anew for every run, so a run with other ``BENCH_
 Clock gates
 -----------
 
-Release 2.1 clocks the valid and pseudo-LRU flops of each bank through 32 clock gates, one for the valid bits and one for the LRU bits of each group of 16 sets. It also gates each SRAM macro's clock by the SRAM enable, and each register file's write and read clocks by their port enables. A gate may only skip edges at which its flops or its macro would have held their value, so that every port behaves as in release 2.0 cycle for cycle. ``make gate-check`` checks this in simulation. It builds the testbench again under ``build/gate_check``, with the checkers of ``tests/gates`` bound into the design and the bench's own files unchanged, and runs every entry of ``BENCH_RUNS``.
+Release 2.1 clocks the valid and pseudo-LRU flops of each bank through 32 clock gates, one for the valid bits and one for the LRU bits of each group of 16 sets. It also gates each SRAM macro's clock by the bank's SRAM clock enable (any lookup, sweep read or small fill), while the SRAM's own enable still selects the access, and each register file's write and read clocks by their port enables. A gate may only skip edges at which its flops or its macro would have held their value, so that every port behaves as in release 2.0 cycle for cycle. ``make gate-check`` checks this in simulation. It builds the testbench again under ``build/gate_check``, with the checkers of ``tests/gates`` bound into the design and the bench's own files unchanged, and runs every entry of ``BENCH_RUNS``.
 
 Each checker keeps an ungated copy of what it watches. The copy is clocked at every rising edge of the instance's ``clk``, takes the instance's own inputs, and is compared with the gated original at every falling edge.
 
@@ -336,7 +336,7 @@ The build takes about 9 minutes and the twelve runs about 30 s together. On the 
 
 The bench's second bank is clocked only in the races run, so the bank state is compared in five instances there and in four elsewhere. Both register files compared in every run.
 
-The check was run on two copies of the RTL outside the repository, each with one gate enable broken in every group. In the first, the LRU gates lost their hit term, so a hit to a group that no fill opened left its tree as it was. In the second, the valid gates lost their flush term, so a flush cleared only the groups that a sweep clear or a fill opened in that cycle. The table gives each run's outcome for the bench and for the checkers. The checkers only read the design, and ``make bench`` on the first copy gave the bench's outcomes of the table.
+The check was run on two copies of the release's first gated RTL (commit 9cc2558, whose state arrays and SRAM enables were later rewritten) outside the repository, each with one gate enable broken in every group. In the first, the LRU gates lost their hit term, so a hit to a group that no fill opened left its tree as it was. In the second, the valid gates lost their flush term, so a flush cleared only the groups that a sweep clear or a fill opened in that cycle. The table gives each run's outcome for the bench and for the checkers. The checkers only read the design, and ``make bench`` on the first copy gave the bench's outcomes of the table.
 
 .. list-table:: Runs that failed on a broken gate enable
    :header-rows: 1
