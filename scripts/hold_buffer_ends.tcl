@@ -104,6 +104,10 @@ dict for {root start} $roots {
             lappend sinks $name
           }
         }
+        # A register file's gates clock only a macro pin
+        if {![llength $sinks]} {
+          continue
+        }
         set xs [lmap sink $sinks {um [lindex [centre [$block findInst [string map {[ \\[ ] \\]} $sink]]] 0]}]
         set row [list $gate_name $root {*}[lmap value [centre $inst] {format %.1f [um $value]}] [llength $sinks] \
           [format %.1f [tcl::mathfunc::min {*}$xs]] [format %.1f [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [format %.1f [tcl::mathfunc::max {*}$xs]]]
