@@ -298,7 +298,7 @@ puts [format "%d gated trees %.1f to %.1f ps deep, registers at %.1f to %.1f ps 
 # Measure each buffer's step ahead of the earliest gate
 set earliest [lindex [lsort -stride 2 -index 1 -real $gate_means] 0]
 set gate_steps {}
-foreach cell [list $delay_buffer $register_root_buffer] {
+foreach cell [list $delay_buffer $gate_fine_buffer] {
   insert_delays [$earliest findITerm CLK] 1 delay_step $cell
   estimate_parasitics -placement
   dict set gate_steps $cell [expr {[mean_arrival [tree_sinks [[$earliest findITerm GCLK] getNet]] slow] - [dict get $gate_means $earliest]}]
@@ -306,7 +306,7 @@ foreach cell [list $delay_buffer $register_root_buffer] {
   estimate_parasitics -placement
 }
 set weak_step [dict get $gate_steps $delay_buffer]
-set strong_step [dict get $gate_steps $register_root_buffer]
+set strong_step [dict get $gate_steps $gate_fine_buffer]
 puts [format "ahead of a gate a weak buffer adds %.1f ps and a strong one %.1f ps" $weak_step $strong_step]
 
 # Add the buffers that land each gate nearest its root's latest
@@ -338,7 +338,7 @@ foreach pass {first second} {
       insert_delays [$gate findITerm CLK] $weak delay_${name}_$pass
     }
     if {$strong} {
-      insert_delays [$gate findITerm CLK] $strong delay_${name}_${pass}_strong $register_root_buffer
+      insert_delays [$gate findITerm CLK] $strong delay_${name}_${pass}_strong $gate_fine_buffer
     }
     incr added [expr {$weak + $strong}]
   }

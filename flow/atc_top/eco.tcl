@@ -28,6 +28,12 @@ set before [net_pins]
 # Hold the top's side of the partition budgets in the repairs below
 hold_budget_shares
 
+# Repair slew on the extracted wires
+# A net that met its slew at global route can miss it once routed: sign-off
+# read 367 ps against the 320 ps limit at one repair buffer's input in a
+# build of release 2.1.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
 # Repair setup on the extracted wires
 # Paths that the router's wires left short of a few ps are mended here, in
 # the functional mode. With the H-tree routed alone first (run r20), the

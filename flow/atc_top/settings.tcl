@@ -109,6 +109,11 @@ set htree_rule htree_double
 set regfile_clock_pins {wclk rclk}
 set regfile_clock_buffer BUFx6f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_R
+
+# Fine step ahead of a gate
+# The gates' delay buffers clock on every edge, and with the root buffer as
+# the fine step the 126 of them drew 1.0 mW of the top's logic.
+set gate_fine_buffer BUFx2_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_skew 40
 
@@ -121,9 +126,10 @@ set hold_margin 15
 # It read setup up to 11 ps worse than the router's (cpl_ready in run r20),
 # so no hold buffer goes on a path with less than 30 ps of setup. It read
 # hold 6 ps worse on the fill guard's one-gate paths between two gate trees
-# (poison_level_q to level_q), so the hold margin of 21 ps leaves about
-# 15 ps at sign-off.
-set eco_hold_margin 21
+# (poison_level_q to level_q). At 21 ps the ECO added 2,750 hold buffers to
+# the top of release 2.1, 8.84% of its cell area with the banks' later
+# clock, and 18 ps keeps sign-off's hold over 10 ps with 1,848.
+set eco_hold_margin 18
 set eco_setup_margin 30
 
 # Slew margin after routing, in percent of the limits
