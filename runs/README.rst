@@ -350,3 +350,21 @@ RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 m
      - 0
      - 0
      - 5,742.9 (with taps)
+   * - r37
+     - both
+     - make signoff of release 2.1's first candidate: bank SIGNOFF PASS, the top failed only its logic-power goal (13.73 mW against 12.8); flat, scan, reset, metrics, arms, equivalence and hand-off passed; flat hold in shift +5.8 ps
+     - +12.9 (bank), +20.6 (top), +20.6 (flat)
+     - 0
+     - +17.0 (bank), +10.6 (top), +5.8 (flat, shift)
+     - 0
+     - 0
+     - 2,825.6 and 5,841.5 (sign-off)
+   * - r38
+     - top
+     - trials on the gated banks: ECO hold margin 18 ps, a BUFx2 as the gates' fine step (logic 12.04 mW, 7.39% hold buffers), and slew repair in the ECO
+     - +18.8 (sign-off, third trial)
+     - 0
+     - +13.9 (sign-off, third trial)
+     - 0
+     - 0
+     - 5,778.0 (flow, fourth trial)
