@@ -114,7 +114,7 @@ Release 2.1 adds clock gates to the banks' state flops, the SRAMs and the regist
    * - P2
      - Hanging the fill guard's launching and capturing registers on one root removes the 46 ps by which the gated capture registers were early, so paths from the east root into them need more hold buffers, not fewer. The 8% figure rested on no split of the hold buffers by launch and capture root.
      - moderate
-     - The hold buffers are sorted by launch and capture root first, and the roots on the fill guard's paths are balanced at the cause that the sort shows. The top's own hold-buffer share is a checked figure.
+     - The hold buffers are sorted by launch and capture root first. The sort showed gates hung on the root nearest themselves, far from their registers, so each gate now stands among its registers and is balanced against its root's latest gate. The top's own hold-buffer share is reported beside the share of both levels.
      - ``make metrics`` (hold buffers of each level), flat timing (skew, hold)
    * - P3
      - Sign-off's reconvergence credit also acts on input paths, and the hand-off SDC loses it there too. An east input at +3 ps in sign-off reads -4 ps on the hand-off files, where the flow held no margin on inputs.
