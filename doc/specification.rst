@@ -295,7 +295,7 @@ Bank
    :alt: the routed bank, four SRAMs along the north edge and the logic in the centre column and the port strip
    :width: 100%
 
-The routed bank (run r25), north up. The four SRAMs stand along the north edge, and the ports lie along the south edge.
+The routed bank (run r41, release 2.1), north up. The four SRAMs stand along the north edge, and the ports lie along the south edge.
 
 The bank's outline follows from its area at the specification's 53% utilization and 1.6:1 aspect ratio. The floorplan stage sums the synthesized netlist, counts each plain flop as its scan twin, adds the eight lockup latches, and allows 3% for the placement's repairs::
 
@@ -347,7 +347,7 @@ Top
    :alt: the routed top level, four banks around the spine, with the top's wires on M6 and M7 over the banks
    :width: 100%
 
-The routed top level (run r25), north up. The four banks sit around the spine, and the top's wires run over the banks on M6 (blue) and M7 (pink).
+The routed top level (run r41, release 2.1), north up. The four banks sit around the spine, and the top's wires run over the banks on M6 (blue) and M7 (pink).
 
 The top's outline is set by the banks, the spine and the plain channels::
 
@@ -545,7 +545,7 @@ Release 2.1's targets follow from the gates above. The logic's own power (``logi
      - at most 140 mW
      - 166.9 less 4 x 3.0 mW in the banks' logic, 13.1 mW of register-file clock (enables high in 0.4% of cycles) and 6.2 mW of SRAM clock (``ce_in`` high in 88% of cycles), about 135.6 mW, with 4.4 mW for the estimates
 
-The two logic bounds are not independent. With the top at 12.8 mW and the macros' savings as above, the block's 140 mW holds only while each bank stays at about 3.35 mW or less, so the block's bound is the tighter one for the banks. The macros' saving is given apart from the logic's, as an estimate on their views: a compiled SRAM that gates its own internal clock by ``ce_in`` would show little of it. The standard cells' saving holds on any macro.
+As built, the bank draws 29.64 mW on the workload with 1.67 mW of logic, and the whole block 132.9 mW with 12.05 mW of logic at the top (run r41, estimates). The two logic bounds are not independent. With the top at 12.8 mW and the macros' savings as above, the block's 140 mW holds only while each bank stays at about 3.35 mW or less, so the block's bound is the tighter one for the banks. The macros' saving is given apart from the logic's, as an estimate on their views: a compiled SRAM that gates its own internal clock by ``ce_in`` would show little of it. The standard cells' saving holds on any macro.
 
 Budgets
 -------

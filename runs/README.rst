@@ -368,3 +368,12 @@ RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 m
      - 0
      - 0
      - 5,778.0 (flow, fourth trial)
+   * - r41
+     - both
+     - release 2.1 from a clean checkout of 2f84119: built each level once; the sign-off command refused --release with --record, so both levels' runs were recorded apart (SIGNOFF PASS, 28 and 29 checks, goals met); flat timing, arms, scan, reset, metrics and equivalence passed; the hand-off check failed on the top's func file at SS (-6.82 ps)
+     - +12.9 (bank), +8.6 (top), +8.6 (flat)
+     - 0
+     - +17.0 (bank), +12.6 (top), +12.6 (flat)
+     - 0
+     - 0
+     - 2,825.6 and 5,605.3 (sign-off)

@@ -2,30 +2,32 @@ name,figure,value
 atc_bank,bench_invalidation_cycles,1074
 atc_bank,bench_latency_cycles,8
 atc_bank,bench_lookups_per_cycle,1
-atc_bank,cell_area_um2,2815.41
+atc_bank,cell_area_um2,2825.62
 atc_bank,core_area_um2,15645.6
 atc_bank,die_area_um2,15924.2
 atc_bank,excepted_endpoints,0
 atc_bank,exceptions,2
-atc_bank,hold_slack_ns,0.016955
+atc_bank,hold_slack_ns,0.017046
+atc_bank,logic_power_mw,1.66544
 atc_bank,period_ns,0.833
-atc_bank,power_mw,34.7268
-atc_bank,setup_slack_ns,0.005916
-atc_bank,synth_cells,17661
-atc_bank,timed_endpoints,14054
-atc_bank,wire_length_um,178111
+atc_bank,power_mw,29.6356
+atc_bank,setup_slack_ns,0.012918
+atc_bank,synth_cells,17868
+atc_bank,timed_endpoints,14126
+atc_bank,wire_length_um,179575
 atc_top,bench_invalidation_cycles,1074
 atc_top,bench_latency_cycles,8
 atc_top,bench_lookups_per_cycle,1
-atc_top,cell_area_um2,5716.19
+atc_top,cell_area_um2,5605.32
 atc_top,core_area_um2,82987
 atc_top,die_area_um2,83622
 atc_top,excepted_endpoints,48
 atc_top,exceptions,4
-atc_top,hold_slack_ns,0.011163
+atc_top,hold_slack_ns,0.012637
+atc_top,logic_power_mw,12.0486
 atc_top,period_ns,0.833
-atc_top,power_mw,166.91
-atc_top,setup_slack_ns,0.004717
-atc_top,synth_cells,29046
-atc_top,timed_endpoints,27020
-atc_top,wire_length_um,453290
+atc_top,power_mw,132.898
+atc_top,setup_slack_ns,0.008634
+atc_top,synth_cells,29090
+atc_top,timed_endpoints,27028
+atc_top,wire_length_um,476463
