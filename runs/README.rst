@@ -341,6 +341,15 @@ RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 m
      - 0
      - 0
      - 2,813.1
+   * - r39
+     - bank
+     - sweep reads of valid ways only: not built, since a second read of the valid bits (about 70 to 90 um2, counted, no placed trial) is three times the bank's spare area and the power goals are met without it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r40
      - top
      - rebuilt from the placement with the clock gates among their registers and an 8 ps output margin in the repairs: hold buffers 7.09% of the top, sign-off's timing group, flat timing and the hand-off check passed
