@@ -498,3 +498,4 @@ The following are not checked:
 * Result and completion fields in cycles without ``result_valid`` or ``cpl_valid``, which the specification leaves open.
 * Scan, which is covered by the gate-level scan run.
 * The clock gates with ``scan_en`` high, and SRAM reads of words never written (see Clock gates).
+* The directed tests that a sweep reading only valid ways would need, since that sweep was not built (run r39).

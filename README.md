@@ -107,11 +107,11 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 
 `build/` holds every result. Make it a link to a roomy folder before the first build. Stages rerun only when the content of their inputs changes. Keep `THREADS` at its default of 8 for a rebuild that repeats a release, since the router repeats its results exactly only at one thread count.
 
-To rebuild a release, clone the repository into a folder that has the locked files in `../shared/lock` beside it (the lock check then compares them; without them it reads N/A), check out the release's commit, link `build/` to an empty folder, and run `make signoff` with the arguments below. It builds both levels from synthesis to GDS, writes the views, runs both sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top`. The integration notes say what each view is for and how to clock and feed the block.
+To rebuild a release, clone the repository beside the locked files, where the sign-off command's lock check looks for them (it then compares them; without them it reads N/A), check out the release's commit, link `build/` to an empty folder, and run `make signoff` with the arguments below. It builds both levels from synthesis to GDS, writes the views, runs both sign-off runs and the project's checks, and ends with `make handoff`, whose files are in `build/handoff/atc_bank` and `build/handoff/atc_top`. The integration notes say what each view is for and how to clock and feed the block.
 
 * Release 2.1, commit 2f84119: first `signoff run signoff/atc_bank.toml --record` and then the same for `atc_top` on a built tree (`make route-bank abstract-bank route-top abstract-top`), then `make signoff HANDOFF_RUN=r41 SIGNOFF_RELEASE=--release`. The sign-off command refuses `--record` together with `--release`. Its hand-off check fails on the top's `func` file for SS (see What is signed off). This release's commit builds each level once.
 * Release 2.0, commit 36191ee: `make signoff HANDOFF_RUN=r34 SIGNOFF_RELEASE=--release`, with today's lock, which is release 2.0's. Its hand-off check fails on the top's `func` file for SS, and its make builds each level twice (run r34).
-* Releases 1.2, 1.1 and 1.0 rebuild in a checkout with no `../shared/lock` beside it, since the lock holds release 2.0's limits and bench; their lock check then reads N/A. Release 1.2: commit 6d60d00, `make signoff HANDOFF_RUN=r31 SIGNOFF_RELEASE=--release` (it rebuilds release 1.1's levels and applies the ECO). Release 1.1: commit af4abb7, `make signoff HANDOFF_RUN=r25`. Release 1.0: commit 4f15bcc, `make signoff HANDOFF_RUN=r16`.
+* Releases 1.2, 1.1 and 1.0 rebuild in a checkout with no locked files beside it, since the lock holds release 2.0's limits and bench; their lock check then reads N/A. Release 1.2: commit 6d60d00, `make signoff HANDOFF_RUN=r31 SIGNOFF_RELEASE=--release` (it rebuilds release 1.1's levels and applies the ECO). Release 1.1: commit af4abb7, `make signoff HANDOFF_RUN=r25`. Release 1.0: commit 4f15bcc, `make signoff HANDOFF_RUN=r16`.
 
 ## Where things are
 
