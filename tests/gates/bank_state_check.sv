@@ -96,16 +96,18 @@ module atc_bank_state_check
   end
 
   // Update the LRU bits on every edge
-  // Drop a hit of the set that a fill updates in the same cycle, as release 2.0 did,
-  // rather than merging the two updates bit by bit.
+  // A hit and a fill of one set at one edge both apply, the fill's after the hit's.
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int g = 0; g < 16; g++) shadow_lru[g] <= '0;
     end else begin
-      if (hit && !(shadow_fill_q && hit_set == shadow_fill_set))
+      if (hit)
         shadow_lru[hit_set[7:4]][hit_set[3:0]] <= away(shadow_lru[hit_set[7:4]][hit_set[3:0]], hit_way);
       if (shadow_fill_q)
-        shadow_lru[shadow_fill_set[7:4]][shadow_fill_set[3:0]] <= away(shadow_lru[shadow_fill_set[7:4]][shadow_fill_set[3:0]], shadow_victim);
+        shadow_lru[shadow_fill_set[7:4]][shadow_fill_set[3:0]] <=
+            away((hit && hit_set == shadow_fill_set) ? away(shadow_lru[shadow_fill_set[7:4]][shadow_fill_set[3:0]], hit_way)
+                                                     : shadow_lru[shadow_fill_set[7:4]][shadow_fill_set[3:0]],
+                 shadow_victim);
     end
   end
 
