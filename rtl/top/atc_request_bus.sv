@@ -23,6 +23,7 @@ module atc_request_bus (
   input  logic        table_full,
   input  logic        sweep_force,
   output logic        lookup_ready,
+  output logic        slot_busy,
 
   output logic [3:0]  req_valid,
   output logic        req_fill,
@@ -42,8 +43,11 @@ module atc_request_bus (
 
   // Drop lookup_ready for two cycles per written fill and one per forced sweep slot
   // The second cycle leaves the bus empty after the fill, while the bank writes its SRAM.
+  // The sweep pacer holds a forced slot back while the fill slot lowers lookup_ready.
+  assign slot_busy = fill_write | slot_wait_q;
+
   always_ff @(posedge clk) begin
-    lookup_ready <= rst_pin_n & (rst_hold_n & ~table_full & ~fill_write & ~slot_wait_q & ~sweep_force);
+    lookup_ready <= rst_pin_n & (rst_hold_n & ~table_full & ~slot_busy & ~sweep_force);
   end
 
   // Hold the fill back two cycles, so the west input register is empty when it takes the bus

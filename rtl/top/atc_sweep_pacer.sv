@@ -9,6 +9,7 @@ module atc_sweep_pacer (
   input  logic       sweep_start,
   input  logic       ranges_loaded,
   input  logic       pass_active,
+  input  logic       slot_busy,
 
   output logic       sweep_force
 );
@@ -75,10 +76,16 @@ module atc_sweep_pacer (
   end
 
   // Force at most one empty cycle in four, since a forced slot reaches the count three cycles later
+  // A force in a cycle of a fill slot (slot_busy) would lower lookup_ready where the slot already
+  // does, and its bus cycle would carry the fill or the empty cycle after it, in which the fill's
+  // bank does not read. The force stays up until the first cycle after the slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_force <= 1'b0;
       cooldown_q <= 2'd0;
+    end else if (sweep_force && slot_busy) begin
+      sweep_force <= 1'b1;
+      cooldown_q <= 2'd3;
     end else if (cooldown_q != 2'd0) begin
       sweep_force <= 1'b0;
       cooldown_q <= cooldown_q - 2'd1;

@@ -113,6 +113,7 @@ module atc_top (
   logic             ranges_loaded;
   logic             pass_active;
   logic             sweep_force;
+  logic             slot_busy;
   logic             clear_all;
 
   logic             pass_running;
@@ -171,6 +172,7 @@ module atc_top (
     .table_full    (table_full),
     .sweep_force   (sweep_force),
     .lookup_ready  (lookup_ready),
+    .slot_busy     (slot_busy),
     .req_valid     (req_valid),
     .req_fill      (req_fill),
     .req_vpn       (req_vpn),
@@ -434,6 +436,7 @@ module atc_top (
     .sweep_start   (sweep_start),
     .ranges_loaded (ranges_loaded),
     .pass_active   (pass_active),
+    .slot_busy     (slot_busy),
     .sweep_force   (sweep_force)
   );
 
