@@ -23,6 +23,9 @@ SLVT_LIMIT = 28.0
 EPSILON = 0.0005
 PHYSICAL = {"CORE WELLTAP", "CORE SPACER", "ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
 
+# Hold buffers: the repair's own (hold<N>) and the top's leg repair (hold_leg<N>)
+HOLD_BUFFER = re.compile(r"hold(_leg)?\d+")
+
 
 class Master:
     def __init__(self, name):
@@ -159,7 +162,7 @@ def level_figures(name, path, masters, report, aspect_target, utilization_limit)
         logic_cells += 1
         if master_name.endswith("_SL"):
             slvt_cells += 1
-        if re.fullmatch(r"hold\d+", inst):
+        if HOLD_BUFFER.fullmatch(inst):
             hold_cells += 1
             hold_area += master.area
     utilization = 100 * (macro_area + cell_area) / (core_width * core_height)
@@ -176,15 +179,15 @@ def level_figures(name, path, masters, report, aspect_target, utilization_limit)
     return layout, counts
 
 
-def shares(label, counts, report, judged):
+def shares(label, counts, report, judge_hold, judge_slvt):
     hold = 100 * counts["hold_area"] / counts["logic_area"]
     slvt = 100 * counts["slvt_cells"] / counts["logic_cells"]
     report.figure(f"hold buffers, {label} ({counts['hold_cells']})", hold, "%",
-                  f"of cell area, limit {HOLD_LIMIT:.0f}%" if judged else "of cell area",
-                  hold < HOLD_LIMIT if judged else None)
+                  f"of cell area, limit {HOLD_LIMIT:.0f}%" if judge_hold else "of cell area",
+                  hold < HOLD_LIMIT if judge_hold else None)
     report.figure(f"SLVT cells, {label} ({counts['slvt_cells']})", slvt, "%",
-                  f"of cells, limit {SLVT_LIMIT:.0f}%" if judged else "of cells",
-                  slvt <= SLVT_LIMIT if judged else None)
+                  f"of cells, limit {SLVT_LIMIT:.0f}%" if judge_slvt else "of cells",
+                  slvt <= SLVT_LIMIT if judge_slvt else None)
 
 
 # Measure the plain channels around the banks
@@ -250,7 +253,7 @@ def main():
     bank = None
     if args.bank:
         _, bank = level_figures("atc_bank", args.bank, masters, report, BANK_ASPECT, BANK_UTILIZATION)
-        shares("bank", bank, report, True)
+        shares("bank", bank, report, True, True)
     if args.top:
         layout, top = level_figures("atc_top", args.top, masters, report, TOP_ASPECT, None)
         channels(layout, masters, args.bank_master, report)
@@ -258,12 +261,12 @@ def main():
         # Judge the shares over every cell of the design, the banks' included
         if bank is None:
             print("  without the bank's DEF the shares count the top's own cells")
-            shares("top", top, report, True)
+            shares("top", top, report, True, True)
         else:
             copies = sum(1 for _, master, _, _ in layout.components if master == args.bank_master)
             design = {key: top[key] + copies * bank[key] for key in top}
-            shares("top only", top, report, False)
-            shares(f"top and {copies} banks", design, report, True)
+            shares("top only", top, report, True, False)
+            shares(f"top and {copies} banks", design, report, True, True)
     if report.failures:
         print(f"metrics: FAIL, {report.failures} figures miss their limits")
         sys.exit(1)
