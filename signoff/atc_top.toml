@@ -54,8 +54,14 @@ reason = "scan flops, chains and lockup latches are inserted after synthesis by 
 
 [[allow]]
 what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[*]"]
-reason = "registers sit at word addresses, so the two byte-address bits are ignored, and the only writable bit is CONTROL's FLUSH (reg_wdata[0]); counters clear on any write"
+names = [
+    "reg_addr[0]", "reg_addr[1]",
+    "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]",
+    "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+    "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+    "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"
+]
+reason = "registers sit at word addresses, so the two byte-address bits are ignored, and the only writable bit is CONTROL's FLUSH (reg_wdata[0], read and so not listed); counters clear on any write, whatever its data"
 
 # The functional constraints take the setup of scan_in out, so its head latches count as a crossing there
 [[crossing]]
