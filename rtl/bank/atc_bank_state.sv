@@ -108,26 +108,19 @@ module atc_bank_state (
     // Point the tree away from the way just used
     // Bit 0 chooses the pair (1 for ways 2 and 3), bits 1 and 2 the way in each pair.
     // A hit and a fill of the set at one edge both apply, the fill's bits after the hit's.
+    logic hit_here;
+    logic fill_here;
+
+    assign hit_here = hit && hit_set == 8'(s);
+    assign fill_here = fill_q && fill_set_q == 8'(s);
+
     always_ff @(posedge lru_clk[s / 16]) begin
       if (reset) begin
         lru_q[s] <= 3'b000;
       end else begin
-        if (hit && hit_set == 8'(s)) begin
-          lru_q[s][0] <= ~hit_way[1];
-          if (hit_way[1]) begin
-            lru_q[s][2] <= ~hit_way[0];
-          end else begin
-            lru_q[s][1] <= ~hit_way[0];
-          end
-        end
-        if (fill_q && fill_set_q == 8'(s)) begin
-          lru_q[s][0] <= ~victim[1];
-          if (victim[1]) begin
-            lru_q[s][2] <= ~victim[0];
-          end else begin
-            lru_q[s][1] <= ~victim[0];
-          end
-        end
+        lru_q[s][0] <= fill_here ? ~victim[1] : hit_here ? ~hit_way[1] : lru_q[s][0];
+        lru_q[s][1] <= fill_here && !victim[1] ? ~victim[0] : hit_here && !hit_way[1] ? ~hit_way[0] : lru_q[s][1];
+        lru_q[s][2] <= fill_here && victim[1] ? ~victim[0] : hit_here && hit_way[1] ? ~hit_way[0] : lru_q[s][2];
       end
     end
   end
