@@ -75,17 +75,18 @@ module atc_sweep_pacer (
     assign behind[bank] = pacing_q & ~swept_q[bank][8] & (10'(elapsed_q[10:2]) > 10'(swept_q[bank]) + SETS_BEHIND);
   end
 
-  // Force at most one empty cycle in four, since a forced slot reaches the count three cycles later
+  // Make forces due at most one cycle in four, since a forced slot reaches the count three cycles later
   // A force in a cycle of a fill slot (slot_busy) would lower lookup_ready where the slot already
   // does, and its bus cycle would carry the fill or the empty cycle after it, in which the fill's
-  // bank does not read. The force stays up until the first cycle after the slot.
+  // bank does not read. The force stays up until the first cycle after the slot, while the
+  // cool-down runs on from the cycle the force was due, so that fills do not slow the pace.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_force <= 1'b0;
       cooldown_q <= 2'd0;
     end else if (sweep_force && slot_busy) begin
       sweep_force <= 1'b1;
-      cooldown_q <= 2'd3;
+      cooldown_q <= cooldown_q - 2'(cooldown_q != 2'd0);
     end else if (cooldown_q != 2'd0) begin
       sweep_force <= 1'b0;
       cooldown_q <= cooldown_q - 2'd1;
