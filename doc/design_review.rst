@@ -59,7 +59,7 @@ Release 2.1 adds clock gates to the banks' state flops, the SRAMs and the regist
    * - R9
      - ``rst_n`` is sampled low at edge R and the top's logic resets at R+2, but the readies were still high in between. An invalidation held valid was accepted at R+1 and then lost.
      - moderate
-     - Every ready and acknowledge register is cleared by the first reset stage and stays low until the banks leave reset.
+     - Every ready and acknowledge register is cleared from ``rst_n`` itself. It stays low until the top's reset, held by ``rst_n`` and both of its stages, ends at the edge at which the banks leave reset.
      - ``test=reset``
    * - R10
      - A 2 GB translation is filled and dropped, so the next lookup misses again for as long as the region is in use.

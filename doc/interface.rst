@@ -8,11 +8,11 @@ This document gives what is seen at the ports and registers, and is complete eno
 Clock and reset
 ---------------
 
-``rst_n`` is active low and synchronous to ``clk``. It is registered twice at the top and once more in each bank, so the banks leave reset one cycle after the top's own logic.
+``rst_n`` is active low and synchronous to ``clk``. It is registered twice at the top, and the top's logic is held in reset by a register loaded from ``rst_n`` and both stages together. Each bank registers the second stage once more, so the top and the banks leave reset at the same edge. The ready, valid and acknowledge outputs are cleared from ``rst_n`` itself.
 
 Let edge R be the first edge at which ``rst_n`` is sampled low. From edge R+1 until the readies rise again after the reset, every valid, ready and acknowledge output is low as sampled, so no transfer is accepted and no result or completion is presented. The data outputs are zero from edge R+2, and at R+1 they may still show their last values. Transfers taken at edge R or earlier are complete at the port, and everything that they started is discarded, together with the cache contents, the invalidation queue, the miss table and the counters. No result, completion or register answer for work accepted before the reset is presented after it. A reset of one cycle is enough.
 
-Let edge X be the first edge at which ``rst_n`` is sampled high again. ``lookup_ready``, ``inval_ready`` and ``fill_ready`` are high from edge X+4 at the latest, and a transfer is accepted in the first cycle in which its ready is high. The register port answers requests that are first sampled at X+4 or later. A register request that is pending when reset starts is dropped. A request that is still held high when reset ends is taken as a new one, and is answered no earlier than X+4.
+Let edge X be the first edge at which ``rst_n`` is sampled high again. ``lookup_ready``, ``inval_ready`` and ``fill_ready`` are high from edge X+4 at the latest, and a transfer is accepted in the first cycle in which its ready is high. A register request that is pending when reset starts is dropped. A request that is held through the reset, or first sampled before X+2, is taken as first sampled at X+2, so ``reg_ack`` rises at X+3 at the earliest.
 
 After a reset the host link must send no fill for a miss that it saw before the reset, and must itself complete every invalidation whose completion it had not received. The cache is empty, so no stale translation can leave after the reset.
 
@@ -232,13 +232,13 @@ A lookup hits an entry when the PASIDs are equal, the entry is valid, and the lo
 ``lookup_ready`` comes from a register and never depends on ``lookup_valid``. It is low:
 
 * from R+1 during reset, until X+4 at the latest;
-* in each fill slot, two cycles for each fill that passed the guard and has read or write permission;
+* in each fill slot, where a written fill accepted at edge F holds ``lookup_ready`` low as sampled at F+6 and F+7;
 * while fewer than 10 of the 32 miss-table entries are free, so that every lookup in flight can record its miss;
-* in a forced sweep slot (see Invalidation).
+* in a forced sweep slot, which is moved out of a fill slot to the cycle after it (see Invalidations and completions).
 
 With no fill, a free miss table and lookups spread over the banks, ``lookup_ready`` stays high and one lookup is accepted every cycle, including while an invalidation pass runs.
 
-A bank is chosen by ``VA[17:16] ^ VA[27:26] ^ VA[37:36] ^ VA[47:46]``, and a set inside it by ``VA[25:18]``. Each bank holds 4 ways of 256 sets for entries of 4 KB to 64 KB, and 6 fully associative entries for 128 KB to 1 GB. A large page is cached in the bank that its missed address hashed to, so it can be held by more than one bank. A fill of 4 KB to 64 KB takes the lowest free way of its set. When all four ways are valid it takes the way that the set's three pseudo-LRU bits point to: bit 0 chooses the pair (0 for ways 0 and 1, 1 for ways 2 and 3), and bits 1 and 2 choose the way within the west and the east pair. Every fill and every hit of a way points the tree away from that way. The bits are zero after reset, and a flush leaves them as they are. A large-page fill takes the lowest free entry, and when all are valid the entry after the one that the previous such fill replaced, in round-robin order from entry 0.
+A bank is chosen by ``VA[17:16] ^ VA[27:26] ^ VA[37:36] ^ VA[47:46]``, and a set inside it by ``VA[25:18]``. Each bank holds 4 ways of 256 sets for entries of 4 KB to 64 KB, and 6 fully associative entries for 128 KB to 1 GB. A large page is cached in the bank that its missed address hashed to, so it can be held by more than one bank. A fill of 4 KB to 64 KB takes the lowest free way of its set. When all four ways are valid it takes the way that the set's three pseudo-LRU bits point to: bit 0 chooses the pair (0 for ways 0 and 1, 1 for ways 2 and 3), and bits 1 and 2 choose the way within the west and the east pair. Every fill and every hit of a way points the tree away from that way. The bits are zero after reset, and a flush leaves them as they are. A large-page fill takes the lowest free entry, and when all are valid the entry after the one that the previous such fill replaced, in round-robin order from entry 0. A flush leaves the round-robin pointer as it is.
 
 Fills and the miss table
 ------------------------
@@ -252,7 +252,7 @@ Each fill answers exactly one miss. It is checked against the miss table when it
 * A fill with neither read nor write permission frees its miss and is not cached (``FILLS_FAILED``).
 * Any other fill is written to the bank that ``fill_addr`` hashes to (``FILLS_WRITTEN``).
 
-Every fill that matches an entry lowers its count, whether it is written or dropped, and the entry is freed when the count reaches zero.
+The checks apply in the order listed, so a poisoned fill without read or write permission counts in ``FILLS_POISONED``. Every fill that matches an entry lowers its count, whether it is written or dropped, and the entry is freed when the count reaches zero.
 
 An invalidation poisons each entry with its PASID whose page lies within one aligned block that the invalidation overlaps. The entry keeps a poison level, which is the log2 size of the smallest aligned block around its page that overlaps the invalidation (12 when the range holds the page), and a poison count, which is the entry's outstanding count at the time. A fill whose size is at least the poison level overlaps the invalidation and is dropped. Every fill lowers the poison count while it is above zero, and the poison is cleared when it reaches zero, because fills for one page and PASID return in miss order and the later misses came after the invalidation. A second invalidation takes the smaller of the two levels and sets the poison count to the outstanding count again, so a fill for a miss that came between the two invalidations can be dropped too. That costs one more miss and is never unsafe.
 
@@ -276,12 +276,12 @@ When no pass is running and no completion is waiting, and the queue is not empty
 
 From the edge at which ``cpl_valid`` is first presented, no result hits a translation that overlaps, with the same PASID, an invalidation of that pass, unless the translation came from a fill whose miss was recorded after the invalidation was accepted.
 
-Under load, a bank gets a sweep cycle only when it has no lookup or fill. The spine counts the sets that each bank with a pass in progress has read, and forces a sweep slot, in which ``lookup_ready`` is low for one cycle, when a bank is more than six sets behind a pace of one set every four cycles since its ranges were loaded. A fill counts as two busy cycles of its bank. With every lookup sent to one bank, a completion is therefore presented within 1,100 cycles of an invalidation accepted into an idle front end. Lookups spread over the banks, including runs of 16 consecutive lookups to one bank, do not force sweep slots.
+Under load, a bank gets a sweep cycle only when it has no lookup or fill. The spine counts the sets that each bank with a pass in progress has read, and forces a sweep slot, in which ``lookup_ready`` is low for one cycle, when a bank is more than six sets behind a pace of one set every four cycles since its ranges were loaded. A fill counts as two busy cycles of its bank. Forced slots fall due at most one cycle in four. A forced slot due in the fill slot of a written fill accepted at edge F, where it would lower ``lookup_ready`` as sampled at F+6 or F+7, lowers it as sampled at F+8 instead, and the next forced slot still falls due no sooner than four cycles after the held one was due. With every lookup sent to one bank, a completion is therefore presented within 1,100 cycles of an invalidation accepted into an idle front end. Lookups spread over the banks, including runs of 16 consecutive lookups to one bank, do not force sweep slots.
 
 Register port
 -------------
 
-The register port is a four-phase handshake. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it samples ``reg_ack`` high. ``reg_ack`` stays high, with ``reg_rdata`` holding the read data, until ``reg_req`` is sampled low. The next request may start once ``reg_ack`` is sampled low. Let E be the edge at which ``reg_req`` is first sampled high for a request. ``reg_ack`` rises at edge E+5 for a write of 1 to ``FLUSH``, and at edge E+1 for every other request, including reads, other writes and a write of 0 to ``CONTROL``. ``reg_rdata`` is zero outside a read acknowledge. Addresses are byte addresses of 32-bit registers, and bits 1 and 0 are ignored. Unmapped addresses read zero, and writes to them are ignored.
+The register port is a four-phase handshake. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until it samples ``reg_ack`` high. ``reg_ack`` stays high, with ``reg_rdata`` holding the read data, until ``reg_req`` is sampled low. The next request may start once ``reg_ack`` is sampled low. Let E be the edge at which ``reg_req`` is first sampled high for a request. ``reg_ack`` rises at edge E+5 for a write of 1 to ``FLUSH``, and at edge E+1 for every other request, including reads, other writes and a write of 0 to ``CONTROL``. ``reg_ack`` falls at edge Z+1, where Z is the first edge at which ``reg_req`` is sampled low. ``reg_rdata`` is zero outside a read acknowledge. Addresses are byte addresses of 32-bit registers, and bits 1 and 0 are ignored. Unmapped addresses read zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ The register port is a four-phase handshake. The requester raises ``reg_req`` wi
    * - 0x008
      - ``STATUS``
      - read
-     - bit 0 pass running, bit 1 completion waiting, bits 13:8 queued invalidations, bits 21:16 miss-table entries in use
+     - bit 0 pass running (from step 1 of a pass until ``cpl_valid`` rises), bit 1 completion waiting, bits 13:8 queued invalidations, bits 21:16 miss-table entries in use
    * - 0x010
      - ``LOOKUPS``
      - read, write clears
@@ -343,6 +343,8 @@ The register port is a four-phase handshake. The requester raises ``reg_req`` wi
      - read, write clears
      - from release 1.2: edges at which ``lookup_valid`` is sampled high while ``lookup_ready`` is low (reads zero and ignores writes before it)
 
+Bits that the table does not name read 0, and writes to them are ignored.
+
 Counters are 32 bits wide and wrap. Writing a counter clears it, whatever the data, and the write wins over an event in the same cycle. A read returns the counter's value at some edge between the edge at which the request is first sampled and the edge at which ``reg_ack`` rises.
 
 ``LOOKUP_STALLS`` counts a lookup that is offered and refused, once for each edge at which it is held. After a reset it counts the edges from X+3 on, so the stall that the reset leaves at X+3, when ``lookup_ready`` is still low, is its first. The edges X to X+2 are not counted.
@@ -358,7 +360,7 @@ Where requests meet
    * - lookup and sweep on one set
      - Either order. A lookup that read an entry before its removal may hit. No such result leaves after the pass's completion.
    * - lookup and fill of the same page
-     - Either order. A lookup accepted before the fill's slot may miss; one accepted after the fill slot's edge plus one cycle hits, unless a sweep or flush removed the entry.
+     - Let the written fill be accepted at edge F. A lookup accepted at F+5 or earlier may miss. One accepted at F+8 or later hits, unless a sweep, a flush or a later fill removed the entry.
    * - miss and overlapping invalidation
      - Let the miss leave at edge M and the invalidation be accepted at edge I. For I at or after M the miss's entry is poisoned. For I at M-3 or earlier it is not. For I at M-2 or M-1 either outcome is allowed.
    * - fill and overlapping invalidation of a poisoned miss
@@ -394,7 +396,7 @@ Where requests meet
    * - flush and fill in flight
      - Either order. A fill in flight may be written after the flush.
    * - flush and lookup in flight
-     - Either order for lookups accepted before ``reg_ack`` rises. Later lookups miss until a new fill is written.
+     - Either order for lookups accepted before ``reg_ack`` rises. Lookups accepted at or after the edge at which ``reg_ack`` rises miss until a new fill is written.
    * - counter write and event
      - The write wins.
    * - reset in mid-traffic
@@ -499,9 +501,11 @@ The bank (``atc_bank``) is a hardened partition, placed four times. All its port
      - 1, 1, 1, 8, 8
      - as at the top
 
-A fill writes its SRAM way at the second edge after it is loaded (E4), from the valid and replacement state registered at E3, so the top sends that bank no request in the cycle after a fill. A bank sweeps one set in each cycle in which its input register holds no request and held no fill in the cycle before, and removes the matching ways two cycles after the read. Range registers not loaded since the previous start match nothing. A bank's own ``rst_n`` comes from the top's second reset stage and is registered once more inside the bank.
+A fill writes its SRAM way at the second edge after it is loaded (E4), from the valid and replacement state registered at E3, so the top sends that bank no request in the cycle after a fill. A hit moves its set's bits at E5, so a fill loaded one or two cycles after a lookup that hits its set chooses its way without that hit. Where both update a set at one edge, the fill's update is applied after the hit's. A bank sweeps one set in each cycle in which its input register holds no request and held no fill in the cycle before, and removes the matching ways two cycles after the read. Range registers not loaded since the previous start match nothing. A bank's own ``rst_n`` comes from the top's second reset stage and is registered once more inside the bank.
 
-Let S be the edge at which the input register loads ``sweep_start``. The pass reads set 0 first and the other sets in ascending order, in the cycles that the rule above allows from the cycle after S. A set read in the cycle that ends at edge D has its matching ways cleared at D+2, and a fill's choice of way at E3 does not see a clear at E3 or E4. Large-page entry i is checked in the cycle that ends at S+2+i and, if it matches, cleared at S+3+i. A large-page fill takes its entry from the valid bits of its bank cycle, in which the input register holds it, and writes the entry at the edge that ends that cycle. ``sweep_done`` rises at the edge that clears the last set. The race rows of Where requests meet name each cycle by the edge that ends it.
+Let S be the edge at which the input register loads ``sweep_start``. The pass reads set 0 first and the other sets in ascending order, in the cycles that the rule above allows from the cycle that ends at S+2. A set read in the cycle that ends at edge D has its matching ways cleared at D+2, and a fill's choice of way at E3 does not see a clear at E3 or E4. Large-page entry i is checked in the cycle that ends at S+2+i and, if it matches, cleared at S+3+i. A large-page fill takes its entry from the valid bits of its bank cycle, in which the input register holds it, and writes the entry at the edge that ends that cycle. ``sweep_done`` rises at the edge that clears the last set. The race rows of Where requests meet name each cycle by the edge that ends it.
+
+``clear_all``, loaded by the input register at edge C, clears every valid bit of the ways and of the large-page array at C+1, and wins over a fill written at C+1.
 
 Scan chains
 -----------

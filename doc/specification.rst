@@ -222,14 +222,14 @@ The spine
 
 The west input register and the bank hash sit at the spine's west end. The request register at E1 drives all four banks, with ``req_valid`` set for one of them. In a fill slot the same bus carries the fill. The context pipeline carries the ID, VA[56:0] and PASID from E1 to E7, where the east output register joins them to the bank's result. Each bank pair's two results are merged at E6 next to the pair, and only the bank that took the lookup returns ``rsp_valid``.
 
-The spine counts the sets that each bank has swept during a pass. It can do so exactly, because a bank sweeps in every cycle in which the spine sends it no lookup or fill. It also keeps a pace of one set every four cycles from the load of the bank's ranges. When a bank with a pass in progress is more than six sets behind that pace, the spine forces a sweep slot, in which ``lookup_ready`` is low for one cycle and every bank sweeps. Fill slots count as busy cycles of their bank. The threshold of six covers the four sets that a run of 16 consecutive lookups to one bank costs (a stream in 4 KB steps moves to the next bank every 64 KB), plus two for the registered ``lookup_ready``. Such streams therefore keep the full rate, and under full load to one bank the pass keeps the pace.
+The spine counts the sets that each bank has swept during a pass. It can do so exactly, because a bank sweeps in every cycle in which the spine sends it no lookup or fill. It also keeps a pace of one set every four cycles from the load of the bank's ranges. When a bank with a pass in progress is more than six sets behind that pace, the spine forces a sweep slot, in which ``lookup_ready`` is low for one cycle and every bank sweeps. A force that falls in a fill slot is held until the cycle after the slot, and the next force still falls due no sooner than four cycles after the held one was due, so fills do not slow the pace. Fill slots count as busy cycles of their bank. The threshold of six covers the four sets that a run of 16 consecutive lookups to one bank costs (a stream in 4 KB steps moves to the next bank every 64 KB), plus two for the registered ``lookup_ready``. Such streams therefore keep the full rate, and under full load to one bank the pass keeps the pace.
 
 The register block sits at the spine's centre. The invalidation front end with its two register-file SRAMs, the fill guard and the east output register sit at the east end.
 
 Reset
 -----
 
-``rst_n`` is registered twice at the top and once more at each bank input, so the banks leave reset one cycle after the top's own logic. Every ready and acknowledge register is cleared by the first reset stage and stays low until the banks have left reset, which gives the port behaviour of the interface specification, section Clock and reset.
+``rst_n`` is registered twice at the top. The top's logic is held in reset by a third register, loaded from ``rst_n`` and both stages together, which falls at edge R and rises at X+2 (edges as in the interface specification, section Clock and reset). Each bank registers the second stage once more, and that stage also rises at X+2, so the top and the banks leave reset at the same edge. The ready, valid and acknowledge registers take ``rst_n`` itself as their last gate and are held low by the top's reset until X+2, which gives the port behaviour of the interface specification, section Clock and reset.
 
 Reset clears every valid bit (cache and large-page array), the LRU bits, the queue pointers, the miss table's valid bits, the pass state and the counters. SRAM contents are not cleared and need not be, because nothing in them is read as valid after reset. There is one clock domain, so a reset always acts on the whole design. The scan path is not reset.
 

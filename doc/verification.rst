@@ -492,10 +492,10 @@ The following are not checked:
 
 * Which of two duplicate ways answers, which cannot be seen at the ports.
 * The range boundary in every pass position for sizes of 8 KB to 256 KB. A range that small fixes VA[17:16] of the entries just inside it, and these bits choose the bank, so one range cannot have such entries in every bank.
-* The round-robin pointer of the large entries after a flush, which the specification leaves open, so each bank's order is checked once from reset.
+* The round-robin pointer of the large entries after a flush that follows a replacement. Each bank's order is checked once, from the pointer's reset value.
 * Counter wrap at 32 bits, bits 17 to 31 of ``LOOKUP_STALLS``, and the exact cycle at which a counter write beats an event.
 * ``STATUS`` bits outside its named fields, and ``CONTROL`` bits other than ``FLUSH``.
-* Result and completion fields in cycles without ``result_valid`` or ``cpl_valid``, which the specification leaves open.
+* ``cpl_itag_vector`` and ``cpl_local`` while ``cpl_valid`` is low and an invalidation is outstanding. The bench checks them zero only while none is outstanding, and checks every result field zero while ``result_valid`` is low.
 * Scan, which is covered by the gate-level scan run.
 * The clock gates with ``scan_en`` high, and SRAM reads of words never written (see Clock gates).
 * The directed tests that a sweep reading only valid ways would need, since that sweep was not built (run r39).
