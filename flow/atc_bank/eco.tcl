@@ -31,6 +31,17 @@ sta::redirect_file_end
 remove_fillers
 set before [net_pins]
 
+# Repair slew and setup on the extracted wires
+# The router can take a net far round its placed length: in run r42 the write
+# enable of way 3 ran 217 um against a 45 um span, and its path to ce_in fell
+# from -13.8 ps at global route to -59.6 ps. The setup repair aims at 10 ps,
+# as the top's does, since the hold repair's new routes can take a few ps back.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set eco_setup_repair_margin 10
+set_case_analysis 0 [get_ports $scan_enable]
+repair_timing -setup -setup_margin $eco_setup_repair_margin
+unset_case_analysis [get_ports $scan_enable]
+
 # Repair hold on the extracted wires
 # scan_en is left free, so that the shift paths are repaired as well, and the
 # setup margin keeps the functional paths clear of the new buffers.
