@@ -39,6 +39,7 @@ all: help
 help:
 	@echo "make bench                testbench on the RTL"
 	@echo "make gate-check           testbench with the clock gates checked against ungated shadows"
+	@echo "make directed             replacement and sweep-pace tests (DIRECTED_RTL=folder for another copy of rtl/)"
 	@echo "make synth                synthesis of both levels"
 	@echo "make place                both levels through placement"
 	@echo "make ci                   what CI runs"
@@ -61,3 +62,4 @@ include tools/tools.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tests/checks.mk
+-include tests/directed/directed.mk
