@@ -84,7 +84,7 @@ $(BANK_ROUTE)/10_detailed_route.odb: $(BANK_ROUTE)/9_global_route.odb $(call sta
 
 # The ECO repairs hold on the extracted wires, and writes the final
 # database, netlist and SPEF beside the DEF.
-$(BANK_FINAL)/atc_bank.def: $(BANK_ROUTE)/10_detailed_route.odb $(call stamp,bank_eco,$(BANK_SDC) $(BANK_SETTINGS) flow/atc_bank/eco.tcl)
+$(BANK_FINAL)/atc_bank.def: $(BANK_ROUTE)/10_detailed_route.odb $(call stamp,bank_eco,$(BANK_SDC) $(BANK_SETTINGS) flow/hold_surplus.tcl flow/atc_bank/eco.tcl)
 	$(call run_stage,$(BANK_ROUTE_ENV),flow/atc_bank/eco.tcl,$(BANK_ROUTE)/11_eco.log)
 
 $(BANK_FINAL)/atc_bank.gds: $(BANK_FINAL)/atc_bank.def $(call stamp,bank_gds,flow/gds.py)
@@ -236,7 +236,7 @@ $(TOP_ROUTE)/11_detailed_route.odb: $(TOP_ROUTE)/10_global_route.odb $(BANK_CLOC
 
 # The ECO repairs hold on the extracted wires. The tap balance then writes
 # the final database, netlist and SPEF beside the DEF.
-$(TOP_ROUTE)/12_eco.odb: $(TOP_ROUTE)/11_detailed_route.odb $(BANK_CLOCKS_SUM) $(call stamp,top_eco,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/atc_top/eco.tcl)
+$(TOP_ROUTE)/12_eco.odb: $(TOP_ROUTE)/11_detailed_route.odb $(BANK_CLOCKS_SUM) $(call stamp,top_eco,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/hold_legs.tcl flow/hold_surplus.tcl flow/atc_top/eco.tcl)
 	$(call run_stage,$(TOP_FINAL_ENV),flow/atc_top/eco.tcl,$(TOP_ROUTE)/12_eco.log)
 
 $(TOP_FINAL)/atc_top.def: $(TOP_ROUTE)/12_eco.odb $(BANK_CLOCKS_SUM) $(call stamp,top_taps,$(TOP_CLOCK_INPUTS) flow/atc_top/boundary.tcl flow/atc_top/taps.tcl)

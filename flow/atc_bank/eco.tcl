@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/stage.tcl
 source $flow_dir/atc_bank/settings.tcl
+source $flow_dir/hold_surplus.tcl
 
 read_kit_corners $macro_lefs $macro_libs
 read_db $results/10_detailed_route.odb
@@ -31,12 +32,23 @@ sta::redirect_file_end
 remove_fillers
 set before [net_pins]
 
-# Repair slew and setup on the extracted wires
+# Repair slew on the extracted wires
 # The router can take a net far round its placed length: in run r42 the write
 # enable of way 3 ran 217 um against a 45 um span, and its path to ce_in fell
-# from -13.8 ps at global route to -59.6 ps. The setup repair aims at 10 ps,
-# as the top's does, since the hold repair's new routes can take a few ps back.
+# from -13.8 ps at global route to -59.6 ps.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# Take back surplus hold buffers on the inputs
+# Flat timing counts the bank's share of an input budget about 27 ps above
+# the bank's own setup slack leaves: in run r43 fill_ppn[37] had +26.4 ps
+# alone and took 258.4 of its 258 ps in flat timing, behind five hold
+# buffers that left it 35.9 ps of hold at FF. Input paths under 40 ps of
+# setup therefore give up hold buffers that they do not need.
+remove_surplus_hold_buffers 40 $eco_hold_margin -from [all_inputs -no_clocks]
+
+# Repair setup in the functional mode
+# The repair aims at 10 ps, as the top's does, since the hold repair's new
+# routes can take a few ps back.
 set eco_setup_repair_margin 10
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $eco_setup_repair_margin
@@ -108,3 +120,19 @@ report_placement $results/atc_bank_final.rpt
 unset_case_analysis [get_ports $scan_enable]
 report_tree_and_hold $results/atc_bank_final.rpt
 report_hold_buffers $results/atc_bank_final.rpt
+
+# Report the worst port paths at each corner
+# The hand-off check confirms its constraints' port reference against them.
+set boundary $results/atc_bank_final_boundary.rpt
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+sta::redirect_file_begin $boundary
+set_case_analysis 0 [get_ports $scan_enable]
+foreach scene [dict keys $timing_corners] {
+  foreach side {max min} {
+    report_checks -from $inputs -path_delay $side -scenes $scene -digits 1
+    report_checks -to $outputs -path_delay $side -scenes $scene -digits 1
+  }
+}
+unset_case_analysis [get_ports $scan_enable]
+sta::redirect_file_end
