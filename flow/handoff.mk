@@ -79,7 +79,7 @@ echo "handoff-check $(1): PASS"
 endef
 
 BANK_HANDOFF_MACRO_LIBS := $(HANDOFF_LIBS)/fakeram_256x128.lib
-BANK_FLOW_REPORTS := $(BANK_ROUTE)/atc_bank_final.rpt
+BANK_FLOW_REPORTS := $(BANK_ROUTE)/atc_bank_final.rpt $(BANK_ROUTE)/atc_bank_final_boundary.rpt
 TOP_HANDOFF_MACRO_LIBS := $(BANK_ABSTRACT)/atc_bank_$$corner.lib $(HANDOFF_LIBS)/fakeregfile_32x46.lib
 TOP_FLOW_REPORTS := $(TOP_ROUTE)/atc_top_final.rpt $(TOP_ROUTE)/atc_top_final_boundary.rpt
 

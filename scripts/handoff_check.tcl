@@ -272,6 +272,7 @@ proc confirm_reference {reports scene early late} {
   set paths {}
   foreach report $reports {
     if {![file readable $report]} {
+      fail "the flow's report $report is missing"
       continue
     }
     set in [open $report]
