@@ -44,7 +44,13 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # changes can take 5 ps from a path that it closed: run r40's poison compare
 # fell from +5.0 to +0.1 ps that way with an aim of 5 ps.
 set eco_setup_repair_margin 10
-remove_surplus_hold_buffers $eco_setup_repair_margin $eco_hold_margin
+
+# Take back surplus hold buffers, keeping 12 ps of hold over the ECO's margin
+# With the plain margin, cpl_ready kept 20.1 ps of hold in the flow and
+# 9.3 ps at sign-off (run r43): sign-off's port reference arrived 4.4 ps
+# earlier at FF, the capturing register's clock 5.3 ps later on its own
+# extraction, and the hold time grew 0.6 ps.
+remove_surplus_hold_buffers $eco_setup_repair_margin [expr {$eco_hold_margin + 12}]
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $eco_setup_repair_margin
 unset_case_analysis [get_ports $scan_enable]
@@ -60,7 +66,33 @@ check_placement -verbose
 
 # Route the changed nets again
 unroute_changed_nets $before
-route_in_detail_round_htree $signal_layers_top $results/atc_top_eco_drc.rpt
+set markers [route_in_detail_round_htree $signal_layers_top $results/atc_top_eco_drc.rpt]
+
+# Route the signal nets of any violation left once more
+# A build of release 2.2 (run r43) kept one short at the south edge after the
+# ECO's route, and extraction refuses a layout with shorts. The nets named in
+# the report lose their wires and get new guides; clock nets keep theirs.
+if {$markers > 0} {
+  set in [open $results/atc_top_eco_drc.rpt]
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $in]] {set name}]]
+  close $in
+  global_route -start_incremental
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  global_route -end_incremental
+  puts "$cleared nets of $markers violations to route again"
+  set markers [route_in_detail_round_htree $signal_layers_top $results/atc_top_eco_drc.rpt]
+}
+if {$markers > 0} {
+  error "$markers routing violations left after the ECO's second route"
+}
 report_htree_wires
 
 # Fill the rows again
