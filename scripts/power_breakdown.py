@@ -26,9 +26,10 @@ CLOCK_OUTPUTS = ("Y", "GCLK")
 
 # Recognize the cells that the flow adds
 # The tree builder's buffers start with clkbuf_, the H-tree's with htree_, and
-# the delay buffers that balance the top's gated trees with delay_. Hold
+# the delay buffers that balance the top's gated trees with delay_, and the
+# bank's delay buffers at the chain heads' clock pins with head_delay_. Hold
 # repair names its buffers hold<N> and the top's leg repair hold_leg<N>.
-CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|htree_|delay_)")
+CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|htree_|delay_|head_delay_)")
 HOLD_NAME = re.compile(r"^hold")
 FLAT_GROUPS = [
     ("(clock tree)", CLOCK_TREE_NAME),
