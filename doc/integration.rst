@@ -3,7 +3,7 @@ Integration notes
 
 The address translation cache (``atc_top``) is a hard block of 350.352 by 238.680 um in ASAP7, with its long side west to east. The accelerator's requesters drive its west edge, the host link connects to its east edge, and the register port, clock, reset and scan pins are on its south edge. It runs on one clock at 1.2 GHz (833 ps) from release 2.0 on; releases 1.0 to 1.2 ran at 1.06 GHz (943 ps). These notes tell you, as chip integrator or host-link designer, what the block expects of its neighbours. The ports, registers and cycle behaviour are given in the interface specification, and the design's floorplan, clock and budgets in the specification.
 
-The block you take is release 2.1: release 2.0's function, cycle for cycle, at the same 833 ps, with the same outline, pins and port budgets, and with clock gates that cut its power on the workload from 166.9 to 132.9 mW (section Power). It drops into the same chip floorplan as releases 1.2 and 2.0. It was built from a clean checkout in run r41; both levels gave SIGNOFF PASS in runs of their own, and the README says what of its release sign-off is still open. Release 2.0 was signed off by ``make signoff SIGNOFF_RELEASE=--release`` in runs r33 and r34. Every figure below names the run that produced it. Figures of runs r16 and r25 are of earlier releases and are given where release 2.0 did not measure them again.
+The block you take is release 2.2: release 2.1's block, at the same 833 ps, with the same outline, pins and port budgets, and with two faults of release 2.1 repaired. Where a hit and a fill update one set's replacement bits at the same edge, both now apply, so the page just hit is not the next one evicted, and a forced sweep slot that falls due in a fill slot is taken in the cycle after it, so a pass under full load to one bank with fills ends within 1,100 cycles (the interface specification gives both). It was built in run r43 and rebuilt from a clean checkout in run r44; the README says what of its sign-off is open. Release 2.1 (run r41) cut the power on the workload from release 2.0's 166.9 mW with clock gates, and release 2.2 draws 133.26 mW (section Power). Release 2.0 was signed off by ``make signoff SIGNOFF_RELEASE=--release`` in runs r33 and r34. Every figure below names the run that produced it. Figures of runs r16, r25, r33 and r41 are of earlier releases and are given where release 2.2 did not measure them again.
 
 Clocking release 2.0
 ~~~~~~~~~~~~~~~~~~~~
@@ -168,34 +168,41 @@ The sign-off power run takes each SRAM's power from its Liberty view on the work
 
 With these figures a bank of release 2.0 drew 34.73 mW at 833 ps, and the whole block 166.9 mW (run r33, estimates). Release 2.1 clocks the banks' valid and replacement flops, the SRAMs and the register files only in the cycles that use them, and draws less on the same workload (runs r41 and r35, sign-off's power run at TT on the testbench's workload test).
 
-.. list-table:: Power on the workload at 833 ps by share, estimates (sign-off, release 2.0 in run r35 and release 2.1 in run r41)
+.. list-table:: Power on the workload at 833 ps by share, estimates (sign-off, release 2.0 in run r35, release 2.1 in run r41 and release 2.2 in run r43)
    :header-rows: 1
 
    * - Share
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - the specification's fixed figures, 16 x 4 mW and 2 x 1 mW
+     - 66.0 mW
      - 66.0 mW
      - 66.0 mW
    * - the 16 SRAMs, from their Liberty views
      - 54.0 mW
      - 47.9 mW
+     - 47.9 mW
    * - the two register files, from their Liberty views
      - 13.2 mW
+     - 0.3 mW
      - 0.3 mW
    * - the banks' logic
      - 4 x 5.24 mW
      - 4 x 1.67 mW
+     - 4 x 1.61 mW
    * - the top's logic
      - 12.83 mW
      - 12.05 mW
+     - 12.62 mW
    * - whole block
      - 166.9 mW
      - 132.9 mW
+     - 133.26 mW
 
 The macros' part rests on their typical-only Liberty views, which charge every clock edge at the clock pin whatever the enable, so the gates remove it there. A compiled SRAM that gates its own clock by its enable would show little of that saving. The logic's part holds on any macro.
 
-The workload keeps about 80 entries in the 4,096 ways of the banks. Release 2.1's sweep reads every set whatever its valid bits, so the SRAMs draw the same at any occupancy. What grows with occupancy is the sweep's clears: each opens one valid gate of 64 flops for one cycle. As an estimate for a full cache, a valid gate open in every cycle of a bank clocks 64 of the bank's 1,792 gated flops, whose ungated clocking cost 3.81 mW with their buffers (run r35), so the bank draws at most about 0.14 mW more, and the whole block at most about 0.6 mW more than on the workload. That bounds the block at full occupancy at about 133.5 mW.
+The workload keeps about 80 entries in the 4,096 ways of the banks. The sweep reads every set whatever its valid bits, so the SRAMs draw the same at any occupancy. What grows with occupancy is the sweep's clears: each opens one valid gate of 64 flops for one cycle. As an estimate for a full cache, a valid gate open in every cycle of a bank clocks 64 of the bank's 1,792 gated flops, whose ungated clocking cost 3.81 mW with their buffers (run r35), so the bank draws at most about 0.14 mW more, and the whole block at most about 0.6 mW more than on the workload. That bounds release 2.2 at full occupancy at about 133.9 mW.
 
 Scan
 ----

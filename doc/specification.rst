@@ -472,7 +472,7 @@ The taps sit later than the tree's wire needs, because the delay buffers carry t
 
 Paths across a bank boundary launch and capture on different branches below a branch point, and the 5% OCV derate acts on the clock paths that they do not share. The plan counted about 30 ps of hold on such paths (5% of about 300 ps on each side). As built, the derates widen the spread between the latest and the earliest register by 53.9 ps at SS and 31.6 ps at FF (flat timing, run r25). Hold repair covers them. In release 2.0 it took 4.23% of the cell area of both levels (bank 1.80%, top 9.02%, the top's leg buffers of run r22 and the buffers that hold the top's budget minimums included) against the specification's 8%, while SLVT cells are 6.22% of all cells (bank 2.89%, top 12.45%) against its 28% (``make metrics``, run r33).
 
-In release 2.0 the top's worst setup path launched on the east register root and was captured behind the fill guard's gate on the centre gates root, 46 ps earlier, and about 1,547 of the top's 6,361 hold buffers ended in the fill guard, 9.02% of the top's own cell area. From release 2.1 on, the top's hold buffers are sorted by the roots that launch and capture their paths (``scripts/hold_buffer_ends.tcl``, run r40). The sort showed that the placer had left many gates beside their enable logic, up to 200 um from their registers, so that a gate hung on the root nearest itself, and the gated trees were up to 209 ps deep. The H-tree stage therefore places each gate in the middle of its registers before it hangs the gates on the roots, each gate is delayed to the latest gate of its root in two passes with two buffer sizes, and the register roots are balanced again after the queue SRAMs are hung. ``make metrics`` reports the top's own hold-buffer share beside the share of both levels, which it judges against the specification's 8%.
+In release 2.0 the top's worst setup path launched on the east register root and was captured behind the fill guard's gate on the centre gates root, 46 ps earlier, and about 1,547 of the top's 6,361 hold buffers ended in the fill guard, 9.02% of the top's own cell area. From release 2.1 on, the top's hold buffers are sorted by the roots that launch and capture their paths (``scripts/hold_buffer_ends.tcl``, run r40). The sort showed that the placer had left many gates beside their enable logic, up to 200 um from their registers, so that a gate hung on the root nearest itself, and the gated trees were up to 209 ps deep. The H-tree stage therefore places each gate in the middle of its registers before it hangs the gates on the roots, each gate is delayed to the latest gate of its root in two passes with two buffer sizes, and the register roots are balanced again after the queue SRAMs are hung. ``make metrics`` counts the repair's hold buffers and the top's leg buffers, and judges both the top's own share and the share of both levels against the specification's 8%.
 
 The top's flow holds every output port with 8 ps of setup beyond sign-off's bar. The hand-off SDC gives the clock reference as a value, which gets no clock reconvergence credit, and the credit that sign-off gives the same paths was about 7 ps in release 2.0 (run r34). Inputs lose the same credit. The hand-off check times every port of both levels, inputs and outputs, setup and hold, on the hand-off SDCs and must pass on every file.
 

@@ -215,7 +215,7 @@ The runner writes its file list anew for every run, so a run with other ``BENCH_
 Clock gates
 -----------
 
-Release 2.1 clocks the valid and pseudo-LRU flops of each bank through 32 clock gates, one for the valid bits and one for the LRU bits of each group of 16 sets. It also gates each SRAM macro's clock by the bank's SRAM clock enable (any lookup, sweep read or small fill), while the SRAM's own enable still selects the access, and each register file's write and read clocks by their port enables. A gate may only skip edges at which its flops or its macro would have held their value, so that every port behaves as in release 2.0 cycle for cycle. ``make gate-check`` checks this in simulation. It builds the testbench again under ``build/gate_check``, with the checkers of ``tests/gates`` bound into the design and the bench's own files unchanged, and runs every entry of ``BENCH_RUNS``.
+Release 2.1 clocks the valid and pseudo-LRU flops of each bank through 32 clock gates, one for the valid bits and one for the LRU bits of each group of 16 sets. It also gates each SRAM macro's clock by the bank's SRAM clock enable (any lookup, sweep read or small fill), while the SRAM's own enable still selects the access, and each register file's write and read clocks by their port enables. A gate may only skip edges at which its flops or its macro would have held their value, so that every port behaves cycle for cycle as it would without the gates. ``make gate-check`` checks this in simulation. It builds the testbench again under ``build/gate_check``, with the checkers of ``tests/gates`` bound into the design and the bench's own files unchanged, and runs every entry of ``BENCH_RUNS``.
 
 Each checker keeps an ungated copy of what it watches. The copy is clocked at every rising edge of the instance's ``clk``, takes the instance's own inputs, and is compared with the gated original at every falling edge.
 
@@ -484,6 +484,27 @@ Release 1.2 changed the bench as follows.
 Without flushes the same runs hit in 0.74, 0.70 and 0.68 of their lookups at 4,000 cycles. The twelve runs of the bench took 17.5 s together in Verilator in release 1.2. In release 1.2 only one of the sign-off command's mutants fell in the new logic, so 22 more mutants of the new RTL were planted in a scratch copy. Five survived the first bench (a counter reset taken from the pin, and read bits 10, 12 and 16 held at 0), and the tests above that kill them were added. All 22 failed a run. Those scratch mutants are not part of release 2.0's checks.
 
 The counter's wrap is not simulated, since it takes 2^32 stalls. The model's compare is checked for a 32-bit wrap at 2^32-1, 2^32 and 2^32+1 at the start of the registers run, and the counter's bits 0 to 16 are seen by the read at 103,011. Bits 17 to 31 and the carry into them are not checked by any run. The random runs now flush 15 times in all instead of 34, each into a warm cache, and the 60% floor of the hit share lies 4 to 5 points under seeds 2 and 3.
+
+Directed tests
+--------------
+
+Two directed tests stand beside the locked testbench in ``tests/directed`` and run in CI (``make directed``, about 40 s). Each is built with the same cell and SRAM models as the bench and judged by its last line, ``DIRECTED PASS`` or ``DIRECTED FAIL``; a time-out or an early end fails. ``DIRECTED_RTL`` names another copy of ``rtl/`` to build them against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Test
+     - Ports
+     - Checks
+   * - ``bank_lru``
+     - one bank, with 4, 6 and 16 large entries side by side
+     - A lookup that hits way 2 of a full set whose bits are 000, with a fill of the set loaded one or two cycles later, leaves the bits pointing at way 3 or way 1, so the next fill replaces neither way 2 nor the page hit. A hit moves its own set's bits and not those of another set of its group of 16. Hits of a pair move that pair's bit and leave the other pair's, in both pairs.
+   * - ``sweep_pace``
+     - the top
+     - Under a lookup offered to one bank in every cycle, with a miss every P cycles (P = 6, 8, 9, 10, 11, 12, 14, 16, 20, 24, 32) answered at once, with a backlog of 16 misses answered one fill every 9, 10 or 11 cycles, and with refused lookups held until accepted, the completion of an invalidation accepted into an idle front end at cycle 200 comes within 1,100 cycles, and within 1,074 cycles with no fills. A stream spread over the banks, 16 lookups in a row to each, keeps ``lookup_ready`` high through a pass.
+
+Both tests fail on release 2.1's RTL (commit 2f84119): there the fill after the hit replaced way 2, and the passes took 1,200, 1,333 and 1,174 cycles at P = 9, 10 and 11 and 1,302 to 1,368 cycles with the backlog (run r42). ``bank_lru`` also fails on five mutants of the replacement update, made by hand in copies of ``rtl/``, among them the three that survived the sign-off command's mutation runs of release 2.2 in that update (the hit's set compare stuck at 1, and the hit's pair bit stuck at 1 or inverted in bit 1), which the locked testbench does not see.
 
 Not covered
 -----------

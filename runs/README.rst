@@ -386,3 +386,21 @@ RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 m
      - 0
      - 0
      - 2,825.6 and 5,605.3 (sign-off)
+   * - r42
+     - both
+     - release 2.2's repairs through both layouts: the replacement update written bit by bit (17,084 cells, bank 53.90% of its core), the bank's ECO repairing slew and setup, the pacer's grid kept past fill slots (every one-bank pass 1,074 to 1,079 cycles), the top's surplus hold buffers taken back
+     - +11.8 (bank), +8.7 (top, flow); +13.0 (top, sign-off's slack check)
+     - 0
+     - +14.0 (bank), +18.2 (top, flow); +16.6 (top, sign-off, FF)
+     - 0
+     - 0
+     - 2,815.2 and 5,719.0 (flow, with taps)
+   * - r43
+     - both
+     - release 2.2 signed off on the final layouts: both levels' whole runs recorded (SIGNOFF PASS, 28 and 29 checks, goals met); flat timing, arms, metrics, power breakdown passed after the bank's inputs gave up surplus hold buffers and the top's ECO kept 12 ps of hold over its margin; the hand-off check failed on the top's func file at SS (-4.82 ps)
+     - +21.1 (bank), +25.2 (top), +22.7 (flat)
+     - 0
+     - +14.5 (bank), +10.1 (top), +10.1 (flat)
+     - 0
+     - 0
+     - 2,747.6 and 5,627.0 (sign-off)

@@ -65,7 +65,7 @@ module atc_bank_state_check
     return result;
   endfunction
 
-  // Choose the victim as release 2.0 did
+  // Choose the victim as the ungated state gives it
   always_comb begin
     if (!shadow_set_valid[0]) shadow_victim = 2'd0;
     else if (!shadow_set_valid[1]) shadow_victim = 2'd1;
