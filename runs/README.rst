@@ -404,3 +404,12 @@ RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 m
      - 0
      - 0
      - 2,747.6 and 5,627.0 (sign-off)
+   * - r44
+     - both
+     - release 2.2 from a clean checkout of 30e2a9d with the release bars: both levels SIGNOFF PASS (29 and 30 checks, record compared), scan, reset, metrics, arms, flat timing and equivalence passed; the hand-off check failed on the top's func file at SS (-4.82 ps); DEFs equal run r43's
+     - +21.1 (bank), +25.2 (top), +22.7 (flat)
+     - 0
+     - +14.5 (bank), +10.1 (top), +10.1 (flat)
+     - 0
+     - 0
+     - 2,747.6 and 5,627.0 (sign-off)
