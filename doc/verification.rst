@@ -432,7 +432,7 @@ These checks of the project's own cover what the sign-off command does not measu
    * - ``make scan-bank``, ``make scan-top``
      - traces every chain of the netlist, shifts a pattern through it, and runs one load, capture and unload
    * - ``make reset-check``
-     - a four-state simulation from an unknown state, in which no control output may be unknown once reset has ended
+     - a four-state simulation from an unknown state, in which no control output may be unknown once reset has ended, the three readies must be high at X+4, and lookups after the reset must miss; ``make reset-rtl`` runs it on the RTL and ``make reset-netlist`` on both synthesized netlists (or the netlists that ``RESET_TOP_NETLIST`` and ``RESET_BANK_NETLIST`` name)
    * - ``make metrics``
      - utilization, aspect ratios and channel widths, and the hold-buffer and SLVT shares of each level
    * - ``make flat-timing``
@@ -443,6 +443,8 @@ These checks of the project's own cover what the sign-off command does not measu
      - that the H-tree's two arms differ by at most 2.0 fF of extracted capacitance, on sign-off's extraction at SS and FF and on the router's SPEF
    * - ``make equiv-routed``
      - that both routed netlists, with ``scan_en`` held low and ``scan_out`` dropped, equal the RTL (equivalence check)
+
+CI runs the reset check on the RTL and, after synthesis, on both synthesized netlists; ``make signoff`` runs it on the routed netlists. It fails on a copy of the RTL whose request bus leaves its fill-wait register (``slot_wait_q``) out of reset: the register keeps its unknown start through the reset, ``lookup_ready`` is unknown at X+4, and the three lookups after the reset return results whose hit bit is unknown, on the RTL and on that copy's synthesized netlists (run r45). A silicon register starts at 0 or 1, not unknown. In a two-state build of the same bench, made once outside the checks, that copy held ``lookup_ready`` low at X+4 whenever the register started at 1 and passed whenever it started at 0 (run r45), since the stale value lowers ``lookup_ready`` for one more cycle and gives a fill slot at X+3.
 
 ``make arm-check`` reads the total capacitance of ``clknet_htree_arm_west`` and ``clknet_htree_arm_east`` from the ``*D_NET`` lines of each SPEF and fails where they differ by more than 2.0 fF, where a net or a unit line is missing, or where a line does not parse. The specification, section Clock, derives the bound from the tap spread. It failed on release 1.2's routed top, whose arms differed by 3.39 fF on sign-off's extraction and 3.68 fF on the router's (the top of run r31, read in this release's work). ``make arm-check-cases`` runs it on two copies of the routed top's SPEF, one with the east arm 4.5 fF above the west arm and one without the east arm's line, and passes only if the check fails on both and passes on the SPEF as routed.
 
@@ -518,5 +520,6 @@ The following are not checked:
 * ``STATUS`` bits outside its named fields, and ``CONTROL`` bits other than ``FLUSH``.
 * ``cpl_itag_vector`` and ``cpl_local`` while ``cpl_valid`` is low and an invalidation is outstanding. The bench checks them zero only while none is outstanding, and checks every result field zero while ``result_valid`` is low.
 * Scan, which is covered by the gate-level scan run.
+* Power-up state in two-state simulation. The reset check starts every register unknown and runs in four states, so a register left out of reset is seen only where its unknown value reaches an output. The RTL simulation takes the ``else`` branch of an ``if`` on an unknown condition, so such a register that reaches the outputs only through the condition of an ``if`` can pass on the RTL; the netlist runs see the gates instead. A stale ``slot_wait_q`` also gives a fill slot at X+3, which carries the fill registers' leftover contents to a bank; no lookup of the reset check hit in the two-state runs of run r45, so the check sees that fault through ``lookup_ready`` alone.
 * The clock gates with ``scan_en`` high, and SRAM reads of words never written (see Clock gates).
 * The directed tests that a sweep reading only valid ways would need, since that sweep was not built (run r39).

@@ -413,3 +413,12 @@ RTL freeze was declared at commit 11d9e55 for releases 1.0 to 1.2. Release 2.0 m
      - 0
      - 0
      - 2,747.6 and 5,627.0 (sign-off)
+   * - r45
+     - top
+     - a register left out of reset (the request bus's ``slot_wait_q``) passed CI; the reset check fails on it on the RTL and the synthesized netlists, so CI now runs that check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

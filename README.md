@@ -6,7 +6,7 @@ This repository holds the address translation cache (ATC) of a PCIe accelerator,
 
 The routed top level of release 2.2: four banks around the spine, with the top's wires over the banks on M6 (blue) and M7 (pink). The picture is of run r43's layout.
 
-Release 2.2 repairs two faults of release 2.1 in the RTL, one in the banks' replacement update and one in the spine's sweep pacer, and narrows two checks, at the same 833 ps and in the same outlines, pins and port budgets. Both levels were rebuilt from synthesis; no ECO or metal change was made to release 2.1's layout, so no ECO script or patch of release 2.1 is kept. Release 2.2 is commit 30e2a9d; the commits after it change records, documents, a comment of the gate check and `make power-breakdown`, none of which the build or sign-off reads. Run r43 built and signed it off, and run r44 rebuilt it from a clean checkout with the release bars (see What is signed off). Release 2.1 is commit 2f84119 (run r41), release 2.0 commit 36191ee (runs r33 and r34), release 1.2 commit 6d60d00 (run r31), release 1.1 commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
+Release 2.2 repairs two faults of release 2.1 in the RTL, one in the banks' replacement update and one in the spine's sweep pacer, and narrows two checks, at the same 833 ps and in the same outlines, pins and port budgets. Both levels were rebuilt from synthesis; no ECO or metal change was made to release 2.1's layout, so no ECO script or patch of release 2.1 is kept. Release 2.2 is commit 30e2a9d; the commits after it change records, documents, a comment of the gate check, `make power-breakdown` and the steps that CI runs, none of which the build or sign-off reads. Since then CI also runs the reset check, on the RTL and on both synthesized netlists; until then only `make signoff` ran it, on the routed netlists. Run r43 built and signed it off, and run r44 rebuilt it from a clean checkout with the release bars (see What is signed off). Release 2.1 is commit 2f84119 (run r41), release 2.0 commit 36191ee (runs r33 and r34), release 1.2 commit 6d60d00 (run r31), release 1.1 commit af4abb7 (runs r25 and r26), and release 1.0 commit 4f15bcc (run r16).
 
 ## Targets
 
@@ -80,6 +80,7 @@ These rest on estimates or samples, or are weaknesses, and are not signed off be
 * The top flow's budget exceptions are measured against the bank's views and the router's extraction, with 10 ps of margin; flat timing on sign-off's extraction is the check that the shares hold.
 * Which extraction (the router's or sign-off's) is nearer the silicon is not known (run r27).
 * The crossing from `scan_in` into the head latches is listed to the sign-off command as scheme `other`, with its reason, and is not verified by it. The sign-off command's equivalence holds `scan_in` and bank 2's `scan_in` at 0, and the project's equivalence check takes the head latches as wires once their structure is confirmed.
+* The reset check starts every register unknown and runs in four-state simulation only, so a register left out of reset is seen only where its unknown value reaches an output, and on the RTL not through the condition of an `if` (verification plan, section Not covered).
 * `LOOKUP_STALLS` bits 17 to 31 and its wrap are not simulated. The model's compare is checked for a 32-bit wrap.
 
 RTL freeze for release 2.2 starts at commit 7223aed, the last change of `rtl/`; the design review's rows are unchanged, since neither repair changes the plan.
@@ -101,6 +102,7 @@ You need the installed tools listed in tools/README.rst, the `signoff` command, 
 | `make signoff` | both levels from a clean build to GDS, both sign-off runs, and the checks below, with a table of results |
 | `make signoff-bank`, `make signoff-top` | one level's layout and its sign-off run |
 | `make checks` | scan shift and capture, reset, and floorplan metrics |
+| `make reset-rtl`, `make reset-netlist` | the reset check from an unknown state, on the RTL or on both synthesized netlists (CI runs both) |
 | `make flat-timing` | setup, hold, the partition budgets and the clock across both levels, at SS and FF in both modes |
 | `make arm-check`, `make arm-check-cases` | the H-tree arms' extracted capacitance, and the check on broken inputs, which must fail |
 | `make equiv-routed` | both routed netlists proved against the RTL |
