@@ -53,3 +53,8 @@ Decision
 --------
 
 The test that the fault lacked in CI is the reset check. CI now runs ``make reset-rtl`` beside the directed tests and ``make reset-netlist`` after synthesis. The two-state build was not made a check; the verification plan, section Not covered, lists what the four-state check cannot see.
+
+CI with the reset check
+-----------------------
+
+``.ci/run`` of commit 5f9bcd0, run with an empty ``HOME`` and a bare environment on a clean clone, passed all 17 of its steps. The same clone with the one-line change above failed 2 of 17, ``reset-rtl`` and ``reset-netlist``, and passed the other 15, among them the sign-off command's bench, coverage and mutant steps on both levels and the directed tests.
